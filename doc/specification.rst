@@ -1,6 +1,6 @@
-=====================================
+======================================
 Area-coverage rasterizer specification
-=====================================
+======================================
 
 The rasterizer turns a sorted stream of straight edge records into gray-level
 pixels for one 128-pixel sub-stripe of a multi-beam mask writer. Edges are
@@ -313,7 +313,10 @@ of 2**-13 pixel-sixteenths (8192 is one pixel a sixteenth of a row tall)::
 
 The first term is the triangle right of the edge in its first pixel, the
 interior term is linear in p, so the lanes need only an adder each, and the
-last term is the pixel less the triangle left of the edge.
+last term is the pixel less the triangle left of the edge. Because ``t``
+keeps 12 bits of m, ``R`` is within 2**-11 of the true reciprocal, and each
+``c(p)`` is within 2**-11 of a full pixel row (8192 * hs) plus one unit of
+the exact area.
 
 Dose weighting and rounding, once for each pixel, with D the dose table's
 value for the entry's index (0 to 31)::
@@ -361,6 +364,70 @@ row 0 to row 3, 80 words.
 
 Reset values: every dose table entry is 31 and ``thr(k)`` = 128 k.
 
+Widths and bounds
+-----------------
+
+The accumulator width follows from the dose format and the overlap that must
+add up. The dose is 5 bits, so a pixel fully covered over a row of 16
+sixteenths at full dose is 31 * 16 = 496. Eight overlapping full-dose figures
+reach 8 * 496 = 3968, which is below 2**12 = 4096, so signed 13-bit
+coverage holds them with 128 to spare. Because the accumulator and the prefix
+sum both wrap in 13 bits, the prefix sum equals the true coverage modulo
+8192, and it is exact for any order of edges as long as the final coverage
+lies within -4096 to 4095. The deltas need no more width than that. Coverage
+above 3968 is reported, and the threshold range (0 to 4095) is that of the
+positive half.
+
+The pass count is largest for an edge that crosses the whole sub-stripe in
+one row. With pmin = 0 and pmax = 128 (an end at exactly 128.0) the row has
+N = 129 pixels, so the count is ceil(129 / ``LANES``): 22 at six lanes, 17 at
+eight and 13 at ten. Twenty-two passes need the 5 bits of ``bc_pass``, which
+counts to 31. Note that at eight lanes an edge ending exactly at 128.0 takes
+one pass more than 128 / 8, because pixel 128 counts in N although its deltas
+are dropped.
+
+For records that keep to the clipping rule the intermediate values stay
+within these ranges, which fix the widths of the edge setup and the lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Range
+     - Bits
+   * - ``hs``
+     - 1 to 16
+     - 5
+   * - ``xa``, ``xb``, ``xl``, ``xr``
+     - 0 to 2**19
+     - 20
+   * - ``pmin``, ``pmax``
+     - 0 to 128
+     - 8
+   * - ``e``
+     - 0 to 20
+     - 5
+   * - ``R``
+     - 4097 to 8192
+     - 14
+   * - ``c(p)``
+     - 0 to 8192 * 16
+     - 18
+   * - ``q(p)``
+     - 0 to 496
+     - 9
+   * - ``delta(p)``
+     - -496 to 496
+     - 10, added in 13
+
+A record whose ends do not both lie within 0 to 128 pixels breaks the
+clipping rule. The formulas then still define its result, but the gray
+levels of the rows that it crosses and the ``saturated`` report of its band
+are not specified, and the hardware may truncate the values above to their
+widths. Every other row, band and status bit is unaffected. A record with
+``x`` above 128.0 whose line stays within the sub-stripe from 128.0 keeps to
+the rule.
+
 Band and stripe sequencing
 ==========================
 
@@ -372,15 +439,23 @@ is unwrapped against the band of the previous record::
 
     band = last_band + ((y_start >> 6) - last_band) mod 256
 
-so a record may be up to 1023 rows after the previous one. Before any record
-1024 or more rows after the previous one, the stream carries a band marker
-with the absolute band number, which sets ``last_band``. A stripe start sets
-``last_band`` to 0. A band marker below ``last_band`` is discarded and
-reported (``late``), as is a record whose band is not below the band count.
-Records and markers outside a stripe are discarded and reported
-(``no_stripe``). When a record's band differs from that of the bucket's last
-marker, ingest writes a marker entry with the new band ahead of the record.
-The stripe end is written as a marker entry that closes every remaining band.
+so a record's band may be up to 255 bands after the band of the previous
+record. Before any record whose band is 256 or more bands after that of the
+previous record, the stream carries a band marker with the absolute band
+number, which sets ``last_band``. Note that this is a distance in bands and
+not in rows: a record 1021 rows after the previous one can already be 256
+bands further on. A stripe start sets ``last_band`` to 0, and an accepted
+record sets it to the record's band. A band marker below ``last_band`` is
+discarded and reported (``late``), as is a record whose band is not below the
+band count, and neither changes ``last_band``. A band marker at or above the
+band count is accepted, so the records behind it are reported. Records, band
+markers and stripe ends outside a stripe are discarded and reported
+(``no_stripe``). The stripe check comes first, so a record of height 0 is
+reported outside a stripe and discarded silently inside one. When a record's
+band differs from that of the bucket's last marker, ingest writes a marker
+entry with the new band ahead of the record. A band marker packet itself
+writes nothing to the bucket. The stripe end is written as a marker entry
+that closes every remaining band.
 
 Table. For band k the table half k mod 2 holds the survivors of band k - 1
 in the order they were written, and the bucket holds the new edges of band k
@@ -404,15 +479,80 @@ Band end. Once every edge of band k has been issued, the band sequencer sends
 the band end when the row buffer has a free band slot and at least
 ``MIN_BAND_INTERVAL`` = 72 cycles have passed since the previous band end,
 so that a bank is never reused before the row finish has cleared it. Every
-band of the stripe is finished and sent, empty ones too.
+band of the stripe is finished and sent, empty ones too. The bank swap in the
+partition takes place when the band end reaches the accumulator, after every
+delta of the edges sent before it.
 
 Drain. A stripe has drained when its last band's rows have left the row
 finish and been written to the row buffer. Stripe start, dose table and
-threshold packets wait at the stream port (``s_ready`` low) until the
-previous stripe has drained, and are then forwarded on the broadcast bus. A
-dose table or threshold packet that arrives between a stripe start and its
-stripe end is discarded and reported (``config_dropped``). A stripe start
-inside a stripe is discarded and reported (``bad_packet``).
+threshold packets that arrive outside a stripe are taken into the stream
+port, which keeps ``s_ready`` low until the previous stripe has drained and
+forwards them on the broadcast bus. Words behind a held packet wait. A
+threshold packet with index 0 waits and is forwarded like the others, and the
+partition ignores it. A dose table or threshold packet that arrives between a
+stripe start and its stripe end is discarded at once and reported
+(``config_dropped``), so configuration never changes inside a stripe. A
+stripe start inside a stripe is discarded and reported (``bad_packet``).
+Because every held packet waits for the drain, configuration applies to every
+band of the next stripe and to none of the previous one.
+
+A band is finished only when the table knows that it has no more new edges,
+that is when the bucket holds a marker for a later band or the stripe end.
+The bands of an open stripe up to the band of its last record are therefore
+finished and sent, and the rest wait for more records or the stripe end.
+``stripe_done`` is set when the last word of a stripe has been sent to the
+PHY, and ``busy`` is high while a stripe is open or a band of an earlier
+stripe has not yet been sent.
+
+Capacities
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Capacity
+     - When full
+   * - edge bucket
+     - 512 entries, records and markers together
+     - ``s_ready`` is low until the table has read an entry
+   * - table half
+     - 256 survivors
+     - the survivor is discarded, ``table_overflow``
+   * - row buffer
+     - 25 bands, 20 words a row in each of four SRAMs (500 of 512 words)
+     - the band end waits for a free slot
+   * - accumulator
+     - two banks of 128 deltas of 13 bits
+     - the band end waits for the minimum band interval
+
+Rates and latencies
+-------------------
+
+The table issues one broadcast command a cycle. A band whose edges need P
+passes in all takes P + 1 commands (the last one is the band end) and at most
+two idle cycles at the band switch while survivor reads wait for the entries
+being written. When every edge needs one pass and the band holds more than
+80 edges, the table and not the PHY sets the pace, and the issue rate, 100
+times the edges issued over the cycles taken, must be at least 95.
+
+The minimum band interval comes from the row finish. It finishes two pixels
+a cycle, so a row of 128 pixels takes 64 cycles, and its pipeline adds up to 8
+cycles from the band end at the partition's pins to the clear of the last
+pixel pair. A bank that was swapped out at one band end is clear 72 cycles
+later, and the band end after next, which swaps it back in, must not come
+earlier. The interval of 72 cycles is set in ``raster_pkg`` as
+``MIN_BAND_INTERVAL``, and every word of a row leaves ``gray_data`` within
+those 72 cycles. Two pixels a cycle make 10 bits a cycle, so the 20 words of
+a row need 20 of the 64 cycles and the 32-bit ``gray_data`` never falls
+behind, even with empty bands at the minimum interval.
+
+The PHY takes one 32-bit word a cycle, so a band of four 640-bit rows, 80
+words, drains in 80 cycles. Bands that arrive faster than that, down to the
+minimum interval of 72 cycles, fill the row buffer, which holds 25 bands
+because 25 bands of 20 words a row fill 500 of the 512 words of each row
+SRAM. When the buffer is full the band sequencer holds the band end, so a
+long run of empty bands proceeds at the PHY's 80 cycles a band.
 
 PHY output
 ==========
@@ -424,7 +564,70 @@ stop request and not as a handshake. ``ready`` is registered next to the PHY
 and the feeder issues no read in the cycle after it sees ``ready`` low, so at
 most five words follow the fall of ``ready``. While the synchronized ``lock``
 is low the feeder issues no read, and words already read still leave. A fall
-of ``lock`` sets ``lock_lost``.
+of ``lock`` sets ``lock_lost``. The pin timing of the PHY and the counting of
+words after ``ready`` falls are given in the interface document (Rasterizer
+interface, Serializer PHY).
+
+Errors and status
+=================
+
+No error stops the block. Every error discards what caused it, sets a sticky
+status bit and lets the stream go on. The status bits and the interrupt are
+listed in the interface document (Rasterizer interface, Status register and
+interrupt). The outcomes are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Case
+     - Outcome
+     - Status bit
+   * - record, band marker or stripe end outside a stripe
+     - discarded
+     - ``no_stripe``
+   * - record whose band is not below the band count
+     - discarded, ``last_band`` unchanged
+     - ``late``
+   * - band marker below ``last_band``
+     - discarded, ``last_band`` unchanged
+     - ``late``
+   * - record of height 0 inside a stripe
+     - discarded
+     - none
+   * - dose table or threshold packet inside a stripe
+     - discarded, configuration unchanged
+     - ``config_dropped``
+   * - stripe start inside a stripe
+     - discarded, the open stripe goes on
+     - ``bad_packet``
+   * - packet type 7 to 15
+     - discarded
+     - ``bad_packet``
+   * - survivor beyond 256 in a table half
+     - discarded from the next band on; the edge is complete in its
+       current band
+     - ``table_overflow``
+   * - finished pixel with coverage below 0 or above 3968
+     - gray level by the threshold rule (0 to 31)
+     - ``saturated``
+   * - fall of the synchronized PHY ``lock``
+     - reads stop until ``lock`` is high again, no word is lost
+     - ``lock_lost``
+   * - record that breaks the clipping rule
+     - its own rows are not specified
+     - none
+
+A status clear packet clears the sticky bits at the positions of the ones in
+its bits 7:0. When a clear and a new event for the same bit meet in one
+cycle, the event wins and the bit stays set. The ingest bits (``late``,
+``config_dropped``, ``bad_packet``, ``no_stripe``) are set when the word that
+causes them is taken, so their order against a clear is the stream order. The
+table and the row finish set ``table_overflow`` and ``saturated`` while the
+stripe is processed, which can be long after its words were taken, so a
+clear of those bits is ordered against them only once the stripe has drained,
+for example behind the next held packet. ``stripe_done`` follows the PHY and
+is never ordered against the stream.
 
 Resets
 ======
@@ -437,10 +640,195 @@ the flops that drive the PHY's ``data`` and ``valid`` have no reset of their
 own, so nothing that the PHY samples changes outside a clock edge. In
 ``shift`` (``scan_mode`` high) the port drives the reset directly.
 
-``rst_n`` must be held low for at least 4 cycles of a running ``clk``. A
-reset clears every flop of both levels: the bucket and both table halves are
-empty, the stripe is closed, the row buffer has no band, configuration
-returns to its reset values, status is 0 and the interrupt mask is 0x7F.
-``s_ready`` and ``valid`` at the PHY are low throughout the reset and rise
-no earlier than the third rising edge of ``clk`` after ``rst_n`` rises.
-SRAM contents are not cleared and are never read before they are written.
+``rst_n`` must be held low for at least 4 cycles of a running ``clk``. One
+cycle can be lost when ``rst_n`` falls close to an edge and the first stage
+of ``reset_sync`` misses it or resolves late, two cycles carry the assertion
+through both stages, and one more cycle holds the synchronized reset low at
+every flop, which also loads the unreset PHY flops with ``valid`` low before
+the release can start. The PHY itself is not reset by ``rst_n``, and its
+``ready`` and ``lock`` go on as the PHY drives them.
+
+A reset clears every flop of both levels except the flops that drive the
+PHY's ``data`` and ``valid``, which have no reset and are loaded with
+``valid`` low through their D input instead. After a reset the bucket and
+both table halves are empty, the stripe is closed, the row buffer has no
+band, both accumulator banks are zero, configuration returns to its reset
+values, the sticky status bits are 0 and the interrupt mask is 0x7F. Words
+taken before the reset are lost, and a band that was being sent to the PHY is
+cut short. ``s_ready`` and ``valid`` at the PHY are low from the second
+rising edge after ``rst_n`` falls, the edge after the first stage has sampled
+it low. After ``rst_n`` rises, ``s_ready`` is low until the third rising edge
+of ``clk`` and rises at that edge, so the first word is taken at the fourth
+rising edge if ``s_valid`` is high. When ``rst_n`` changes within the
+recovery window of the first stage, everything happens one edge later. SRAM
+contents are not cleared and are never read before they are written.
+
+Floorplan
+=========
+
+The sizes below are estimates from the planned cell counts, made before the
+first synthesis. A sky130hd scan flop (``sdfrtp``) is 31.3 um2 and the other
+cells of a datapath like this one average about 7.8 um2. A partition of
+16,000 cells with about 4,000 flops (the two banks are 3,328 of them) is
+therefore about 0.22 mm2 of cells, and at 50% utilization and an aspect ratio
+of 2:1 its outline is about 0.93 x 0.47 mm. The four partitions are stacked
+in one column, all in orientation R0, with 40 um channels, 2.0 mm in all.
+
+The top's core is sized from a starting utilization of 44%, counted as the
+area of every instance over the core area, as the flow and the sign-off
+placement figure count it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Each
+     - Area (mm2)
+   * - four ``edge_unit`` outlines
+     - 0.93 x 0.47 mm
+     - 1.75
+   * - eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 683.1 x 416.54 um
+     - 2.28
+   * - ``serdes_phy``
+     - 300 x 200 um
+     - 0.06
+   * - top standard cells, about 16,000
+     - about 13.7 um2
+     - 0.22
+   * - total
+     -
+     - 4.30
+
+At 44% the core is 9.8 mm2, which at 3:2 gives a core of about 3.83 x 2.55
+mm. The bucket and table SRAMs form one column of four in R0 or mirrored,
+4 x 416.54 um plus three gaps of at least 60 um, about 1.85 mm, which fits
+the core's height, whereas rotated they would need 2.73 mm. Each row-buffer
+SRAM (416.54 um tall) sits east of its partition within the partition's pitch
+of 0.51 mm. From west to east the ingest strip, the SRAM column (0.68 mm),
+the merge, the partitions (0.93 mm), the row buffer (0.68 mm) and the feeder
+with the PHY (0.30 mm and its 25 um keep-out) leave about 1 mm of the 3.83 mm
+width for the logic strips and channels.
+
+Clocks and power
+================
+
+There is one clock, ``clk``, at 13.333 ns in ``func`` and 50 ns in
+``shift``, with 0.4 ns of setup and 0.05 ns of hold uncertainty. It enters at
+the southwest corner. The insertion delay from the port to any flop or to the
+PHY's clock pin is at most 6.0 ns, and the skew across both levels, the PHY
+included, at most 0.7 ns. The skew is split as 0.2 ns inside the partition,
+0.25 ns of balance at the top and 0.25 ns for on-chip variation on the
+unshared paths. For skew the PHY counts as a sink at its pin arrival plus its
+0.9 ns internal insertion, so its branch reaches the pin about 0.9 ns before
+the mean of the flops at the slow corner. At the fast corner the buffers are
+about 2.6 times faster and the 0.9 ns is not, so there the PHY's registers
+clock after the flops and ``data`` and ``valid`` need hold delay.
+
+The static IR drop limit of 3% per rail is split as 1.0% inside the
+partition and 2.0% at the top, which also holds the PHY's supply pins within
+2%. Each SRAM is taken as 8 mW and the PHY as 21.6 mW (12 mA at 1.8 V).
+
+Every flop is a scan flop. Each partition has two chains, reached through
+``scan_in[2r + 1:2r]`` and ``scan_out[2r + 1:2r]`` for row r, and the top has
+four chains of its own on bits 11:8. No chain is longer than 3,500 flops, so
+a load takes at most 175 us at 20 MHz, and no chain ends on the first stage
+of a synchronizer.
+
+Reference model
+===============
+
+``model/rasterizer_model.py`` implements this document in plain Python
+without cycles. From the stream words it gives the ordered PHY words, the
+final sticky status bits and, for every band, the edge issues and passes for a
+``LANES`` value given as an argument (by default the one in ``raster_pkg``).
+Each step is also a function of its own, so that units can be compared alone:
+``row_span`` gives the intercepts, ``slope_reciprocal`` gives e and R,
+``pixel_areas`` the areas c(p), ``row_deltas(entry, row, pass, dose, lanes)``
+the deltas of one pass in one row, ``pass_count`` the number of passes,
+``advance`` the survivor entry, ``merge`` the issue order and ``finish_row``
+and ``pack_row`` the gray words. When a status bit depends on timing that the
+stream does not fix (a clear against ``table_overflow``, ``saturated`` or
+``stripe_done`` as above), the model marks it as unknown. The model's own
+checks are in ``model/test_model.py`` and run with ``make model-test``.
+
+Test plan
+=========
+
+The testbench is self-checking and is written from this document and the
+interface document by an engineer other than the RTL's author. It sends the
+stream words of a test case, compares every word that reaches the PHY with
+the reference model's list, and compares the final status and ``irq``. The
+cases are generated with fixed seeds into ``tests/cases`` and described
+there. Each run ends with ``BENCH PASS`` only if every word matched and no
+check failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Run
+     - Cases
+     - Traffic and what it covers
+   * - ``random``
+     - ``random``
+     - random closed figures over three stripes with new configuration
+       between them, a figure inside one row of its band and shallow
+       figures of several passes: row arithmetic, merge, every row of every
+       partition
+   * - ``packets``
+     - ``packets``
+     - every packet kind at the start, middle and end of a stripe and
+       outside one, then a stripe of 500 bands whose last record is in band
+       100: held and accepted packets, every ingest error, drain
+   * - ``bands``
+     - ``bands``
+     - empty and one-edge bands back to back from an empty row buffer:
+       minimum band interval, row-buffer credits, gray output rate
+   * - ``wide``
+     - ``wide``
+     - edges across all 128 pixels, the largest valid slopes, 1/16 row over
+       64 pixels, and the shallow edge whose intercept at the next band's top
+       is 64 pixels: pass counting, ``bc_pass`` width, survivor advance
+   * - ``marker``
+     - ``marker``
+     - a stripe over 1024 rows long with a wider empty stretch behind a band
+       marker, and a late marker: band unwrap
+   * - ``vertical``
+     - ``vertical``
+     - vertical edges, edges crossing exactly ``LANES`` pixels every cycle,
+       closed figures at many slopes, eight overlapping full-dose figures:
+       remainder adder, residue-free figures, coverage limit
+   * - ``survivors``
+     - ``survivors``
+     - alternating one-edge bands whose edges continue, bands leaving one and
+       two survivors: table reads at a band switch
+   * - ``overflow``
+     - ``overflow``, ``saturation``
+     - 256 and then 300 survivors of one band, and eight, nine and
+       eight-and-a-bit overlapping figures and a reversed figure: table
+       capacity, wrapping, ``table_overflow`` and ``saturated``
+   * - ``workload``
+     - ``workload``
+     - bands of more than 80 one-pass edges, with ``FIGURE issue_rate_pct``
+       printed for that section: issue rate of at least 95, activity for
+       power
+   * - ``ready``
+     - ``bands``
+     - ``ready`` falling at every offset within a band: at most five words
+       after the fall, no word lost or repeated
+   * - ``lock``
+     - ``random``
+     - ``lock`` falling in mid-band: reads stop, no word lost, ``lock_lost``
+   * - ``reset``
+     - several
+     - reset of 4 cycles in mid-traffic and from a random state, an access in
+       the first cycle after reset, then a case from the start: reset
+       outcome, ``valid`` low from the first edge of the reset, ``s_ready``
+       at the third edge
+
+The ``wide`` case is also simulated with ``LANES`` at 6 and at 10, in a copy
+of ``raster_pkg`` and against cases generated for that lane count, because
+the testbench cannot override the parameter. Outside the bench, a four-state
+simulation checks that no control output is unknown after reset, and a scan
+shift simulation passes a pattern through every chain.

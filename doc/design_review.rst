@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it, before the RTL was written. Each finding below gives the
+failing case, its severity, the change made and the test or run that covers
+it. Testbench runs are named by their plusargs (``+test=NAME``) and run by
+``signoff run signoff/rasterizer.toml --only bench``. Later changes to the
+architecture were reviewed the same way and are listed after the first
+findings.
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A stripe end held with ``s_ready`` low until the stripe drains never
+       lets the last bands close, because a band closes only when a later
+       record or the stripe end arrives. A status clear or dose write inside
+       a stripe stops the stream the same way.
+     - serious
+     - Stripe end, band markers, status clear and interrupt mask are accepted
+       at once, and the stripe end enters the bucket as a marker. Only stripe
+       start, dose and threshold packets are held. A dose or threshold packet
+       inside a stripe is discarded and reported.
+     - ``+test=packets``: every packet kind at the start, middle and end of a
+       stripe, and a stripe whose last record is in band 100 of 500
+   * - R2
+     - Finishing eight pixels a cycle makes 40 bits a cycle into a 32-bit
+       ``gray_data``, so a run of empty bands every 16 cycles falls four
+       words behind per band.
+     - serious
+     - The row finish runs two pixels a cycle (64 cycles a row), and band
+       ends are at least 72 cycles apart.
+     - ``+test=bands``: empty and one-edge bands back to back from an empty
+       row buffer
+   * - R3
+     - An edge crossing all 128 pixels needs 22 passes at six lanes, and a
+       4-bit pass count wraps at 16.
+     - serious
+     - ``bc_pass[4:0]``.
+     - ``+test=wide`` (full-width edge), and the full-width edge simulated
+       with ``LANES`` at 6 and 10 (``make lanes-sim``)
+   * - R4
+     - A segment 1/16 row tall across the sub-stripe has a slope of 2048
+       pixels a row, which signed 8.8 cannot hold.
+     - serious
+     - The record's slope is 21 bits with 8 fraction bits (plus or minus
+       4096 pixels a row) and the fields are reallocated within 64 bits.
+     - ``+test=wide``: an edge 1/16 row tall spanning 64 pixels and one at the
+       largest slope
+   * - R5
+     - A record at row 100 followed by one at row 2200 reads as 52 rows ahead
+       when y is taken modulo 1024 rows.
+     - serious
+     - A band marker with the absolute band number precedes any record 256
+       or more bands after the previous one, and a marker behind the current
+       band is discarded and reported.
+     - ``+test=marker``: a stripe longer than 1024 rows with a wider empty
+       stretch
+   * - R6
+     - Words already read when ``ready`` falls reach the PHY with ``ready``
+       low. Read as valid and ready they would be lost.
+     - serious
+     - The PHY takes every word with ``valid`` high, ``ready`` is a stop
+       request with six words of space, and at most five words follow its
+       fall. The PHY model reports an overflow.
+     - ``+test=ready``: ``ready`` falling at every offset within a band,
+       counting the words after each fall
+   * - R7
+     - An edge crossing N pixels writes N + 1 deltas, so with eight lanes an
+       eight-pixel edge needs two passes or loses its last write.
+     - serious
+     - A remainder adder writes ``dir`` x dose x height less the lane areas
+       into the pixel after the last one crossed.
+     - ``+test=vertical``: vertical edges, edges crossing exactly ``LANES``
+       pixels every cycle, closed figures with no residue
+   * - R8
+     - Two banks of 20-bit deltas and eight-pixel quantization leave no room
+       for the lanes within 16,000 cells.
+     - serious
+     - 13-bit wrapping deltas and the two-pixel finish with 62 comparators.
+     - The first synthesis, cells counted by module (``runs/``)
+   * - R9
+     - A PHY branch 0.9 ns early at ss is only about 0.35 ns early at ff, so
+       the PHY's registers clock after the flops' mean and ``data`` and
+       ``valid`` miss hold.
+     - moderate
+     - Hold delay at the PHY pins, and the window at both corners in the
+       interface document.
+     - Sign-off slack at the PHY pins at ff in both modes (after routing)
+   * - R10
+     - OCV on about 2.4 ns of unshared clock path and a gated partition tree
+       use most of the 0.7 ns skew limit.
+     - moderate
+     - Skew is split as 0.2 ns in the partition, 0.25 ns of balance at the
+       top and 0.25 ns of OCV, with branches leaving the trunk late.
+     - The project's flat skew script at ss with OCV (after routing)
+   * - R11
+     - The table SRAMs cannot face both ports towards the merge.
+     - moderate
+     - The read port faces the merge and the write port routes around the
+       macro with about 5 ns of slack.
+     - Placed timing of the table write path (``runs/``)
+   * - R12
+     - Band k has no survivors and one new edge that continues. Its advanced
+       entry is written to entry 0 of the new half while band k + 1 already
+       reads entry 0, so the edge drops out of band k + 1.
+     - serious
+     - Survivor reads of the new half stay behind the entries written at
+       least one cycle earlier, or the written entry is forwarded, at a cost
+       of at most two bubbles, and no table address is read and written in
+       one cycle (assertion).
+     - ``+test=survivors``: alternating one-edge bands whose edges continue,
+       and bands that leave one and two survivors
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - One hardened netlist serves all four rows, so a row number held as a
+       parameter would give every instance the coverage of the same row.
+     - serious
+     - ``edge_unit`` has a static input ``row[1:0]`` that the top ties to 0
+       to 3, and the partition is timed with that port free.
+     - Every bench run compares all four rows at the PHY, and an edge that
+       covers a single row of its band is in ``+test=random``
+   * - S2
+     - A shallow edge that starts 3 15/16 rows into a band and survives with
+       1/16 row left has x = 4096 pixels at the old offset after a four-row
+       advance, which a 60-bit entry cannot hold, and the intercept at the
+       next band's top is clipped to 0 instead of 64.
+     - serious
+     - The reference row moves to the next band's top at every advance, so
+       ``x_ref`` stays within the edge's own x range, the field is 21 bits
+       modulo 512 pixels, and intercepts are evaluated only inside the
+       edge's height before clipping.
+     - ``+test=wide``: that edge, with the model's intercept of 64
+   * - S3
+     - An asynchronous reset assertion changes the PHY's ``valid`` and
+       ``data`` at any time, possibly inside its setup and hold window, and
+       the PHY has no reset of its own.
+     - serious
+     - In ``func`` the assertion is synchronized as well as the release, the
+       flops that drive the PHY have no reset, and ``valid`` is forced low
+       through its D input from the synchronizer's first stage.
+     - ``+test=reset`` (reset in mid-traffic, ``valid`` low from the first
+       edge of the reset), and recovery and removal at sign-off

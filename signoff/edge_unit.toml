@@ -1,0 +1,32 @@
+include = "signoff/edge_unit.limits.toml"
+design = "designs/edge_unit.json"
+patience = 3
+
+[files]
+synth = "build/edge_unit/results/sky130hd/edge_unit/base/1_synth.v"
+odb = "build/edge_unit/results/sky130hd/edge_unit/base/6_final.odb"
+gds = "build/edge_unit/results/sky130hd/edge_unit/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edge_unit_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edge_unit_shift.sdc"]
+
+# the partition is tested where it stands, by the top's bench
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "serdes_phy"
+lef = "views/serdes_phy/serdes_phy.lef"
+lib = { slow = "views/serdes_phy/serdes_phy_ss.lib", typical = "views/serdes_phy/serdes_phy_tt.lib", fast = "views/serdes_phy/serdes_phy_ff.lib" }
+model = ["tb/serdes_phy_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"

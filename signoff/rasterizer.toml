@@ -1,0 +1,52 @@
+include = "signoff/rasterizer.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/rasterizer/results/sky130hd/rasterizer/base/1_synth.v"
+odb = "build/rasterizer/results/sky130hd/rasterizer/base/6_final.odb"
+gds = "build/rasterizer/results/sky130hd/rasterizer/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rasterizer_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rasterizer_shift.sdc"]
+
+[[macro]]
+name = "edge_unit"
+lef = "build/edge_unit/abstract/edge_unit.lef"
+gds = "build/edge_unit/results/sky130hd/edge_unit/base/6_final.gds"
+lib = { slow = "build/edge_unit/abstract/edge_unit_slow.lib", typical = "build/edge_unit/abstract/edge_unit_typical.lib", fast = "build/edge_unit/abstract/edge_unit_fast.lib" }
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "serdes_phy"
+lef = "views/serdes_phy/serdes_phy.lef"
+lib = { slow = "views/serdes_phy/serdes_phy_ss.lib", typical = "views/serdes_phy/serdes_phy_tt.lib", fast = "views/serdes_phy/serdes_phy_ff.lib" }
+model = ["tb/serdes_phy_model.sv"]
+
+[[timing.analog_port]]
+name = ["phy_lane_p*", "phy_lane_n*"]
+reason = "the PHY's serial lanes leave the block as analog pins with no timing of their own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_phy/lock"]
+reason = "the PHY's lock status is asynchronous"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the reset port is asynchronous and enters through reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
