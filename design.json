@@ -11,21 +11,64 @@
     "rtl/top/*.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 13.333, "target_ns": 13.333}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "rasterizer_tb",
-    "files": ["tb/phy_sim_pkg.sv", "tb/rasterizer_tb.sv"],
+    "files": [
+      "tb/phy_sim_pkg.sv",
+      "tb/rasterizer_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=random"]
+    "plusargs": [
+      "+test=random",
+      "+test=packets",
+      "+test=bands",
+      "+test=wide",
+      "+test=marker",
+      "+test=ready",
+      "+test=vertical",
+      "+test=overflow",
+      "+test=lock",
+      "+test=reset",
+      "+test=survivors",
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rasterizer_model.py",
-  "macros": ["edge_unit", "sky130_sram_2kbyte_1rw1r_32x512_8", "serdes_phy"],
+  "macros": [
+    "edge_unit",
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "serdes_phy"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/rasterizer/config.mk", "sdc": ["constraints/rasterizer_func.sdc"]},
-  "goal": {"figure": "bench_issue_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rasterizer/config.mk",
+    "sdc": [
+      "constraints/rasterizer_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issue_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,676 @@
+`timescale 1ns/1ps
+
+module rasterizer_tb;
+
+  import phy_sim_pkg::*;
+
+  localparam int STREAM_LIMIT = 65536;
+  localparam int PHY_LIMIT = 65536;
+  localparam int BAND_LIMIT = 1024;
+  localparam int BAND_WORDS = 80;
+  localparam longint BAND_WORDS_LONG = 80;
+  localparam int RESET_CYCLES = 4;
+  localparam longint PROGRESS_LIMIT = 5000;
+  localparam int SETTLE_CYCLES = 120;
+  localparam longint MASK_SETTLE = 8;
+  localparam longint RUN_LIMIT = 250000;
+
+  // clock
+  real period_ns = 13.333;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // design
+  logic [63:0] s_data = '0;
+  logic s_valid = 1'b0;
+  logic s_ready;
+  logic [15:0] status;
+  logic irq;
+  logic [3:0] phy_lane_p;
+  logic [3:0] phy_lane_n;
+  logic [11:0] scan_out;
+
+  rasterizer dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_data(s_data),
+    .s_valid(s_valid),
+    .s_ready(s_ready),
+    .status(status),
+    .irq(irq),
+    .phy_lane_p(phy_lane_p),
+    .phy_lane_n(phy_lane_n),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(12'd0),
+    .scan_out(scan_out)
+  );
+
+  // case data; bit 64 or 32 marks a word that the file did not fill
+  logic [64:0] stream_words [STREAM_LIMIT];
+  logic [32:0] phy_words [PHY_LIMIT];
+  logic [32:0] band_counts [BAND_LIMIT];
+  string case_folder = "tests/cases/";
+  string case_name = "";
+  int stream_count = 0;
+  int phy_count = 0;
+  int band_total = 0;
+  int meta_words = 0;
+  int meta_phy_words = 0;
+  int meta_bands = 0;
+  int meta_status = 0;
+  int meta_unknown = 0;
+  int meta_mask = 'h7f;
+  int meta_irq = 0;
+  int meta_issues = 0;
+  int meta_passes = 0;
+  int section_first = -1;
+  int section_last = -1;
+  int section_issues = 0;
+
+  // run state
+  string test_name = "random";
+  int report_limit = 5;
+  int unsigned seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  longint last_progress = 0;
+  longint words_base = 0;
+
+  // error report
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH ERROR %0t [%s] %s", $realtime, case_name, message);
+  endfunction
+
+  // case files
+  function automatic int meta_value(string text);
+    if (text.len() > 2 && text.substr(0, 1) == "0x")
+      return text.substr(2, text.len() - 1).atohex();
+    if (text == "x")
+      return -1;
+    return text.atoi();
+  endfunction
+
+  task automatic read_meta(string name);
+    int file;
+    string line;
+    string key;
+    string text;
+    int split;
+    int issues;
+    int passes;
+    file = $fopen({case_folder, name, ".meta"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", case_folder, name, ".meta"});
+      return;
+    end
+    section_first = -1;
+    section_last = -1;
+    section_issues = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      while (line.len() > 0 && (line.getc(line.len() - 1) == 8'h0a || line.getc(line.len() - 1) == 8'h0d))
+        line = line.substr(0, line.len() - 2);
+      split = -1;
+      for (int i = 0; i < line.len(); i++)
+        if (split < 0 && line.getc(i) == "=")
+          split = i;
+      if (line.len() == 0 || line.substr(0, 1) == "//" || split < 1)
+        continue;
+      key = line.substr(0, split - 1);
+      text = line.substr(split + 1, line.len() - 1);
+      case (key)
+        "words": meta_words = meta_value(text);
+        "phy_words": meta_phy_words = meta_value(text);
+        "bands": meta_bands = meta_value(text);
+        "status": meta_status = meta_value(text);
+        "status_unknown": meta_unknown = meta_value(text);
+        "mask": meta_mask = meta_value(text);
+        "irq": meta_irq = meta_value(text);
+        "edge_issues": meta_issues = meta_value(text);
+        "passes": meta_passes = meta_value(text);
+        "section_first_band": section_first = meta_value(text);
+        "section_last_band": section_last = meta_value(text);
+        "section_edge_issues": section_issues = meta_value(text);
+        default: ;
+      endcase
+    end
+    $fclose(file);
+
+    // the files must agree with each other
+    if (meta_words != stream_count || meta_phy_words != phy_count || meta_bands != band_total)
+      fail($sformatf("meta gives %0d stream words, %0d PHY words and %0d bands, the files hold %0d, %0d and %0d",
+                     meta_words, meta_phy_words, meta_bands, stream_count, phy_count, band_total));
+    issues = 0;
+    passes = 0;
+    for (int band = 0; band < band_total; band++) begin
+      issues += int'(band_counts[band][31:16]);
+      passes += int'(band_counts[band][15:0]);
+    end
+    if (issues != meta_issues || passes != meta_passes)
+      fail($sformatf("band list gives %0d issues and %0d passes, meta %0d and %0d", issues, passes, meta_issues,
+                     meta_passes));
+  endtask
+
+  task automatic load_case(string name);
+    case_name = name;
+    for (int i = 0; i < STREAM_LIMIT; i++)
+      stream_words[i] = {1'b1, 64'd0};
+    for (int i = 0; i < PHY_LIMIT; i++)
+      phy_words[i] = {1'b1, 32'd0};
+    for (int i = 0; i < BAND_LIMIT; i++)
+      band_counts[i] = {1'b1, 32'd0};
+    $readmemh({case_folder, name, ".stream.hex"}, stream_words);
+    $readmemh({case_folder, name, ".phy.hex"}, phy_words);
+    $readmemh({case_folder, name, ".bands.hex"}, band_counts);
+    stream_count = 0;
+    while (stream_count < STREAM_LIMIT && !stream_words[stream_count][64])
+      stream_count++;
+    phy_count = 0;
+    while (phy_count < PHY_LIMIT && !phy_words[phy_count][32])
+      phy_count++;
+    band_total = 0;
+    while (band_total < BAND_LIMIT && !band_counts[band_total][32])
+      band_total++;
+    if (stream_count == 0)
+      fail("case has no stream words");
+    if (phy_count != band_total * BAND_WORDS)
+      fail($sformatf("%0d PHY words for %0d bands", phy_count, band_total));
+    read_meta(name);
+  endtask
+
+  // stream driver: a word stays on the port until it is taken
+  int stream_next = 0;
+  int presented = -1;
+  bit drive_enable = 1'b0;
+  int gap_percent = 0;
+
+  always @(negedge clk) begin
+    if (drive_enable) begin
+      if (!(s_valid && presented == stream_next)) begin
+        if (stream_next < stream_count && $urandom_range(99) >= gap_percent) begin
+          s_valid = 1'b1;
+          s_data = stream_words[stream_next][63:0];
+          presented = stream_next;
+        end else begin
+          s_valid = 1'b0;
+          presented = -1;
+        end
+      end
+    end
+  end
+
+  // reset bookkeeping: edges seen with rst_n low, and since it rose
+  int edges_low = 0;
+  int edges_high = 1000;
+  bit reset_seen = 1'b0;
+  longint accept_cycle = 0;
+  realtime quiet_from = 0;
+  bit phy_quiet = 1'b0;
+
+  function automatic bit in_reset_window();
+    return (!rst_n && edges_low >= 2) || (rst_n && reset_seen && edges_high < 3);
+  endfunction
+
+  // stream decode, as the ingest sees it
+  int mask_tracked = 'h7f;
+  longint mask_cycle = 0;
+  bit stripe_open = 1'b0;
+  int stripe_bands = 1;
+  int last_band = 0;
+
+  int record_issues_total = 0;
+
+  function automatic int record_band(logic [63:0] word);
+    int band;
+    band = last_band + (((int'(word[62:49]) >> 6) - last_band) & 32'hff);
+    return band;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // transfers
+    if (s_valid && s_ready) begin
+      if (in_reset_window())
+        fail($sformatf("stream word taken at a rising edge during reset (%0d edges low, %0d edges after the rise)", edges_low, edges_high));
+      if (drive_enable && stream_next < stream_count) begin
+        if (s_data !== stream_words[stream_next][63:0])
+          fail("testbench: the port holds a word other than the next one");
+        if (stream_next == 0)
+          accept_cycle = cycle;
+        decode_word(s_data);
+        stream_next++;
+        last_progress = cycle;
+      end
+    end
+
+    // reset edges
+    if (!rst_n) begin
+      edges_low++;
+      edges_high = 0;
+      reset_seen = 1'b1;
+      if (edges_low == 2) begin
+        quiet_from = $realtime;
+        phy_quiet = 1'b1;
+      end
+    end else if (edges_high < 1000) begin
+      edges_high++;
+      if (edges_high == 3)
+        phy_quiet = 1'b0;
+    end
+  end
+
+  task automatic decode_word(logic [63:0] word);
+    int band;
+    int issues;
+    if (word[63]) begin
+      case (word[62:59])
+        4'd0: begin
+          if (!stripe_open) begin
+            stripe_open = 1'b1;
+            stripe_bands = (word[15:0] == 0) ? 1 : int'(word[15:0]);
+            last_band = 0;
+          end
+        end
+        4'd1: stripe_open = 1'b0;
+        4'd2: if (stripe_open && int'(word[15:0]) >= last_band) last_band = int'(word[15:0]);
+        4'd5: begin
+          mask_tracked = int'(word[7:0]);
+          mask_cycle = cycle;
+        end
+        default: ;
+      endcase
+    end else if (stripe_open && word[48:41] != 0) begin
+      band = record_band(word);
+      if (band < stripe_bands) begin
+        last_band = band;
+
+        // bands that the record is issued in, its own and those it survives into
+        issues = ((int'(word[54:49]) + int'(word[48:41]) - 1) >> 6) + 1;
+        record_issues_total += (band + issues > stripe_bands) ? stripe_bands - band : issues;
+      end
+    end
+  endtask
+
+  // PHY words against the case
+  int phy_index = 0;
+  int mismatches = 0;
+  realtime band_first_time [BAND_LIMIT];
+
+  always @(negedge clk) begin
+    logic [31:0] word;
+    realtime taken;
+    while (received.size() > 0) begin
+      word = received.pop_front();
+      taken = received_time.pop_front();
+      last_progress = cycle;
+      // before the first reset has acted the PHY may take anything
+      if (case_name == "" && !(phy_quiet && taken > quiet_from))
+        continue;
+      if (phy_quiet && taken > quiet_from) begin
+        fail($sformatf("PHY valid high at %0t during reset (word %08h)", taken, word));
+      end else if (phy_index >= phy_count) begin
+        mismatches++;
+        if (mismatches <= report_limit)
+          fail($sformatf("PHY word %0d beyond the %0d expected: got %08h", phy_index, phy_count, word));
+        phy_index++;
+      end else begin
+        if (phy_index % BAND_WORDS == 0 && phy_index / BAND_WORDS < BAND_LIMIT)
+          band_first_time[phy_index / BAND_WORDS] = taken;
+        if (word !== phy_words[phy_index][31:0]) begin
+          mismatches++;
+          if (mismatches <= report_limit)
+            fail($sformatf("PHY word %0d (band %0d row %0d word %0d): expected %08h, got %08h", phy_index,
+                           phy_index / BAND_WORDS, (phy_index % BAND_WORDS) / 20, phy_index % 20,
+                           phy_words[phy_index][31:0], word));
+        end
+        phy_index++;
+      end
+    end
+  end
+
+  // outputs in and after reset, and the interrupt against status and mask
+  logic [15:0] status_before = '0;
+  bit status_known = 1'b0;
+
+  always @(negedge clk) begin
+    if (in_reset_window()) begin
+      if (s_ready !== 1'b0)
+        fail($sformatf("s_ready high during reset (%0d edges low, %0d edges after the rise)", edges_low, edges_high));
+      if (irq !== 1'b0)
+        fail("irq high during reset");
+      if (status[13:0] !== 14'd0 || status[15] !== 1'b0)
+        fail($sformatf("status %04h during reset", status));
+      mask_tracked = 'h7f;
+      status_known = 1'b0;
+    end else if (rst_n && edges_high >= 4) begin
+      if (status_known && cycle - mask_cycle > MASK_SETTLE && irq !== |(status_before[7:0] & mask_tracked[7:0]))
+        fail($sformatf("irq %b with status %02h and mask %02h one cycle before", irq, status_before[7:0], mask_tracked));
+      if (status[13:8] !== 6'd0)
+        fail($sformatf("status bits 13:8 read %02h", status[13:8]));
+      status_before = status;
+      status_known = 1'b1;
+    end
+  end
+
+  // reset at the specified minimum length, at a random phase, with the next case's first word
+  // on the port from the first cycle after the rise
+  task automatic start_case(string name);
+    realtime phase;
+    @(posedge clk);
+    phase = period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0);
+    #(phase);
+    rst_n = 1'b0;
+    drive_enable = 1'b0;
+    s_valid = 1'b1;
+    s_data = {1'b0, 63'($urandom()) << 32 | 63'($urandom())};
+    edges_low = 0;
+    repeat (RESET_CYCLES - 1) @(posedge clk);
+    @(negedge clk);
+    load_case(name);
+    phy_index = 0;
+    mismatches = 0;
+    stream_next = 0;
+    presented = 0;
+    stripe_open = 1'b0;
+    last_band = 0;
+    mask_tracked = 'h7f;
+    record_issues_total = 0;
+    clear_counters();
+    words_base = words_taken;
+    @(posedge clk);
+    #(phase);
+    rst_n = 1'b1;
+    s_valid = 1'b1;
+    s_data = stream_words[0][63:0];
+    drive_enable = 1'b1;
+    last_progress = cycle;
+
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    if (s_ready !== 1'b1)
+      fail("s_ready not high after the third rising edge after reset");
+    @(negedge clk);
+    if (stream_next != 1)
+      fail("first word not taken at the fourth rising edge after reset");
+  endtask
+
+  // completion: every word sent and compared, then status and interrupt
+  task automatic finish_case(int extra_status);
+    int expected;
+    int known;
+    while ((stream_next < stream_count || phy_index < phy_count) && cycle - last_progress < PROGRESS_LIMIT)
+      @(negedge clk);
+    if (stream_next < stream_count)
+      fail($sformatf("watchdog: stream stopped at word %0d of %0d (s_ready low for %0d cycles)", stream_next, stream_count, PROGRESS_LIMIT));
+    if (phy_index < phy_count)
+      fail($sformatf("watchdog: %0d of %0d PHY words arrived, none for %0d cycles", phy_index, phy_count, PROGRESS_LIMIT));
+    repeat (SETTLE_CYCLES) @(negedge clk);
+
+    if (mismatches > 0)
+      fail($sformatf("%0d of %0d PHY words wrong or extra", mismatches, phy_count));
+    if (status[15] !== stripe_open)
+      fail($sformatf("busy reads %b at the end with the stripe %s", status[15], stripe_open ? "open" : "closed"));
+    if (status[14] !== lock_level)
+      fail($sformatf("status lock reads %b with the pin at %b", status[14], lock_level));
+    expected = meta_status | extra_status;
+    known = ~meta_unknown & 'hff;
+    if ((int'(status[7:0]) & known) != (expected & known))
+      fail($sformatf("status[7:0] reads %02h, expected %02h (bits %02h known)", status[7:0], expected & known, known));
+    if (mask_tracked != meta_mask)
+      fail($sformatf("testbench: mask %02h from the stream, meta gives %02h", mask_tracked, meta_mask));
+    if (irq !== |(expected & known & meta_mask) && (meta_unknown & meta_mask) == 0)
+      fail($sformatf("irq reads %b, expected %b", irq, |(expected & meta_mask)));
+    if (extra_status == 0 && meta_irq >= 0 && irq !== meta_irq[0])
+      fail($sformatf("irq reads %b, the case gives %0d", irq, meta_irq));
+    if (overflows > 0)
+      fail($sformatf("the PHY model reported %0d overflows", overflows));
+    if (most_words_after_fall > 5)
+      fail($sformatf("%0d words followed a fall of ready", most_words_after_fall));
+    if (meta_unknown == 0 && record_issues_total != meta_issues && (meta_status & 1) == 0)
+      fail($sformatf("testbench: records give %0d band issues, meta %0d", record_issues_total, meta_issues));
+    $display("case %s: %0d stream words, %0d of %0d PHY words matched, status %04h, irq %b, ready fell %0d times (at most %0d words after), cycle %0d",
+             case_name, stream_next, phy_count - mismatches, phy_count, status, irq, ready_falls,
+             most_words_after_fall, cycle);
+  endtask
+
+  // stop rule: stall the PHY drain so that ready falls at every word offset of a band
+
+  // offset of the word at which ready would fall if the drain stopped now and words kept coming
+  localparam longint FALL_FILL = FIFO_DEPTH - SPACE_LOW - 1;
+
+  function automatic int next_fall_offset();
+    return int'((words_taken - words_base + FALL_FILL - longint'(fifo_words)) % BAND_WORDS_LONG);
+  endfunction
+
+  task automatic ready_sweep();
+    bit covered [BAND_WORDS];
+    int count;
+    int target;
+    int offset;
+    int falls;
+    string line;
+    longint wait_start;
+    for (int i = 0; i < BAND_WORDS; i++)
+      covered[i] = 1'b0;
+    count = 0;
+    target = 0;
+    while (count < BAND_WORDS && phy_index < phy_count - 2 * BAND_WORDS && cycle - last_progress < PROGRESS_LIMIT) begin
+      @(negedge clk);
+      if (next_fall_offset() != target)
+        continue;
+      falls = ready_falls;
+      stall = 1'b1;
+      wait_start = cycle;
+      while (ready_falls == falls && cycle - wait_start < 100)
+        @(negedge clk);
+      if (ready_falls != falls) begin
+        offset = int'((words_at_last_fall - words_base - 1) % BAND_WORDS_LONG);
+        if (!covered[offset]) begin
+          covered[offset] = 1'b1;
+          count++;
+        end
+      end
+      repeat (12) @(negedge clk);
+      stall = 1'b0;
+      repeat (20) @(negedge clk);
+      target = (next_fall_offset() + 2) % BAND_WORDS;
+      while (covered[target] && count < BAND_WORDS)
+        target = (target + 1) % BAND_WORDS;
+    end
+    $display("ready fell at %0d of %0d offsets within a band, at most %0d words after a fall", count, BAND_WORDS,
+             most_words_after_fall);
+    line = "words after each fall of ready:";
+    for (int words = 0; words <= 6; words++) begin
+      falls = 0;
+      foreach (after_fall_counts[i])
+        if (after_fall_counts[i] == words || (words == 6 && after_fall_counts[i] > 6))
+          falls++;
+      line = {line, $sformatf(" %0d in %0d falls,", words, falls)};
+    end
+    $display("%s", line.substr(0, line.len() - 2));
+    if (count < BAND_WORDS)
+      fail($sformatf("ready fell at only %0d of %0d band offsets", count, BAND_WORDS));
+  endtask
+
+  // lock loss in mid-band: reads stop, words already read still leave
+  task automatic lock_drops(int drops);
+    longint taken_at_fall;
+    int low_cycles;
+    for (int k = 0; k < drops; k++) begin
+      while ((phy_index < (k + 1) * phy_count / (drops + 2) || phy_index % BAND_WORDS < 20)
+             && cycle - last_progress < PROGRESS_LIMIT)
+        @(negedge clk);
+      #($urandom_range(1, 9));
+      lock_level = 1'b0;
+      taken_at_fall = words_taken;
+      low_cycles = $urandom_range(40, 300);
+      repeat (6) @(negedge clk);
+      if (status[14] !== 1'b0)
+        fail("status lock still high 6 cycles after lock fell");
+      if (status[6] !== 1'b1)
+        fail("lock_lost not set 6 cycles after lock fell");
+      repeat (low_cycles - 6) @(negedge clk);
+      if (words_taken - taken_at_fall > 7)
+        fail($sformatf("%0d words reached the PHY while lock was low (at most 2 in the synchronizer and 5 read)",
+                       words_taken - taken_at_fall));
+      $display("lock low for %0d cycles from PHY word %0d: %0d words followed", low_cycles, taken_at_fall - words_base,
+               words_taken - taken_at_fall);
+      #($urandom_range(1, 9));
+      lock_level = 1'b1;
+      repeat (6) @(negedge clk);
+      if (status[14] !== 1'b1)
+        fail("status lock still low 6 cycles after lock rose");
+    end
+  endtask
+
+  // random drain stalls
+  bit random_stalls = 1'b0;
+
+  always @(negedge clk) begin
+    if (random_stalls && $urandom_range(99) < 3)
+      stall = ~stall;
+  end
+
+  // workload figure
+  //
+  // The issue rate is taken from the PHY side. When every band of the section holds more than 80
+  // edge issues, the table sets the pace and the PHY empties the row buffer before the next band is
+  // finished, so each band reaches the PHY a fixed time after its band end. The time between the
+  // first words of the section's first and last bands is therefore the time the table took to issue
+  // the bands after the first, whose issue counts the case gives band by band. The stream port is not
+  // used: records enter the bucket hundreds of entries before they are issued, and the port also
+  // stalls for marker writes, so its acceptance rate only approaches the issue rate.
+  task automatic report_workload();
+    longint issues;
+    real cycles;
+    if (section_first < 0 || section_last <= section_first) begin
+      fail("workload case has no busy section");
+      return;
+    end
+    issues = 0;
+    for (int band = section_first + 1; band <= section_last; band++)
+      issues += longint'(band_counts[band][31:16]);
+    cycles = (band_first_time[section_last] - band_first_time[section_first]) / period_ns;
+    if (issues + longint'(band_counts[section_first][31:16]) != longint'(section_issues))
+      fail("workload: the band list and meta disagree on the section's issues");
+    $display("workload: bands %0d to %0d hold %0d edge issues, issued in %0.0f cycles", section_first + 1,
+             section_last, issues, cycles);
+    $display("FIGURE issue_rate_pct %0.1f", 100.0 * real'(issues) / cycles);
+  endtask
+
+  // runs
+  initial begin
+    string names[$];
+    int cut;
+    $timeformat(-9, 1, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("report=%d", report_limit));
+    void'($urandom(seed));
+
+    case (test_name)
+      "random": names = '{"random", "random"};
+      "packets": names = '{"packets"};
+      "bands": names = '{"bands"};
+      "wide": names = '{"wide"};
+      "marker": names = '{"marker"};
+      "ready": names = '{"bands"};
+      "vertical": names = '{"vertical"};
+      "overflow": names = '{"overflow", "saturation"};
+      "lock": names = '{"random"};
+      "reset": names = '{"random", "survivors", "vertical", "wide"};
+      "survivors": names = '{"survivors"};
+      "workload": names = '{"workload"};
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+    begin
+      string single;
+      if ($value$plusargs("case=%s", single))
+        names = '{single};
+    end
+    $display("test %s, seed %0d, clock %0.3f ns, cases from %s", test_name, seed, period_ns, case_folder);
+
+    for (int i = 0; i < names.size(); i++) begin
+      gap_percent = 0;
+      drain_period = 1;
+      stall = 1'b0;
+      random_stalls = 1'b0;
+      lock_level = 1'b1;
+      start_case(names[i]);
+      case (test_name)
+        "random": begin
+          if (i == 1) begin
+            gap_percent = 30;
+            drain_period = 2;
+            random_stalls = 1'b1;
+          end
+          finish_case(0);
+        end
+        "ready": begin
+          ready_sweep();
+          drain_period = 1;
+          finish_case(0);
+        end
+        "lock": begin
+          lock_drops(3);
+          finish_case(1 << 6);
+        end
+        "reset": begin
+          if (i % 2 == 0) begin
+            // cut in mid-traffic: the words that arrived so far must be a prefix of the case
+            gap_percent = 20;
+            if (i == 0) begin
+              cut = $urandom_range(BAND_WORDS / 2, phy_count / 2);
+              while (phy_index < cut && cycle - last_progress < PROGRESS_LIMIT)
+                @(negedge clk);
+            end else begin
+              cut = $urandom_range(stream_count / 4, 3 * stream_count / 4);
+              while (stream_next < cut && cycle - last_progress < PROGRESS_LIMIT)
+                @(negedge clk);
+            end
+            repeat ($urandom_range(0, 60)) @(negedge clk);
+            if (mismatches > 0)
+              fail($sformatf("%0d PHY words wrong before the reset", mismatches));
+            $display("case %s cut by reset after %0d stream words and %0d PHY words", case_name, stream_next, phy_index);
+          end else begin
+            finish_case(0);
+          end
+        end
+        "workload": begin
+          finish_case(0);
+          report_workload();
+        end
+        default: finish_case(0);
+      endcase
+    end
+
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(period_ns * real'(RUN_LIMIT));
+    $display("BENCH FAIL watchdog: %0d cycles", RUN_LIMIT);
+    $finish;
+  end
+
+endmodule
