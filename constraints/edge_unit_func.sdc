@@ -40,9 +40,9 @@ set_input_delay {*}$outside -max 7.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # row number
-# the top ties row to the instance's number, so it is timed from the clock's mean edge with no
-# outside delay, which needs no exception
-set_input_delay {*}$outside 0.0 [get_ports {row[*]}]
+# the top ties row to the instance's number, so the budget is that of the broadcast bus beside it
+set_input_delay {*}$outside -max 6.0 [get_ports {row[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {row[*]}]
 
 # gray rows and saturation, east side
 set finished [get_ports {gray_valid gray_data[*] saturated}]
@@ -50,7 +50,9 @@ set_output_delay {*}$outside -max 6.0 $finished
 set_output_delay {*}$outside -min 0.0 $finished
 
 # scan, south side
-# in func the tester leaves scan_in still and reads nothing on scan_out, so both are timed from the
-# clock's mean edge with no outside delay, which their short paths meet without an exception
-set_input_delay {*}$outside 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside 0.0 [get_ports {scan_out[*]}]
+# in func the tester leaves scan_in still and reads nothing on scan_out, so both keep the
+# half-period budgets of a slow outside path
+set_input_delay {*}$outside -max 6.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 6.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -41,9 +41,9 @@ set_input_delay {*}$outside -max 15.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # row number
-# the top ties row to the instance's number, so it is timed from the clock's mean edge with no
-# outside delay, which needs no exception
-set_input_delay {*}$outside 0.0 [get_ports {row[*]}]
+# the top ties row to the instance's number, so the budget is that of the broadcast bus beside it
+set_input_delay {*}$outside -max 6.0 [get_ports {row[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {row[*]}]
 
 # gray rows and saturation, east side
 set finished [get_ports {gray_valid gray_data[*] saturated}]

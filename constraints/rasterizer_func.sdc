@@ -28,6 +28,9 @@ set_timing_derate -late 1.05 -net_delay
 # the SRAMs have a typical view only, so they take twice the derate
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+# the PHY's timing is fixed by its team's figures, so it takes the same derate as a typical-only view
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */serdes_phy]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */serdes_phy]
 
 set outside [at_mean_arrival clk]
 
@@ -53,19 +56,19 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # serializer PHY, east edge
-# lock has no arc in the PHY's view and changes at any time. The clock only gives the pin an arrival
-# for the bound below.
-set_input_delay 0.0 -clock clk [get_pins u_phy/lock]
+# lock has no arc in the PHY's view and changes at any time, so it is bounded from the pin
 # the bound replaces the setup check and keeps the net to sync_2ff short, so the synchronized lock
 # lags by at most three cycles
-set_max_delay 5.0 -ignore_clock_latency -through [get_pins u_phy/lock]
+set_max_delay 5.0 -ignore_clock_latency -from [get_pins u_phy/lock]
 # lock changes at any time, so the first stage's hold check has no meaning
-set_false_path -hold -through [get_pins u_phy/lock]
+set_false_path -hold -from [get_pins u_phy/lock]
 # phy_lane_p and phy_lane_n are the PHY's analog lanes wired straight to the ports (an analog port in
 # the sign-off configuration), so they get no output delay
 
 # scan, south edge
-# in func the tester leaves scan_in still and reads nothing on scan_out, so both are timed from the
-# clock's mean edge with no outside delay, which their short paths meet without an exception
-set_input_delay {*}$outside 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside 0.0 [get_ports {scan_out[*]}]
+# in func the tester leaves scan_in still and reads nothing on scan_out, so both keep the
+# half-period budgets of a slow outside path
+set_input_delay {*}$outside -max 6.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 6.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

@@ -50,3 +50,51 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ports that the specification leaves to the project
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "s_data*"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "s_valid"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "s_ready"
+modes = ["shift"]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name = "status*"
+modes = ["shift"]
+output_ns = [0.0, 6.7]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 6.7]
