@@ -14,10 +14,10 @@ module coverage_lane #(
   input  logic [4:0]        dose,
   input  logic              direction,
   input  logic [8:0]        dose_height,
-  input  logic [12:0]       previous_level,
-  output logic [12:0]       level,
-  output logic [12:0]       delta,
-  output logic [12:0]       remainder
+  input  logic [8:0]        previous_level,
+  output logic [8:0]        level,
+  output logic [9:0]        delta,
+  output logic [9:0]        remainder
 );
 
   localparam logic signed [9:0] POSITION = 10'(INDEX);
@@ -73,24 +73,25 @@ module coverage_lane #(
     end
   end
 
-  // dose weighting, rounded once
-  logic [25:0] weighted;
+  // dose weighting, rounded once; within the clipping rule a level is at most 31 * 16 = 496,
+  // so 9 bits are kept and every delta fits in 10
+  logic [21:0] weighted;
 
-  assign weighted = area_q * {21'd0, dose} + 26'd4096;
+  assign weighted = 22'(area_q * {21'd0, dose}) + 22'd4096;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= '0;
     end else begin
-      level <= weighted[25:13];
+      level <= weighted[21:13];
     end
   end
 
   // signed deltas
-  assign delta = direction ? previous_level - level : level - previous_level;
+  assign delta = direction ? {1'b0, previous_level} - {1'b0, level} : {1'b0, level} - {1'b0, previous_level};
 
   if (INDEX == LANES - 1) begin : g_remainder
-    assign remainder = direction ? level - {4'd0, dose_height} : {4'd0, dose_height} - level;
+    assign remainder = direction ? {1'b0, level} - {1'b0, dose_height} : {1'b0, dose_height} - {1'b0, level};
   end else begin : g_no_remainder
     assign remainder = '0;
   end

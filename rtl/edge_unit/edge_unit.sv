@@ -128,12 +128,12 @@ module edge_unit #(
   end
 
   // coverage lanes; lane -1 evaluates the pixel before the window
-  logic [12:0]       level [-1:LANES-1];
-  logic [LANES:0][12:0] delta;
+  logic [8:0]        level [-1:LANES-1];
+  logic [LANES:0][9:0] delta;
 
   for (genvar k = -1; k < LANES; k++) begin : g_lane
-    logic [12:0] lane_delta;
-    logic [12:0] lane_remainder;
+    logic [9:0] lane_delta;
+    logic [9:0] lane_remainder;
 
     coverage_lane #(
       .LANES(LANES),
@@ -151,7 +151,7 @@ module edge_unit #(
       .dose(area_dose),
       .direction(level_direction),
       .dose_height(level_dose_height),
-      .previous_level(k < 0 ? 13'd0 : level[k < 0 ? -1 : k - 1]),
+      .previous_level(k < 0 ? 9'd0 : level[k < 0 ? -1 : k - 1]),
       .level(level[k]),
       .delta(lane_delta),
       .remainder(lane_remainder)

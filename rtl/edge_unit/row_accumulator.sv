@@ -4,7 +4,7 @@ module row_accumulator #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
-  input  logic [LANES:0][12:0] delta,
+  input  logic [LANES:0][9:0]  delta,
   input  logic signed [9:0]    reach,
   input  logic [6:0]           window,
   input  logic                 edge_write,
@@ -30,7 +30,7 @@ module row_accumulator #(
   end
 
   // rotate lane j onto slot (window + j) mod 16
-  logic [SLOTS-1:0][12:0] rotated_delta;
+  logic [SLOTS-1:0][9:0]  rotated_delta;
   logic [SLOTS-1:0]       rotated_enable;
 
   always_comb begin
@@ -39,7 +39,7 @@ module row_accumulator #(
     rotated_enable = lane_enable;
     for (int b = 0; b < 4; b++) begin
       if (window[b]) begin
-        rotated_delta = {rotated_delta, rotated_delta} >> (13 * (SLOTS - (1 << b)));
+        rotated_delta = {rotated_delta, rotated_delta} >> (10 * (SLOTS - (1 << b)));
         rotated_enable = {rotated_enable, rotated_enable} >> (SLOTS - (1 << b));
       end
     end
@@ -61,7 +61,7 @@ module row_accumulator #(
     end
   end
 
-  logic [SLOTS-1:0][12:0] slot_delta;
+  logic [SLOTS-1:0][9:0]  slot_delta;
   logic [SLOTS-1:0]       slot_enable;
   logic [SLOTS-1:0][2:0]  slot_group;
   logic                   slot_band_end;
@@ -140,7 +140,7 @@ module row_accumulator #(
 
   // accumulate into the active bank
   for (genvar i = 0; i < SLOTS; i++) begin : g_sum
-    assign slot_sum[i] = (active ? view[1][i] : view[0][i]) + slot_delta[i];
+    assign slot_sum[i] = (active ? view[1][i] : view[0][i]) + {{3{slot_delta[i][9]}}, slot_delta[i]};
   end
 
   // finish reads two pixels of the other bank
