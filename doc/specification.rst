@@ -765,67 +765,94 @@ check failed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 12 18 56 14
 
    * - Run
      - Cases
      - Traffic and what it covers
+     - Review finding
    * - ``random``
      - ``random``
      - random closed figures over three stripes with new configuration
        between them, a figure inside one row of its band and shallow
-       figures of several passes: row arithmetic, merge, every row of every
+       figures of several passes, then the same with gaps on the stream and
+       drain stalls at the PHY: row arithmetic, merge, every row of every
        partition
+     - S1
    * - ``packets``
      - ``packets``
      - every packet kind at the start, middle and end of a stripe and
        outside one, then a stripe of 500 bands whose last record is in band
        100: held and accepted packets, every ingest error, drain
+     - R1
    * - ``bands``
-     - ``bands``
-     - empty and one-edge bands back to back from an empty row buffer:
-       minimum band interval, row-buffer credits, gray output rate
+     - ``bands``, ``full``
+     - empty and one-edge bands back to back from an empty row buffer, then
+       a stripe one band longer than the row buffer with the PHY stopped
+       until its last band waits for a slot: minimum band interval,
+       row-buffer credits, gray output rate
+     - R2
    * - ``wide``
      - ``wide``
      - edges across all 128 pixels, the largest valid slopes, 1/16 row over
        64 pixels, and the shallow edge whose intercept at the next band's top
        is 64 pixels: pass counting, ``bc_pass`` width, survivor advance
+     - R3, R4, S2
    * - ``marker``
      - ``marker``
      - a stripe over 1024 rows long with a wider empty stretch behind a band
        marker, and a late marker: band unwrap
+     - R5
    * - ``vertical``
      - ``vertical``
      - vertical edges, edges crossing exactly ``LANES`` pixels every cycle,
        closed figures at many slopes, eight overlapping full-dose figures:
        remainder adder, residue-free figures, coverage limit
+     - R7
    * - ``survivors``
      - ``survivors``
      - alternating one-edge bands whose edges continue, bands leaving one and
        two survivors: table reads at a band switch
+     - R12
    * - ``overflow``
      - ``overflow``, ``saturation``
      - 256 and then 300 survivors of one band, and eight, nine and
        eight-and-a-bit overlapping figures and a reversed figure: table
        capacity, wrapping, ``table_overflow`` and ``saturated``
+     -
    * - ``workload``
      - ``workload``
      - bands of more than 80 one-pass edges, with ``FIGURE issue_rate_pct``
-       printed for that section: issue rate of at least 95, activity for
-       power
+       printed for the longest run of them, then busy bands of short edges
+       fed by the stream whose last edges continue: issue rate of at least
+       95, at most two idle cycles at every switch between busy bands,
+       activity for power
+     - R12
    * - ``ready``
      - ``bands``
      - ``ready`` falling at every offset within a band: at most five words
        after the fall, no word lost or repeated
+     - R6
    * - ``lock``
      - ``random``
      - ``lock`` falling in mid-band: reads stop, no word lost, ``lock_lost``
+     -
    * - ``reset``
      - several
      - reset of 4 cycles in mid-traffic and from a random state, an access in
-       the first cycle after reset, then a case from the start: reset
-       outcome, ``valid`` low from the first edge of the reset, ``s_ready``
-       at the third edge
+       the first cycle after reset, then a case from the start, and a last
+       case with ``scan_mode`` high, where the port reset acts at once:
+       reset outcome, ``s_ready`` and ``valid`` low from the second edge
+       after ``rst_n`` falls, ``s_ready`` high at the third edge after it
+       rises
+     - S3
+
+In every run the testbench also checks ``irq`` against the status and the
+mask in every cycle, and that ``stripe_done`` rises with the last word of a
+stripe and at no other time. The issue rate is measured at the PHY. In a run
+of bands of more than 80 edge issues each band reaches the PHY a fixed time
+after its band end, so the time between the first words of two bands is the
+time that the table took for the second of them.
 
 The ``wide`` case is also simulated with ``LANES`` at 6 and at 10, in a copy
 of ``raster_pkg`` and against cases generated for that lane count, because

@@ -14,6 +14,7 @@ module rasterizer_tb;
   localparam int SETTLE_CYCLES = 120;
   localparam longint MASK_SETTLE = 8;
   localparam longint RUN_LIMIT = 250000;
+  localparam int FULL_STALL = 2400;
 
   // clock
   real period_ns = 13.333;
@@ -34,6 +35,7 @@ module rasterizer_tb;
   logic [3:0] phy_lane_p;
   logic [3:0] phy_lane_n;
   logic [11:0] scan_out;
+  logic scan_mode = 1'b0;
 
   rasterizer dut (
     .clk(clk),
@@ -46,7 +48,7 @@ module rasterizer_tb;
     .phy_lane_p(phy_lane_p),
     .phy_lane_n(phy_lane_n),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(12'd0),
     .scan_out(scan_out)
   );
@@ -216,7 +218,7 @@ module rasterizer_tb;
   bit phy_quiet = 1'b0;
 
   function automatic bit in_reset_window();
-    return (!rst_n && edges_low >= 2) || (rst_n && reset_seen && edges_high < 3);
+    return (!rst_n && edges_low >= 2) || (!scan_mode && rst_n && reset_seen && edges_high < 3);
   endfunction
 
   // stream decode, as the ingest sees it
@@ -227,6 +229,11 @@ module rasterizer_tb;
   int last_band = 0;
 
   int record_issues_total = 0;
+
+  // PHY word count at the end of each stripe opened so far
+  int stripe_ends[$];
+  int stripe_words = 0;
+  longint done_clear_cycle = -1000;
 
   function automatic int record_band(logic [63:0] word);
     int band;
@@ -278,6 +285,8 @@ module rasterizer_tb;
             stripe_open = 1'b1;
             stripe_bands = (word[15:0] == 0) ? 1 : int'(word[15:0]);
             last_band = 0;
+            stripe_words += stripe_bands * BAND_WORDS;
+            stripe_ends.push_back(stripe_words);
           end
         end
         4'd1: stripe_open = 1'b0;
@@ -286,6 +295,7 @@ module rasterizer_tb;
           mask_tracked = int'(word[7:0]);
           mask_cycle = cycle;
         end
+        4'd6: if (word[7]) done_clear_cycle = cycle;
         default: ;
       endcase
     end else if (stripe_open && word[48:41] != 0) begin
@@ -304,6 +314,7 @@ module rasterizer_tb;
   int phy_index = 0;
   int mismatches = 0;
   realtime band_first_time [BAND_LIMIT];
+  realtime band_last_time [BAND_LIMIT];
 
   always @(negedge clk) begin
     logic [31:0] word;
@@ -325,6 +336,8 @@ module rasterizer_tb;
       end else begin
         if (phy_index % BAND_WORDS == 0 && phy_index / BAND_WORDS < BAND_LIMIT)
           band_first_time[phy_index / BAND_WORDS] = taken;
+        if (phy_index % BAND_WORDS == BAND_WORDS - 1 && phy_index / BAND_WORDS < BAND_LIMIT)
+          band_last_time[phy_index / BAND_WORDS] = taken;
         if (word !== phy_words[phy_index][31:0]) begin
           mismatches++;
           if (mismatches <= report_limit)
@@ -335,7 +348,49 @@ module rasterizer_tb;
         phy_index++;
       end
     end
+    check_stripe_done();
   end
+
+  // stripe_done rises with the last word of a stripe, at the earliest in the cycle in which that word is on
+  // the PHY pins (one edge before the PHY takes it), and is set within DONE_LATENCY cycles after
+  localparam longint DONE_LATENCY = 8;
+  int stripe_end_next = 0;
+  longint stripe_end_cycle = -1000;
+  longint done_rise_cycle = -1;
+  bit done_before = 1'b0;
+  bit done_pending = 1'b0;
+
+  function automatic void check_stripe_done();
+    while (stripe_end_next < stripe_ends.size() && phy_index >= stripe_ends[stripe_end_next]) begin
+      if (done_rise_cycle >= 0 && cycle - done_rise_cycle > 1)
+        fail($sformatf("stripe_done rose %0d cycles before the stripe's last word reached the PHY",
+                       cycle - done_rise_cycle));
+      done_rise_cycle = -1;
+      stripe_end_next++;
+      stripe_end_cycle = cycle;
+      done_pending = 1'b1;
+    end
+    if (!rst_n || in_reset_window() || case_name == "") begin
+      done_before = 1'b0;
+      done_pending = 1'b0;
+      done_rise_cycle = -1;
+      return;
+    end
+    if (status[7] === 1'b1 && !done_before && cycle - stripe_end_cycle > DONE_LATENCY) begin
+      if (stripe_end_next < stripe_ends.size() && phy_index + 1 == stripe_ends[stripe_end_next])
+        done_rise_cycle = cycle;
+      else
+        fail($sformatf("stripe_done rose at PHY word %0d, %0d cycles after the last stripe end at the PHY", phy_index,
+                       cycle - stripe_end_cycle));
+    end
+    if (done_pending && cycle - stripe_end_cycle >= DONE_LATENCY) begin
+      if (status[7] !== 1'b1 && done_clear_cycle < stripe_end_cycle - DONE_LATENCY)
+        fail($sformatf("stripe_done not set %0d cycles after the stripe's last word (PHY word %0d)", DONE_LATENCY,
+                       stripe_ends[stripe_end_next - 1]));
+      done_pending = 1'b0;
+    end
+    done_before = status[7] === 1'b1;
+  endfunction
 
   // outputs in and after reset, and the interrupt against status and mask
   logic [15:0] status_before = '0;
@@ -363,16 +418,24 @@ module rasterizer_tb;
 
   // reset at the specified minimum length, at a random phase, with the next case's first word
   // on the port from the first cycle after the rise
-  task automatic start_case(string name);
+  task automatic start_case(string name, bit scan = 1'b0);
     realtime phase;
     @(posedge clk);
     phase = period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0);
     #(phase);
+    scan_mode = scan;
     rst_n = 1'b0;
     drive_enable = 1'b0;
     s_valid = 1'b1;
     s_data = {1'b0, 63'($urandom()) << 32 | 63'($urandom())};
     edges_low = 0;
+
+    // with scan_mode high the port reset acts at once, without a clock edge
+    if (scan) begin
+      #(period_ns / 20.0);
+      if (s_ready !== 1'b0 || status !== 16'd0 || irq !== 1'b0)
+        fail($sformatf("scan_mode reset: s_ready %b, status %04h, irq %b before the next edge", s_ready, status, irq));
+    end
     repeat (RESET_CYCLES - 1) @(posedge clk);
     @(negedge clk);
     load_case(name);
@@ -384,6 +447,11 @@ module rasterizer_tb;
     last_band = 0;
     mask_tracked = 'h7f;
     record_issues_total = 0;
+    stripe_ends.delete();
+    stripe_words = 0;
+    stripe_end_next = 0;
+    stripe_end_cycle = -1000;
+    done_clear_cycle = -1000;
     clear_counters();
     words_base = words_taken;
     @(posedge clk);
@@ -396,10 +464,10 @@ module rasterizer_tb;
 
     repeat (3) @(posedge clk);
     @(negedge clk);
-    if (s_ready !== 1'b1)
+    if (!scan && s_ready !== 1'b1)
       fail("s_ready not high after the third rising edge after reset");
     @(negedge clk);
-    if (stream_next != 1)
+    if (!scan && stream_next != 1)
       fail("first word not taken at the fourth rising edge after reset");
   endtask
 
@@ -542,16 +610,21 @@ module rasterizer_tb;
 
   // workload figure
   //
-  // The issue rate is taken from the PHY side. When every band of the section holds more than 80
-  // edge issues, the table sets the pace and the PHY empties the row buffer before the next band is
-  // finished, so each band reaches the PHY a fixed time after its band end. The time between the
-  // first words of the section's first and last bands is therefore the time the table took to issue
-  // the bands after the first, whose issue counts the case gives band by band. The stream port is not
-  // used: records enter the bucket hundreds of entries before they are issued, and the port also
-  // stalls for marker writes, so its acceptance rate only approaches the issue rate.
+  // The issue rate is taken at the PHY. A band reaches the PHY a fixed time after its band end as long as
+  // the feeder is idle when the band's rows are in the row buffer, which holds when every band of the
+  // section has more than 80 edge issues: the band end then comes more than 80 cycles after the previous
+  // one, and the PHY, draining a word every cycle, has taken the previous band's 80 words by then. The time
+  // between the first words of the section's first and last bands is then the time that the table took to
+  // issue the bands after the first, band ends and switch bubbles included, and the case gives their edge
+  // issues band by band. That premise is checked below: every band of the section must arrive in 80
+  // consecutive cycles and more than 80 cycles after the band before it, otherwise the PHY set the pace.
+  // The stream port is not used, because records enter the bucket hundreds of entries before they are
+  // issued and the port also stalls for marker writes.
   task automatic report_workload();
     longint issues;
     real cycles;
+    real span;
+    real gap;
     if (section_first < 0 || section_last <= section_first) begin
       fail("workload case has no busy section");
       return;
@@ -559,12 +632,49 @@ module rasterizer_tb;
     issues = 0;
     for (int band = section_first + 1; band <= section_last; band++)
       issues += longint'(band_counts[band][31:16]);
+    for (int band = section_first; band <= section_last; band++) begin
+      span = (band_last_time[band] - band_first_time[band]) / period_ns;
+      if (span > real'(BAND_WORDS) - 0.5)
+        fail($sformatf("workload: band %0d took %0.0f cycles to reach the PHY, not 80", band, span + 1.0));
+      if (band > section_first) begin
+        gap = (band_first_time[band] - band_first_time[band - 1]) / period_ns;
+        if (gap < real'(BAND_WORDS) + 0.5)
+          fail($sformatf("workload: band %0d followed band %0d after %0.0f cycles, so the PHY set the pace",
+                         band, band - 1, gap));
+      end
+    end
     cycles = (band_first_time[section_last] - band_first_time[section_first]) / period_ns;
     if (issues + longint'(band_counts[section_first][31:16]) != longint'(section_issues))
       fail("workload: the band list and meta disagree on the section's issues");
     $display("workload: bands %0d to %0d hold %0d edge issues, issued in %0.0f cycles", section_first + 1,
              section_last, issues, cycles);
     $display("FIGURE issue_rate_pct %0.1f", 100.0 * real'(issues) / cycles);
+  endtask
+
+  // idle cycles at each band switch between bands of more than 80 edge issues
+  //
+  // A band of P passes takes P + 1 commands and at most two idle cycles. The gap between the first PHY
+  // words of two such bands can only be shorter than the gap between their band ends, because a band
+  // that the feeder delays is followed by one that it delays less, so a gap above P + 3 is a fault.
+  task automatic check_band_switches();
+    int checked;
+    int most_idle;
+    real idle;
+    checked = 0;
+    most_idle = 0;
+    for (int band = 1; band < band_total; band++) begin
+      if (band_counts[band - 1][31:16] <= 16'd80 || band_counts[band][31:16] <= 16'd80)
+        continue;
+      idle = (band_first_time[band] - band_first_time[band - 1]) / period_ns - real'(band_counts[band][15:0]) - 1.0;
+      checked++;
+      if (int'(idle) > most_idle)
+        most_idle = int'(idle);
+      if (idle > 2.5)
+        fail($sformatf("band %0d: %0.0f idle cycles at the switch from band %0d, at most 2", band, idle, band - 1));
+    end
+    $display("band switches between busy bands: %0d checked, at most %0d idle cycles", checked, most_idle);
+    if (checked == 0)
+      fail("no band switch between bands of more than 80 edge issues");
   endtask
 
   // runs
@@ -581,14 +691,14 @@ module rasterizer_tb;
     case (test_name)
       "random": names = '{"random", "random"};
       "packets": names = '{"packets"};
-      "bands": names = '{"bands"};
+      "bands": names = '{"bands", "full"};
       "wide": names = '{"wide"};
       "marker": names = '{"marker"};
       "ready": names = '{"bands"};
       "vertical": names = '{"vertical"};
       "overflow": names = '{"overflow", "saturation"};
       "lock": names = '{"random"};
-      "reset": names = '{"random", "survivors", "vertical", "wide"};
+      "reset": names = '{"random", "survivors", "vertical", "wide", "saturation"};
       "survivors": names = '{"survivors"};
       "workload": names = '{"workload"};
       default: begin
@@ -609,13 +719,24 @@ module rasterizer_tb;
       stall = 1'b0;
       random_stalls = 1'b0;
       lock_level = 1'b1;
-      start_case(names[i]);
+      start_case(names[i], test_name == "reset" && i == 4);
       case (test_name)
         "random": begin
           if (i == 1) begin
             gap_percent = 30;
             drain_period = 2;
             random_stalls = 1'b1;
+          end
+          finish_case(0);
+        end
+        "bands": begin
+          // the PHY stops until the row buffer is full and the stripe's last band waits for a slot
+          if (i == 1) begin
+            stall = 1'b1;
+            repeat (FULL_STALL) @(negedge clk);
+            $display("PHY stopped for %0d cycles: %0d words taken, ready fell %0d times", FULL_STALL,
+                     words_taken - words_base, ready_falls);
+            stall = 1'b0;
           end
           finish_case(0);
         end
@@ -629,7 +750,7 @@ module rasterizer_tb;
           finish_case(1 << 6);
         end
         "reset": begin
-          if (i % 2 == 0) begin
+          if (i % 2 == 0 && i < 4) begin
             // cut in mid-traffic: the words that arrived so far must be a prefix of the case
             gap_percent = 20;
             if (i == 0) begin
@@ -652,6 +773,7 @@ module rasterizer_tb;
         "workload": begin
           finish_case(0);
           report_workload();
+          check_band_switches();
         end
         default: finish_case(0);
       endcase

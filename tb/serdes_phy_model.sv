@@ -10,7 +10,8 @@ module serdes_phy (
 
   import phy_sim_pkg::*;
 
-  localparam realtime READY_DELAY = 3.5ns;
+  // a plain number in 1 ns units, because yosys reads this model as a box and cannot parse a time literal
+  localparam real READY_DELAY = 3.5;
 
   logic [31:0] fifo[$];
   logic [31:0] serial_word = '0;

@@ -384,7 +384,44 @@ def case_workload():
                 if all(one_pass(item, lanes) for item in pair):
                     break
             edges += pair
-    words += stripe(band_count, edges)
+
+    # then bands of short edges that the stream feeds as they are issued, each with a figure on the right
+    # that starts in the band's last sixteenth, so that its edges are issued last and continue and the next
+    # band reads them as they are written
+    short_bands = 12
+    for band in range(band_count, band_count + short_bands):
+        for _ in range(44):
+            offset = rng.randint(0, 56)
+            height = rng.randint(1, 64 - offset)
+            while True:
+                left0 = rng.randint(0, 94 * X_PIXEL)
+                left1 = left0 + rng.randint(-2 * X_PIXEL, 2 * X_PIXEL)
+                width = rng.randint(X_PIXEL // 4, 2 * X_PIXEL)
+                try:
+                    pair = figure(band * 64 + offset, height, left0, max(left1, 0), left0 + width,
+                                  max(left1, 0) + width, rng.randint(0, 15))
+                except ValueError:
+                    continue
+                if all(one_pass(item, lanes) for item in pair):
+                    break
+            edges += pair
+        right = (100 + 2 * (band - band_count)) * X_PIXEL
+        edges += rectangle(band * 64 + 63, 8, right, right + X_PIXEL + X_PIXEL // 2, rng.randint(0, 15))
+    words += stripe(band_count + short_bands, edges)
+    return words
+
+
+def case_full_buffer():
+    """A stripe one band longer than the row buffer, for a PHY stopped until the last band waits for a slot."""
+    rng = random.Random(12)
+    words = linear_thresholds(16)
+    edges = []
+    for band in range(26):
+        edges += random_figure(rng, band * 64 + rng.randint(0, 40), rng.randint(4, 23), rng.randint(0, 3),
+                               max_width=6 * X_PIXEL, max_shift=2 * X_PIXEL)
+    words += stripe(26, edges)
+    words += doses({0: 20})
+    words += stripe(1, rectangle(10, 30, 50 * X_PIXEL, 60 * X_PIXEL))
     return words
 
 
@@ -428,6 +465,7 @@ CASES = {
     "overflow": case_overflow,
     "saturation": case_saturation,
     "workload": case_workload,
+    "full": case_full_buffer,
 }
 
 
