@@ -1,0 +1,30 @@
+# outlines of the die, core, macros, cells, blockages and ports of a database, one per line in um, for layout_picture.py
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set out [open $::env(SHAPES) w]
+proc box_line {out kind box dbu} {
+  puts $out [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+box_line $out die [$block getDieArea] $dbu
+box_line $out core [$block getCoreArea] $dbu
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match BLOCK* [$master getType]]} {
+    box_line $out macro [$inst getBBox] $dbu
+  } elseif {[$master getType] eq "CORE"} {
+    box_line $out cell [$inst getBBox] $dbu
+  }
+}
+foreach blockage [$block getBlockages] {
+  box_line $out [expr {[$blockage isSoft] ? "soft" : "hard"}] [$blockage getBBox] $dbu
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    box_line $out pin [$bpin getBBox] $dbu
+  }
+}
+close $out

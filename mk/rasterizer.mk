@@ -1,0 +1,88 @@
+# rasterizer top through ORFS, with edge_unit, the SRAMs and serdes_phy as macros; each stage reruns only when
+# the content of its inputs changes
+
+RASTERIZER_BUILD := $(CURDIR)/build/rasterizer
+RASTERIZER_RESULTS := $(RASTERIZER_BUILD)/results/sky130hd/rasterizer/base
+RASTERIZER_STAMPS := $(RASTERIZER_BUILD)/stamps
+RASTERIZER_CONFIG := $(CURDIR)/flow/rasterizer/config.mk
+RASTERIZER_CORES ?= 6
+FLOW_HOME ?= /opt/orfs/flow
+
+RASTERIZER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(RASTERIZER_CONFIG) WORK_HOME=$(RASTERIZER_BUILD) \
+	NUM_CORES=$(RASTERIZER_CORES) TMPDIR=/tmp $(RASTERIZER_ORFS_ARGS)
+
+# the partition's abstract comes from its own flow (edge_unit-abstract) and is only read here, so a missing
+# view stops the checksum rather than starting the partition's flow
+RASTERIZER_PARTITION_VIEWS := $(addprefix $(CURDIR)/build/edge_unit/abstract/,edge_unit.lef edge_unit_slow.lib edge_unit_fast.lib)
+
+SRAM_LIB_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LIB_COPY := $(RASTERIZER_BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+RASTERIZER_RTL := $(addprefix rtl/common/,raster_pkg.sv clock_gate.sv sync_2ff.sv reset_sync.sv sram_32x512.sv) \
+	$(sort $(wildcard rtl/top/*.sv))
+RASTERIZER_SDC ?= constraints/rasterizer_func.sdc
+RASTERIZER_VIEWS := $(RASTERIZER_PARTITION_VIEWS) $(SRAM_LIB_COPY) \
+	$(wildcard views/serdes_phy/serdes_phy*.lef views/serdes_phy/serdes_phy_*.lib)
+RASTERIZER_FLOORPLAN_SETTINGS := $(RASTERIZER_CONFIG) $(addprefix flow/rasterizer/,core_size.tcl macro_placement.tcl pdn.tcl) \
+	flow/common/scan_swap.tcl
+RASTERIZER_PLACE_SETTINGS := $(RASTERIZER_CONFIG) flow/rasterizer/pins.tcl \
+	$(addprefix flow/common/,scan_stitch.tcl tie_padding.tcl place_repair.tcl)
+
+# rewrite a stage's checksum file only when a checksum differs, so make sees a new time only then
+define rasterizer_checksum
+	@mkdir -p $(RASTERIZER_STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: rasterizer-synth rasterizer-floorplan rasterizer-place rasterizer-check rasterizer-image rasterizer-FORCE
+
+rasterizer-synth: $(RASTERIZER_STAMPS)/synth.done
+rasterizer-floorplan: $(RASTERIZER_STAMPS)/floorplan.done
+rasterizer-place: $(RASTERIZER_STAMPS)/place.done
+
+# the kit's SRAM Liberty less its 0.04 ns pin slew limit, which no cell meets at ss
+$(SRAM_LIB_COPY): $(SRAM_LIB_SOURCE)
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(RASTERIZER_STAMPS)/synth.sum: $(SRAM_LIB_COPY) rasterizer-FORCE
+	$(call rasterizer_checksum,$(RASTERIZER_RTL) $(RASTERIZER_SDC) $(RASTERIZER_VIEWS) $(RASTERIZER_CONFIG))
+
+# 1_synth.v is the netlist that sign-off reads (its files.synth, and --early in CI)
+$(RASTERIZER_STAMPS)/synth.done: $(RASTERIZER_STAMPS)/synth.sum
+	$(RASTERIZER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RASTERIZER_RESULTS)/1_2_yosys.v $(RASTERIZER_RESULTS)/1_synth.v
+	touch $@
+
+$(RASTERIZER_STAMPS)/floorplan.sum: $(RASTERIZER_STAMPS)/synth.done rasterizer-FORCE
+	$(call rasterizer_checksum,$(RASTERIZER_RESULTS)/1_2_yosys.v $(RASTERIZER_RESULTS)/1_synth.sdc $(RASTERIZER_VIEWS) \
+		$(RASTERIZER_FLOORPLAN_SETTINGS))
+
+$(RASTERIZER_STAMPS)/floorplan.done: $(RASTERIZER_STAMPS)/floorplan.sum
+	$(RASTERIZER_ORFS) do-floorplan
+	touch $@
+
+$(RASTERIZER_STAMPS)/place.sum: $(RASTERIZER_STAMPS)/floorplan.done rasterizer-FORCE
+	$(call rasterizer_checksum,$(RASTERIZER_RESULTS)/2_floorplan.odb $(RASTERIZER_RESULTS)/2_floorplan.sdc \
+		$(RASTERIZER_VIEWS) $(RASTERIZER_PLACE_SETTINGS))
+
+$(RASTERIZER_STAMPS)/place.done: $(RASTERIZER_STAMPS)/place.sum
+	$(RASTERIZER_ORFS) do-place do-3_place.sdc
+	touch $@
+
+# floorplan and scan targets on the placed database
+rasterizer-check: $(RASTERIZER_STAMPS)/place.done
+	openroad -python -exit scripts/check_floorplan.py \
+		--odb $(RASTERIZER_RESULTS)/3_place.odb --synth-odb $(RASTERIZER_RESULTS)/1_synth.odb \
+		--config $(RASTERIZER_CONFIG) --utilization 44 --aspect 0.6667 --max-layer met5 \
+		--macro-orient '*=R0' --halo 'u_phy=25' \
+		--chains 4 --first-chain 8 --max-chain 3500
+
+# placement picture for the run record: die, macros, blockages, cells and ports
+rasterizer-image: $(RASTERIZER_STAMPS)/place.done
+	@mkdir -p runs/rasterizer
+	ODB=$(RASTERIZER_RESULTS)/3_place.odb SHAPES=$(RASTERIZER_BUILD)/place_shapes.txt \
+	openroad -exit -no_init flow/rasterizer/layout_shapes.tcl
+	$(PYTHON_EXE) flow/rasterizer/layout_picture.py $(RASTERIZER_BUILD)/place_shapes.txt runs/rasterizer/place.png 900
