@@ -89,7 +89,9 @@ Findings on the plan
        for the lanes within 16,000 cells.
      - serious
      - 13-bit wrapping deltas and the two-pixel finish with 62 comparators.
-     - The first synthesis, cells counted by module (``runs/``)
+     - The first synthesis, cells counted by module at 6, 8 and 10 lanes
+       (``runs/edge_unit/synth_cells.rst``). The partition still holds
+       46,724 cells at eight lanes, so the planned size is corrected.
    * - R9
      - A PHY branch 0.9 ns early at ss is only about 0.35 ns early at ff, so
        the PHY's registers clock after the flops' mean and ``data`` and
@@ -110,7 +112,8 @@ Findings on the plan
      - moderate
      - The read port faces the merge and the write port routes around the
        macro with about 5 ns of slack.
-     - Placed timing of the table write path (``runs/``)
+     - Placed timing of the table write path, +9.993 ns at ss
+       (``runs/rasterizer/place_r1.rst``)
    * - R12
      - Band k has no survivors and one new edge that continues. Its advanced
        entry is written to entry 0 of the new half while band k + 1 already

@@ -710,6 +710,19 @@ the merge, the partitions (0.93 mm), the row buffer (0.68 mm) and the feeder
 with the PHY (0.30 mm and its 25 um keep-out) leave about 1 mm of the 3.83 mm
 width for the logic strips and channels.
 
+Measured sizes
+--------------
+
+The first syntheses put the partition far above the planned 16,000 cells at
+every lane count from 6 to 10 (43,209, 46,724 and 49,375 cells), so the
+planned size is corrected to about 47,000 cells and 346,000 um2 at eight
+lanes, and the partition is neither padded nor cut. Its 2:1 outline at 50%
+is 1177.98 x 590.99 um. The four partitions then stand on a pitch of
+630.96 um (eleven met5 strap pitches of 57.36 um, with channels of 39.97 um),
+and 44% over all instances gives the top a die of 4247.28 x 2831.52 um. The
+top's own logic is about 16,400 cells. The run records give the figures and
+the runs that made them.
+
 Clocks and power
 ================
 
@@ -756,7 +769,7 @@ Test plan
 =========
 
 The testbench is self-checking and is written from this document and the
-interface document by an engineer other than the RTL's author. It sends the
+interface document, not from the RTL. It sends the
 stream words of a test case, compares every word that reaches the PHY with
 the reference model's list, and compares the final status and ``irq``. The
 cases are generated with fixed seeds into ``tests/cases`` and described

@@ -1,0 +1,100 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are
+from the flow's own reports at the slow corner (ss_100C_1v60) for setup and
+the fast corner (ff_n40C_1v95) for hold, with ideal clocks, since no run has
+reached the clock tree yet. Hold figures are therefore informative only.
+Overflow, DRC count and routed area wait for global and detailed routing.
+Figures that rest on the SRAM's typical-only view or on the partition's
+abstract are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold ff (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - ``edge_unit``
+     - r1, ``-noabc``
+     - placement
+     - +1.155
+     - 0
+     - -0.070
+     - not routed
+     - not routed
+     - 480,854
+     - ``edge_unit/place_r1.rst``
+   * - ``edge_unit``
+     - r2, ``-noabc``, ``scan_en`` buffered
+     - placement
+     - +1.526
+     - 0
+     - +0.108
+     - not routed
+     - not routed
+     - 482,781
+     - ``edge_unit/place_r1.rst``
+   * - ``edge_unit``
+     - r3, ABC, stock adder map
+     - placement
+     - -4.532
+     - -2715.373
+     - -0.057
+     - not routed
+     - not routed
+     - 436,704
+     - ``edge_unit/place_r1.rst``
+   * - ``edge_unit``
+     - r4, ABC, lookahead adders
+     - placement
+     - +0.310
+     - 0
+     - +0.076
+     - not routed
+     - not routed
+     - 410,993
+     - ``edge_unit/place_r1.rst``
+   * - ``edge_unit``
+     - r7, ABC, lookahead adders, fixed RTL
+     - placement
+     - +0.113
+     - 0
+     - +0.104
+     - not routed
+     - not routed
+     - 395,036
+     - ``edge_unit/place_r1.rst``
+   * - ``rasterizer``
+     - r1, first partition abstract
+     - placement
+     - +1.714
+     - 0
+     - -0.935
+     - not routed
+     - not routed
+     - 146,875
+     - ``rasterizer/place_r1.rst``
+   * - ``rasterizer``
+     - r2, partition abstract of r7
+     - placement
+     - +1.591
+     - 0
+     - -1.022
+     - not routed
+     - not routed
+     - 142,739
+     - ``rasterizer/place_r1.rst``
+
+The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
+choice of eight lanes, are in ``edge_unit/synth_cells.rst``. The top's hold
+figure is at the PHY's ``data`` pins, the shortfall that design review R9
+predicts, and waits for the PHY's clock branch and hold repair.
