@@ -212,6 +212,18 @@ repair needed::
 The committed settings are those of r4. On the current RTL (r7) they give
 46,724 cells and +0.113 ns, with the smallest die of all runs.
 
+Target check
+============
+
+``scripts/check_floorplan.py`` passes on the r7 database. On a copy with
+``gray_valid`` moved to the west edge it exits 1::
+
+    FAIL pin sides: 114 of 115 ports on their side
+         gray_valid on WEST, expected EAST
+
+With wrong expected values (44% utilization, met5, chains of at most 2,000
+flops) it exits 1 with five failures.
+
 Not checked
 ===========
 
