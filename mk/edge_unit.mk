@@ -65,6 +65,33 @@ $(EDGE_UNIT_STAMPS)/place.done: $(EDGE_UNIT_STAMPS)/place.sum
 	$(EDGE_UNIT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
+# clock tree and global route read route.mk, which adds their settings to config.mk
+EDGE_UNIT_ROUTE_CONFIG := $(CURDIR)/flow/edge_unit/route.mk
+EDGE_UNIT_CTS_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl \
+	flow/common/cts_repair.tcl
+EDGE_UNIT_GRT_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl \
+	flow/common/grt_antennas.tcl
+
+.PHONY: edge_unit-cts edge_unit-grt
+
+edge_unit-cts: $(EDGE_UNIT_STAMPS)/cts.done
+edge_unit-grt: $(EDGE_UNIT_STAMPS)/grt.done
+
+# the repair hook reads the committed constraints again once the tree is built
+$(EDGE_UNIT_STAMPS)/cts.sum: $(EDGE_UNIT_STAMPS)/place.done edge_unit-FORCE
+	$(call edge_unit_checksum,$(EDGE_UNIT_RESULTS)/3_place.odb $(EDGE_UNIT_RESULTS)/3_place.sdc $(EDGE_UNIT_SDC) $(EDGE_UNIT_CTS_SETTINGS))
+
+$(EDGE_UNIT_STAMPS)/cts.done: $(EDGE_UNIT_STAMPS)/cts.sum
+	$(EDGE_UNIT_ORFS) DESIGN_CONFIG=$(EDGE_UNIT_ROUTE_CONFIG) do-4_1_cts do-4_cts
+	touch $@
+
+$(EDGE_UNIT_STAMPS)/grt.sum: $(EDGE_UNIT_STAMPS)/cts.done edge_unit-FORCE
+	$(call edge_unit_checksum,$(EDGE_UNIT_RESULTS)/4_cts.odb $(EDGE_UNIT_RESULTS)/4_cts.sdc $(EDGE_UNIT_GRT_SETTINGS))
+
+$(EDGE_UNIT_STAMPS)/grt.done: $(EDGE_UNIT_STAMPS)/grt.sum
+	$(EDGE_UNIT_ORFS) DESIGN_CONFIG=$(EDGE_UNIT_ROUTE_CONFIG) do-5_1_grt
+	touch $@
+
 # floorplan and scan targets on the placed database (EDGE_UNIT_CHECK_STAGE=gpl for CI)
 EDGE_UNIT_CHECK_STAGE ?= place
 EDGE_UNIT_CHECK_ODB_place := 3_place.odb

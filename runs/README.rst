@@ -4,9 +4,12 @@ Runs
 
 Each run that decided something has a record in this folder. Figures are
 from the flow's own reports at the slow corner (ss_100C_1v60) for setup and
-the fast corner (ff_n40C_1v95) for hold, with ideal clocks, since no run has
-reached the clock tree yet. Hold figures are therefore informative only.
-Overflow, DRC count and routed area wait for global and detailed routing.
+the fast corner (ff_n40C_1v95) for hold. Up to placement the clocks are
+ideal, so those hold figures are informative only. From the clock tree on
+they are propagated, with placement parasitics after the tree and
+global-route parasitics after global routing. The DRC count waits for
+detailed routing. Cell area leaves out the well taps and, after global
+routing, the antenna diodes.
 Figures that rest on the SRAM's typical-only view or on the partition's
 abstract are estimates.
 
@@ -73,6 +76,26 @@ abstract are estimates.
      - not routed
      - 395,036
      - ``edge_unit/place_r1.rst``
+   * - ``edge_unit``
+     - cts r1, stock tree, repair after the tree
+     - clock tree
+     - +0.117
+     - 0
+     - +0.088
+     - not routed
+     - not routed
+     - 435,184
+     - ``edge_unit/cts_r1.rst``
+   * - ``edge_unit``
+     - cts r1, global route
+     - global route
+     - -0.439
+     - -1.350
+     - +0.107
+     - 0
+     - not routed
+     - 438,334
+     - ``edge_unit/cts_r1.rst``
    * - ``rasterizer``
      - r1, first partition abstract
      - placement
