@@ -42,7 +42,8 @@ Other targets: `make bench` (the twelve testbench runs with Verilator),
 The design is at its trial netlist: every unit is in at full size, the
 testbench passes, and both levels are placed on their designed floorplans at
 75 MHz. Nothing is routed and nothing is signed off. The figures below come
-from the flow and testbench at commit b3dbca4 (RTL of commit d93ac6c); the run
+from the flow and testbench at commit b3dbca4 (RTL of commit d93ac6c), and
+the partition's clock tree trial from commit 56fbcfa; the run
 records in `runs/` give the tool's own lines.
 
 | Target | Limit | Measured | Run |
@@ -60,7 +61,9 @@ records in `runs/` give the tool's own lines.
 | Table write path (R11) | about 5 ns of slack | +9.993 ns | r2 |
 | PHY `data` and `valid` hold at ff (R9) | 0 or better | -1.022 ns with ideal clocks | r2 |
 | Early sign-off, both levels | PARTIAL with no failure | PARTIAL, no failure | `make ci-flow` |
-| Clock insertion and skew | 6.0 ns, 0.7 ns | not measured (no clock tree) | |
+| Partition clock tree, ss (trial) | skew share 0.2 ns | 0.354 ns spread, insertion up to 3.72 ns | `runs/edge_unit/cts_r1.rst` |
+| Partition setup on global routes, ss (trial) | 0 or better | -0.439 ns, TNS -1.350, no overflow | `runs/edge_unit/cts_r1.rst` |
+| Clock insertion and skew, flat | 6.0 ns, 0.7 ns | not measured (no top clock tree) | |
 | Static IR drop | 1.0% partition, 2.0% top | not measured | |
 | Routing, DRC, LVS, antennas | clean | not run | |
 | Full sign-off, both modes | SIGNOFF PASS | not run | |
@@ -70,7 +73,8 @@ with every review finding's fix (R1 to R12 and the second review's three
 cases), the testbench with mutants and coverage, the PHY's views, the
 constraints of both levels and modes, and both floorplans through placement.
 
-Open: the clock trees, routing, GDS and the full sign-off of both levels, the
+Open: the partition's clock skew and its setup on global routes (a first trial
+misses both), the top's clock tree, detailed routing, GDS and the full sign-off of both levels, the
 flat timing, skew, scan shift, four-state reset and shift-mode IR scripts, and
 hold repair at the PHY pins. The partition is about three times the planned
 16,000 cells at every lane count from 6 to 10; the planned size is corrected
