@@ -163,7 +163,9 @@ Second review
        the PHY has no reset of its own.
      - serious
      - In ``func`` the assertion is synchronized as well as the release, the
-       flops that drive the PHY have no reset, and ``valid`` is forced low
-       through its D input from the synchronizer's first stage.
-     - ``+test=reset`` (reset in mid-traffic, ``valid`` low from the first
-       edge of the reset), and recovery and removal at sign-off
+       flops that drive the PHY have no reset, and ``valid`` is loaded low
+       through its D input from the feeder's reset state, one edge after the
+       synchronized reset.
+     - ``+test=reset`` (reset in mid-traffic, ``valid`` low from the third
+       edge of the reset), recovery and removal, and the reset crossing at
+       sign-off

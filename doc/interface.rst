@@ -430,9 +430,12 @@ Reset
 cycles of a running ``clk``. Its assertion and release both pass through
 ``reset_sync``, so the logic enters and leaves reset at clock edges. The first
 stage samples ``rst_n`` low at one rising edge, and from the next rising edge
-on ``s_ready``, ``irq`` and ``valid`` at the PHY are low and ``status`` reads
-0, the live bits included, because ``sync_2ff`` is reset as well. After the
-reset ``lock`` reads the PHY's ``lock`` two edges after it is sampled.
+on ``s_ready`` and ``irq`` are low and ``status`` reads 0, the live bits
+included, because ``sync_2ff`` is reset as well. ``valid`` at the PHY is low
+one edge later, because its flop has no reset and is loaded low from the
+feeder's cleared state. The word sent at the edge before is a word of the band
+that was being sent, and the PHY takes it. After the reset ``lock`` reads the
+PHY's ``lock`` two edges after it is sampled.
 
 After ``rst_n`` rises, ``s_ready`` rises at the third rising edge of ``clk``
 and the first word can be transferred at the fourth. No word is taken at an

@@ -635,10 +635,11 @@ Resets
 ``rst_n`` is asynchronous at the port. In ``func`` its assertion and its
 release pass through ``reset_sync``, two flops clocked by ``clk``, so the
 reset reaches every flop at a clock edge and is timed as recovery and
-removal. The first stage is also used to force the PHY's ``valid`` low, and
-the flops that drive the PHY's ``data`` and ``valid`` have no reset of their
-own, so nothing that the PHY samples changes outside a clock edge. In
-``shift`` (``scan_mode`` high) the port drives the reset directly.
+removal. The first stage drives only the second. The flops that drive the
+PHY's ``data`` and ``valid`` have no reset of their own, so nothing that the
+PHY samples changes outside a clock edge, and ``valid`` is loaded low from the
+feeder's reset state at the next edge. In ``shift`` (``scan_mode`` high) the
+port drives the reset directly.
 
 ``rst_n`` must be held low for at least 4 cycles of a running ``clk``. One
 cycle can be lost when ``rst_n`` falls close to an edge and the first stage
@@ -655,9 +656,10 @@ both table halves are empty, the stripe is closed, the row buffer has no
 band, both accumulator banks are zero, configuration returns to its reset
 values, the sticky status bits are 0 and the interrupt mask is 0x7F. Words
 taken before the reset are lost, and a band that was being sent to the PHY is
-cut short. ``s_ready`` and ``valid`` at the PHY are low from the second
-rising edge after ``rst_n`` falls, the edge after the first stage has sampled
-it low. After ``rst_n`` rises, ``s_ready`` is low until the third rising edge
+cut short. ``s_ready`` is low from the second rising edge after ``rst_n``
+falls, the edge after the first stage has sampled it low, and ``valid`` at the
+PHY is low from the third, so one more word can be sent at the second edge
+and taken by the PHY at the third. After ``rst_n`` rises, ``s_ready`` is low until the third rising edge
 of ``clk`` and rises at that edge, so the first word is taken at the fourth
 rising edge if ``s_valid`` is high. When ``rst_n`` changes within the
 recovery window of the first stage, everything happens one edge later. SRAM
@@ -855,9 +857,10 @@ check failed.
      - reset of 4 cycles in mid-traffic and from a random state, an access in
        the first cycle after reset, then a case from the start, and a last
        case with ``scan_mode`` high, where the port reset acts at once:
-       reset outcome, ``s_ready`` and ``valid`` low from the second edge
-       after ``rst_n`` falls, ``s_ready`` high at the third edge after it
-       rises
+       reset outcome, ``s_ready`` low from the second edge after ``rst_n``
+       falls and ``valid`` from the third (the word sent at the second edge
+       must be the next word of the band being cut), ``s_ready`` high at the
+       third edge after it rises
      - S3
 
 In every run the testbench also checks ``irq`` against the status and the

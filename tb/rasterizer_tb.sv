@@ -217,6 +217,13 @@ module rasterizer_tb;
   realtime quiet_from = 0;
   bit phy_quiet = 1'b0;
 
+  // The feeder enters reset at the second edge after rst_n falls (at once with scan_mode high) and valid is
+  // loaded low one edge later. The PHY can therefore still take one word, a word of the band being cut, at the
+  // edge that starts the quiet window.
+  function automatic int valid_low_edge();
+    return scan_mode ? 1 : 3;
+  endfunction
+
   function automatic bit in_reset_window();
     return (!rst_n && edges_low >= 2) || (!scan_mode && rst_n && reset_seen && edges_high < 3);
   endfunction
@@ -264,7 +271,7 @@ module rasterizer_tb;
       edges_low++;
       edges_high = 0;
       reset_seen = 1'b1;
-      if (edges_low == 2) begin
+      if (edges_low == valid_low_edge()) begin
         quiet_from = $realtime;
         phy_quiet = 1'b1;
       end
@@ -316,7 +323,7 @@ module rasterizer_tb;
   realtime band_first_time [BAND_LIMIT];
   realtime band_last_time [BAND_LIMIT];
 
-  always @(negedge clk) begin
+  function automatic void take_phy_words();
     logic [31:0] word;
     realtime taken;
     while (received.size() > 0) begin
@@ -328,6 +335,14 @@ module rasterizer_tb;
         continue;
       if (phy_quiet && taken > quiet_from) begin
         fail($sformatf("PHY valid high at %0t during reset (word %08h)", taken, word));
+      end else if (phy_quiet && taken == quiet_from && !scan_mode) begin
+        if (phy_index >= phy_count || word !== phy_words[phy_index][31:0])
+          fail($sformatf("PHY word %08h taken at the third edge of the reset is not word %0d of the case, the next word of the band being cut",
+                         word, phy_index));
+        else
+          $display("case %s: the PHY took word %0d (band %0d row %0d word %0d) at the third edge of the reset", case_name,
+                   phy_index, phy_index / BAND_WORDS, (phy_index % BAND_WORDS) / 20, phy_index % 20);
+        phy_index++;
       end else if (phy_index >= phy_count) begin
         mismatches++;
         if (mismatches <= report_limit)
@@ -348,6 +363,10 @@ module rasterizer_tb;
         phy_index++;
       end
     end
+  endfunction
+
+  always @(negedge clk) begin
+    take_phy_words();
     check_stripe_done();
   end
 
@@ -438,6 +457,9 @@ module rasterizer_tb;
     end
     repeat (RESET_CYCLES - 1) @(posedge clk);
     @(negedge clk);
+
+    // the word that the PHY took at the third edge still belongs to the case being cut
+    take_phy_words();
     load_case(name);
     phy_index = 0;
     mismatches = 0;

@@ -2,7 +2,6 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst_early_n,
   output logic rst_sync_n
 );
 
@@ -16,7 +15,6 @@ module reset_sync (
   end
 
   // scan shift takes the port directly
-  assign rst_early_n = scan_mode ? rst_n : stage1;
   assign rst_sync_n = scan_mode ? rst_n : stage2;
 
 endmodule

@@ -3,7 +3,6 @@ module phy_feeder
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_early_n,
 
   input  logic        band_end_grant,
   input  logic        grant_last_band,
@@ -127,9 +126,9 @@ module phy_feeder
   assign busy = (bands_ready != 5'd0) || (word_sent != 2'd0);
 
   // PHY data and valid change only at a clock edge, so these flops have no reset.
-  // The first reset stage forces valid low instead.
+  // valid is loaded low from word_sent, which the synchronized reset clears.
   always_ff @(posedge clk) begin
-    phy_valid <= rst_early_n && word_sent[1];
+    phy_valid <= word_sent[1];
     phy_data <= read_data;
   end
 

@@ -20,7 +20,6 @@ module rasterizer
   output logic [11:0] scan_out
 );
 
-  logic         rst_early_n;
   logic         rst_sync_n;
 
   logic         bucket_write_valid;
@@ -100,7 +99,6 @@ module rasterizer
     .clk(clk),
     .rst_n(rst_n),
     .scan_mode(scan_mode),
-    .rst_early_n(rst_early_n),
     .rst_sync_n(rst_sync_n)
   );
 
@@ -269,7 +267,6 @@ module rasterizer
   phy_feeder u_phy_feeder (
     .clk(clk),
     .rst_n(rst_sync_n),
-    .rst_early_n(rst_early_n),
     .band_end_grant(band_end_grant),
     .grant_last_band(last_band),
     .grant_slot(allocate_slot),
