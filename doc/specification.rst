@@ -740,6 +740,15 @@ the mean of the flops at the slow corner. At the fast corner the buffers are
 about 2.6 times faster and the 0.9 ns is not, so there the PHY's registers
 clock after the flops and ``data`` and ``valid`` need hold delay.
 
+Insertion is measured at the slow corner with the late derate of 1.05 on the
+whole path. Skew is the largest late arrival at one sink less the early
+arrival at another, over every pair of sinks, less the difference between the
+late and early arrival at the last clock pin that both paths share, so the
+0.95 and 1.05 derates count only on the unshared parts of the two paths. The
+flat clock check finds that pin by tracing each sink's clock path back to the
+``clk`` port through buffers, clock gates and the partition pins, and fails
+on any sink that cannot be traced or has no arrival.
+
 The static IR drop limit of 3% per rail is split as 1.0% inside the
 partition and 2.0% at the top, which also holds the PHY's supply pins within
 2%. Each SRAM is taken as 8 mW and the PHY as 21.6 mW (12 mA at 1.8 V).

@@ -40,6 +40,11 @@ proc group_of {pin} {
   return top
 }
 
+# an arrival that the clock does not reach reads as INF or -INF, which Tcl takes for a double
+proc is_time {value} {
+  return [regexp {^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $value]
+}
+
 # {pin group early late}: the latency of the clock's rising edge at each sink, in ns
 # the SRAMs launch on the falling edge and capture on the rising one, and their pins are timed like the flops'
 proc sinks {} {
@@ -48,14 +53,137 @@ proc sinks {} {
     if {![is_sink $pin]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
+    set fall [get_property $pin arrival_max_fall]
+    if {![is_time $early] || ![is_time $late] || ![is_time $fall] || ![llength [get_property $pin clocks]]} {
       fail "[get_full_name $pin] has no clock arrival"
     }
     # a rise that comes from the clock's falling edge arrives after the fall, which comes from its rising edge
-    if {$late > [get_property $pin arrival_max_fall]} { fail "[get_full_name $pin] sees the clock inverted" }
+    if {$late > $fall} { fail "[get_full_name $pin] sees the clock inverted" }
     lappend found [list [get_full_name $pin] [group_of $pin] $early $late]
   }
   return $found
+}
+
+# clock tree
+# every pin on a sink's clock path points back to the pin before it, up to the clock's source port. A load points
+# to its net's only driver and a cell output to the input whose arc reaches it, with the clock edge followed.
+proc clock_input {pin edge} {
+  set instance [$pin instance]
+  set cell [$instance liberty_cell]
+  if {$cell eq "NULL"} { fail "[get_full_name $pin] on the clock path has no Liberty cell" }
+  set output [get_name [$pin port]]
+  set key "[get_name $cell]/$output/$edge"
+  if {![info exists ::clock_arcs($key)]} {
+    set arcs {}
+    foreach set [$cell timing_arc_sets] {
+      if {[$set from] eq "NULL" || [get_name [$set to]] ne $output || [$set role] ne "combinational"} continue
+      foreach arc [$set timing_arcs] {
+        if {[$arc to_edge_name] eq $edge} { dict lappend arcs [get_name [$set from]] [$arc from_edge_name] }
+      }
+    }
+    set ::clock_arcs($key) $arcs
+  }
+
+  # a cell with more than one input on the path keeps the one that carries the clock
+  set arcs $::clock_arcs($key)
+  if {[dict size $arcs] > 1} {
+    set arcs [dict filter $arcs script {input -} { llength [get_property [$instance find_pin $input] clocks] }]
+  }
+  if {[dict size $arcs] != 1} {
+    fail "[get_full_name $pin] ([get_name $cell]) has [dict size $arcs] clock inputs, not one"
+  }
+  set input [lindex [dict keys $arcs] 0]
+  set edges [lsort -unique [dict get $arcs $input]]
+  if {[llength $edges] != 1} { fail "[get_name $cell] $input to $output is not unate" }
+  return [list [$instance find_pin $input] [lindex $edges 0]]
+}
+
+proc clock_parent {pin edge} {
+  if {[$pin is_top_level_port]} { fail "the clock path of $::tracing starts at port [get_full_name $pin], not at the clock source" }
+  if {![$pin is_leaf]} { fail "[get_full_name $pin] on the clock path is not a leaf pin" }
+  if {[$pin is_driver] && ![$pin is_load]} { return [clock_input $pin $edge] }
+  if {![$pin is_load]} { fail "[get_full_name $pin] on the clock path is neither a load nor a driver" }
+  set net [$pin net]
+  if {$net eq "NULL"} { fail "[get_full_name $pin] on the clock path is not connected" }
+  set drivers [sta::net_driver_pins $net]
+  if {[llength $drivers] != 1} { fail "net of [get_full_name $pin] has [llength $drivers] drivers" }
+  return [list [lindex $drivers 0] $edge]
+}
+
+# ::parent, ::edge_of and ::pin_of by pin name, ::depth from the source port (0)
+proc trace {sink} {
+  set ::tracing [get_full_name $sink]
+  set pin $sink
+  set name $::tracing
+  set edge rise
+  set path {}
+  while {![info exists ::edge_of($name)]} {
+    set ::edge_of($name) $edge
+    set ::pin_of($name) $pin
+    lappend path $name
+    if {$name in $::sources && [$pin is_top_level_port]} {
+      set ::parent($name) ""
+      set ::depth($name) 0
+      break
+    }
+    if {[llength $path] > 10000} { fail "the clock path of $::tracing does not end" }
+    lassign [clock_parent $pin $edge] pin edge
+    set ::parent($name) [get_full_name $pin]
+    set name $::parent($name)
+  }
+  if {$::edge_of($name) ne $edge} { fail "$name carries both clock edges, first to $::tracing" }
+  if {![info exists ::depth($name)]} { fail "the clock path of $::tracing runs into a loop at $name" }
+  set level $::depth($name)
+  foreach name [lreverse $path] {
+    if {![info exists ::depth($name)]} { set ::depth($name) [incr level] }
+  }
+}
+
+proc arrival {name bound} {
+  set value [get_property $::pin_of($name) arrival_${bound}_$::edge_of($name)]
+  if {![is_time $value]} { fail "$name on the clock path has no $bound arrival" }
+  return $value
+}
+
+# {skew late_sink early_sink branch}, the largest late(a) - early(b) - (late(c) - early(c)) over sinks a and b
+# whose paths part at pin c. Each pin hands its latest late and earliest early sink to its parent, so every
+# pair is met once, at its own branch point.
+proc pair_skew {sinks} {
+  foreach sink $sinks {
+    lassign $sink pin - early late
+    if {![info exists ::depth($pin)]} { fail "$pin is not in the traced clock tree" }
+    set own($pin) [list $late $pin $early $pin]
+  }
+  set worst {}
+  foreach {name -} [lsort -integer -decreasing -stride 2 -index 1 [array get ::depth]] {
+    set children {}
+    if {[info exists below($name)]} { set children $below($name) }
+    if {[info exists own($name)]} { lappend children $own($name) }
+    if {![llength $children]} continue
+
+    # latest late and earliest early over the children, with the next ones from another child
+    set lates [lsort -real -decreasing -index 0 $children]
+    set earlies [lsort -real -increasing -index 2 $children]
+    lassign [lindex $lates 0] late late_sink
+    lassign [lindex $earlies 0] - - early early_sink
+    if {[llength $children] > 1} {
+      set common [expr {[arrival $name max] - [arrival $name min]}]
+      if {[lindex $lates 0] ne [lindex $earlies 0]} {
+        set pairs [list [list $late $late_sink $early $early_sink]]
+      } else {
+        set pairs [list [concat [lrange [lindex $lates 0] 0 1] [lrange [lindex $earlies 1] 2 3]] \
+          [concat [lrange [lindex $lates 1] 0 1] [lrange [lindex $earlies 0] 2 3]]]
+      }
+      foreach pair $pairs {
+        lassign $pair a_late a b_early b
+        set value [expr {$a_late - $b_early - $common}]
+        if {![llength $worst] || $value > [lindex $worst 0]} { set worst [list $value $a $b $name] }
+      }
+    }
+    if {$::parent($name) ne ""} { lappend below($::parent($name)) [list $late $late_sink $early $early_sink] }
+  }
+  if {![llength $worst]} { fail "no two sinks share a clock path" }
+  return $worst
 }
 
 # {count earliest latest spread mean}, the mean taken midway between early and late
@@ -87,7 +215,8 @@ proc measure {label} {
   set flops_and_phy [concat [dict get $groups top] [dict get $groups phy_pin] {*}[lmap instance $::instances { dict get $groups $instance }]]
   set insertion [lindex [spread $flops_and_phy] 2]
   set sram_insertion [lindex [spread [dict get $groups sram]] 2]
-  set skew [lindex [spread $skewed] 3]
+  set whole_path [lindex [spread $skewed] 3]
+  lassign [pair_skew $skewed] skew late_sink early_sink branch
 
   set partition_means [lmap instance $::instances { lindex [spread [dict get $groups $instance]] 4 }]
   set partition_spreads [lmap instance $::instances { lindex [spread [dict get $groups $instance]] 3 }]
@@ -99,21 +228,53 @@ proc measure {label} {
     lappend lines [format "  %-16s %7d %9.3f %9.3f %9.3f %9.3f" $group $count $earliest $latest $width $mean]
   }
   lappend lines [format "  largest insertion (flops and PHY pin) %.3f ns, SRAM clock pins %.3f ns" $insertion $sram_insertion]
-  lappend lines [format "  skew over all sinks, PHY at its pin plus %.2f ns: %.3f ns" $::phy_delay $skew]
+  lappend lines [format "  skew over all sinks, PHY at its pin plus %.2f ns, common path removed: %.3f ns" $::phy_delay $skew]
+  lappend lines "    late $late_sink"
+  lappend lines "    early $early_sink"
+  lappend lines "    parting at $branch"
+  lappend lines [format "  latest late less earliest early over all sinks, common path not removed: %.3f ns" $whole_path]
   lappend lines [format "  inside a partition at most %.3f ns, between partition means %.3f ns" \
     [tcl::mathfunc::max {*}$partition_spreads] [expr {[tcl::mathfunc::max {*}$partition_means] - [tcl::mathfunc::min {*}$partition_means]}]]
-  return [list $insertion $skew $lines $all]
+  return [list $insertion $skew $whole_path $lines $all [list $late_sink $early_sink $branch]]
 }
 
 if {[llength [all_clocks]] != 1} { fail "[llength [all_clocks]] clocks, where the tree check measures one" }
-lassign [measure "with on-chip variation (early 0.95, late 1.05)"] insertion skew derated all
+set sources [lmap source [get_property [lindex [all_clocks] 0] sources] { get_full_name $source }]
+set start [clock milliseconds]
+foreach pin [all_registers -clock_pins] {
+  if {[is_sink $pin]} { trace $pin }
+}
+puts [format "clock tree traced: %d pins, deepest sink %d pins from the port, %.1f s" [array size depth] \
+  [tcl::mathfunc::max {*}[lmap {name level} [array get depth] { set level }]] [expr {([clock milliseconds] - $start) / 1000.0}]]
+
+lassign [measure "with on-chip variation (early 0.95, late 1.05)"] insertion skew whole_path derated all pair
+
+# both clock paths of the worst pair
+lassign $pair late_sink early_sink branch
+set pair_report [open $reports/clock_pair.txt w]
+puts $pair_report "worst pair with on-chip variation, early and late arrival (ns, PHY at its pin), parting at $branch"
+foreach sink [list $late_sink $early_sink] {
+  puts $pair_report $sink
+  set names {}
+  for {set name $sink} {$name ne ""} {set name $parent($name)} { lappend names $name }
+  foreach name [lreverse $names] {
+    set line [format "  %-80s %9.3f %9.3f" $name [arrival $name min] [arrival $name max]]
+    puts $pair_report [expr {$name eq $branch ? "$line  branch" : $line}]
+  }
+}
+close $pair_report
 
 # the same tree without derates, which is its own imbalance
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
-lassign [measure "without derates"] plain_insertion plain_skew plain -
+lassign [measure "without derates"] plain_insertion plain_skew plain_whole_path plain - -
+
+# without derates no path is pessimistic, so the pairs must give the plain spread over all sinks
+if {abs($plain_skew - $plain_whole_path) > 0.0005} {
+  fail [format "skew from the tree %.4f ns differs from the spread over all sinks %.4f ns without derates" $plain_skew $plain_whole_path]
+}
 
 set report [open $reports/clock.txt w]
 puts $report "mode $mode, corner $corner, partition instances $instances"
