@@ -67,7 +67,7 @@ $(EDGE_UNIT_STAMPS)/place.done: $(EDGE_UNIT_STAMPS)/place.sum
 
 # clock tree and global route read route.mk, which adds their settings to config.mk
 EDGE_UNIT_ROUTE_CONFIG := $(CURDIR)/flow/edge_unit/route.mk
-EDGE_UNIT_CTS_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl \
+EDGE_UNIT_CTS_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl flow/edge_unit/cts_post.tcl \
 	flow/common/cts_repair.tcl
 EDGE_UNIT_GRT_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl \
 	flow/common/grt_antennas.tcl
@@ -161,7 +161,8 @@ edge_unit-image: $(EDGE_UNIT_STAMPS)/place.done
 # detailed route with route.mk, then fill, final report and GDS with final.mk
 EDGE_UNIT_FINAL_CONFIG := $(CURDIR)/flow/edge_unit/final.mk
 EDGE_UNIT_ROUTE_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG)
-EDGE_UNIT_FINAL_SETTINGS := $(EDGE_UNIT_FINAL_CONFIG) $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG)
+EDGE_UNIT_FINAL_SETTINGS := $(EDGE_UNIT_FINAL_CONFIG) $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) \
+	flow/edge_unit/eco.tcl flow/edge_unit/grt_layers.tcl flow/common/tie_padding.tcl scripts/flat_extract.tcl
 
 .PHONY: edge_unit-route edge_unit-final
 

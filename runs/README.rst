@@ -119,6 +119,16 @@ abstract are estimates.
      - 0
      - 447,748
      - ``edge_unit/route_r2.rst``
+   * - ``edge_unit``
+     - r3, root buffer at the clock pin and ECO, sign-off
+     - GDS
+     - +0.383
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 447,130
+     - ``edge_unit/route_r3.rst``
    * - ``rasterizer``
      - r1, first partition abstract
      - placement

@@ -5,7 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # clock tree and repair
 export PRE_CTS_TCL = $(COMMON_FLOW)/tie_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW)/cts_repair.tcl
+export POST_CTS_TCL = $(EDGE_UNIT_FLOW)/cts_post.tcl
 export REPAIR_SDC_FILE = $(SDC_FILE)
 # global-route parasitics cost the placement estimate about 0.5 ns on the worst paths, so the repair after the tree
 # works to a margin
