@@ -725,6 +725,17 @@ the edge setup split in two, the partition synthesizes to 47,067 cells
 4263.60 x 2842.40 um (12.119 mm2). The top's own logic is 13,538 synthesized
 cells. The run records give the figures and the runs that made them.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 1c3f0c4, the change in which the
+reset synchronizer's first stage feeds only its second. The partition's RTL
+has not changed since commit 7945c68. On the frozen netlists the starting
+utilization gives the partition an outline of 1187.905 x 595.955 um
+(0.708 mm2) at 50.39% and the top a die of 4263.60 x 2842.40 um
+(12.119 mm2) at 44.04% over all instances. A later change to the function is
+made as an ECO on the frozen databases, with its RTL as a patch in ``eco/``.
+
 Clocks and power
 ================
 

@@ -57,7 +57,7 @@ define rasterizer_checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: rasterizer-synth rasterizer-floorplan rasterizer-place rasterizer-check rasterizer-image rasterizer-FORCE
+.PHONY: rasterizer-synth rasterizer-floorplan rasterizer-place rasterizer-check rasterizer-image rasterizer-final-image rasterizer-FORCE
 
 rasterizer-synth: $(RASTERIZER_STAMPS)/synth.done
 rasterizer-floorplan: $(RASTERIZER_STAMPS)/floorplan.done
@@ -109,12 +109,20 @@ rasterizer-image: $(RASTERIZER_STAMPS)/place.done
 	openroad -exit -no_init flow/rasterizer/layout_shapes.tcl
 	$(PYTHON_EXE) flow/rasterizer/layout_picture.py $(RASTERIZER_BUILD)/place_shapes.txt runs/rasterizer/place.png 900
 
+# routed picture for the README
+rasterizer-final-image: $(RASTERIZER_STAMPS)/final.done
+	@mkdir -p runs/rasterizer
+	ODB=$(RASTERIZER_RESULTS)/6_final.odb SHAPES=$(RASTERIZER_BUILD)/final_shapes.txt \
+	openroad -exit -no_init flow/rasterizer/layout_shapes.tcl
+	$(PYTHON_EXE) flow/rasterizer/layout_picture.py $(RASTERIZER_BUILD)/final_shapes.txt runs/rasterizer/final.png 900
+
 # clock tree, global route and detailed route read route.mk, fill, final report and GDS final.mk
 RASTERIZER_ROUTE_CONFIG := $(CURDIR)/flow/rasterizer/route.mk
 RASTERIZER_CTS_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG) \
 	$(addprefix flow/rasterizer/,clock_detach.tcl clock_trunk.tcl cts_post.tcl) \
 	$(addprefix flow/common/,tie_padding.tcl cts_repair.tcl)
 RASTERIZER_GRT_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG) flow/common/tie_padding.tcl \
+	flow/rasterizer/grt_setup.tcl \
 	flow/common/grt_antennas.tcl
 RASTERIZER_LATE_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG)
 RASTERIZER_FINAL_CONFIG := $(CURDIR)/flow/rasterizer/final.mk

@@ -1,55 +1,30 @@
-# clock trunk from the corner port to the partitions and the PHY
-# the tree builder has clocked the top's own sinks from the port; here the partition column gets an H branch
-# fed along the south and west channels, the PHY a branch along the south channel, and delay cells then set
-# each branch so that the partitions' flops, the PHY's registers and the top's flops meet at one mean arrival
-global block dbu trunk_buffer repeater_distance keepouts partitions phy_pin partition_insertion phy_insertion delay_cells
+# clock trunk from the corner port
+# a stem runs east along the south channel and north to a hub west of the partition column, between partitions
+# 1 and 2; from the hub, one branch feeds the four partition pins through an H, one the west rib and one crosses
+# the channel to the east side, where it splits to the east rib and the PHY; delay cells at the branch heads then
+# bring the top's flops, the partitions' flops and the PHY's registers to one mean arrival
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set repeater_distance 1000.0
+set ::trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set ::repeater_distance 1400.0
 set ::trunk_count 0
 
-# internal insertion of a macro's clock pin at the slow corner, from its Liberty clock tree path
-proc clock_tree_path {liberty} {
+# internal insertion of a macro's clock pin at the slow corner, from its Liberty clock tree paths
+proc clock_tree_path {liberty kind} {
   set file [open $liberty]
   set text [read $file]
   close $file
-  if {![regexp {max_clock_tree_path;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*\"([0-9.]+)\"} $text -> value]} {
-    utl::error FLW 9241 "clock: no max_clock_tree_path in $liberty"
+  set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}]
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 9241 "clock: no ${kind}_clock_tree_path in $liberty"
   }
   return $value
 }
 
-set partition_insertion [clock_tree_path $::env(EDGE_UNIT_ABSTRACT)/edge_unit_slow.lib]
-set phy_insertion [clock_tree_path $::env(PHY_VIEWS)/serdes_phy_ss.lib]
-
-# macro outlines with a margin, which repeaters keep out of
-set margin [expr {int(8 * $dbu)}]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set extra $margin
-    if {[[$inst getMaster] getName] eq "serdes_phy"} {
-      set extra [expr {int(($::env(PHY_KEEPOUT) + 8) * $dbu)}]
-    }
-    lappend keepouts [list [expr {[$box xMin] - $extra}] [expr {[$box yMin] - $extra}] \
-      [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]]
-  }
-}
-
-proc outside_macros {x y} {
-  foreach box $::keepouts {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
-      set best [lindex [lsort -command {apply {{a b} {
-        expr {abs([lindex $a 0]) + abs([lindex $a 1]) < abs([lindex $b 0]) + abs([lindex $b 1]) ? -1 : 1}}}} $moves] 0]
-      return [outside_macros [expr {$x + [lindex $best 0]}] [expr {$y + [lindex $best 1]}]]
-    }
-  }
-  return [list $x $y]
-}
+# the partition's flops are balanced at their mean, midway between its shortest and longest tree path
+set partition_view $::env(EDGE_UNIT_ABSTRACT)/edge_unit_slow.lib
+set ::partition_insertion [expr {([clock_tree_path $partition_view min] + [clock_tree_path $partition_view max]) / 2.0}]
+set ::phy_insertion [clock_tree_path $::env(PHY_VIEWS)/serdes_phy_ss.lib max]
 
 # one clock buffer at a point, from one net onto a new one
 proc trunk_stage {master input_net x y prefix} {
@@ -67,21 +42,30 @@ proc trunk_stage {master input_net x y prefix} {
   return $output_net
 }
 
-# repeaters along a Manhattan path of corner points, x first; returns the last net
-proc trunk_path {input_net points prefix} {
+# repeaters spaced evenly along a Manhattan path of corner points, x first; returns the last net
+# a path that ends at a buffer's input needs no repeater at its end
+proc trunk_path {input_net points prefix {into_buffer 0}} {
+  set step [expr {$::repeater_distance * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set total 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    set total [expr {$total + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set segments [expr {max(1, int(ceil($total / $step)))}]
+  set count [expr {$into_buffer ? $segments - 1 : $segments}]
   set net $input_net
-  set step [expr {$::repeater_distance * $::dbu}]
-  lassign [lindex $points 0] x y
-  foreach point [lrange $points 1 end] {
-    lassign $point x1 y1
-    set length [expr {abs($x1 - $x) + abs($y1 - $y)}]
-    set count [expr {int(ceil($length / $step))}]
-    for {set k 1} {$k <= $count} {incr k} {
-      set fraction [expr {double($k) / $count}]
-      set net [trunk_stage $::trunk_buffer $net [expr {$x + ($x1 - $x) * $fraction}] [expr {$y + ($y1 - $y) * $fraction}] $prefix]
+  for {set k 1} {$k <= $count} {incr k} {
+    set remaining [expr {$total * $k / $segments}]
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+      lassign $from x0 y0
+      lassign $to x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$remaining <= $length} {
+        set fraction [expr {$length > 0 ? $remaining / $length : 1.0}]
+        break
+      }
+      set remaining [expr {$remaining - $length}]
     }
-    set x $x1
-    set y $y1
+    set net [trunk_stage $::trunk_buffer $net [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}] $prefix]
   }
   return $net
 }
@@ -89,106 +73,6 @@ proc trunk_path {input_net points prefix} {
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# the port's net and its first point
-set port_net [[$block findBTerm clk] getNet]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set core [$block getCoreArea]
-set start_x [expr {[$core xMin] + int(20 * $dbu)}]
-set start_y [expr {max($port_y, [$core yMin] + int(20 * $dbu))}]
-
-# register tree: its root moves behind a buffer at the port, where delay cells are added later
-set register_root [odb::dbNet_create $block clk_register_root]
-$register_root setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $register_root
-}
-set register_inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] clock_trunk_register]
-$register_inst setLocation $start_x $start_y
-$register_inst setPlacementStatus PLACED
-[$register_inst findITerm A] connect $port_net
-[$register_inst findITerm X] connect $register_root
-
-# partitions: H branch west of the column, fed east along the south channel and north along the merge channel
-set partitions {}
-foreach entry $::trunk_sinks {
-  lassign $entry name master_name
-  if {$master_name eq "edge_unit"} {
-    set iterm [[$block findInst $name] findITerm clk]
-    lassign [pin_center $iterm] x y
-    lappend partitions [list $y $x $iterm]
-  }
-}
-set partitions [lsort -real -index 0 $partitions]
-if {[llength $partitions] != 4} {
-  utl::error FLW 9242 "clock: [llength $partitions] partition clock pins, 4 expected"
-}
-set branch_x [expr {[lindex $partitions 0 1] - int(20 * $dbu)}]
-set lower_y [expr {([lindex $partitions 0 0] + [lindex $partitions 1 0]) / 2}]
-set upper_y [expr {([lindex $partitions 2 0] + [lindex $partitions 3 0]) / 2}]
-set center_y [expr {($lower_y + $upper_y) / 2}]
-set partition_root [trunk_stage $trunk_buffer $port_net $start_x [expr {$start_y + int(10 * $dbu)}] clock_trunk_partition]
-set partition_root_inst [$block findInst clock_trunk_partition_$::trunk_count]
-set center_net [trunk_path $partition_root [list [list $start_x $start_y] [list $branch_x $start_y] [list $branch_x $center_y]] clock_trunk_partition]
-foreach {half_y first second} [list $lower_y 0 1 $upper_y 2 3] {
-  set half_net [trunk_path $center_net [list [list $branch_x $center_y] [list $branch_x $half_y]] clock_trunk_partition]
-  foreach index [list $first $second] {
-    [lindex $partitions $index 2] connect $half_net
-  }
-}
-
-# PHY: east along the south channel and north to its clock pin on its west side
-foreach entry $::trunk_sinks {
-  lassign $entry name master_name
-  if {$master_name eq "serdes_phy"} {
-    set phy_pin [[$block findInst $name] findITerm clk]
-  }
-}
-lassign [pin_center $phy_pin] phy_x phy_y
-set phy_column [expr {$phy_x - int(($::env(PHY_KEEPOUT) + 10) * $dbu)}]
-set phy_root [trunk_stage $trunk_buffer $port_net [expr {$start_x + int(10 * $dbu)}] $start_y clock_trunk_phy]
-set phy_root_inst [$block findInst clock_trunk_phy_$::trunk_count]
-set phy_net [trunk_path $phy_root [list [list $start_x $start_y] [list $phy_column $start_y] [list $phy_column $phy_y]] clock_trunk_phy]
-$phy_pin connect $phy_net
-
-global_connect
-detailed_placement
-utl::info FLW 9243 "clock: $::trunk_count trunk buffers, partition insertion $partition_insertion ns, PHY $phy_insertion ns"
-
-# arrivals at the slow corner without derates
-proc trunk_arrivals {} {
-  set_timing_derate -early 1.0 -cell_delay
-  set_timing_derate -late 1.0 -cell_delay
-  set_timing_derate -early 1.0 -net_delay
-  set_timing_derate -late 1.0 -net_delay
-  estimate_parasitics -placement
-  set flops {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {![string match *dlclkp* [get_property $cell ref_name]]} {
-      lappend flops [get_property $pin arrival_max_rise]
-    }
-  }
-  set register_mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-  set partition_arrivals {}
-  foreach entry $::partitions {
-    lappend partition_arrivals [expr {[get_property [get_pins [[[lindex $entry 2] getInst] getName]/clk] arrival_max_rise] + $::partition_insertion}]
-  }
-  set partition_mean [expr {[tcl::mathop::+ {*}$partition_arrivals] / 4.0}]
-  set phy_arrival [expr {[get_property [get_pins [[$::phy_pin getInst] getName]/clk] arrival_max_rise] + $::phy_insertion}]
-  return [list $register_mean $partition_mean $phy_arrival [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops] $partition_arrivals]
-}
-
-# clock gates onto an earlier level of the tree
-# the tree builder hangs each gate on a leaf like a flop, so the flops behind a gate are clocked a gate and a
-# subtree later than the free ones; a gate's clock input moves up one buffer at a time while the excess is more
-# than half that buffer's delay
-proc clock_pin_arrival {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
 proc net_driver {net} {
@@ -208,13 +92,216 @@ proc flops_below {net} {
     }
     set master [[$iterm getInst] getMaster]
     set output [[$iterm getInst] findITerm X]
-    if {[$master isSequential] && [$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+    if {$output eq "NULL"} {
+      set output [[$iterm getInst] findITerm GCLK]
+    }
+    if {[$master isSequential] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
       lappend flops $iterm
     } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend flops {*}[flops_below [$output getNet]]
     }
   }
   return $flops
+}
+
+# flops of each rib, as the tree builder left them
+set ::side_flops [dict create]
+set ::flop_side [dict create]
+foreach side {west east} {
+  set pins [flops_below [$block findNet clk_rib_$side]]
+  dict set ::side_flops $side [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  foreach iterm $pins {
+    dict set ::flop_side [[$iterm getInst] getName] $side
+  }
+}
+
+# SRAM clock pins onto the nearest free ungated leaf of their side
+proc ungated_leaves {net side} {
+  set leaves {}
+  set has_flop 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
+      set has_flop 1
+    } elseif {[regexp {buf|dly} [$master getName]] && [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend leaves {*}[ungated_leaves [[$inst findITerm X] getNet] $side]
+    }
+  }
+  if {$has_flop && [net_driver $net] ne "NULL"} {
+    set driver [[net_driver $net] getInst]
+    lassign [$driver getLocation] x y
+    lappend leaves [list $x $y $net $side]
+  }
+  return $leaves
+}
+
+set leaves {}
+foreach side {west east} {
+  lappend leaves {*}[ungated_leaves [$block findNet clk_rib_$side] $side]
+}
+set column_middle [expr {($::column_x0 + $::column_x1) / 2}]
+# one SRAM pin a leaf, so that no leaf net reaches across several macros
+set ::macro_pins {}
+set used [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [pin_center $iterm] x y
+  set side [expr {$x < $column_middle ? "west" : "east"}]
+  set best ""
+  set best_distance 1e15
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net leaf_side
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_side eq $side && $distance < $best_distance && ![dict exists $used $net]} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 9247 "clock: no leaf for $inst_name/$pin_name"
+  }
+  $iterm connect $best
+  dict set used $best 1
+  lappend ::macro_pins "$inst_name/$pin_name"
+}
+utl::info FLW 9248 "clock: [llength $::macro_pins] SRAM clock pins on leaves of the register tree"
+
+# stem from the port to the hub
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set core [$block getCoreArea]
+set start_x [expr {[$core xMin] + int(20 * $dbu)}]
+set start_y [expr {max($port_y, [$core yMin] + int(20 * $dbu))}]
+
+set ribs {}
+foreach side {west east} {
+  set rib [$block findInst clock_rib_$side]
+  [$rib findITerm A] disconnect
+  dict set ribs $side $rib
+}
+
+set ::partitions {}
+foreach entry $::trunk_sinks {
+  lassign $entry name master_name
+  if {$master_name eq "edge_unit"} {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm clk]
+    lassign [pin_center $iterm] x y
+    lappend ::partitions [list $y $x $iterm [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+  if {$master_name eq "serdes_phy"} {
+    set ::phy_pin [[$block findInst $name] findITerm clk]
+  }
+}
+set ::partitions [lsort -real -index 0 $::partitions]
+if {[llength $::partitions] != 4} {
+  utl::error FLW 9242 "clock: [llength $::partitions] partition clock pins, 4 expected"
+}
+set branch_x [expr {$::column_x0 - int(20 * $dbu)}]
+set hub_y [expr {([lindex $::partitions 1 4] + [lindex $::partitions 2 3]) / 2}]
+set first_stage [trunk_stage $::trunk_buffer $port_net $start_x $start_y clock_stem]
+set hub_net [trunk_path $first_stage [list [list $start_x $start_y] [list $branch_x $start_y] [list $branch_x $hub_y]] clock_stem]
+
+# branch heads at the hub
+proc branch_head {hub_net x y name} {
+  set net [trunk_stage $::trunk_buffer $hub_net $x $y clock_head_$name]
+  return [list $net [[net_driver $net] getInst]]
+}
+
+# partitions: the hub drives a half buffer between partitions 0 and 1 and one between 2 and 3, each driving two
+# pins; the partitions are the latest branch, so they get no head of their own
+foreach {first second} {0 1 2 3} {
+  set half_y [expr {([lindex $::partitions $first 0] + [lindex $::partitions $second 0]) / 2}]
+  set half_net [trunk_stage $::trunk_buffer $hub_net $branch_x $half_y clock_partition]
+  foreach index [list $first $second] {
+    [lindex $::partitions $index 2] connect $half_net
+  }
+}
+
+# west rib
+lassign [branch_head $hub_net $branch_x $hub_y west] west_net ::west_head
+set rib [dict get $ribs west]
+lassign [$rib getLocation] rib_x rib_y
+set west_net [trunk_path $west_net [list [list $branch_x $hub_y] [list $rib_x $hub_y] [list $rib_x $rib_y]] clock_west 1]
+[$rib findITerm A] connect $west_net
+
+# east: across the channel between partitions 1 and 2, then the east rib and the PHY
+lassign [branch_head $hub_net $branch_x $hub_y east] east_net ::east_head
+set mouth_x [expr {$::column_x1 + int(20 * $dbu)}]
+set east_net [trunk_path $east_net [list [list $branch_x $hub_y] [list $mouth_x $hub_y]] clock_east 1]
+lassign [branch_head $east_net $mouth_x $hub_y east_rib] east_rib_net ::east_rib_head
+set rib [dict get $ribs east]
+lassign [$rib getLocation] rib_x rib_y
+set east_rib_net [trunk_path $east_rib_net [list [list $mouth_x $hub_y] [list $rib_x $hub_y] [list $rib_x $rib_y]] clock_east 1]
+[$rib findITerm A] connect $east_rib_net
+
+lassign [branch_head $east_net $mouth_x $hub_y phy] phy_net ::phy_head
+lassign [pin_center $::phy_pin] phy_x phy_y
+set phy_column [expr {$phy_x - int(($::env(PHY_KEEPOUT) + 10) * $dbu)}]
+set phy_net [trunk_path $phy_net [list [list $mouth_x $hub_y] [list $phy_column $hub_y] [list $phy_column $phy_y]] clock_phy]
+$::phy_pin connect $phy_net
+
+global_connect
+detailed_placement
+utl::info FLW 9243 "clock: $::trunk_count trunk buffers, partition insertion $::partition_insertion ns, PHY $::phy_insertion ns"
+
+# arrivals at the slow corner without derates
+proc clock_pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# the routed trunk and ribs ran on the upper layers, and their arrivals came within 0.1 ns of an estimate with
+# met4's wire values, where the platform's met3 read up to 1 ns late at the PHY
+proc trunk_arrivals {} {
+  set_wire_rc -clock -layer met4
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late 1.0 -net_delay
+  estimate_parasitics -placement
+  set result [dict create]
+  set all {}
+  foreach side {west east} {
+    set arrivals [lmap name [dict get $::side_flops $side] {get_property [get_pins $name] arrival_max_rise}]
+    dict set result $side [mean $arrivals]
+    lappend all {*}$arrivals
+  }
+  dict set result register_min [tcl::mathfunc::min {*}$all]
+  dict set result register_max [tcl::mathfunc::max {*}$all]
+  set partition_arrivals {}
+  foreach entry $::partitions {
+    lappend partition_arrivals [expr {[clock_pin_arrival [lindex $entry 2]] + $::partition_insertion}]
+  }
+  dict set result partition [mean $partition_arrivals]
+  dict set result partitions $partition_arrivals
+  dict set result phy [expr {[clock_pin_arrival $::phy_pin] + $::phy_insertion}]
+  dict set result sram [lmap name $::macro_pins {get_property [get_pins $name] arrival_max_rise}]
+  return $result
+}
+
+# clock gates onto taps of the trunk
+# the tree builder hangs each gate on a leaf like a flop, so the flops behind a gate are clocked a gate and a
+# subtree later than the free ones; a late gate is moved onto a buffer of its own beside it, fed from the net
+# that feeds its rib, and delay cells ahead of the gate then take up what is left
+proc free_mean {side} {
+  set_wire_rc -clock -layer met4
+  estimate_parasitics -placement
+  return [mean [lmap name [dict get $::free_flops $side] {get_property [get_pins $name] arrival_max_rise}]]
+}
+
+proc gated_mean {pins} {
+  return [mean [lmap pin $pins {clock_pin_arrival $pin}]]
 }
 
 proc lift_clock_gates {} {
@@ -232,75 +319,91 @@ proc lift_clock_gates {} {
       dict set gated [[$pin getInst] getName] 1
     }
   }
-  set free {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match *dlclkp* [$master getName]]
-        && [$inst findITerm CLK] ne "NULL" && ![dict exists $gated [$inst getName]]} {
-      lappend free [clock_pin_arrival [$inst findITerm CLK]]
+  set ::free_flops [dict create west {} east {}]
+  foreach side {west east} {
+    foreach name [dict get $::side_flops $side] {
+      if {![dict exists $gated [file dirname $name]]} {
+        dict lappend ::free_flops $side $name
+      }
     }
   }
-  set free_mean [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+
   set lifted 0
+  set delayed 0
   foreach gate $gates {
     set below [flops_below [[$gate findITerm GCLK] getNet]]
     if {$below eq ""} {
       continue
     }
-    set excess [expr {[tcl::mathop::+ {*}[lmap pin $below {clock_pin_arrival $pin}]] / [llength $below] - $free_mean}]
+    set side [dict get $::flop_side [[[lindex $below 0] getInst] getName]]
     set clock [$gate findITerm CLK]
-    while {$excess > 0} {
-      set driver [net_driver [$clock getNet]]
-      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
-        break
-      }
-      set input [[$driver getInst] findITerm A]
-      set stage [expr {[clock_pin_arrival $driver] - [clock_pin_arrival $input]}]
-      if {$excess < $stage / 2} {
-        break
-      }
-      set upper [$input getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    if {[gated_mean $below] > [free_mean $side] + 0.05} {
+      set rib_input [[[$block findInst clock_rib_$side] findITerm A] getNet]
       set lower [$clock getNet]
+      set driver [net_driver $lower]
       $clock disconnect
-      $clock connect $upper
+      $clock connect [trunk_stage sky130_fd_sc_hd__clkbuf_8 $rib_input $gate_x [expr {$gate_y - int(6 * [$block getDbUnitsPerMicron])}] clock_gate_tap]
       # a buffer left without loads goes too
-      if {[llength [lsearch -all -inline -not [lmap pin [$lower getITerms] {$pin isInputSignal}] 0]] == 0} {
+      if {$driver ne "NULL" && [llength [lsearch -all -inline -not [lmap pin [$lower getITerms] {$pin isInputSignal}] 0]] == 0} {
         set dead [$driver getInst]
         [$dead findITerm A] disconnect
         odb::dbInst_destroy $dead
         odb::dbNet_destroy $lower
       }
-      set excess [expr {$excess - $stage}]
       incr lifted
     }
+    set lifted_mean [gated_mean $below]
+    foreach master $::delay_cells {
+      while {[gated_mean $below] < [free_mean $side] - 0.05} {
+        set input_net [$clock getNet]
+        set delay_net [trunk_stage $master $input_net $gate_x [expr {$gate_y + int(6 * [$block getDbUnitsPerMicron])}] clock_gate_delay]
+        $clock disconnect
+        $clock connect $delay_net
+        incr delayed
+        if {[gated_mean $below] > [free_mean $side] + 0.05} {
+          set delay_inst [$block findInst "clock_gate_delay_$::trunk_count"]
+          $clock disconnect
+          $clock connect $input_net
+          odb::dbInst_destroy $delay_inst
+          odb::dbNet_destroy $delay_net
+          incr delayed -1
+          break
+        }
+      }
+    }
+    utl::info FLW 9251 [format "clock: %s, %d flops, %.3f ns on its tap, %.3f ns after delay cells, %s free flops %.3f ns" \
+      [$gate getName] [llength $below] $lifted_mean [gated_mean $below] $side [free_mean $side]]
   }
-  utl::info FLW 9246 [format "clock: %d gates, %d levels lifted, free flops mean %.3f ns" [llength $gates] $lifted $free_mean]
+  global_connect
+  detailed_placement
+  utl::info FLW 9246 [format "clock: %d gates, %d on taps, %d delay cells ahead of gates" [llength $gates] $lifted $delayed]
 }
 
+set ::delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4}
 lift_clock_gates
 
-# delay cells between a branch's first buffer and the port until its sinks reach a target
-set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1}
-proc add_delay {root_inst target index name} {
+# delay cells ahead of a branch head until its sinks reach a target
+proc add_delay {head target key} {
   set block [ord::get_db_block]
   foreach master $::delay_cells {
     while 1 {
-      set arrival [lindex [trunk_arrivals] $index]
+      set arrival [dict get [trunk_arrivals] $key]
       if {$arrival >= $target - 0.03} {
         return $arrival
       }
-      set input [$root_inst findITerm A]
+      set input [$head findITerm A]
       set input_net [$input getNet]
-      lassign [$root_inst getLocation] x y
-      set delay_net [trunk_stage $master $input_net $x [expr {$y + int(6 * $::dbu)}] clock_trunk_delay]
+      lassign [$head getLocation] x y
+      set delay_net [trunk_stage $master $input_net $x [expr {$y + int(6 * [$block getDbUnitsPerMicron])}] clock_delay]
       $input disconnect
       $input connect $delay_net
       global_connect
       detailed_placement
-      set after [lindex [trunk_arrivals] $index]
+      set after [dict get [trunk_arrivals] $key]
       if {$after > $target + 0.03} {
         # overshoot: take the cell out again and try a smaller one
-        set delay_inst [$block findInst "clock_trunk_delay_$::trunk_count"]
+        set delay_inst [$block findInst "clock_delay_$::trunk_count"]
         $input disconnect
         $input connect $input_net
         set dead_net [[$delay_inst findITerm X] getNet]
@@ -310,20 +413,28 @@ proc add_delay {root_inst target index name} {
       }
     }
   }
-  return [lindex [trunk_arrivals] $index]
+  return [dict get [trunk_arrivals] $key]
 }
 
-lassign [trunk_arrivals] register_mean partition_mean phy_arrival
-utl::info FLW 9244 [format "clock: before delay cells, registers %.3f, partition flops %.3f, PHY registers %.3f ns" \
-  $register_mean $partition_mean $phy_arrival]
+proc arrival_summary {label} {
+  set arrivals [trunk_arrivals]
+  utl::info FLW 9244 [format "clock: %s, west flops %.3f, east flops %.3f (%.3f to %.3f), partition flops %.3f (%s), PHY registers %.3f, SRAM pins %.3f to %.3f ns" \
+    $label [dict get $arrivals west] [dict get $arrivals east] [dict get $arrivals register_min] [dict get $arrivals register_max] \
+    [dict get $arrivals partition] [join [lmap a [dict get $arrivals partitions] {format %.3f $a}] " "] [dict get $arrivals phy] \
+    [tcl::mathfunc::min {*}[dict get $arrivals sram]] [tcl::mathfunc::max {*}[dict get $arrivals sram]]]
+  return $arrivals
+}
 
 # the latest branch sets the meeting point, and the others are delayed to it
-set target [tcl::mathfunc::max $register_mean $partition_mean $phy_arrival]
-set register_mean [add_delay $register_inst $target 0 register]
-set target [tcl::mathfunc::max $target $register_mean]
-set partition_mean [add_delay $partition_root_inst $target 1 partition]
-set phy_arrival [add_delay $phy_root_inst $target 2 phy]
+set arrivals [arrival_summary "before delay cells"]
+set target [tcl::mathfunc::max {*}[lmap key {west east partition phy} {dict get $arrivals $key}]]
+if {[dict get $arrivals partition] < $target - 0.03} {
+  utl::warn FLW 9249 [format "clock: partitions %.3f ns before the latest branch" [expr {$target - [dict get $arrivals partition]}]]
+}
+foreach {key head} [list west $::west_head east $::east_rib_head phy $::phy_head] {
+  set target [tcl::mathfunc::max $target [add_delay $head $target $key]]
+}
+arrival_summary "balanced"
 
-lassign [trunk_arrivals] register_mean partition_mean phy_arrival register_min register_max partition_arrivals
-utl::info FLW 9245 [format "clock: registers mean %.3f (%.3f to %.3f), partition flops %.3f (%s), PHY registers %.3f ns" \
-  $register_mean $register_min $register_max $partition_mean [join [lmap a $partition_arrivals {format %.3f $a}] " "] $phy_arrival]
+# the repair that follows estimates clock wires as the platform does
+set_wire_rc -clock -layer met3
