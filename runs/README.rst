@@ -179,6 +179,26 @@ abstract are estimates.
      - 0
      - 179,790
      - ``rasterizer/route_r3.rst``
+   * - ``rasterizer``
+     - r5, hub trunk and register ribs, sign-off
+     - GDS
+     - +1.491
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - not measured
+     - ``rasterizer/route_r5.rst``
+   * - ``rasterizer``
+     - r6, partition inputs buffered, sign-off
+     - GDS
+     - +1.410
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 174,980
+     - ``rasterizer/route_r5.rst``
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in ``edge_unit/synth_cells.rst``. The top's hold

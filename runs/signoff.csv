@@ -15,16 +15,16 @@ edge_unit,timed_endpoints,36720
 edge_unit,wire_length_um,1.5302e+06
 rasterizer,bench_cycles,7352
 rasterizer,bench_issue_rate_pct,99.4
-rasterizer,cell_area_um2,179790
+rasterizer,cell_area_um2,174975
 rasterizer,core_area_um2,1.19681e+07
 rasterizer,die_area_um2,1.21189e+07
-rasterizer,excepted_endpoints,8
+rasterizer,excepted_endpoints,40
 rasterizer,exceptions,10
-rasterizer,hold_slack_ns,0.07836
+rasterizer,hold_slack_ns,0.067002
 rasterizer,max_delays_ns,5
 rasterizer,period_ns,13.333
-rasterizer,power_mw,302.32
-rasterizer,setup_slack_ns,1.03792
-rasterizer,synth_cells,13538
-rasterizer,timed_endpoints,13395
-rasterizer,wire_length_um,1.47565e+06
+rasterizer,power_mw,301.808
+rasterizer,setup_slack_ns,1.41041
+rasterizer,synth_cells,13530
+rasterizer,timed_endpoints,13411
+rasterizer,wire_length_um,1.42651e+06

@@ -127,3 +127,66 @@ Fixes for r6
   buf_4 beside each partition input, so the long wires end on a real gate.
 - The partition gets a root buffer at its clock pin (``edge_unit`` r3), so
   its view's clock tree path holds the whole internal tree.
+
+r6
+==
+
+r6 is r5 with those fixes, on the partition's abstract of ``edge_unit`` r3.
+The first global route of r6 stopped in antenna repair with GRT-0232: a
+gated clock root with the tree builder's double-width rule, beside the east
+face of a table SRAM, took 200 tracks of a gcell with 9. The rule is now
+taken off the top's clock nets before global routing, and the second run
+routed with no overflow.
+
+::
+
+    [INFO FLW-9244] clock: balanced, west flops 5.341, east flops 5.322 (5.196 to 5.563), partition flops 5.346
+                    (5.342 5.342 5.350 5.350), PHY registers 5.294, SRAM pins 5.238 to 5.623 ns
+    [INFO FLW-9261] partition inputs: 304 buffers beside the pins
+    SIGNOFF FAIL rasterizer (not signed off): 25 passed; failed: crossings, antenna, levels; open: clocks,
+    electrical; not applicable: frozen, rebuilt, faults, record
+
+crossings, antenna and levels failed only on pending rows under which nothing
+failed (removed after this run). The two real misses:
+
+- clock-pin slew at tt, 188.82 ps against 150 ps on 35 flops
+  (``u_row_buffer/input_data[117]``): the SRAM clock pins are still hung on
+  leaf nets, one a leaf, and a pin on a macro's face stretched such a net to
+  906 um;
+- ``u_table_lo`` ``dout1[28]``, 27.97 fF against 27.56 fF at ss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r5
+     - r6
+   * - setup ss / hold ff (sign-off)
+     - +1.4905 / +0.025 ns
+     - +1.4104 / +0.067 ns
+   * - slew over at ss
+     - 193 pins
+     - none
+   * - clock-pin slew at tt
+     - 258.37 ps on 36 flops
+     - 188.82 ps on 35 flops
+   * - flat insertion, ss with OCV
+     - 6.408 ns
+     - 6.222 ns
+   * - flat skew with OCV, common path removed
+     - 1.923 ns
+     - 1.083 ns
+   * - flat skew without derates
+     - 1.579 ns
+     - 0.756 ns
+   * - means without derates: top flops, partitions, PHY
+     - 5.018, 5.704 to 5.901, 4.662 ns
+     - 5.618, 5.677 to 5.718, 5.200 ns
+   * - flat setup / hold (func)
+     - +0.039 / +0.025 ns
+     - +0.502 / +0.081 ns
+
+The flat figures of r6 are on the partition r3. Routed, the top's flops came
+0.3 ns later than the met4 estimate (their leaf nets run on the lower
+layers) while the PHY's trunk matched it, so the PHY's registers are about
+0.4 ns ahead of the flops' mean and set the early side of the skew.

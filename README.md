@@ -54,17 +54,19 @@ Other targets: `make bench` (the twelve testbench runs with Verilator),
 
 ## Status
 
-Both levels are routed to GDS and have had a full sign-off run in both modes.
-Neither is signed off. The partition fails on one setup path of 6 ps and one
-slew net. The top passes setup and hold everywhere and fails on three antenna
-nets, the SRAMs' clock-pin slew and read-data load, one port register's skew
-and the clock-pin slew of 21 flops, and the reset crossing through
-`reset_sync`. The flat clock tree misses both of its limits. Every miss has a
-row in `signoff/pending`. The partition's figures are from its layout built by
-the flow at commit ad2a303, the top's from its layout built at commit 8e5f379
-(RTL of commit 7945c68 for both), with sign-off 1.6d runs with `--record`
-(`runs/signoff.csv`) and the own checks run on those layouts; the run records
-in `runs/` give the tool's own lines.
+The RTL of both levels is frozen at commit 1c3f0c4 (the specification,
+RTL freeze). Both levels are routed to GDS and have had a full sign-off run
+in both modes. The partition is signed off (SIGNOFF PASS, recorded). The top
+passes every check except two: the clock-pin slew of 35 flops at tt (up to
+188.82 ps against 150 ps) and the load on one SRAM read-data pin (27.97 fF
+against 27.56 fF); its run also failed crossings, antenna and levels only
+on their pending rows, under which nothing failed, and those rows are gone.
+The flat clock tree misses both of its limits, and flat timing
+has one unconstrained endpoint. Every miss has a row in `signoff/pending`.
+The partition's figures are from its layout r3, built by the flow at commit
+bd6c8b5, and the top's from its layout r6, built at commit 5fd87cc, with
+sign-off 1.6d runs with `--record` (`runs/signoff.csv`) and the own checks
+run on those layouts; the run records in `runs/` give the tool's own lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -72,41 +74,42 @@ in `runs/` give the tool's own lines.
 | Issue rate (`bench_issue_rate_pct`) | at least 95 | 99.4 | workload run |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | 100%, 100% | sign-off coverage, in `make test` |
-| Partition setup and hold, ss and ff, both modes | 0 or better | setup -0.006 ns (func, ss, 2 endpoints), hold +0.101 ns; shift +28.864 and +0.101 ns | `runs/edge_unit/route_r2.rst` |
-| Partition slew and capacitance | Liberty and 1.0 ns | 146 pins over at ss on one net, 66.95 fF against 47.62 fF | r2 |
-| Partition DRC, LVS, antennas, routing | clean | clean (density not checked) | r2 |
-| Top setup and hold, ss and ff, both modes | 0 or better | all 48 items pass: setup +1.038 ns (func, ss), +4.067 ns (shift); hold +0.078 ns (ff) | `runs/rasterizer/route_r3.rst` r4 |
-| Top slew and capacitance | Liberty and 1.0 ns | SRAM clock pins up to 1.267 ns (60 pins at ss); SRAM read data 32.38 fF against 27.56 fF | r4 |
-| Top LVS, routing, DRC | clean | clean (density not checked) | r4 |
-| Top antennas | clean | 3 nets into `u_edge_unit3/bc_data` over the ratio by up to 18% | r4 |
-| Clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns | 320.57 ps on 21 flops; 0.631 ns on one register | r4 |
-| Flat timing, both levels, ss and ff, both modes | 0 or better, no unconstrained endpoint | setup +0.043 ns, hold +0.101 ns; 1 unconstrained endpoint (lock synchronizer) | `make flat-timing` |
-| Table write path, placed (R11) | about 5 ns of slack | +10.397 ns at ss over 84 pins | `make review-runs` |
-| PHY pin slack at ff, both modes (R9) | 0 or better | hold +0.109 ns, setup +10.412 ns | `make flat-timing` |
-| Clock insertion, flat, ss with OCV | 6.0 ns | 6.764 ns | `make flat-clock` |
-| Clock skew, flat, PHY at pin + 0.9 ns | 0.7 ns | 2.261 ns (1.702 ns without derates) | `make flat-clock` |
-| Partition clock spread | 0.2 ns share | 0.373 ns without derates | r2 |
+| Partition setup and hold, ss and ff, both modes | 0 or better | setup +0.383 ns (func, ss), hold +0.103 ns (ff) | `runs/edge_unit/route_r3.rst` |
+| Partition slew and capacitance | Liberty and 1.0 ns | none over at any corner | r3 |
+| Partition DRC, LVS, antennas, routing | clean | clean (density not checked) | r3 |
+| Top setup and hold, ss and ff, both modes | 0 or better | all 48 items pass: setup +1.410 ns (func, ss); hold +0.067 ns (ff) | `runs/rasterizer/route_r5.rst` r6 |
+| Top slew and capacitance | Liberty and 1.0 ns | slew passes; one SRAM read-data pin 27.97 fF against 27.56 fF at ss | r6 |
+| Top LVS, routing, DRC | clean | clean (density not checked) | r6 |
+| Top antennas | clean | clean | r6 |
+| Clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns | 188.82 ps on 35 flops; port skew passes | r6 |
+| Flat timing, both levels, ss and ff, both modes | 0 or better, no unconstrained endpoint | setup +0.502 ns, hold +0.081 ns; 1 unconstrained endpoint (lock synchronizer) | `make flat-timing` |
+| Table write path, placed (R11) | about 5 ns of slack | +10.298 ns at ss over 84 pins | `make review-runs` |
+| PHY pin slack at ff, both modes (R9) | 0 or better | hold +0.134 ns, setup +10.637 ns | `make flat-timing` |
+| Clock insertion, flat, ss with OCV | 6.0 ns | 6.222 ns | `make flat-clock` |
+| Clock skew, flat, PHY at pin + 0.9 ns, common path removed | 0.7 ns | 1.083 ns (0.756 ns without derates) | `make flat-clock` |
+| Partition clock spread | 0.2 ns share | 0.376 ns without derates, flat | `make flat-clock` |
 | Scan shift, every chain | every chain shifts its traced length | 2 chains (3,004 and 3,003) and 12 chains at the top, pass | `make scan-shift` |
 | Four-state reset | no control output unknown | pass | `make reset-xcheck` |
 | Starting utilization | 50% partition, 44% top | 50.39%, 44.04% | `make utilization` |
-| Shift-mode IR drop | 1.0% partition, 2.0% top, 2% at the PHY | partition 0.054%, top 0.461%, PHY pins 0.110% | `make shift-ir` |
-| Partition outline | 2:1 at 50% | 1187.905 x 595.955 um (0.708 mm2) | r2 |
-| Top outline | 3:2 at 44% | 4263.60 x 2842.40 um (12.119 mm2) | r4 |
+| Shift-mode IR drop | 1.0% partition, 2.0% top, 2% at the PHY | partition 0.054%, top 0.459%, PHY pins 0.110% | `make shift-ir` |
+| Partition outline | 2:1 at 50% | 1187.905 x 595.955 um (0.708 mm2), frozen netlist | r3 |
+| Top outline | 3:2 at 44% | 4263.60 x 2842.40 um (12.119 mm2), frozen netlist | r6 |
 | Partition cells, synthesized | planned 16,000; locked size allows 48,000 | 47,067 at 8 lanes | sign-off size |
 
-Closed: the specification and reference model, the full RTL of both levels,
-the testbench with mutants and coverage, the PHY's views, the constraints,
-both floorplans, scan at both levels, the partition's clock tree, the top's
-clock trunk, routing and GDS of both levels, the full sign-off runs and the
-project's own checks.
+Closed: the specification and reference model, the full RTL of both levels
+(frozen), the testbench with mutants and coverage, the PHY's views, the
+constraints, both floorplans, scan at both levels, the partition's clock tree
+and its routed-database ECO (`flow/edge_unit/eco.tcl`, run by the final
+stage), the top's clock trunk, routing and GDS of both levels, the full
+sign-off runs and the project's own checks, the reset crossing and the top's
+antennas.
 
-Open: the partition's last setup path and slew net (an ECO on the routed
-database is not yet part of the flow), the top's three antenna nets, SRAM pin
-limits and clock-pin slew, the reset crossing through `reset_sync`'s first
-stage, the lock synchronizer's unbounded input, and the clock tree's
-insertion and skew, whose top-level balance was set on placement estimates
-and is about 0.9 ns off once routed. Metal density
-fill is not done, because the flow's fill shapes are not streamed into the
-GDS. RTL freeze is not declared, because the reset crossing calls for an RTL
-change. The locked planned size of both levels is 32,000 cells, which is not
-the requirements' 16,000 for either level; no check fails on it at present.
+Open: the top's clock-pin slew on leaf nets that carry an SRAM clock pin and
+one SRAM read-data load; the lock synchronizer's unbounded input (the PHY's
+view gives `lock` no arc, so the bound in the constraints matches no path);
+the flat clock insertion (0.22 ns over) and skew (0.38 ns over with OCV), of
+which the partition's own spread is 0.376 ns against its 0.2 ns share.
+Metal density fill is not done, because the flow's fill shapes are not
+streamed into the GDS. The locked planned size of both levels is 32,000
+cells, which is not the requirements' 16,000 for either level; no check fails
+on it at present.
