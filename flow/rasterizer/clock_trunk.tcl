@@ -115,7 +115,7 @@ foreach side {west east} {
   }
 }
 
-# SRAM clock pins onto the nearest free ungated leaf of their side
+# SRAM clock pins beside the ungated leaves of their side
 proc ungated_leaves {net side} {
   set leaves {}
   set has_flop 0
@@ -144,9 +144,10 @@ foreach side {west east} {
   lappend leaves {*}[ungated_leaves [$block findNet clk_rib_$side] $side]
 }
 set column_middle [expr {($::column_x0 + $::column_x1) / 2}]
-# one SRAM pin a leaf, so that no leaf net reaches across several macros
+# each SRAM clock pin gets a leaf buffer of its own beside it, fed from the net above the nearest ungated leaf
+# of its side; hung on a leaf net itself, a pin on a macro's face stretched that net to 900 um and its flops'
+# clock edges past the 150 ps limit
 set ::macro_pins {}
-set used [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -157,7 +158,7 @@ foreach entry $::macro_clock_pins {
   foreach leaf $leaves {
     lassign $leaf leaf_x leaf_y net leaf_side
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$leaf_side eq $side && $distance < $best_distance && ![dict exists $used $net]} {
+    if {$leaf_side eq $side && $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
@@ -165,11 +166,11 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 9247 "clock: no leaf for $inst_name/$pin_name"
   }
-  $iterm connect $best
-  dict set used $best 1
+  set parent [[[[net_driver $best] getInst] findITerm A] getNet]
+  $iterm connect [trunk_stage $::trunk_buffer $parent $x $y clock_sram]
   lappend ::macro_pins "$inst_name/$pin_name"
 }
-utl::info FLW 9248 "clock: [llength $::macro_pins] SRAM clock pins on leaves of the register tree"
+utl::info FLW 9248 "clock: [llength $::macro_pins] SRAM clock pins on leaf buffers of their own"
 
 # stem from the port to the hub
 set port_net [[$block findBTerm clk] getNet]

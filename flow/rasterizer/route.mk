@@ -20,7 +20,7 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_antennas.tcl
 # the diodes on long top-level nets broke the slew limit with the stock margin, and the routed load on the
 # SRAMs' read data broke their own capacitance limit
 export SLEW_MARGIN = 50
-export CAP_MARGIN = 20
+export CAP_MARGIN = 30
 
 # detailed route
 export DETAILED_ROUTE_END_ITERATION = 64
