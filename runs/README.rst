@@ -199,6 +199,16 @@ abstract are estimates.
      - 0
      - 174,980
      - ``rasterizer/route_r5.rst``
+   * - ``rasterizer``
+     - r7, SRAM clock pins on leaf buffers of their own, sign-off
+     - GDS
+     - +1.397
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 176,110
+     - ``rasterizer/route_r5.rst``
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in ``edge_unit/synth_cells.rst``. The top's hold

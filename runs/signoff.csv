@@ -15,16 +15,16 @@ edge_unit,timed_endpoints,36720
 edge_unit,wire_length_um,1.5302e+06
 rasterizer,bench_cycles,7352
 rasterizer,bench_issue_rate_pct,99.4
-rasterizer,cell_area_um2,174975
+rasterizer,cell_area_um2,176114
 rasterizer,core_area_um2,1.19681e+07
 rasterizer,die_area_um2,1.21189e+07
-rasterizer,excepted_endpoints,40
+rasterizer,excepted_endpoints,34
 rasterizer,exceptions,10
-rasterizer,hold_slack_ns,0.067002
+rasterizer,hold_slack_ns,0.081752
 rasterizer,max_delays_ns,5
 rasterizer,period_ns,13.333
-rasterizer,power_mw,301.808
-rasterizer,setup_slack_ns,1.41041
+rasterizer,power_mw,302.082
+rasterizer,setup_slack_ns,1.39715
 rasterizer,synth_cells,13530
-rasterizer,timed_endpoints,13411
-rasterizer,wire_length_um,1.42651e+06
+rasterizer,timed_endpoints,13408
+rasterizer,wire_length_um,1.42638e+06

@@ -190,3 +190,60 @@ The flat figures of r6 are on the partition r3. Routed, the top's flops came
 0.3 ns later than the met4 estimate (their leaf nets run on the lower
 layers) while the PHY's trunk matched it, so the PHY's registers are about
 0.4 ns ahead of the flops' mean and set the early side of the skew.
+
+r7
+==
+
+r7 is r6 with each SRAM clock pin on a leaf buffer of its own beside the
+pin, fed from the net above the nearest ungated leaf, and a capacitance
+margin of 30% in the repair after global routing (20% in r6).
+
+::
+
+    [INFO FLW-9248] clock: 16 SRAM clock pins on leaf buffers of their own
+    [INFO FLW-9244] clock: balanced, west flops 5.357, east flops 5.306 (5.052 to 5.548), partition flops 5.346
+                    (5.342 5.342 5.351 5.350), PHY registers 5.300, SRAM pins 5.037 to 5.494 ns
+
+In a first sign-off run, clocks and electrical failed only on their pending
+rows (clock-pin slew and every capacitance now within limits), so the rows
+were removed and the run was repeated with ``--record``:
+
+::
+
+    SIGNOFF PASS rasterizer: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +1.397 ns (func, ss), hold +0.082 ns (ff), DRC and LVS clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r6
+     - r7
+   * - clock-pin slew at tt
+     - 188.82 ps on 35 flops
+     - within 150 ps
+   * - SRAM read data at ss
+     - 27.97 fF on one pin
+     - within 27.56 fF
+   * - flat insertion, ss with OCV
+     - 6.222 ns
+     - 6.273 ns
+   * - flat skew with OCV, common path removed
+     - 1.083 ns
+     - 1.266 ns
+   * - flat skew without derates
+     - 0.756 ns
+     - 0.903 ns
+   * - top flops, spread without derates
+     - 0.684 ns
+     - 0.882 ns
+   * - flat setup / hold (func)
+     - +0.502 / +0.081 ns
+     - +0.502 / +0.082 ns
+
+The flat skew is worse than r6's: an SRAM pin on a buffer of its own is
+clocked earlier than the flops on the loaded leaves beside it, and the worst
+pair is now a gated stage flop of the table against a row buffer SRAM's
+``clk0``. The SRAM buffers are balanced on the estimate like the rest, which
+reads the leaves' lower-layer wires as met4.

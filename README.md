@@ -56,17 +56,15 @@ Other targets: `make bench` (the twelve testbench runs with Verilator),
 
 The RTL of both levels is frozen at commit 1c3f0c4 (the specification,
 RTL freeze). Both levels are routed to GDS and have had a full sign-off run
-in both modes. The partition is signed off (SIGNOFF PASS, recorded). The top
-passes every check except two: the clock-pin slew of 35 flops at tt (up to
-188.82 ps against 150 ps) and the load on one SRAM read-data pin (27.97 fF
-against 27.56 fF); its run also failed crossings, antenna and levels only
-on their pending rows, under which nothing failed, and those rows are gone.
-The flat clock tree misses both of its limits, and flat timing
-has one unconstrained endpoint. Every miss has a row in `signoff/pending`.
-The partition's figures are from its layout r3, built by the flow at commit
-bd6c8b5, and the top's from its layout r6, built at commit 5fd87cc, with
-sign-off 1.6d runs with `--record` (`runs/signoff.csv`) and the own checks
-run on those layouts; the run records in `runs/` give the tool's own lines.
+in both modes, and both are signed off at their own level: SIGNOFF PASS
+edge_unit (27 checks) and SIGNOFF PASS rasterizer (30 checks), recorded. The
+block as a whole is not signed off, because the project's own flat clock
+check misses both of its limits and flat timing has one unconstrained
+endpoint (rows in `signoff/pending`). The partition's figures are from its
+layout r3, built by the flow at commit bd6c8b5, and the top's from its layout
+r7, built at commit ad1d75f, with sign-off 1.6d runs with `--record`
+(`runs/signoff.csv`) and the own checks run on those layouts; the run records
+in `runs/` give the tool's own lines.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,23 +75,23 @@ run on those layouts; the run records in `runs/` give the tool's own lines.
 | Partition setup and hold, ss and ff, both modes | 0 or better | setup +0.383 ns (func, ss), hold +0.103 ns (ff) | `runs/edge_unit/route_r3.rst` |
 | Partition slew and capacitance | Liberty and 1.0 ns | none over at any corner | r3 |
 | Partition DRC, LVS, antennas, routing | clean | clean (density not checked) | r3 |
-| Top setup and hold, ss and ff, both modes | 0 or better | all 48 items pass: setup +1.410 ns (func, ss); hold +0.067 ns (ff) | `runs/rasterizer/route_r5.rst` r6 |
-| Top slew and capacitance | Liberty and 1.0 ns | slew passes; one SRAM read-data pin 27.97 fF against 27.56 fF at ss | r6 |
-| Top LVS, routing, DRC | clean | clean (density not checked) | r6 |
-| Top antennas | clean | clean | r6 |
-| Clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns | 188.82 ps on 35 flops; port skew passes | r6 |
-| Flat timing, both levels, ss and ff, both modes | 0 or better, no unconstrained endpoint | setup +0.502 ns, hold +0.081 ns; 1 unconstrained endpoint (lock synchronizer) | `make flat-timing` |
+| Top setup and hold, ss and ff, both modes | 0 or better | all 48 items pass: setup +1.397 ns (func, ss); hold +0.082 ns (ff) | `runs/rasterizer/route_r5.rst` r7 |
+| Top slew and capacitance | Liberty and 1.0 ns | pass | r7 |
+| Top LVS, routing, DRC | clean | clean (density not checked) | r7 |
+| Top antennas | clean | clean | r7 |
+| Clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns | pass | r7 |
+| Flat timing, both levels, ss and ff, both modes | 0 or better, no unconstrained endpoint | setup +0.502 ns, hold +0.082 ns; 1 unconstrained endpoint (lock synchronizer) | `make flat-timing` |
 | Table write path, placed (R11) | about 5 ns of slack | +10.298 ns at ss over 84 pins | `make review-runs` |
-| PHY pin slack at ff, both modes (R9) | 0 or better | hold +0.134 ns, setup +10.637 ns | `make flat-timing` |
-| Clock insertion, flat, ss with OCV | 6.0 ns | 6.222 ns | `make flat-clock` |
-| Clock skew, flat, PHY at pin + 0.9 ns, common path removed | 0.7 ns | 1.083 ns (0.756 ns without derates) | `make flat-clock` |
+| PHY pin slack at ff, both modes (R9) | 0 or better | hold +0.082 ns, setup +10.601 ns | `make flat-timing` |
+| Clock insertion, flat, ss with OCV | 6.0 ns | 6.273 ns | `make flat-clock` |
+| Clock skew, flat, PHY at pin + 0.9 ns, common path removed | 0.7 ns | 1.266 ns (0.903 ns without derates) | `make flat-clock` |
 | Partition clock spread | 0.2 ns share | 0.376 ns without derates, flat | `make flat-clock` |
 | Scan shift, every chain | every chain shifts its traced length | 2 chains (3,004 and 3,003) and 12 chains at the top, pass | `make scan-shift` |
 | Four-state reset | no control output unknown | pass | `make reset-xcheck` |
 | Starting utilization | 50% partition, 44% top | 50.39%, 44.04% | `make utilization` |
 | Shift-mode IR drop | 1.0% partition, 2.0% top, 2% at the PHY | partition 0.054%, top 0.459%, PHY pins 0.110% | `make shift-ir` |
 | Partition outline | 2:1 at 50% | 1187.905 x 595.955 um (0.708 mm2), frozen netlist | r3 |
-| Top outline | 3:2 at 44% | 4263.60 x 2842.40 um (12.119 mm2), frozen netlist | r6 |
+| Top outline | 3:2 at 44% | 4263.60 x 2842.40 um (12.119 mm2), frozen netlist | r7 |
 | Partition cells, synthesized | planned 16,000; locked size allows 48,000 | 47,067 at 8 lanes | sign-off size |
 
 Closed: the specification and reference model, the full RTL of both levels
@@ -101,15 +99,14 @@ Closed: the specification and reference model, the full RTL of both levels
 constraints, both floorplans, scan at both levels, the partition's clock tree
 and its routed-database ECO (`flow/edge_unit/eco.tcl`, run by the final
 stage), the top's clock trunk, routing and GDS of both levels, the full
-sign-off runs and the project's own checks, the reset crossing and the top's
-antennas.
+sign-off runs of both levels (SIGNOFF PASS) and the project's own checks.
 
-Open: the top's clock-pin slew on leaf nets that carry an SRAM clock pin and
-one SRAM read-data load; the lock synchronizer's unbounded input (the PHY's
-view gives `lock` no arc, so the bound in the constraints matches no path);
-the flat clock insertion (0.22 ns over) and skew (0.38 ns over with OCV), of
-which the partition's own spread is 0.376 ns against its 0.2 ns share.
-Metal density fill is not done, because the flow's fill shapes are not
+Open: the lock synchronizer's unbounded input (the PHY's view gives `lock`
+no arc, so the bound in the constraints matches no path), and the flat clock
+insertion (0.27 ns over) and skew (0.57 ns over with OCV), to which the
+partition's own spread of 0.376 ns (against its 0.2 ns share), the top's
+flop spread of 0.88 ns and the PHY's registers, 0.44 ns ahead of the top's
+flops, contribute. Metal density fill is not done, because the flow's fill shapes are not
 streamed into the GDS. The locked planned size of both levels is 32,000
 cells, which is not the requirements' 16,000 for either level; no check fails
 on it at present.
