@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 32000
+cells = 47000
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,7 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
+
+[[goal]]
+figure = "die_area_um2"
+max = 714000

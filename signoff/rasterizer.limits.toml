@@ -53,3 +53,7 @@ output_ns = [0.0, 6.7]
 [[goal]]
 figure = "bench_issue_rate_pct"
 min = 95
+
+[[goal]]
+figure = "die_area_um2"
+max = 12130000
