@@ -140,14 +140,14 @@ Top-level ports
      - none
      - none
 
-The scan budgets of 10 ns in and out are the project's for a 20 MHz tester.
-In ``func`` the tester leaves ``scan_in`` still and reads nothing on
+The scan budgets of 10 ns in and out are the project's for a 20 MHz tester. In
+``func`` the tester leaves ``scan_in`` still and reads nothing on
 ``scan_out``, so both keep a budget of 6.0 ns, which their short paths meet
-without an exception. Sign-off wants a positive budget on every port. The functional
-ports keep their ``func`` budgets in ``shift``, where the 50 ns period meets
-them easily. ``phy_lane_p`` and ``phy_lane_n`` are wired straight from the
-PHY, whose view gives the lanes no timing arc. They get no delay and are
-listed as analog ports in the sign-off configuration.
+without an exception. Sign-off wants a positive budget on every port. The
+functional ports keep their ``func`` budgets in ``shift``, where the 50 ns
+period meets them easily. ``phy_lane_p`` and ``phy_lane_n`` are wired straight
+from the PHY, whose view gives the lanes no timing arc. They get no delay and
+are listed as analog ports in the sign-off configuration.
 
 Exceptions
 ==========
@@ -255,8 +255,9 @@ derated, of the 6.9 ns left.
 The minimum delays are 0 ns, which assumes that the top adds nothing to its
 register's fast-corner clock-to-output (0.17 ns). That is the safe side for
 the partition's hold checks, and it keeps the registers at the partition's
-pins near the mean, where sign-off's port check wants them. ``row`` is tied to the instance's number at the top and never
-changes, so it takes the broadcast bus's budget.
+pins near the mean, where sign-off's port check wants them. ``row`` is tied
+to the instance's number at the top and never changes, so it takes the
+broadcast bus's budget.
 
 .. list-table:: ``edge_unit`` budgets in ``shift``
    :header-rows: 1
@@ -377,10 +378,10 @@ at ss, and is registered next to the PHY.
 What was run
 ============
 
-The SDC files were read in openroad (OpenSTA inside) on quick netlists: the
-current RTL of each level synthesized flat by Yosys onto the kit's ss
-library (33,163 cells for ``edge_unit``, 134,911 for ``rasterizer`` with its
-four partitions, eight SRAMs and the PHY), and smaller netlists with the
+The SDC files were read in openroad (OpenSTA inside) on quick netlists. These
+were the current RTL of each level synthesized flat by Yosys onto the kit's
+ss library (33,163 cells for ``edge_unit``, 134,911 for ``rasterizer`` with
+its four partitions, eight SRAMs and the PHY), and smaller netlists with the
 same ports. Each file was read once as in the flow before the clock tree,
 and again in the same session with ``::clock_tree_built`` set to 1, where
 ``at_mean_arrival`` returned a reference pin. The top was also read with the
@@ -411,11 +412,11 @@ ideal clocks, which gave the feeder's clock-to-output figures above.
        to the met5 straps (8 and 10 vias at a 40 um strap pitch)
    * - ``signoff run signoff/edge_unit.toml --early`` on the flow's
        synthesized netlist
-     - lock, exceptions (3 of 3) and constrained (19 of 19) pass. sdc fails
-       only because the configuration has no ``[[timing.port]]`` entries for
-       the partition, so the budgets, driver and load above are not yet
-       held to anything
+     - lock, exceptions (3 of 3) and constrained (19 of 19) pass. The sdc
+       check fails only because the configuration has no ``[[timing.port]]``
+       entries for the partition, so the budgets, driver and load above are
+       not yet held to anything
 
 With a 0.3 um gap between the pins and the met3 obstruction the detailed
 router found no access point (DRT-0073), because the obstruction counts as
-wide metal and needs 0.4 um. The gap is 0.5 um since.
+wide metal and needs 0.4 um. The gap has been 0.5 um since then.

@@ -3,12 +3,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, by working concrete
-cases through it, before the RTL was written. Each finding below gives the
-failing case, its severity, the change made and the test or run that covers
-it. Testbench runs are named by their plusargs (``+test=NAME``) and run by
-``signoff run signoff/rasterizer.toml --only bench``. Later changes to the
-architecture were reviewed the same way and are listed after the first
-findings.
+cases through it, before the RTL was written. Testbench runs are named by
+their plusargs (``+test=NAME``) and run by ``signoff run
+signoff/rasterizer.toml --only bench``.
 
 Findings on the plan
 ====================
@@ -32,8 +29,8 @@ Findings on the plan
        at once, and the stripe end enters the bucket as a marker. Only stripe
        start, dose and threshold packets are held. A dose or threshold packet
        inside a stripe is discarded and reported.
-     - ``+test=packets``: every packet kind at the start, middle and end of a
-       stripe, and a stripe whose last record is in band 100 of 500
+     - ``+test=packets``, with every packet kind at the start, middle and end
+       of a stripe, and a stripe whose last record is in band 100 of 500
    * - R2
      - Finishing eight pixels a cycle makes 40 bits a cycle into a 32-bit
        ``gray_data``, so a run of empty bands every 16 cycles falls four
@@ -41,8 +38,8 @@ Findings on the plan
      - serious
      - The row finish runs two pixels a cycle (64 cycles a row), and band
        ends are at least 72 cycles apart.
-     - ``+test=bands``: empty and one-edge bands back to back from an empty
-       row buffer
+     - ``+test=bands``, with empty and one-edge bands back to back from an
+       empty row buffer
    * - R3
      - An edge crossing all 128 pixels needs 22 passes at six lanes, and a
        4-bit pass count wraps at 16.
@@ -56,8 +53,8 @@ Findings on the plan
      - serious
      - The record's slope is 21 bits with 8 fraction bits (plus or minus
        4096 pixels a row) and the fields are reallocated within 64 bits.
-     - ``+test=wide``: an edge 1/16 row tall spanning 64 pixels and one at the
-       largest slope
+     - ``+test=wide``, with an edge 1/16 row tall spanning 64 pixels and one
+       at the largest slope
    * - R5
      - A record at row 100 followed by one at row 2200 reads as 52 rows ahead
        when y is taken modulo 1024 rows.
@@ -65,8 +62,8 @@ Findings on the plan
      - A band marker with the absolute band number precedes any record 256
        or more bands after the previous one, and a marker behind the current
        band is discarded and reported.
-     - ``+test=marker``: a stripe longer than 1024 rows with a wider empty
-       stretch
+     - ``+test=marker``, with a stripe longer than 1024 rows and a wider
+       empty stretch
    * - R6
      - Words already read when ``ready`` falls reach the PHY with ``ready``
        low. Read as valid and ready they would be lost.
@@ -74,31 +71,32 @@ Findings on the plan
      - The PHY takes every word with ``valid`` high, ``ready`` is a stop
        request with six words of space, and at most five words follow its
        fall. The PHY model reports an overflow.
-     - ``+test=ready``: ``ready`` falling at every offset within a band,
-       counting the words after each fall
+     - ``+test=ready``, which lowers ``ready`` at every offset within a band
+       and counts the words after each fall
    * - R7
      - An edge crossing N pixels writes N + 1 deltas, so with eight lanes an
        eight-pixel edge needs two passes or loses its last write.
      - serious
      - A remainder adder writes ``dir`` x dose x height less the lane areas
        into the pixel after the last one crossed.
-     - ``+test=vertical``: vertical edges, edges crossing exactly ``LANES``
-       pixels every cycle, closed figures with no residue
+     - ``+test=vertical``, with vertical edges, edges crossing exactly
+       ``LANES`` pixels every cycle and closed figures with no residue
    * - R8
      - Two banks of 20-bit deltas and eight-pixel quantization leave no room
        for the lanes within 16,000 cells.
      - serious
      - 13-bit wrapping deltas and the two-pixel finish with 62 comparators.
      - The first synthesis, cells counted by module at 6, 8 and 10 lanes
-       (``runs/edge_unit/synth_cells.rst``). The partition still holds
-       46,724 cells at eight lanes, so the planned size is corrected.
+       (run record *edge_unit synthesis, cells by module*). The partition
+       still holds 46,724 cells at eight lanes, so the planned size is
+       corrected.
    * - R9
      - A PHY branch 0.9 ns early at ss is only about 0.35 ns early at ff, so
        the PHY's registers clock after the flops' mean and ``data`` and
        ``valid`` miss hold.
      - moderate
      - Hold delay at the PHY pins, and the window at both corners in the
-       interface document.
+       Rasterizer interface (Serializer PHY, Timing window).
      - Sign-off slack at the PHY pins at ff in both modes (after routing)
    * - R10
      - OCV on about 2.4 ns of unshared clock path and a gated partition tree
@@ -112,8 +110,8 @@ Findings on the plan
      - moderate
      - The read port faces the merge and the write port routes around the
        macro with about 5 ns of slack.
-     - Placed timing of the table write path, +9.993 ns at ss
-       (``runs/rasterizer/place_r1.rst``)
+     - Placed timing of the table write path, +9.993 ns at ss (run record
+       *rasterizer placement, run r1*)
    * - R12
      - Band k has no survivors and one new edge that continues. Its advanced
        entry is written to entry 0 of the new half while band k + 1 already
@@ -123,11 +121,13 @@ Findings on the plan
        least one cycle earlier, or the written entry is forwarded, at a cost
        of at most two bubbles, and no table address is read and written in
        one cycle (assertion).
-     - ``+test=survivors``: alternating one-edge bands whose edges continue,
-       and bands that leave one and two survivors
+     - ``+test=survivors``, with alternating one-edge bands whose edges
+       continue, and bands that leave one and two survivors
 
 Second review
 =============
+
+Later changes to the architecture were reviewed the same way.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,8 @@ Second review
        ``x_ref`` stays within the edge's own x range, the field is 21 bits
        modulo 512 pixels, and intercepts are evaluated only inside the
        edge's height before clipping.
-     - ``+test=wide``: that edge, with the model's intercept of 64
+     - ``+test=wide``, which holds that edge with the model's intercept
+       of 64
    * - S3
      - An asynchronous reset assertion changes the PHY's ``valid`` and
        ``data`` at any time, possibly inside its setup and hold window, and

@@ -7,10 +7,8 @@ or launched at its rising edge. Edge records and packets enter on a 64-bit
 valid/ready stream on the west edge, gray rows leave through the serializer
 PHY ``u_phy`` on the east edge, and the status word and interrupt leave on the
 north edge. Inside, the top drives the four ``edge_unit`` partitions over a
-broadcast bus and collects their gray words. This document gives what can be
-seen at the ports of both levels and at the PHY's pins. Word formats, the
-arithmetic and the sequencing are defined in the Area-coverage rasterizer
-specification.
+broadcast bus and collects their gray words. Word formats, the arithmetic
+and the sequencing are defined in the Area-coverage rasterizer specification.
 
 Top level
 =========
@@ -52,7 +50,7 @@ Ports
      - 1
      - rising, output delay 5.3 ns
      - the port takes a word at the next rising edge at which ``s_valid``
-       is high; driven by a flop
+       is high, driven by a flop
    * - ``status``
      - out
      - 16
@@ -82,13 +80,13 @@ Ports
      - in
      - 12
      - rising (``shift``)
-     - chain inputs; bits 2r + 1 and 2r feed ``u_edge_unit<r>``, bits 11:8
-       the top's own chains
+     - chain inputs, bits 2r + 1 and 2r for ``u_edge_unit<r>`` and bits 11:8
+       for the top's own chains
    * - ``scan_out``
      - out
      - 12
      - rising (``shift``)
-     - chain outputs, paired as ``scan_in``; bits 11:8 are tied low in the
+     - chain outputs, paired as ``scan_in``, with bits 11:8 tied low in the
        RTL and connected when the chains are stitched
 
 ``scan_en`` and ``scan_mode`` are low in ``func``.
@@ -124,7 +122,7 @@ the PHY.
    * - edge record
      - discarded, ``no_stripe``
      - accepted, or discarded with ``late`` when its band is not below the
-       band count; a record with ``height`` 0 is discarded without a report
+       band count. A record with ``height`` 0 is discarded without a report.
    * - stripe start
      - held, then opens a stripe
      - discarded, ``bad_packet``
@@ -291,7 +289,7 @@ Stop rule
 ---------
 
 The PHY takes every word that is present at a rising edge with ``valid``
-high. ``ready`` is not a handshake: the PHY lowers it as a stop request when
+high. ``ready`` is not a handshake. The PHY lowers it as a stop request when
 six words of space are left. ``ready`` is registered in the top next to the
 PHY, and the feeder issues no row-buffer read in the cycle after it sees the
 registered ``ready`` low. Counting from the first rising edge at which
@@ -312,10 +310,10 @@ lock after reset is not reported.
 Words
 -----
 
-Each band leaves as 80 words: row 0 to row 3, 20 words a row, word 0 of a row
-first. Bands leave in band order, and stripes in stream order. ``valid`` is
-low between words that are not yet in the row buffer. The packing is given in
-the specification (Row arithmetic, Accumulator and row finish).
+Each band leaves as 80 words, 20 for each row from row 0 to row 3, with word 0
+of a row first. Bands leave in band order, and stripes in stream order.
+``valid`` is low between words that are not yet in the row buffer. The packing
+is given in the specification (Row arithmetic, Accumulator and row finish).
 
 Partition
 =========
@@ -461,26 +459,26 @@ fixed as follows.
      - Outcome
    * - every SRAM
      - a write on port 0 and a read on port 1
-     - port 0 only writes and port 1 only reads; the same address is never
-       written and read in one cycle
+     - port 0 only writes and port 1 only reads, and the same address is
+       never written and read in one cycle
    * - edge bucket
      - ingest writes the tail, the table reads the head
-     - an entry is read no earlier than the cycle after it is written; a full
-       bucket lowers ``s_ready`` and an empty one stalls the merge
+     - an entry is read no earlier than the cycle after it is written. A
+       full bucket lowers ``s_ready`` and an empty one stalls the merge.
    * - table half at a band switch
      - a survivor of band k written while band k + 1 reads the same half
      - survivor reads stay behind the entries written at least one cycle
-       earlier, or the entry being written is forwarded; the edge is issued
+       earlier, or the entry being written is forwarded. The edge is issued
        once in band k + 1 in its written order, at a cost of at most two idle
-       cycles
+       cycles.
    * - table half, 257th survivor
      - a survivor written to a full half
-     - the survivor is discarded and ``table_overflow`` is set; the 256
+     - the survivor is discarded and ``table_overflow`` is set, and the 256
        entries already written are kept
    * - row-buffer slot
      - the partitions write band n + 25 while the feeder reads band n
-     - a slot is reused only after all 80 words of its band have been read;
-       the band end waits for a free slot
+     - a slot is reused only after all 80 words of its band have been read.
+       The band end waits for a free slot.
    * - accumulator bank
      - band k + 2 accumulates into the bank that the row finish clears for
        band k
@@ -488,16 +486,16 @@ fixed as follows.
        of band k, so the bank is clear before it is used
    * - broadcast bus
      - edge passes, band ends and configuration
-     - one command a cycle in table order; configuration only between
+     - one command a cycle in table order, with configuration only between
        stripes
    * - stream port, held packets
      - a held packet and later packets that are accepted at once
-     - words keep their order; a status clear or mask behind a held packet
-       waits for it
+     - words keep their order. A status clear or mask behind a held packet
+       waits for it.
    * - configuration inside a stripe
      - dose or threshold packet and the open stripe
-     - the packet is dropped and ``config_dropped`` is set; the stripe keeps
-       its configuration
+     - the packet is dropped and ``config_dropped`` is set, and the stripe
+       keeps its configuration
    * - PHY stop
      - ``ready`` falling and words already read
      - at most five words follow, all taken by the PHY
@@ -520,4 +518,4 @@ fixed as follows.
      - the bit is set once
    * - interrupt mask
      - a mask packet and a new event in one cycle
-     - both take effect; ``irq`` follows one cycle later
+     - both take effect, and ``irq`` follows one cycle later

@@ -13,9 +13,8 @@ cycle. The process is sky130 (sky130hd cells and the kit's SRAM macros) and
 the clock is 75 MHz (13.333 ns).
 
 The ports and registers are listed in the interface document (Rasterizer
-interface). This document gives the formats, the arithmetic, the sequencing and
-the implementation plan. The reference model (``model/rasterizer_model.py``)
-follows this document bit for bit.
+interface). The reference model (``model/rasterizer_model.py``) follows this
+document bit for bit.
 
 Levels and units
 ================
@@ -44,16 +43,16 @@ port unconstrained in value.
    * - ``active_edge_table``
      - top
      - merges survivors with new edges, advances x to the next band, retires
-       ended edges, counts passes and issues one edge a cycle; two SRAMs side
-       by side (``u_table_lo``, ``u_table_hi``)
+       ended edges, counts passes and issues one edge a cycle, in two SRAMs
+       side by side (``u_table_lo``, ``u_table_hi``)
    * - ``band_sequencer``
      - top
      - band count within the stripe, band end, minimum band interval,
        row-buffer credits, stripe end and drain
    * - ``row_buffer``
      - top
-     - four SRAMs (``u_row_buffer0`` to ``u_row_buffer3``); SRAM r holds row r
-       of 25 bands, 20 words a row
+     - four SRAMs (``u_row_buffer0`` to ``u_row_buffer3``), SRAM r holding
+       row r of 25 bands, 20 words a row
    * - ``phy_feeder``
      - top
      - reads 80 words a band, drives the PHY, stops on ``ready``, waits for
@@ -145,7 +144,7 @@ report. The slope range of plus or minus 4096 pixels a row covers a segment
      - Handling
    * - 0
      - stripe start
-     - bits 15:0 band count (1 to 65535; 0 is taken as 1)
+     - bits 15:0 band count (1 to 65535, with 0 taken as 1)
      - held until the previous stripe has drained, then forwarded
    * - 1
      - stripe end
@@ -161,7 +160,7 @@ report. The slope range of plus or minus 4096 pixels a row covers a segment
      - held until the previous stripe has drained, then forwarded
    * - 4
      - gray threshold
-     - bits 20:16 index k (1 to 31; 0 is ignored), bits 11:0 threshold
+     - bits 20:16 index k (1 to 31, with 0 ignored), bits 11:0 threshold
      - held until the previous stripe has drained, then forwarded
    * - 5
      - interrupt mask
@@ -231,7 +230,7 @@ the edge's own height, so for records that keep to the clipping rule
 ``x_ref`` stays within 0 to 128 pixels. The field is 21 bits wide so that
 nothing is lost to the 20 bits that those values need.
 
-Bucket marker entries have bit 63 set: bit 62 set marks the stripe end, and
+Bucket marker entries have bit 63 set. Bit 62 set marks the stripe end, and
 otherwise bits 15:0 give the absolute band number of the records that follow
 it.
 
@@ -267,7 +266,7 @@ Row arithmetic
 ==============
 
 The edge unit of row r treats each edge pass as follows. All values are
-integers; ``>>`` is an arithmetic right shift and ``wrap21`` keeps 21 bits
+integers, ``>>`` is an arithmetic right shift and ``wrap21`` keeps 21 bits
 and reads them as two's complement.
 
 Row span::
@@ -355,14 +354,14 @@ Gray level of pixel i::
     gray(i) = number of k in 1..31 with cov(i) >= thr(k)
 
 with ``thr(k)`` an unsigned 12-bit threshold and a signed comparison. A pixel
-whose ``cov(i)`` is negative or above 3968 is reported on ``saturated``; its
+whose ``cov(i)`` is negative or above 3968 is reported on ``saturated``. Its
 gray level is still given by the rule above, which clamps it to 0 to 31.
 
 The gray row is 640 bits with pixel i in bits 5i + 4 to 5i, and it leaves as
 20 words of 32 bits, word w holding bits 32w + 31 to 32w. A band is sent as
 row 0 to row 3, 80 words.
 
-Reset values: every dose table entry is 31 and ``thr(k)`` = 128 k.
+After reset every dose table entry is 31 and ``thr(k)`` = 128 k.
 
 Widths and bounds
 -----------------
@@ -378,13 +377,13 @@ lies within -4096 to 4095. The deltas need no more width than that. Coverage
 above 3968 is reported, and the threshold range (0 to 4095) is that of the
 positive half.
 
-The pass count is largest for an edge that crosses the whole sub-stripe in
-one row. With pmin = 0 and pmax = 128 (an end at exactly 128.0) the row has
-N = 129 pixels, so the count is ceil(129 / ``LANES``): 22 at six lanes, 17 at
-eight and 13 at ten. Twenty-two passes need the 5 bits of ``bc_pass``, which
-counts to 31. Note that at eight lanes an edge ending exactly at 128.0 takes
-one pass more than 128 / 8, because pixel 128 counts in N although its deltas
-are dropped.
+The pass count is largest for an edge that crosses the whole sub-stripe in one
+row. With pmin = 0 and pmax = 128 (an end at exactly 128.0) the row has
+N = 129 pixels, so the count is ceil(129 / ``LANES``), which is 22 at six
+lanes, 17 at eight and 13 at ten. Twenty-two passes need the 5 bits of ``bc_pass``,
+which counts to 31. Note that at eight lanes an edge ending exactly at 128.0
+takes one pass more than 128 / 8, because pixel 128 counts in N although its
+deltas are dropped.
 
 For records that keep to the clipping rule the intermediate values stay
 within these ranges, which fix the widths of the edge setup and the lanes.
@@ -443,7 +442,7 @@ so a record's band may be up to 255 bands after the band of the previous
 record. Before any record whose band is 256 or more bands after that of the
 previous record, the stream carries a band marker with the absolute band
 number, which sets ``last_band``. Note that this is a distance in bands and
-not in rows: a record 1021 rows after the previous one can already be 256
+not in rows, so a record 1021 rows after the previous one can already be 256
 bands further on. A stripe start sets ``last_band`` to 0, and an accepted
 record sets it to the record's band. A band marker below ``last_band`` is
 discarded and reported (``late``), as is a record whose band is not below the
@@ -605,8 +604,7 @@ interrupt). The outcomes are these.
      - discarded
      - ``bad_packet``
    * - survivor beyond 256 in a table half
-     - discarded from the next band on; the edge is complete in its
-       current band
+     - discarded from the next band on, complete in its current band
      - ``table_overflow``
    * - finished pixel with coverage below 0 or above 3968
      - gray level by the threshold rule (0 to 31)
@@ -649,19 +647,19 @@ every flop, which also loads the unreset PHY flops with ``valid`` low before
 the release can start. The PHY itself is not reset by ``rst_n``, and its
 ``ready`` and ``lock`` go on as the PHY drives them.
 
-A reset clears every flop of both levels except the flops that drive the
-PHY's ``data`` and ``valid``, which have no reset and are loaded with
-``valid`` low through their D input instead. After a reset the bucket and
-both table halves are empty, the stripe is closed, the row buffer has no
-band, both accumulator banks are zero, configuration returns to its reset
-values, the sticky status bits are 0 and the interrupt mask is 0x7F. Words
-taken before the reset are lost, and a band that was being sent to the PHY is
-cut short. ``s_ready`` is low from the second rising edge after ``rst_n``
-falls, the edge after the first stage has sampled it low, and ``valid`` at the
-PHY is low from the third, so one more word can be sent at the second edge
-and taken by the PHY at the third. After ``rst_n`` rises, ``s_ready`` is low until the third rising edge
-of ``clk`` and rises at that edge, so the first word is taken at the fourth
-rising edge if ``s_valid`` is high. When ``rst_n`` changes within the
+A reset clears every flop of both levels except the flops that drive the PHY's
+``data`` and ``valid``, which have no reset and are loaded with ``valid`` low
+through their D input instead. After a reset the bucket and both table halves
+are empty, the stripe is closed, the row buffer has no band, both accumulator
+banks are zero, configuration returns to its reset values, the sticky status
+bits are 0 and the interrupt mask is 0x7F. Words taken before the reset are
+lost, and a band that was being sent to the PHY is cut short. ``s_ready`` is
+low from the second rising edge after ``rst_n`` falls, the edge after the
+first stage has sampled it low, and ``valid`` at the PHY is low from the
+third, so one more word can be sent at the second edge and taken by the PHY at
+the third. After ``rst_n`` rises, ``s_ready`` is low until the third rising
+edge of ``clk`` and rises at that edge, so the first word is taken at the
+fourth rising edge if ``s_valid`` is high. When ``rst_n`` changes within the
 recovery window of the first stage, everything happens one edge later. SRAM
 contents are not cleared and are never read before they are written.
 

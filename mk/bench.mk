@@ -1,5 +1,3 @@
-# top-level testbench with Verilator; the kit models it needs are copied under build/tb
-
 BENCH_BUILD := build/tb
 BENCH_JOBS ?= 3
 BENCH_PERIOD ?= 13.333
@@ -21,7 +19,7 @@ $(BENCH_BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.v: $(BENCH_SRAM)
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1\b/parameter VERBOSE = 0/' $< > $@
 
-# behavioural clock gate: latch open while the clock is low
+# behavioural clock gate, latch open while the clock is low
 $(BENCH_BUILD)/sky130_fd_sc_hd__sdlclkp_4.v:
 	@mkdir -p $(@D)
 	printf '%s\n' \
@@ -53,7 +51,7 @@ bench: bench-build
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	exit $$failed
 
-# the full-width edge with LANES at 6 and 10, expected words from the model at that lane count
+# full-width edge at LANES 6 and 10, against the model at the same lane count
 LANES_SIM_COUNTS := 6 10
 
 lanes-sim: $(BENCH_MODELS)

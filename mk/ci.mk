@@ -1,6 +1,3 @@
-# flow check on every landing: the partition through global placement, early sign-off of both levels, and the
-# floorplan and scan targets; each step stops the target when it fails
-
 CI_CORES ?= 6
 CI_EDGE_UNIT_ODB := $(CURDIR)/build/edge_unit/results/sky130hd/edge_unit/base/3_3_place_gp.odb
 CI_RASTERIZER_NETLIST := build/rasterizer/results/sky130hd/rasterizer/base/1_synth.v

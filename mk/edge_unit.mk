@@ -1,5 +1,3 @@
-# edge_unit partition through ORFS; each stage reruns only when the content of its inputs changes
-
 EDGE_UNIT_BUILD := $(CURDIR)/build/edge_unit
 EDGE_UNIT_RESULTS := $(EDGE_UNIT_BUILD)/results/sky130hd/edge_unit/base
 EDGE_UNIT_STAMPS := $(EDGE_UNIT_BUILD)/stamps

@@ -1,6 +1,3 @@
-# flat timing and clock tree of the top with its four partitions linked as logic, on parasitics extracted
-# from both levels' final databases; the databases are only read here, so a missing one fails the check
-
 FLAT_BUILD := build/flat
 FLAT_SPEF := $(FLAT_BUILD)/spef
 FLAT_EDGE_UNIT_RESULTS ?= build/edge_unit/results/sky130hd/edge_unit/base
@@ -12,7 +9,7 @@ FLAT_RASTERIZER_ODB ?= $(FLAT_RASTERIZER_RESULTS)/6_final.odb
 FLAT_NETLIST := $(FLAT_BUILD)/netlist
 FLAT_JOBS ?= 4
 
-# extraction rules: slow with maximum RC, fast with minimum RC
+# extraction rules, maximum RC for slow and minimum RC for fast
 FLAT_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 FLAT_RULES_slow ?= $(FLAT_RULES).max.calibre
 FLAT_RULES_fast ?= $(FLAT_RULES).min.calibre
@@ -42,8 +39,8 @@ FLAT_INSERTION_LIMIT ?= 6.0
 FLAT_SKEW_LIMIT ?= 0.7
 FLAT_PHY_INSERTION ?= 0.9
 
-# empty unless set on the command line: FLAT_TOP_SPEF, FLAT_PARTITION_SPEF, FLAT_BOUNDARY_SPEF (each for every
-# corner) and FLAT_PERIOD (ns, every clock), so that a bad input can be tried without touching the built files
+# command-line overrides, to try a bad input without touching the built files (each SPEF for every corner, the
+# period in ns for every clock)
 FLAT_TOP_SPEF ?=
 FLAT_PARTITION_SPEF ?=
 FLAT_BOUNDARY_SPEF ?=
@@ -59,7 +56,7 @@ flat:
 flat-extract: $(foreach corner,$(FLAT_CORNERS),flat-extract-$(corner))
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
-# run a session into its log, show its verdict and keep its exit status; a failed session leaves no output file
+# session with its log, verdict and exit status, and no output file when it fails
 define flat_session
 	@mkdir -p $(FLAT_BUILD)/logs
 	@$(1) > $(FLAT_BUILD)/logs/$(2).log 2>&1; status=$$?; \

@@ -5,7 +5,7 @@ MODEL_BUILD := build/model
 cases:
 	$(PYTHON) -B tests/gen_cases.py --out tests/cases
 
-# the committed cases must be what the generator writes today
+# committed cases must match the generator
 model-test:
 	mkdir -p $(MODEL_BUILD)
 	$(PYTHON) -B -m unittest discover -s model -p 'test_*.py' > $(MODEL_BUILD)/test_model.log 2>&1 \

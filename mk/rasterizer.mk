@@ -1,6 +1,3 @@
-# rasterizer top through ORFS, with edge_unit, the SRAMs and serdes_phy as macros; each stage reruns only when
-# the content of its inputs changes
-
 RASTERIZER_BUILD := $(CURDIR)/build/rasterizer
 RASTERIZER_RESULTS := $(RASTERIZER_BUILD)/results/sky130hd/rasterizer/base
 RASTERIZER_STAMPS := $(RASTERIZER_BUILD)/stamps
@@ -102,7 +99,7 @@ rasterizer-check: $(RASTERIZER_STAMPS)/place.done
 		--macro-orient '*=R0' --halo 'u_phy=25' \
 		--chains 4 --first-chain 8 --max-chain 3500
 
-# placement picture for the run record: die, macros, blockages, cells and ports
+# placement picture for the run record
 rasterizer-image: $(RASTERIZER_STAMPS)/place.done
 	@mkdir -p runs/rasterizer
 	ODB=$(RASTERIZER_RESULTS)/3_place.odb SHAPES=$(RASTERIZER_BUILD)/place_shapes.txt \
@@ -116,7 +113,7 @@ rasterizer-final-image: $(RASTERIZER_STAMPS)/final.done
 	openroad -exit -no_init flow/rasterizer/layout_shapes.tcl
 	$(PYTHON_EXE) flow/rasterizer/layout_picture.py $(RASTERIZER_BUILD)/final_shapes.txt runs/rasterizer/final.png 900
 
-# clock tree, global route and detailed route read route.mk, fill, final report and GDS final.mk
+# route.mk for the clock tree and both routing stages, final.mk for fill, final report and GDS
 RASTERIZER_ROUTE_CONFIG := $(CURDIR)/flow/rasterizer/route.mk
 RASTERIZER_CTS_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG) \
 	$(addprefix flow/rasterizer/,clock_detach.tcl clock_trunk.tcl cts_post.tcl) \
@@ -165,7 +162,7 @@ $(RASTERIZER_STAMPS)/final.done: $(RASTERIZER_STAMPS)/final.sum
 	$(RASTERIZER_ORFS) DESIGN_CONFIG=$(RASTERIZER_FINAL_CONFIG) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
-# design review R11 and R9 at placement: table write path and PHY pin slack, ideal clocks
+# table write path and PHY pin slack at placement, ideal clocks (design review R11 and R9)
 .PHONY: rasterizer-place-paths
 rasterizer-place-paths: $(RASTERIZER_STAMPS)/place.done
 	$(RASTERIZER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rasterizer/placed_paths.tcl RUN_LOG_NAME_STEM=3_place_paths

@@ -2,7 +2,7 @@ SIGNOFF_J ?= 8
 
 .PHONY: test test-bench
 
-# the test command: model self-checks, then sign-off's lock, design, bench, mutants and coverage (from RTL freeze on)
+# model self-checks, then sign-off's lock, design, bench, mutants and coverage, the test command since the RTL freeze
 test: model-test test-bench
 
 test-bench:

@@ -1,5 +1,3 @@
-# serializer PHY views, written from the mixed-signal team's figures
-
 PHY_VIEWS := views/serdes_phy
 PHY_VIEW_FILES := serdes_phy.lef serdes_phy_ss.lib serdes_phy_tt.lib serdes_phy_ff.lib
 VIEWS_BUILD := build/constraints/views

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Reference model of the area-coverage rasterizer, bit-exact and without cycles."""
-
 import argparse
 import re
 import sys
@@ -268,7 +266,7 @@ def weighted_areas(areas, dose):
 
 
 def row_pixel_deltas(entry, row, dose):
-    """Every delta that the edge writes in one row: a list of (pixel, delta), pixel 128 and above included."""
+    """Every delta that the edge writes in one row as a list of (pixel, delta), pixel 128 and above included."""
     entry = as_entry(entry)
     span, areas = pixel_areas(entry, row)
     if span is None:
@@ -299,7 +297,7 @@ def pass_count(entry, lanes=None):
 def row_deltas(entry, row, pass_index, dose, lanes=None):
     """Deltas that pass pass_index of the edge writes in one row, as (pixel, delta).
 
-    Pixels 128 and above are listed as the lanes produce them; the
+    Pixels 128 and above are listed as the lanes produce them, and the
     accumulator drops them."""
     lanes = LANES if lanes is None else lanes
     span = row_span(entry, row)

@@ -5,14 +5,13 @@ Runs
 Each run that decided something has a record in this folder. Figures are
 from the flow's own reports at the slow corner (ss_100C_1v60) for setup and
 the fast corner (ff_n40C_1v95) for hold. Up to placement the clocks are
-ideal, so those hold figures are informative only. Rows marked sign-off are
-the figures of ``signoff run`` on the final GDS, with its own extraction and
-5% OCV, over both modes and all corners; ``runs/signoff.csv`` is written by
-``signoff run --record``. From the clock tree on
+ideal, so those hold figures are informative only. From the clock tree on
 they are propagated, with placement parasitics after the tree and
-global-route parasitics after global routing. The DRC count waits for
-detailed routing. Cell area leaves out the well taps and, after global
-routing, the antenna diodes.
+global-route parasitics after global routing. Rows marked sign-off are the
+figures of ``signoff run`` on the final GDS, with its own extraction and 5%
+OCV, over both modes and all corners, and ``runs/signoff.csv`` is written by
+``signoff run --record``. The DRC count waits for detailed routing. Cell area
+leaves out the well taps and, after global routing, the antenna diodes.
 Figures that rest on the SRAM's typical-only view or on the partition's
 abstract are estimates.
 
@@ -38,7 +37,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 480,854
-     - ``edge_unit/place_r1.rst``
+     - *edge_unit placement runs*
    * - ``edge_unit``
      - r2, ``-noabc``, ``scan_en`` buffered
      - placement
@@ -48,7 +47,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 482,781
-     - ``edge_unit/place_r1.rst``
+     - *edge_unit placement runs*
    * - ``edge_unit``
      - r3, ABC, stock adder map
      - placement
@@ -58,7 +57,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 436,704
-     - ``edge_unit/place_r1.rst``
+     - *edge_unit placement runs*
    * - ``edge_unit``
      - r4, ABC, lookahead adders
      - placement
@@ -68,7 +67,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 410,993
-     - ``edge_unit/place_r1.rst``
+     - *edge_unit placement runs*
    * - ``edge_unit``
      - r7, ABC, lookahead adders, fixed RTL
      - placement
@@ -78,7 +77,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 395,036
-     - ``edge_unit/place_r1.rst``
+     - *edge_unit placement runs*
    * - ``edge_unit``
      - cts r1, stock tree, repair after the tree
      - clock tree
@@ -88,7 +87,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 435,184
-     - ``edge_unit/cts_r1.rst``
+     - *edge_unit clock tree and global route, r1*
    * - ``edge_unit``
      - cts r1, global route
      - global route
@@ -98,7 +97,7 @@ abstract are estimates.
      - 0
      - not routed
      - 438,334
-     - ``edge_unit/cts_r1.rst``
+     - *edge_unit clock tree and global route, r1*
    * - ``edge_unit``
      - r2, product stage split
      - placement
@@ -108,7 +107,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 352,011 (synthesized)
-     - ``edge_unit/route_r2.rst``
+     - *edge_unit to GDS and full sign-off, r2*
    * - ``edge_unit``
      - r2, routed, sign-off
      - GDS
@@ -118,7 +117,7 @@ abstract are estimates.
      - 0
      - 0
      - 447,748
-     - ``edge_unit/route_r2.rst``
+     - *edge_unit to GDS and full sign-off, r2*
    * - ``edge_unit``
      - r3, root buffer at the clock pin and ECO, sign-off
      - GDS
@@ -128,7 +127,7 @@ abstract are estimates.
      - 0
      - 0
      - 447,130
-     - ``edge_unit/route_r3.rst``
+     - *edge_unit r3, root buffer at the clock pin and the routed-database ECO*
    * - ``rasterizer``
      - r1, first partition abstract
      - placement
@@ -138,7 +137,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 146,875
-     - ``rasterizer/place_r1.rst``
+     - *rasterizer placement, run r1*
    * - ``rasterizer``
      - r2, partition abstract of r7
      - placement
@@ -148,7 +147,7 @@ abstract are estimates.
      - not routed
      - not routed
      - 142,739
-     - ``rasterizer/place_r1.rst``
+     - *rasterizer placement, run r1*
    * - ``rasterizer``
      - r3, clock trunk
      - placement
@@ -158,7 +157,7 @@ abstract are estimates.
      - not routed
      - not routed
      - not measured
-     - ``rasterizer/route_r3.rst``
+     - *rasterizer to GDS and full sign-off, r3*
    * - ``rasterizer``
      - r3, routed, sign-off
      - GDS
@@ -168,7 +167,7 @@ abstract are estimates.
      - 0
      - 0
      - 179,248
-     - ``rasterizer/route_r3.rst``
+     - *rasterizer to GDS and full sign-off, r3*
    * - ``rasterizer``
      - r4, lanes without port buffers, sign-off
      - GDS
@@ -178,7 +177,7 @@ abstract are estimates.
      - 0
      - 0
      - 179,790
-     - ``rasterizer/route_r3.rst``
+     - *rasterizer to GDS and full sign-off, r3*
    * - ``rasterizer``
      - r5, hub trunk and register ribs, sign-off
      - GDS
@@ -188,7 +187,7 @@ abstract are estimates.
      - 0
      - 0
      - not measured
-     - ``rasterizer/route_r5.rst``
+     - *rasterizer r5, trunk with a hub and two register ribs*
    * - ``rasterizer``
      - r6, partition inputs buffered, sign-off
      - GDS
@@ -198,7 +197,7 @@ abstract are estimates.
      - 0
      - 0
      - 174,980
-     - ``rasterizer/route_r5.rst``
+     - *rasterizer r5, trunk with a hub and two register ribs*
    * - ``rasterizer``
      - r7, SRAM clock pins on leaf buffers of their own, sign-off
      - GDS
@@ -208,9 +207,10 @@ abstract are estimates.
      - 0
      - 0
      - 176,110
-     - ``rasterizer/route_r5.rst``
+     - *rasterizer r5, trunk with a hub and two register ribs*
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
-choice of eight lanes, are in ``edge_unit/synth_cells.rst``. The top's hold
-figure is at the PHY's ``data`` pins, the shortfall that design review R9
-predicts, and waits for the PHY's clock branch and hold repair.
+choice of eight lanes, are in *edge_unit synthesis, cells by module*. The
+top's hold figures at placement are at the PHY's ``data`` pins, the
+shortfall that design review R9 predicts, and wait for the PHY's clock
+branch and hold repair.

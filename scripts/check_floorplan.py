@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# run as: openroad -python -exit scripts/check_floorplan.py --odb PLACED.odb --config CONFIG.mk [targets]
 import argparse
 import fnmatch
 import re

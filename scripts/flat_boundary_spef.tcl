@@ -1,8 +1,3 @@
-# OpenSTA keeps one parasitic network per flat net, on its top-level name, so a net that crosses into a
-# partition keeps only the top's half when both SPEFs are read. This writes each crossing net once, with the
-# top's network and, at every partition pin on it, that instance's network joined at the pin.
-# run: tclsh scripts/flat_boundary_spef.tcl TOP_SPEF PARTITION_SPEF OUTPUT PARTITION_CELL
-
 proc fail {message} {
   puts "FAIL boundary SPEF: $message"
   if {[info exists ::output]} { file delete -force $::output }
@@ -33,7 +28,7 @@ proc bare {name} {
   return [string map {\\[ [ \\] ]} $name]
 }
 
-# {header units map nets}; nets holds every net that keep_net accepts, as {name total conn cap res}
+# {header units map nets}, with each net that keep_net accepts as {name total conn cap res}
 proc read_nets {file keep_net} {
   set stream [open $file]
   set header {}
@@ -164,6 +159,9 @@ proc nodes_of {net} {
   return $nodes
 }
 
+# crossing nets
+# write each crossing net once, with the instance's network joined at every partition pin on it, because
+# OpenSTA keeps one network per flat net and would otherwise keep only the top's half
 set stream [open $output w]
 foreach line $top_header {
   if {[string match {\*DESIGN *} $line]} { set line "*DESIGN \"boundary\"" }

@@ -15,7 +15,7 @@ set sram_cells $::env(FLAT_SRAM_CELLS)
 set insertion_limit $::env(FLAT_INSERTION_LIMIT)
 set skew_limit $::env(FLAT_SKEW_LIMIT)
 
-# a sink is a clock pin that launches data; clock gates launch nothing and are left out
+# sinks are the clock pins that launch data, which leaves out the clock gates
 proc is_sink {pin} {
   set cell [[$pin instance] liberty_cell]
   set name "[get_name $cell]/[get_name [$pin port]]"
@@ -45,7 +45,7 @@ proc is_time {value} {
   return [regexp {^-?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $value]
 }
 
-# {pin group early late}: the latency of the clock's rising edge at each sink, in ns
+# rising-edge latency at each sink as {pin group early late} in ns
 # the SRAMs launch on the falling edge and capture on the rising one, and their pins are timed like the flops'
 proc sinks {} {
   set found {}
@@ -65,8 +65,8 @@ proc sinks {} {
 }
 
 # clock tree
-# every pin on a sink's clock path points back to the pin before it, up to the clock's source port. A load points
-# to its net's only driver and a cell output to the input whose arc reaches it, with the clock edge followed.
+# each pin on a sink's clock path points back to the one before it, up to the source port, a load to its net's
+# only driver and a cell output to the input whose arc reaches it, with the clock edge followed
 proc clock_input {pin edge} {
   set instance [$pin instance]
   set cell [$instance liberty_cell]
@@ -146,8 +146,9 @@ proc arrival {name bound} {
 }
 
 # {skew late_sink early_sink branch}, the largest late(a) - early(b) - (late(c) - early(c)) over sinks a and b
-# whose paths part at pin c. Each pin hands its latest late and earliest early sink to its parent, so every
-# pair is met once, at its own branch point.
+# whose paths part at pin c
+# each pin hands its latest late and earliest early sink to its parent, which meets every pair once, at its own
+# branch point
 proc pair_skew {sinks} {
   foreach sink $sinks {
     lassign $sink pin - early late

@@ -47,6 +47,7 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $boxes]} { fail "[llength $boxes] connected instances have no Liberty cell, first [lrange $boxes 0 4]" }
 puts "cells without a Liberty view and without connections (fill, taps): $physical"
 
+# partition instances
 set instances [lsort [lmap cell [get_cells -filter "ref_name == $partition" *] { get_full_name $cell }]]
 set expected $::env(FLAT_PARTITION_COUNT)
 if {[llength $instances] != $expected} { fail "[llength $instances] instances of $partition, not $expected" }

@@ -149,7 +149,7 @@ def constant_bits(word):
 
 
 def expression_bits(module, words):
-    """Nets of an expression, MSB first; constants become "'0" and "'1"."""
+    """Nets of an expression, MSB first, with constants as "'0" and "'1"."""
     bits = []
     cursor = 0
     while cursor < len(words):

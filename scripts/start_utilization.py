@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# run as: openroad -python -exit scripts/start_utilization.py --synth-odb 1_synth.odb --odb 6_final.odb --target 44
 import argparse
 import collections
 import os

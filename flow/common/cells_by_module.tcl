@@ -1,4 +1,3 @@
-# cells of the synthesized netlist counted by module, with the totals of each hierarchy
 yosys -import
 read_liberty -lib $::env(LIBERTY)
 read_verilog -defer $::env(NETLIST)

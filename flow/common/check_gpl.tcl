@@ -19,8 +19,8 @@ foreach lib $::env(CHECK_LIBS) {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# the mode's constraints as committed
-# a name that matches nothing is only a warning in the timer, so the messages are collected and counted
+# constraints as committed
+# collect the timer's messages, because a name that matches nothing is only a warning
 set mode [file rootname [file tail $::env(CHECK_SDC)]]
 tee -quiet -variable messages [list read_sdc $::env(CHECK_SDC)]
 foreach line [split $messages "\n"] {
@@ -36,7 +36,7 @@ if {[string trim $messages] != ""} {
   utl::info FLW 9141 "$mode: check_setup clean"
 }
 
-# macros are fixed, inside the core and apart from each other
+# macro placement
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set macros {}
@@ -61,9 +61,9 @@ foreach inst $macros {
 }
 utl::info FLW 9142 "[llength $macros] macros"
 
-# every supply pin of every instance is on a supply net
-# the flow joins repair buffers to the supplies only at its final report, so the global connection
-# rules stored in the database are applied here first, and a pin that no rule takes stays open
+# supply pins
+# apply the stored global connection rules first, because the flow joins repair buffers to the supplies
+# only at its final report
 global_connect
 set unconnected 0
 foreach inst [$block getInsts] {
@@ -77,8 +77,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# every supply net reaches its pins and the fixed instances through the grid
-# cells are not on their rows yet after global placement, so only the grid and fixed instances are traced
+# supply grid
+# trace only the grid and fixed instances, because cells are not on their rows yet after global placement
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     if {[catch {check_power_grid -net [$net getName] -floorplanning} message]} {

@@ -1,10 +1,10 @@
-# setup and hold repair on the built tree, at both corners
-# the constraints are read again with the tree in place, so that port budgets count from the mean clock arrival
+# constraints with the built tree
+# read them again so that the port budgets count from the mean clock arrival
 set ::clock_tree_built 1
 source $::env(REPAIR_SDC_FILE)
 
-# the constraints hold scan_en at 0, which would leave the shift paths without hold repair and its net unbuffered,
-# so it is freed again as after the scan swap and given the other inputs' reference
+# free scan_en as after the scan swap, with the other inputs' reference, because case analysis at 0 would leave
+# the shift paths without hold repair and its net unbuffered
 set scan_enable_port scan_en
 if {[info exists ::env(SCAN_ENABLE_PORT)]} {
   set scan_enable_port $::env(SCAN_ENABLE_PORT)
@@ -14,6 +14,7 @@ unset_case_analysis $scan_enable
 unset_input_delay -clock [get_clocks clk] $scan_enable
 set_input_delay {*}[at_mean_arrival clk] 0.0 $scan_enable
 
+# setup and hold repair
 estimate_parasitics -placement
 report_cell_usage
 set block [ord::get_db_block]
@@ -41,9 +42,9 @@ report_tns -digits 3
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/4_cts_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -digits 3 > $::env(REPORTS_DIR)/4_cts_hold_paths.rpt
 
-# tree balance at the slow corner
-# report_clock_skew counts clock gate enables as paths, so the spread of the flops' own arrivals is reported too,
-# once with the OCV derates and once without them, which is the tree's own imbalance
+# tree balance
+# report the flops' arrivals as well, because report_clock_skew counts clock gate enables as paths
+# (without the OCV derates they give the tree's own imbalance)
 set skew_report $::env(REPORTS_DIR)/4_cts_skew.rpt
 tee -file $skew_report {report_clock_skew -setup -scenes slow -digits 3}
 tee -append -file $skew_report {report_clock_skew -hold -scenes fast -digits 3}

@@ -1,9 +1,9 @@
-# antenna repair with a 30% margin on the global routes
+# antenna repair
 repair_antennas -iterations 5 -ratio_margin 30
 utl::info FLW 9161 "Placement violations [check_placement -verbose]."
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# timing on the global routes at each corner
+# timing at each corner
 estimate_parasitics -global_routing
 set report [open $::env(REPORTS_DIR)/5_grt_timing.rpt w]
 foreach corner [sta::scenes] {

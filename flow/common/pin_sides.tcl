@@ -1,4 +1,3 @@
-# each port goes to the side whose PINS_<SIDE> patterns match its name, and a port that no pattern takes stops the flow
 set block [ord::get_db_block]
 set placed {}
 foreach {side region} {WEST left EAST right SOUTH bottom NORTH top} {

@@ -1,4 +1,4 @@
-# setup repair on the legal placement, then legalize again
+# setup repair
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp -repair_tns $::env(TNS_END_PERCENT)
 detailed_placement
@@ -6,7 +6,7 @@ optimize_mirroring
 utl::info FLW 9131 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
 
-# placed timing at each corner, ideal clocks
+# timing at each corner, ideal clocks
 set report [open $::env(REPORTS_DIR)/3_place_timing.rpt w]
 foreach corner [sta::scenes] {
   set scene [sta::find_scene $corner]

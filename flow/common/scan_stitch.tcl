@@ -1,4 +1,3 @@
-# stitch the scan flops into chains by location, onto the RTL's own scan_in and scan_out ports
 set block [ord::get_db_block]
 
 set chain_count 2
@@ -9,8 +8,7 @@ set max_length 3500
 if {[info exists ::env(SCAN_MAX_LENGTH)]} {
   set max_length $::env(SCAN_MAX_LENGTH)
 }
-# no chain may end on a synchronizer's first stage, whose output is not stable in the capture cycle
-# (SCAN_SYNC_FIRST_STAGE can hold several patterns)
+# a chain must not end on a synchronizer's first stage, whose output is not stable in the capture cycle
 set sync_first_stage {*sync*stage1*}
 if {[info exists ::env(SCAN_SYNC_FIRST_STAGE)]} {
   set sync_first_stage $::env(SCAN_SYNC_FIRST_STAGE)
@@ -51,7 +49,8 @@ proc scan_sync_stage {name patterns} {
   return 0
 }
 
-# chains split west to east, each walked in columns, up and down, so that it starts and ends near the south edge
+# chains split west to east
+# each chain runs up and down its columns so that it starts and ends near the south edge
 set flops [lsort -integer -index 1 $flops]
 set per_chain [expr {($total + $chain_count - 1) / $chain_count}]
 set chains {}
@@ -96,7 +95,7 @@ proc scan_driver {net} {
   return NULL
 }
 
-# name of a driver behind buffers that is not a tie cell, or empty
+# non-tie driver behind buffers, or empty
 proc scan_tie_driver {net} {
   set inst [scan_driver $net]
   while {$inst != "NULL" && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
@@ -108,7 +107,7 @@ proc scan_tie_driver {net} {
   return [$inst getName]
 }
 
-# drop a net that drives nothing, with its buffer or tie driver, back along the chain
+# unloaded nets and their drivers
 proc scan_remove_dead {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -148,6 +147,7 @@ proc scan_output_net {block flop} {
   return $net
 }
 
+# chain wiring
 for {set k 0} {$k < $chain_count} {incr k} {
   set order [lindex $chains $k]
   set port [expr {$first_port + $k}]
@@ -172,7 +172,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set net [scan_output_net $block $flop]
   }
 
-  # scan_out[port] leaves its tie cell (and the buffers synthesis put after it) for the last flop
+  # scan_out[port] from its tie cell to the last flop
   set out_bterm [$block findBTerm "scan_out\[$port\]"]
   if {$out_bterm == "NULL"} {
     utl::error FLW 9115 "scan: no port scan_out\[$port\]"

@@ -1,7 +1,7 @@
-# every rising-edge flop becomes its scan twin (dfrtp to sdfrtp, dfxtp to sdfxtp and so on) with SCE on the scan enable port
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# scan enable net
 set scan_enable_port scan_en
 if {[info exists ::env(SCAN_ENABLE_PORT)]} {
   set scan_enable_port $::env(SCAN_ENABLE_PORT)
@@ -56,8 +56,8 @@ foreach {inst twin} $swaps {
 
 utl::info FLW 9104 "scan: [expr {[llength $swaps] / 2}] flops replaced by scan flops"
 
-# the flow times scan_en as a live input, so that repair buffers its net and hold repair covers the shift paths;
-# sign-off's modes still hold it by case analysis
+# scan_en as a live input
+# repair then buffers its net and covers the shift paths for hold, while the sign-off modes keep the case analysis
 set scan_clock clk
 if {[info exists ::env(SCAN_CLOCK)]} {
   set scan_clock $::env(SCAN_CLOCK)

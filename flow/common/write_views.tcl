@@ -1,10 +1,10 @@
-# one corner per session: with several corners loaded, every view gets the slow corner's clock-to-output
+# load one corner per session, because with several corners loaded every view gets the slow corner's clock-to-output
 read_db $::env(VIEW_ODB)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 
-# the clock port's driver would count into every arc of the model
+# leave out the clock port's driver, which would otherwise count into every arc of the model
 set ::partition_timing_view 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

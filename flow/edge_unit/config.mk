@@ -23,8 +23,8 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS =
 export ABC_AREA = 1
-# the stock adder map gives ripple chains of fa_1 that missed 13.3 ns at ss by 4.5 ns after placement,
-# so adders keep Yosys's own lookahead structure and ABC maps them with the rest of the logic
+# adders keep Yosys's lookahead structure and ABC maps them with the rest of the logic, because the stock
+# adder map's ripple chains of fa_1 missed 13.3 ns at ss by 4.5 ns after placement
 export ADDER_MAP_FILE :=
 
 # floorplan

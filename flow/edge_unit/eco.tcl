@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
-# extraction runs in a session of its own for each corner, because extract_parasitics in this session leaves
-# data that stops the detailed router (DRT-1010)
+# extract each corner in a session of its own, because extract_parasitics in this session leaves data that
+# stops the detailed router (DRT-1010)
 proc eco_parasitics {odb} {
   file mkdir $::env(OBJECTS_DIR)
   foreach corner $::env(CORNERS) {
@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# fillers out, and the same global-route settings as the route stage
+# fillers out, global routing as in the route stage
 set filler_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -75,9 +75,9 @@ global_route -start_incremental
 # repair at both corners
 set_dont_use $::env(DONT_USE_CELLS)
 
-# register outputs over 0.9 ns (the constraints' 1 ns less the repair margin) get a buffer
+# buffers on register outputs over 0.9 ns (the constraints' 1 ns less the repair margin)
 set registers [all_registers -cells]
-# insert_buffer stops with RSZ-3006 on some nets (a load it takes for dont_touch); those are reported and left
+# report and skip the nets where insert_buffer stops with RSZ-3006 (a load it takes for dont_touch)
 proc buffer_register_outputs {registers} {
   foreach pin [get_pins -of_objects $registers -filter "direction == output"] {
     if {[get_property $pin slew_max] > 0.9} {
@@ -110,9 +110,9 @@ foreach cell $registers {
 utl::info FLW 9404 "eco: $restored registers back to their routed size"
 buffer_register_outputs $registers
 
-# long wires that the resizer cannot see
-# the resizer gives the nets it changes no wire, so a driver at its largest size on a long wire is left over the
-# limit, and a buffer halfway along the wire is added instead
+# long wires
+# add a buffer halfway along the wire, because the resizer gives the nets it changes no wire and leaves a
+# driver at its largest size on a long wire over the limit
 set dbu [ord::dbu_to_microns 1]
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   if {[get_property $pin slew_max] <= 0.9 || [get_cells -of_objects $pin] in $registers} {
@@ -159,9 +159,9 @@ foreach inst $held {
 }
 utl::info FLW 9403 "eco: [llength $held] cells held, [expr {[llength [$block getInsts]] - [llength $held]}] others"
 
-# new wires for every net whose pins changed, moved or were resized
-# the router stops on some pins of this database in any new session, with or without the patch (DRT-1231, a pin
-# without access point), unless their nets are routed again as well
+# nets whose pins changed, moved or were resized
+# route the nets of ECO_REROUTE_PINS again too, because in any new session the router stops on those pins
+# (DRT-1231, a pin without access point), with or without the patch
 set reroute {}
 foreach name $::env(ECO_REROUTE_PINS) {
   set pin [get_pins -quiet $name]
@@ -189,8 +189,8 @@ global_route -end_incremental
 eco_detailed_route
 
 # antennas on the new wires
-# repair works without a margin here, because with the flow's 30% it put 80 diodes on 52 nets for 2 violations,
-# and one of them took a clock gate's enable over the slew limit
+# repair without a margin, because the flow's 30% put 80 diodes on 52 nets for 2 violations and took a clock
+# gate's enable over the slew limit
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   eco_detailed_route

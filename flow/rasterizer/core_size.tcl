@@ -1,8 +1,7 @@
-# core area from the starting utilization over every instance of the synthesized netlist
-# (standard cells, SRAMs, partition outlines and the PHY), in a die of DIE_ASPECT width to height
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# area of every instance
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {

@@ -1,9 +1,8 @@
 source $::env(COMMON_FLOW)/tie_padding.tcl
 
 # input buffers beside the partitions' pins
-# the partition's view gives each input 0.06 um2 of gate area, so a long top-level wire into a pin needed up to
-# 67 antenna diodes, and their load broke the slew limit; a buffer beside each input pin leaves only a few
-# microns of wire on the pin, and the long wire ends on the buffer's own gate
+# the long top-level wire ends on the buffer's gate, because the partition's view gives each input 0.06 um2 of
+# gate area and a long wire into a pin needed up to 67 antenna diodes, whose load broke the slew limit
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set count 0
@@ -51,8 +50,8 @@ detailed_placement
 utl::info FLW 9261 "partition inputs: $count buffers beside the pins"
 
 # clock nets at the default rule
-# with the tree builder's double-width rule, a gated root beside the east face of a table SRAM took 200 tracks of
-# a gcell with 9 (GRT-0232); the top's clock nets are short enough between buffers at single width
+# the top's clock nets are short enough between buffers for single width, and with the tree builder's double-width
+# rule a gated root beside the east face of a table SRAM took 200 tracks of a gcell with 9 (GRT-0232)
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {

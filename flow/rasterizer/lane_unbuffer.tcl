@@ -1,5 +1,4 @@
-# the PHY's lanes are analog and run straight from its pins to the east-edge ports, so the port buffers that the
-# flow puts on every output come off them again
+# the lanes are analog and run straight from the PHY to the ports, so the flow's port buffers come off them
 set block [ord::get_db_block]
 set removed 0
 foreach bterm [$block getBTerms] {

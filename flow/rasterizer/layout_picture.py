@@ -1,4 +1,3 @@
-"""Draws a small PNG of a placed database from the outlines that layout_shapes.tcl writes."""
 import sys
 
 import klayout.db as db

@@ -1,4 +1,3 @@
-# outlines of the die, core, macros, cells, blockages and ports of a database, one per line in um, for layout_picture.py
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

@@ -1,5 +1,3 @@
-# macros placed from the data flow, west to east: ingest strip, bucket and table SRAMs, merge,
-# the four partitions, their row buffer SRAMs, the feeder and the PHY on the east edge
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -34,7 +32,7 @@ proc size_of {master} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# a macro that would leave a row under 14 um beside the core edge is pushed flush, since such rows get no tap
+# push a macro flush where it would leave rows under 14 um beside the core edge, because such rows get no tap
 proc place_at {inst x y} {
   lassign [size_of [$inst getMaster]] width height
   set flush 14.0
@@ -85,8 +83,8 @@ if {$feeder_width < 100.0} {
   utl::error FLW 9215 "macros: the core is too narrow for the feeder column"
 }
 
-# partitions stacked north to south (row 0 on top), with channels that make the stack step a whole number of
-# met5 strap pitches, so every partition meets the straps at the same offsets
+# partitions, row 0 on top
+# the stack step is a whole number of met5 strap pitches so that every partition meets the straps at the same offsets
 set stack_step [expr {$partition_height + $::env(PARTITION_CHANNEL)}]
 set strap_count [expr {round($stack_step / 55.0)}]
 set strap_pitch [expr {floor($stack_step / $strap_count * 100.0) / 100.0}]
@@ -103,7 +101,7 @@ for {set row 0} {$row < 4} {incr row} {
   place_at [find_instance u_edge_unit$row edge_unit] $partition_x $y
 }
 
-# SRAM top edges sit 0.8 um above a multiple of 6.9 um, where their pins routed on a column of SRAMs
+# SRAM top edges 0.8 um above a multiple of 6.9 um, where the pins of a column of SRAMs routed
 set ::sram_grid 6.9
 set ::sram_offset 0.8
 set ::sram_height $sram_height
@@ -135,8 +133,8 @@ set phy_y [expr {$::core_y0 + round(($core_height / 3.0 - $phy_height / 2.0) / 2
 set phy [find_instance u_phy serdes_phy]
 place_at $phy $phy_x $phy_y
 
-# keep-out around the PHY, free of cells: a halo, which cuts the rows and so keeps taps out too, and a
-# hard blockage over the same area
+# PHY keep-out
+# a halo cuts the rows and so keeps taps out, and a hard blockage over the same area keeps cells out
 set keepout $::env(PHY_KEEPOUT)
 set keepout_dbu [expr {round($keepout * $dbu)}]
 odb::dbBox_create $phy $keepout_dbu $keepout_dbu $keepout_dbu $keepout_dbu
@@ -144,8 +142,9 @@ set box [$phy getBBox]
 blockage [expr {double([$box xMin]) / $dbu - $keepout}] [expr {double([$box yMin]) / $dbu - $keepout}] \
   $::core_x1 [expr {double([$box yMax]) / $dbu + $keepout}] 0
 
-# soft blockages over the narrow channels between stacked macros, which carry the clock ribs and the
-# SRAM pin faces; the placer otherwise fills them and global routing overflows at their mouths
+# narrow channels between stacked macros
+# soft blockages keep the placer out of the channels, which carry the clock ribs and the SRAM pin faces and
+# otherwise overflow in global routing at their mouths
 for {set row 0} {$row < 3} {incr row} {
   set y0 [expr {$stack_y + (3 - $row) * $stack_step - ($stack_step - $partition_height)}]
   blockage $partition_x $y0 [expr {$partition_x + $partition_width}] [expr {$stack_y + (3 - $row) * $stack_step}] 1

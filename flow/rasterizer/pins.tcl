@@ -1,9 +1,9 @@
-# ports by side from PINS_<SIDE>, each port on exactly one side; clk and rst_n (PINS_CORNER) take the west
-# edge's southern end, beside the chip's clock buffer, and the lanes take the east edge just south of the
-# PHY's keep-out, where they turn round its south end
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# side ranges
+# PINS_CORNER (clk and rst_n) takes the west edge's south end beside the chip's clock buffer, and the lanes take
+# the east edge just south of the PHY's keep-out, where they turn round its south end
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "serdes_phy"} {
     set phy_y0 [expr {double([[$inst getBBox] yMin]) / $dbu}]

@@ -27,11 +27,11 @@ earlier stages do not change.
        tie padding in ``PRE_CTS_TCL``
    * - repair
      - ``SKIP_CTS_REPAIR_TIMING = 1``, ``POST_CTS_TCL`` =
-       ``flow/common/cts_repair.tcl``: ``::clock_tree_built`` set, the
-       ``func`` constraints read again from ``REPAIR_SDC_FILE``, ``scan_en``
-       freed again, ``repair_timing`` for setup and hold at the slow and fast
-       corners together with ``HOLD_SLACK_MARGIN = 0.1``, then
-       ``detailed_placement``
+       ``flow/common/cts_repair.tcl``, which sets ``::clock_tree_built``,
+       reads the ``func`` constraints again from ``REPAIR_SDC_FILE``, frees
+       ``scan_en`` again, runs ``repair_timing`` for setup and hold at the
+       slow and fast corners together with ``HOLD_SLACK_MARGIN = 0.1`` and
+       then ``detailed_placement``
    * - global route
      - met1 to met4, the platform's 0.2 adjustment (read at the floorplan), tie
        padding in ``PRE_GLOBAL_ROUTE_TCL``, the stock incremental repair,
@@ -103,9 +103,9 @@ balance::
 The insertion delay of up to 3.72 ns at ss (3.91 ns with the late derate)
 leaves about 2.1 ns of the 6.0 ns cap for the top's trunk from the corner.
 
-A leaf trim was tried before repair: each leaf buffer and clock gate sized
-down until its flops came nearest the latest arrival. On the tree alone it
-took the spread from 0.39 to 0.32 ns. In the flow, after the tree step's
+A leaf trim was tried before repair, which sized each leaf buffer and clock
+gate down until its flops came nearest the latest arrival. On the tree alone
+it took the spread from 0.39 to 0.32 ns. In the flow, after the tree step's
 legalization, it did not help (0.357 ns after repair against 0.354 ns
 without it), so it is not part of the flow.
 
@@ -161,11 +161,13 @@ Global routing left no overflow::
     met4             66108         12133           18.35%             0 /  0 /  0
     Total           450382        201860           44.82%             0 /  0 /  0
 
-The congestion map is even over the block, with the east half at 80% mean usage against 70% in the west. Of 14,450 gcells,
-13.4% are at 90% or more and 209 are full, none over. Since nothing
-overflows, the layer adjustments of the closing notes were not applied. They
-would move demand from met1 and met2 to the lightly used met3 and met4, and
-are the first thing to try if detailed routing turns out slow.
+The congestion map is even over the block, with the east half at 80% mean
+usage against 70% in the west. Of 14,450 gcells, 13.4% are at 90% or more
+and 209 are full, none over. Since nothing overflows, no layer adjustments
+were applied. They would move demand from met1 and met2 to the lightly used
+met3 and met4, and are the first thing to try if detailed routing turns out
+slow.
+
 Antenna repair inserted 704 diodes in four passes and left no violation::
 
     [INFO ANT-0002] Found 0 net violations.

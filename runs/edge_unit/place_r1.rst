@@ -154,15 +154,15 @@ Runs
      - 8:49
 
 The RTL row names the partition's RTL as it first passed lint (first), after
-the functional fixes that landed before r3 (second), and after the later
-fixes (current). Synthesized counts are netlist cells before the scan swap. Placed cells leave
-out the well taps, and placed utilization is their area over the core, which
-the floorplan sizes at 50% of the synthesized area. r7 holds the committed
-settings on the current RTL. Its placed database feeds the abstract views
-(``make edge_unit-abstract``), which give an outline of 1177.985 x 590.99 um
-with supply pins ``vccd1`` and ``vssd1`` on the met4 straps. r6, with the same
-inputs as r7, shared its build folder with another run of the partition's flow
-started at the same time and is not used.
+the functional fixes that landed before r3 (second), and after the later fixes
+(current). Synthesized counts are netlist cells before the scan swap. Placed
+cells leave out the well taps, and placed utilization is their area over the
+core, which the floorplan sizes at 50% of the synthesized area. r7 holds the
+committed settings on the current RTL. Its placed database feeds the abstract
+views (``make edge_unit-abstract``), which give an outline of 1177.985 x
+590.99 um with supply pins ``vccd1`` and ``vssd1`` on the met4 straps. r6,
+with the same inputs as r7, shared its build folder with another run of the
+partition's flow started at the same time and is not used.
 
 Scan enable
 ===========

@@ -3,9 +3,9 @@ edge_unit to GDS and full sign-off, r2
 =====================================================
 
 The partition was taken from synthesis to GDS with the product stage of
-``edge_setup`` split in two (commit 7945c68), then signed off in both modes
-at every corner (``signoff run signoff/edge_unit.toml --record``). Runs at 8
-threads up to detailed routing and 6 after it. Every figure below comes from
+``edge_setup`` split in two (commit 7945c68), then signed off in both modes at
+every corner (``signoff run signoff/edge_unit.toml --record``). The runs used
+8 threads up to detailed routing and 6 after it. Every figure below comes from
 this run unless a row says otherwise.
 
 Changes since r1
@@ -81,7 +81,7 @@ port registers within its own bar (port skew 0.202 ns).
 The abstract's ``max_clock_tree_path`` at ss is 2.592 ns, against the 3.5 ns
 latency above. The difference is the port's driving cell (``buf_4``) into the
 clock pin's 0.195 pF, which the timing view leaves out because the top drives
-the pin itself: the same database read with the view's constraints gives
+the pin itself. The same database read with the view's constraints gives
 2.219 to 2.592 ns.
 
 First sign-off
@@ -115,18 +115,19 @@ Second sign-off
    * - lock, design, size, structure, coverage, grid, placement, antenna,
        equiv, bench, crossings, parasitics, corners, routing, gatesim,
        exceptions, sdc, clocks, constrained, power, ir, rtl, lvs, mutants, drc
-     - pass (DRC 590 s, LVS 301 s; density not checked)
+     - pass (DRC 590 s and LVS 301 s, density not checked)
    * - slack
-     - setup -0.006 ns in ``func`` at ss, 2 of 12,317 endpoints, from
-       ``u_accumulator/active`` to ``g_pixel[69].value[11]``; hold +0.101 ns
-       at ff; ``shift`` +28.864 ns setup and +0.101 ns hold
+     - setup -0.006 ns in ``func`` at ss on 2 of 12,317 endpoints, from
+       ``u_accumulator/active`` to ``g_pixel[69].value[11]``. Hold is
+       +0.101 ns at ff, and ``shift`` has +28.864 ns setup and +0.101 ns
+       hold.
    * - electrical
      - slew over 1 ns on 146 pins at ss (2 at tt), worst 2.058 ns on the net
        of ``u_accumulator/_21289_``, which is also 66.95 fF against 47.62 fF
 
-Other figures: 34.4 mW, die 1187.905 x 595.955 um, cell area 447,748 um2,
-static IR drop 0.012% fed over the met4 pins (the project's own shift-mode
-figure is in the README).
+The run also gave 34.4 mW, a die of 1187.905 x 595.955 um, a cell area of
+447,748 um2 and a static IR drop of 0.012% fed over the met4 pins (the
+project's own shift-mode figure is in the README).
 
 Not done
 ========
@@ -134,7 +135,7 @@ Not done
 An ECO on the routed database for the slew net and the two setup endpoints
 was tried in the fill step's hook and stopped in detailed routing with
 DRT-1010 (unsupported non-orthogonal wire) on 74 wires. That session had run
-extraction on the database first; the cause was not isolated, and the ECO is
-not part of the flow. The abstract views were written from the final database with
-fill, before fill was removed; their LEF is the same and the Liberty's delays
-rest on that extraction.
+extraction on the database first. The cause was not isolated, and the ECO
+was left out of this run's flow. The abstract views were written from the
+final database with fill, before fill was removed. Their LEF is the same,
+and the Liberty's delays rest on that extraction.

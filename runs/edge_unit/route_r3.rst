@@ -1,10 +1,10 @@
-=====================================================
-edge_unit r3: root buffer at the clock pin and the routed-database ECO
-=====================================================
+=======================================================================
+edge_unit r3, root buffer at the clock pin and the routed-database ECO
+=======================================================================
 
 The partition was rebuilt from the clock tree on, from the placement of r2
 (RTL of commit 7945c68), and signed off in both modes at every corner
-(``signoff run signoff/edge_unit.toml --record``). Runs at 8 threads.
+(``signoff run signoff/edge_unit.toml --record``). The runs used 8 threads.
 
 Changes since r2
 ================
@@ -47,8 +47,8 @@ routes them again, repairs antennas, and extracts the result again.
 The ECO was developed on a copy of r2, where it took setup from -0.006 to
 +0.179 ns and the slew misses from 146 to none at sign-off. On r2 the router
 stopped in a new session with DRT-1231 on one reset pin even with no change
-at all, and that net is routed afresh when named in ``ECO_REROUTE_PINS``;
-r3 needed no such pin. A hook that fails leaves ORFS's copy of 5_route.odb
+at all, and that net is routed afresh when named in ``ECO_REROUTE_PINS``.
+Run r3 needed no such pin. A hook that fails leaves ORFS's copy of 5_route.odb
 as 6_1_fill.odb behind it, so only the stage's exit status marks the failure.
 
 Flow figures
@@ -64,8 +64,9 @@ Flow figures
    * - clock tree and repair
      - +0.435
      - +0.093
-     - 94 cells added by the repair; flops 2.904 to 3.322 ns at ss without
-       derates, with the constraints' buf_4 driver (r2: about 3.33 to 3.75)
+     - 94 cells added by the repair, flops 2.904 to 3.322 ns at ss without
+       derates, with the constraints' buf_4 driver (about 3.33 to 3.75 in
+       r2)
    * - global route
      - +0.128
      - +0.106
@@ -125,7 +126,7 @@ with ``--record``:
 
 The flops still spread by about 0.4 ns inside the partition, against the
 plan's 0.2 ns share (see ``signoff/pending``). A study of the tree showed
-why: the tree builder puts the 303 clock gates on a macro tree of their own
+that the tree builder puts the 303 clock gates on a macro tree of their own
 that spans the die, and gives each gated net two more levels of clkbuf_16.
 Padding early groups with delay cells reached 0.30 ns on estimates but did
 not converge, so it was not taken into the flow.

@@ -24,8 +24,8 @@ Settings
        ``SYNTH_ARGS = -noabc``, ``ABC_AREA = 1``, empty ``ADDER_MAP_FILE``,
        ``edge_unit`` and ``serdes_phy`` as black boxes
    * - corners
-     - ``slow`` (ss_100C_1v60) and ``fast`` (ff_n40C_1v95); SRAMs on their
-       typical view in both, without its 0.04 ns pin slew limit
+     - ``slow`` (ss_100C_1v60) and ``fast`` (ff_n40C_1v95), with the SRAMs
+       on their typical view in both, without its 0.04 ns pin slew limit
    * - floorplan
      - ``CORE_UTILIZATION = 44`` over every instance, ``DIE_ASPECT = 1.5``,
        ``CORE_MARGIN = 10``, ``MAX_ROUTING_LAYER = met5``,
@@ -38,10 +38,10 @@ Settings
      - met1 rails, met4 straps 1.6 um at 54.28 um, met5 straps 3.2 um at a
        whole fraction of the partition step, macro grids met4 to met5
    * - scan
-     - every flop swapped to its ``sdf`` twin after floorplan; four chains on
-       ``scan_in[11:8]`` and ``scan_out[11:8]`` stitched by location after the
-       first global placement (``SCAN_FIRST_CHAIN = 8``), none ending on the
-       lock synchronizer's first stage or a ``reset_sync`` flop
+     - every flop swapped to its ``sdf`` twin after floorplan, and four chains
+       on ``scan_in[11:8]`` and ``scan_out[11:8]`` stitched by location after
+       the first global placement (``SCAN_FIRST_CHAIN = 8``), none ending on
+       the lock synchronizer's first stage or a ``reset_sync`` flop
    * - placement
      - ``PLACE_DENSITY = 0.60``, timing- and routability-driven,
        ``repair_design`` after global placement, ``repair_timing -setup``

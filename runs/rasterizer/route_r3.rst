@@ -5,7 +5,7 @@ rasterizer to GDS and full sign-off, r3
 The top was taken from synthesis to GDS on the partition's abstract of
 ``edge_unit`` r2 (written from its final database), with the project's clock
 trunk, and signed off in both modes at every corner (``signoff run
-signoff/rasterizer.toml --record``). Runs at 8 threads.
+signoff/rasterizer.toml --record``). The runs used 8 threads.
 
 Clock tree
 ==========
@@ -18,10 +18,10 @@ builder now clocks only the top's own flops, gates and SRAMs, and
 
 - a repeater branch from the corner port east along the south channel and
   north along the merge channel to an H branch that reaches the four
-  partition clock pins over equal lengths, one repeater every 1,000 um;
-- a repeater branch east along the south channel and north to the PHY's pin;
+  partition clock pins over equal lengths, one repeater every 1,000 um
+- a repeater branch east along the south channel and north to the PHY's pin
 - the clock gates moved up the register tree, one buffer at a time, while
-  their flops are later than the free ones (25 levels over 10 gates);
+  their flops are later than the free ones (25 levels over 10 gates)
 - delay cells at the root of each branch until the partitions' flops (pin
   arrival plus the view's 2.592 ns), the PHY's registers (pin plus 0.9 ns) and
   the top's flops meet at the latest mean.
@@ -78,29 +78,30 @@ Sign-off
    * - Check
      - Result
    * - slack
-     - all 48 items pass: setup +0.291 ns at ss in ``func``, +4.058 ns in
-       ``shift``; hold +0.023 ns at ff in both modes
+     - all 48 items pass, with setup +0.291 ns at ss in ``func`` and
+       +4.058 ns in ``shift``, and hold +0.023 ns at ff in both modes
    * - lock, size, design, equiv, coverage, bench, gatesim, antenna, grid,
        power, rtl, placement, parasitics, corners, routing, macros, mutants,
        exceptions, ir, lvs, drc, goals
-     - pass (DRC 1,836 s, LVS 876 s; the partition and the SRAM are black
-       boxes in DRC, density not checked)
+     - pass (DRC 1,836 s and LVS 876 s, with the partition and the SRAM as
+       black boxes in DRC and density not checked)
    * - structure
-     - ``status[8]`` to ``status[13]`` are constant (reserved); now under
+     - ``status[8]`` to ``status[13]`` are constant (reserved), now under
        ``[[allow]]``
    * - crossings
      - ``reset_sync``'s first stage also feeds ``u_phy_feeder.phy_valid``
    * - clocks, sdc, constrained
-     - did not run: ``[[timing.analog_port]] phy_lane_p* matches no port that
-       meets only macros or pads``, because the flow had put output buffers
-       on the analog lanes
+     - did not run, because the flow had put output buffers on the analog
+       lanes (``[[timing.analog_port]] phy_lane_p* matches no port that
+       meets only macros or pads``)
    * - electrical
      - SRAM input pins over the kit view's 0.04 ns slew (147 pins at ss, worst
-       0.685 ns), now listed under ``[[timing.macro_pin]]``; SRAM read data
-       over its 27.56 fF limit on 4 pins (32.91 fF at ``u_table_lo``
-       ``dout1[14]``)
+       0.685 ns), now listed under ``[[timing.macro_pin]]``. SRAM read data
+       is over its 27.56 fF limit on 4 pins (32.91 fF at ``u_table_lo``
+       ``dout1[14]``).
    * - levels
-     - the partition's own run fails (``runs/edge_unit/route_r2.rst``)
+     - the partition's own run fails (*edge_unit to GDS and full sign-off,
+       r2*)
 
 Power 302.4 mW (macros 278.1 mW by the configuration's figures and the
 partitions' own runs), die 4263.60 x 2842.40 um, 13,538 synthesized cells of
@@ -113,7 +114,7 @@ Fix in the next run
 ``phy_lane_*`` nets after global placement, so that the lanes run straight
 from the PHY to the ports.
 
-r4: lanes without port buffers
+Lanes without port buffers, r4
 ==============================
 
 The flow was run again from synthesis with ``lane_unbuffer.tcl``, which
@@ -149,8 +150,8 @@ With the lanes unbuffered the clocks, sdc and constrained checks ran::
     open: crossings, electrical
 
 ``sdc``, ``constrained``, ``drc`` (1,700 s) and ``lvs`` (800 s) pass, and slack
-passes all 48 items: setup +1.038 ns at ss in ``func`` and +4.067 ns in
-``shift``, hold +0.078 ns at ff. ``structure`` fails only because its pending
+passes all 48 items, with setup +1.038 ns at ss in ``func`` and +4.067 ns in
+``shift`` and hold +0.078 ns at ff. ``structure`` fails only because its pending
 row, written for r3, now has nothing under it (the row is removed), and
 ``levels`` because the partition's own run fails. Electrical is down to the
 SRAMs' clock pins (up to 1.267 ns at ss, 60 pins over) and read data (32.38 fF
@@ -166,6 +167,6 @@ against 27.56 fF on 3 pins). Three checks fail on new items::
 
 The antenna nets are long ``bc_data`` nets to the southern partition, judged
 against the 0.06 um2 gate area that the run-time LEF gives the partition's
-inputs; the router's five repair rounds left them. The port-register skew and
-the clock-pin slew come from the top's register tree after the clock gates
-were lifted; neither was examined further in this run.
+inputs, and the router's five repair rounds left them. The port-register
+skew and the clock-pin slew come from the top's register tree after the
+clock gates were lifted. Neither was examined further in this run.

@@ -1,12 +1,12 @@
 =====================================================
-rasterizer r5: trunk with a hub and two register ribs
+rasterizer r5, trunk with a hub and two register ribs
 =====================================================
 
 The top was taken from synthesis to GDS with the RTL in which the reset
 synchronizer's first stage feeds only its second stage, on the partition's
 abstract of ``edge_unit`` r2, and signed off in both modes at every corner
-(``signoff run signoff/rasterizer.toml``, without ``--record``). Runs at 8
-threads; CTS to GDS took 27 minutes.
+(``signoff run signoff/rasterizer.toml``, without ``--record``). The runs
+used 8 threads, and CTS to GDS took 27 minutes.
 
 Clock tree
 ==========
@@ -25,14 +25,14 @@ gated nets as ``-clk_nets``. ``flow/rasterizer/clock_trunk.tcl`` then builds:
 
 - a stem from the corner port along the south channel and north to a hub
   west of the partition column, between partitions 1 and 2 (three
-  clkbuf_16, 1,400 um apart at most);
+  clkbuf_16, 1,400 um apart at most)
 - from the hub, two half buffers that drive the four partition pins, a head
   for the west rib, and a head that crosses the channel between partitions 1
-  and 2 to heads for the east rib and the PHY;
+  and 2 to heads for the east rib and the PHY
 - a tap buffer beside each clock gate, fed from the net that feeds its rib,
   with delay cells until its flops meet the free flops of that rib (the
-  tree builder hangs gates on leaves, one gate and a subtree late);
-- each SRAM clock pin on the nearest ungated leaf of its side;
+  tree builder hangs gates on leaves, one gate and a subtree late)
+- each SRAM clock pin on the nearest ungated leaf of its side
 - delay cells at the heads until every branch meets the latest mean.
 
 ::
@@ -79,15 +79,15 @@ Sign-off
      - pass
    * - clocks, clock-pin slew at tt
      - 320.57 ps on 21 flops
-     - 258.37 ps on 36 flops (``u_phy_feeder/phy_data[8]``): four SRAM clock
-       pins on one leaf net 1,300 um tall
+     - 258.37 ps on 36 flops (``u_phy_feeder/phy_data[8]``), with four SRAM
+       clock pins on one leaf net 1,300 um tall
    * - electrical, SRAM clock pins and read data
      - 1.267 ns, 32.38 fF
      - pass
    * - electrical, slew at ss
      - 
-     - 193 pins over, worst 1.101 ns: up to 67 antenna diodes on each of 20
-       nets into partition inputs (``bc_data``)
+     - 193 pins over, worst 1.101 ns, from up to 67 antenna diodes on each
+       of 20 nets into partition inputs (``bc_data``)
    * - record
      - 
      - fails against the figures recorded for r4, as expected without
@@ -122,7 +122,7 @@ Fixes for r6
 ============
 
 - The trunk balances on estimates with met4's wire values.
-- One SRAM clock pin a leaf.
+- At most one SRAM clock pin on a leaf.
 - ``flow/rasterizer/partition_inputs.tcl`` (before global routing) puts a
   buf_4 beside each partition input, so the long wires end on a real gate.
 - The partition gets a root buffer at its clock pin (``edge_unit`` r3), so
@@ -131,11 +131,11 @@ Fixes for r6
 r6
 ==
 
-r6 is r5 with those fixes, on the partition's abstract of ``edge_unit`` r3.
-The first global route of r6 stopped in antenna repair with GRT-0232: a
-gated clock root with the tree builder's double-width rule, beside the east
-face of a table SRAM, took 200 tracks of a gcell with 9. The rule is now
-taken off the top's clock nets before global routing, and the second run
+Run r6 is r5 with those fixes, on the partition's abstract of ``edge_unit``
+r3. The first global route of r6 stopped in antenna repair with GRT-0232,
+because a gated clock root with the tree builder's double-width rule, beside
+the east face of a table SRAM, took 200 tracks of a gcell with 9. The rule is
+now taken off the top's clock nets before global routing, and the second run
 routed with no overflow.
 
 ::
@@ -146,14 +146,15 @@ routed with no overflow.
     SIGNOFF FAIL rasterizer (not signed off): 25 passed; failed: crossings, antenna, levels; open: clocks,
     electrical; not applicable: frozen, rebuilt, faults, record
 
-crossings, antenna and levels failed only on pending rows under which nothing
-failed (removed after this run). The two real misses:
+The crossings, antenna and levels checks failed only on pending rows under
+which nothing failed, and those rows were removed after this run. Two misses
+were real:
 
 - clock-pin slew at tt, 188.82 ps against 150 ps on 35 flops
-  (``u_row_buffer/input_data[117]``): the SRAM clock pins are still hung on
-  leaf nets, one a leaf, and a pin on a macro's face stretched such a net to
-  906 um;
-- ``u_table_lo`` ``dout1[28]``, 27.97 fF against 27.56 fF at ss.
+  (``u_row_buffer/input_data[117]``), because the SRAM clock pins still hang
+  on leaf nets, one to a leaf, and a pin on a macro's face stretched such a
+  net to 906 um
+- ``u_table_lo`` ``dout1[28]``, 27.97 fF against 27.56 fF at ss
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +180,7 @@ failed (removed after this run). The two real misses:
    * - flat skew without derates
      - 1.579 ns
      - 0.756 ns
-   * - means without derates: top flops, partitions, PHY
+   * - means without derates (top flops, partitions, PHY)
      - 5.018, 5.704 to 5.901, 4.662 ns
      - 5.618, 5.677 to 5.718, 5.200 ns
    * - flat setup / hold (func)
@@ -194,7 +195,7 @@ layers) while the PHY's trunk matched it, so the PHY's registers are about
 r7
 ==
 
-r7 is r6 with each SRAM clock pin on a leaf buffer of its own beside the
+Run r7 is r6 with each SRAM clock pin on a leaf buffer of its own beside the
 pin, fed from the net above the nearest ungated leaf, and a capacitance
 margin of 30% in the repair after global routing (20% in r6).
 
@@ -242,8 +243,8 @@ Setup +1.397 ns (func, ss), hold +0.082 ns (ff), DRC and LVS clean.
      - +0.502 / +0.081 ns
      - +0.502 / +0.082 ns
 
-The flat skew is worse than r6's: an SRAM pin on a buffer of its own is
-clocked earlier than the flops on the loaded leaves beside it, and the worst
-pair is now a gated stage flop of the table against a row buffer SRAM's
+The flat skew is worse than in r6, because an SRAM pin on a buffer of its own
+is clocked earlier than the flops on the loaded leaves beside it, and the
+worst pair is now a gated stage flop of the table against a row buffer SRAM's
 ``clk0``. The SRAM buffers are balanced on the estimate like the rest, which
 reads the leaves' lower-layer wires as met4.

@@ -1,6 +1,4 @@
 #!/usr/bin/env tclsh
-# writes serdes_phy.lef and serdes_phy_{ss,tt,ff}.lib beside this script, or into the folder given
-# run: tclsh views/serdes_phy/generate_views.tcl ?folder?
 
 set here [file dirname [file normalize [info script]]]
 if {$argc > 0} {
@@ -17,7 +15,7 @@ set track_pitch 0.68
 set track_offset 0.34
 set pin_width 0.30
 set pin_length 2.00
-# the obstruction next to a pin is wide metal, which needs 0.4 um; at 0.3 um the router found no access point
+# the obstruction beside a pin is wide metal, which needs 0.4 um, and at 0.3 um the router found no access point
 set pin_spacing 0.50
 
 # supply ring on met4, vssd1 outside, vccd1 inside
@@ -25,7 +23,7 @@ set ring_width 5.0
 set ring_inset {vssd1 1.0 vccd1 8.0}
 set wide_spacing 0.40
 
-# pins from south to north, as {name track}; lanes leave round the south end
+# pins from south to north as {name track}, lanes first because they leave round the south end
 set pins {}
 for {set lane 0} {$lane < 4} {incr lane} {
     lappend pins [list "lane_p\[$lane\]" [expr {30 + 8 * $lane}]]
@@ -135,15 +133,15 @@ set out [open [file join $here serdes_phy.lef] w]
 puts $out [join $lef \n]
 close $out
 
-# liberty: one view a corner, named as the kit's sky130_fd_sc_hd views
+# liberty, one view a corner, named as the kit's sky130_fd_sc_hd views
 set corners {
     ss {ss_100C_1v60 1.60 100.0}
     tt {tt_025C_1v80 1.80 25.0}
     ff {ff_n40C_1v95 1.95 -40.0}
 }
 
-# the registers inside clock 0.9 ns after the clk pin by a fixed delay line, and need 1.0 ns setup and
-# 0.3 ns hold there; the same figures at every corner are the team's figures, not a characterisation
+# the registers inside clock 0.9 ns after the clk pin through a fixed delay line and need 1.0 ns setup and
+# 0.3 ns hold there, the same at every corner because these are the team's figures, not a characterisation
 set insertion 0.9
 set inner_setup 1.0
 set inner_hold 0.3
