@@ -56,12 +56,15 @@ set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # serializer PHY, east edge
-# lock has no arc in the PHY's view and changes at any time, so it is bounded from the pin
-# the bound replaces the setup check and keeps the net to sync_2ff short, so the synchronized lock
-# lags by at most three cycles
-set_max_delay 5.0 -ignore_clock_latency -from [get_pins u_phy/lock]
+# lock changes at any time and has no arc in the PHY's view, so a clock of its own on the pin gives the
+# timer a start for the bound below; it reaches no clock pin, and its period only sets the edges, which
+# the bound ignores
+create_clock -name phy_lock -period 13.333 [get_pins u_phy/lock]
+# the bound replaces the setup check on the net to sync_2ff, so the synchronized lock lags by at most
+# three cycles
+set_max_delay 5.0 -ignore_clock_latency -from [get_clocks phy_lock] -to [get_clocks clk]
 # lock changes at any time, so the first stage's hold check has no meaning
-set_false_path -hold -from [get_pins u_phy/lock]
+set_false_path -hold -from [get_clocks phy_lock] -to [get_clocks clk]
 # phy_lane_p and phy_lane_n are the PHY's analog lanes wired straight to the ports (an analog port in
 # the sign-off configuration), so they get no output delay
 

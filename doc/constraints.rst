@@ -171,12 +171,18 @@ gets a bound in place of its setup check and no hold check.
        5 ns of that stage, and a hold check has no meaning for a signal that
        changes at any time.
    * - ``u_phy/lock`` (both modes)
-     - ``set_max_delay 5.0 -ignore_clock_latency -from``,
-       ``set_false_path -hold -from``
+     - ``create_clock -name phy_lock`` on the pin, then
+       ``set_max_delay 5.0 -ignore_clock_latency`` and
+       ``set_false_path -hold``, each from ``phy_lock`` to ``clk``
      - ``lock`` changes at any time and enters through ``sync_2ff``. The
        bound keeps the net to the first stage short, so the synchronized
-       ``lock`` lags by at most three cycles. Sign-off rejects an input
-       delay on an inner pin, so the pin has none.
+       ``lock`` lags by at most three cycles. The PHY's view gives ``lock``
+       no arc, and sign-off rejects an input delay on an inner pin, so the
+       clock on the pin is what starts a timed path there. It reaches no
+       clock pin, and its 13.333 ns period only places edges that the bound
+       ignores. An arc from ``clk`` in the view would also start a path, but
+       it makes ``lock`` synchronous to ``clk``, and the crossing check then
+       finds no crossing at the pin.
 
 In ``shift`` the tester drives ``rst_n`` in step with the other test inputs,
 and with ``scan_mode`` high it reaches every flop's reset directly. It is then

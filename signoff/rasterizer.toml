@@ -32,6 +32,13 @@ lef = "views/serdes_phy/serdes_phy.lef"
 lib = { slow = "views/serdes_phy/serdes_phy_ss.lib", typical = "views/serdes_phy/serdes_phy_tt.lib", fast = "views/serdes_phy/serdes_phy_ff.lib" }
 model = ["tb/serdes_phy_model.sv"]
 
+# the clock on the PHY's lock pin only gives the timer a start for the bound on the asynchronous lock net
+# (constraints document, asynchronous inputs); its period sets edges that the bound ignores
+[[timing.clock]]
+name = "phy_lock"
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.4]
+
 [[timing.analog_port]]
 name = ["phy_lane_p*", "phy_lane_n*"]
 reason = "the PHY's serial lanes leave the block as analog pins with no timing of their own"
