@@ -50,9 +50,9 @@ export FAST_LIB_FILES = $(SKY130_HD_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS =
 export ABC_AREA = 1
-# the stock adder map gives ripple chains that miss 13.3 ns at ss
+# adders keep Yosys's lookahead structure and ABC maps them with the rest of the logic, as in the partition
 export ADDER_MAP_FILE :=
 # scan_out[11:8] stay on their tie cells, which the stitcher replaces by the chain ends
 export SYNTH_INSBUF = 0
