@@ -123,6 +123,8 @@ RASTERIZER_GRT_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG) flow/
 	flow/common/grt_antennas.tcl
 RASTERIZER_LATE_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG)
 RASTERIZER_FINAL_CONFIG := $(CURDIR)/flow/rasterizer/final.mk
+RASTERIZER_ECO_SETTINGS := $(addprefix flow/common/,eco.mk eco.tcl eco_repair.tcl tie_padding.tcl) flow/rasterizer/clock_eco.tcl \
+	scripts/flat_extract.tcl $(RASTERIZER_VIEWS)
 
 .PHONY: rasterizer-cts rasterizer-grt rasterizer-route rasterizer-final
 
@@ -156,7 +158,7 @@ $(RASTERIZER_STAMPS)/route.done: $(RASTERIZER_STAMPS)/route.sum
 # the GDS merge reads the partition's own GDS, the SRAM's from the kit and the PHY's outline
 $(RASTERIZER_STAMPS)/final.sum: $(RASTERIZER_STAMPS)/route.done rasterizer-FORCE
 	$(call rasterizer_checksum,$(RASTERIZER_RESULTS)/5_route.odb $(RASTERIZER_RESULTS)/5_route.sdc $(RASTERIZER_LATE_SETTINGS) $(RASTERIZER_FINAL_CONFIG) \
-		$(CURDIR)/build/edge_unit/results/sky130hd/edge_unit/base/6_final.gds)
+		$(RASTERIZER_ECO_SETTINGS) $(CURDIR)/build/edge_unit/results/sky130hd/edge_unit/base/6_final.gds)
 
 $(RASTERIZER_STAMPS)/final.done: $(RASTERIZER_STAMPS)/final.sum
 	$(RASTERIZER_ORFS) DESIGN_CONFIG=$(RASTERIZER_FINAL_CONFIG) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

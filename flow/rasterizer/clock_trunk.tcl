@@ -1,30 +1,11 @@
 # clock trunk from the corner port
-# a stem runs east along the south channel and north to a hub west of the partition column, between partitions
-# 1 and 2; from the hub, one branch feeds the four partition pins through an H, one the west rib and one crosses
-# the channel to the east side, where it splits to the east rib and the PHY; delay cells at the branch heads then
-# bring the top's flops, the partitions' flops and the PHY's registers to one mean arrival
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set ::repeater_distance 1400.0
 set ::trunk_count 0
 
-# internal insertion of a macro's clock pin at the slow corner, from its Liberty clock tree paths
-proc clock_tree_path {liberty kind} {
-  set file [open $liberty]
-  set text [read $file]
-  close $file
-  set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}]
-  if {![regexp $pattern $text -> value]} {
-    utl::error FLW 9241 "clock: no ${kind}_clock_tree_path in $liberty"
-  }
-  return $value
-}
-
-# the partition's flops are balanced at their mean, midway between its shortest and longest tree path
-set partition_view $::env(EDGE_UNIT_ABSTRACT)/edge_unit_slow.lib
-set ::partition_insertion [expr {([clock_tree_path $partition_view min] + [clock_tree_path $partition_view max]) / 2.0}]
-set ::phy_insertion [clock_tree_path $::env(PHY_VIEWS)/serdes_phy_ss.lib max]
+source $::env(TOP_FLOW)/clock_views.tcl
 
 # one clock buffer at a point, from one net onto a new one
 proc trunk_stage {master input_net x y prefix} {
@@ -216,8 +197,8 @@ proc branch_head {hub_net x y name} {
   return [list $net [[net_driver $net] getInst]]
 }
 
-# partitions: the hub drives a half buffer between partitions 0 and 1 and one between 2 and 3, each driving two
-# pins; the partitions are the latest branch, so they get no head of their own
+# partitions
+# the hub drives a half buffer between partitions 0 and 1 and one between 2 and 3, each driving two pins
 foreach {first second} {0 1 2 3} {
   set half_y [expr {([lindex $::partitions $first 0] + [lindex $::partitions $second 0]) / 2}]
   set half_net [trunk_stage $::trunk_buffer $hub_net $branch_x $half_y clock_partition]
@@ -384,39 +365,6 @@ proc lift_clock_gates {} {
 set ::delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4}
 lift_clock_gates
 
-# delay cells ahead of a branch head until its sinks reach a target
-proc add_delay {head target key} {
-  set block [ord::get_db_block]
-  foreach master $::delay_cells {
-    while 1 {
-      set arrival [dict get [trunk_arrivals] $key]
-      if {$arrival >= $target - 0.03} {
-        return $arrival
-      }
-      set input [$head findITerm A]
-      set input_net [$input getNet]
-      lassign [$head getLocation] x y
-      set delay_net [trunk_stage $master $input_net $x [expr {$y + int(6 * [$block getDbUnitsPerMicron])}] clock_delay]
-      $input disconnect
-      $input connect $delay_net
-      global_connect
-      detailed_placement
-      set after [dict get [trunk_arrivals] $key]
-      if {$after > $target + 0.03} {
-        # overshoot: take the cell out again and try a smaller one
-        set delay_inst [$block findInst "clock_delay_$::trunk_count"]
-        $input disconnect
-        $input connect $input_net
-        set dead_net [[$delay_inst findITerm X] getNet]
-        odb::dbInst_destroy $delay_inst
-        odb::dbNet_destroy $dead_net
-        break
-      }
-    }
-  }
-  return [dict get [trunk_arrivals] $key]
-}
-
 proc arrival_summary {label} {
   set arrivals [trunk_arrivals]
   utl::info FLW 9244 [format "clock: %s, west flops %.3f, east flops %.3f (%.3f to %.3f), partition flops %.3f (%s), PHY registers %.3f, SRAM pins %.3f to %.3f ns" \
@@ -426,16 +374,8 @@ proc arrival_summary {label} {
   return $arrivals
 }
 
-# the latest branch sets the meeting point, and the others are delayed to it
-set arrivals [arrival_summary "before delay cells"]
-set target [tcl::mathfunc::max {*}[lmap key {west east partition phy} {dict get $arrivals $key}]]
-if {[dict get $arrivals partition] < $target - 0.03} {
-  utl::warn FLW 9249 [format "clock: partitions %.3f ns before the latest branch" [expr {$target - [dict get $arrivals partition]}]]
-}
-foreach {key head} [list west $::west_head east $::east_rib_head phy $::phy_head] {
-  set target [tcl::mathfunc::max $target [add_delay $head $target $key]]
-}
-arrival_summary "balanced"
+# branch balance is left to the routed database's clock ECO, which reads extracted arrivals
+arrival_summary "placement estimate"
 
 # the repair that follows estimates clock wires as the platform does
 set_wire_rc -clock -layer met3

@@ -7,3 +7,11 @@ export USE_FILL = 0
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/edge_unit/results/sky130hd/edge_unit/base/6_final.gds \
                         $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
 export GDS_ALLOW_EMPTY = serdes_phy
+
+# clock balance on the routed tree, then repair at both corners
+include $(COMMON_FLOW)/eco.mk
+export ECO_EDIT_TCL = $(TOP_FLOW)/clock_eco.tcl
+export ECO_GRT_TCL =
+export ECO_REROUTE_PINS =
+# the latest sink's planned arrival without derates, 6.0 ns over the 1.05 late derate
+export CLOCK_LATEST_NS = 5.71

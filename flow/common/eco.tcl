@@ -1,0 +1,144 @@
+set block [ord::get_db_block]
+
+# extract each corner in a session of its own, because extract_parasitics in this session leaves data that
+# stops the detailed router (DRT-1010)
+proc eco_parasitics {odb} {
+  file mkdir $::env(OBJECTS_DIR)
+  foreach corner $::env(CORNERS) {
+    set spef $::env(OBJECTS_DIR)/eco_[file rootname [file tail $odb]]_$corner.spef
+    exec env EXTRACT_ODB=$odb EXTRACT_RULES=$::env(ECO_RULES_$corner) EXTRACT_TECH_LEF=$::env(ECO_TECH_LEF) \
+      EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
+      $::env(PROJECT_ROOT)/scripts/flat_extract.tcl >& $::env(LOG_DIR)/6_1_eco_extract_$corner.log
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {stage} {
+  foreach corner [sta::scenes] {
+    set scene [sta::find_scene $corner]
+    utl::info FLW 9401 [format "eco %s: %s worst setup slack %.3f ns, worst hold slack %.3f ns" $stage $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+  utl::info FLW 9402 [format "eco %s: %d slew, %d capacitance, %d setup and %d hold violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::endpoint_violation_count max] \
+    [sta::endpoint_violation_count min]]
+  set report $::env(REPORTS_DIR)/6_eco_$stage.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
+    -digits 3 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -digits 3 >> $report
+}
+
+# cell, pin and place of each signal net's pins
+proc eco_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# as routed
+eco_parasitics $::env(RESULTS_DIR)/5_route.odb
+eco_report before
+set routed_pins [eco_net_pins $block]
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# fillers out, global routing as in the route stage
+set filler_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
+    lappend filler_masters [$master getName]
+  }
+}
+remove_fillers
+if {$::env(ECO_GRT_TCL) ne ""} {
+  source $::env(ECO_GRT_TCL)
+}
+global_route -start_incremental
+
+# level's own edits
+source $::env(ECO_EDIT_TCL)
+
+# legalize new and resized cells only
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name]
+      && [dict get $routed_cells $name] eq [[$inst getMaster] getName]} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 9403 "eco: [llength $held] cells held, [expr {[llength [$block getInsts]] - [llength $held]}] others"
+
+# nets whose pins changed, moved or were resized
+# route the nets of ECO_REROUTE_PINS again too, because in any new session the router stops on those pins
+# (DRT-1231, a pin without access point), with or without the patch
+set reroute {}
+foreach name $::env(ECO_REROUTE_PINS) {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "eco: no pin $name in ECO_REROUTE_PINS"
+  }
+  lappend reroute [[[sta::sta_to_db_pin $pin] getNet] getName]
+}
+set rerouted {}
+dict for {name pins} [eco_net_pins $block] {
+  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $pins && $name ni $reroute} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+set stream [open $::env(REPORTS_DIR)/6_eco_nets.rpt w]
+puts $stream [join $rerouted \n]
+close $stream
+utl::info FLW 9404 "eco: [llength $rerouted] nets routed again"
+global_route -end_incremental
+eco_detailed_route
+
+# antennas on the new wires
+# repair without a margin, because the flow's 30% put 80 diodes on 52 nets for 2 violations and took a clock
+# gate's enable over the slew limit
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  eco_detailed_route
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# after the patch
+eco_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
+eco_report after

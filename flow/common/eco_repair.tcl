@@ -1,0 +1,71 @@
+# repair at both corners
+set_dont_use $::env(DONT_USE_CELLS)
+
+# buffers on register outputs over 0.9 ns (the constraints' 1 ns less the repair margin)
+set registers [all_registers -cells]
+# report and skip the nets where insert_buffer stops with RSZ-3006 (a load it takes for dont_touch)
+proc buffer_register_outputs {registers} {
+  foreach pin [get_pins -of_objects $registers -filter "direction == output"] {
+    if {[get_property $pin slew_max] > 0.9} {
+      set net [get_nets -of_objects $pin]
+      if {[catch {insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -buffer_name eco_buffer -net_name eco_net}]} {
+        utl::warn FLW 9405 "eco: no buffer on [get_full_name $net] (RSZ-3006)"
+      }
+    }
+  }
+}
+buffer_register_outputs $registers
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1
+
+# a second pass for drivers whose loads setup repair made larger
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 0.05
+
+# registers and clock gates go back to their routed size, because a new master on one would reroute its clock,
+# reset and scan enable nets as well
+set restored 0
+foreach cell $registers {
+  set name [get_full_name $cell]
+  if {[dict exists $routed_cells $name] && [get_property $cell ref_name] ne [dict get $routed_cells $name]} {
+    replace_cell $cell [lindex [get_lib_cells */[dict get $routed_cells $name]] 0]
+    incr restored
+  }
+}
+utl::info FLW 9404 "eco: $restored registers back to their routed size"
+buffer_register_outputs $registers
+
+# long wires
+# add a buffer halfway along the wire, because the resizer gives the nets it changes no wire and leaves a
+# driver at its largest size on a long wire over the limit
+set dbu [ord::dbu_to_microns 1]
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  if {[get_property $pin slew_max] <= 0.9 || [get_cells -of_objects $pin] in $registers} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set points {}
+  foreach end [list $pin {*}[get_pins -of_objects $net -filter "direction == input"]] {
+    set box [[[sta::sta_to_db_pin $end] getInst] getBBox]
+    lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x 0
+  set y 0
+  foreach {load_x load_y} [lrange $points 2 end] {
+    incr x $load_x
+    incr y $load_y
+  }
+  set loads [expr {[llength $points] / 2 - 1}]
+  if {$loads == 0} {
+    continue
+  }
+  set x [expr {$dbu * ([lindex $points 0] + $x / $loads) / 2}]
+  set y [expr {$dbu * ([lindex $points 1] + $y / $loads) / 2}]
+  if {[catch {insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net $net -location [list $x $y] -buffer_name eco_buffer \
+      -net_name eco_net}]} {
+    utl::warn FLW 9405 "eco: no buffer on [get_full_name $net] (RSZ-3006)"
+  }
+}
+eco_report repaired
+

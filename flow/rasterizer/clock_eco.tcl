@@ -1,0 +1,187 @@
+# clock balance on the routed tree
+# every clock sink is grouped by the cell that drives it (a leaf buffer, a clock gate, an SRAM pin's own buffer),
+# and the partition and PHY pins are groups of their own at their pin arrival plus their internal insertion
+source $::env(TOP_FLOW)/clock_views.tcl
+set ::pad_count 0
+set ::balance_tolerance 0.05
+
+proc clock_derates {early late} {
+  set_timing_derate -early $early -cell_delay
+  set_timing_derate -late $late -cell_delay
+  set_timing_derate -early $early -net_delay
+  set_timing_derate -late $late -net_delay
+}
+
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc group_mean {group} {
+  set arrivals [lmap pin [dict get $group sinks] {pin_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) + [dict get $group offset]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match *dlclkp* [$master getName]]} {
+      continue
+    }
+    if {[$master getName] eq "edge_unit"} {
+      dict set groups [$inst getName] [dict create input $iterm sinks [list $pin] offset $::partition_insertion kind partition]
+      continue
+    }
+    if {[$master getName] eq "serdes_phy"} {
+      dict set groups [$inst getName] [dict create input $iterm sinks [list $pin] offset $::phy_insertion kind phy]
+      continue
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "NULL"} {
+      utl::error FLW 9501 "clock eco: no driver on the clock net of [$inst getName]"
+    }
+    set driver_inst [$driver getInst]
+    set input [$driver_inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver_inst findITerm CLK]
+    }
+    set kind [expr {[$master isBlock] ? "sram" : "flop"}]
+    set key [$driver_inst getName]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [dict create input $input sinks {} offset 0.0 kind $kind]
+    }
+    dict with groups $key {
+      lappend sinks $pin
+    }
+  }
+  return $groups
+}
+
+proc clock_summary {groups label} {
+  set means [dict create flop {} sram {} partition {} phy {}]
+  set flop_pins {}
+  dict for {key group} $groups {
+    dict lappend means [dict get $group kind] [group_mean $group]
+    if {[dict get $group kind] eq "flop"} {
+      lappend flop_pins {*}[lmap pin [dict get $group sinks] {pin_arrival $pin}]
+    }
+  }
+  set all [concat {*}[dict values $means]]
+  utl::info FLW 9502 [format "clock eco %s: flops %.3f to %.3f ns, flop groups %.3f to %.3f, SRAM pins %.3f to %.3f, partitions %s, PHY registers %.3f, groups %.3f to %.3f" \
+    $label [tcl::mathfunc::min {*}$flop_pins] [tcl::mathfunc::max {*}$flop_pins] \
+    [tcl::mathfunc::min {*}[dict get $means flop]] [tcl::mathfunc::max {*}[dict get $means flop]] \
+    [tcl::mathfunc::min {*}[dict get $means sram]] [tcl::mathfunc::max {*}[dict get $means sram]] \
+    [join [lmap value [dict get $means partition] {format %.3f $value}] " "] [dict get $means phy] \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all]]
+  return [tcl::mathfunc::max {*}$all]
+}
+
+# one cell spliced in ahead of a pin, beside it
+proc pad_stage {master iterm kind} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  incr ::pad_count
+  set name clock_pad_$::pad_count
+  lassign [[$iterm getInst] getLocation] x y
+  if {$kind eq "partition"} {
+    set x [expr {$x - int(12 * $dbu)}]
+    set y [[$iterm getBBox] yCenter]
+  } elseif {$kind eq "phy"} {
+    set x [expr {$x - int(($::env(PHY_KEEPOUT) + 12) * $dbu)}]
+    set y [[$iterm getBBox] yCenter]
+  }
+  set input_net [$iterm getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  return $inst
+}
+
+proc unpad_stage {inst iterm} {
+  set input_net [[$inst findITerm A] getNet]
+  set net [[$inst findITerm X] getNet]
+  $iterm disconnect
+  $iterm connect $input_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr ::pad_count -1
+}
+
+# cells ahead of a group's input until its mean reaches the target
+# the first cell at a macro pin is a clock buffer, so the pin keeps a sharp edge
+proc pad_group {group target} {
+  set masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
+  set iterm [dict get $group input]
+  set kind [dict get $group kind]
+  set added 0
+  if {$kind in {partition phy} && [group_mean $group] < $target - $::balance_tolerance} {
+    set iterm [[pad_stage sky130_fd_sc_hd__clkbuf_16 $iterm $kind] findITerm A]
+    incr added
+  }
+  while {[group_mean $group] < $target - $::balance_tolerance} {
+    set fitted 0
+    foreach master $masters {
+      set inst [pad_stage $master $iterm $kind]
+      if {[group_mean $group] <= $target + $::balance_tolerance} {
+        set iterm [$inst findITerm A]
+        set fitted 1
+        incr added
+        break
+      }
+      unpad_stage $inst $iterm
+    }
+    if {!$fitted} {
+      break
+    }
+  }
+  return $added
+}
+
+# balance at the slow corner without derates
+clock_derates 1.0 1.0
+set groups [clock_groups]
+set target [clock_summary $groups "as routed"]
+# a splice drops the extracted wire of the net it cuts, which moves the other groups on that net, so the
+# groups are visited again until none moves
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set padded 0
+  set cells 0
+  dict for {key group} $groups {
+    set added [pad_group $group $target]
+    if {$added > 0} {
+      incr padded
+      incr cells $added
+    }
+  }
+  utl::info FLW 9503 [format "clock eco: pass %d, %d of %d groups padded to %.3f ns with %d cells" $pass $padded \
+    [dict size $groups] $target $cells]
+  clock_summary $groups "pass $pass"
+  if {$padded == 0} {
+    break
+  }
+}
+if {$target > $::env(CLOCK_LATEST_NS)} {
+  utl::warn FLW 9504 [format "clock eco: target %.3f ns is past the %.2f ns planned for the latest sink" $target $::env(CLOCK_LATEST_NS)]
+}
+clock_derates 0.95 1.05
+
+source $::env(COMMON_FLOW)/eco_repair.tcl
