@@ -38,6 +38,10 @@ FLAT_CLOCK_MODE ?= func
 FLAT_INSERTION_LIMIT ?= 6.0
 FLAT_SKEW_LIMIT ?= 0.7
 FLAT_PHY_INSERTION ?= 0.9
+FLAT_CLOCK ?= clk
+# the partition's slow view, whose clock tree paths the top's tree is balanced against
+FLAT_PARTITION_VIEW ?= build/edge_unit/abstract/edge_unit_slow.lib
+FLAT_VIEW_LIMIT ?= 0.1
 
 # command-line overrides, to try a bad input without touching the built files (each SPEF for every corner, the
 # period in ns for every clock)
@@ -108,5 +112,6 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-clock: flat-extract-slow
 	$(call flat_session,$(call flat_inputs,$(FLAT_CLOCK_MODE),slow) FLAT_REPORTS=$(FLAT_BUILD)/clock \
 		FLAT_PHY_CELL=serdes_phy FLAT_SRAM_CELLS="$(FLAT_TYPICAL_CELLS)" FLAT_PHY_INSERTION=$(FLAT_PHY_INSERTION) \
-		FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+		FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_CLOCK=$(FLAT_CLOCK) \
+		FLAT_PARTITION_VIEW=$(FLAT_PARTITION_VIEW) FLAT_VIEW_LIMIT=$(FLAT_VIEW_LIMIT) \
 		sta -no_init -no_splash -threads 1 -exit scripts/flat_clock.tcl,clock)

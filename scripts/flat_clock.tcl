@@ -14,6 +14,7 @@ set phy_delay $::env(FLAT_PHY_INSERTION)
 set sram_cells $::env(FLAT_SRAM_CELLS)
 set insertion_limit $::env(FLAT_INSERTION_LIMIT)
 set skew_limit $::env(FLAT_SKEW_LIMIT)
+set view_limit $::env(FLAT_VIEW_LIMIT)
 
 # sinks are the clock pins that launch data, which leaves out the clock gates
 proc is_sink {pin} {
@@ -239,8 +240,9 @@ proc measure {label} {
   return [list $insertion $skew $whole_path $lines $all [list $late_sink $early_sink $branch]]
 }
 
-if {[llength [all_clocks]] != 1} { fail "[llength [all_clocks]] clocks, where the tree check measures one" }
-set sources [lmap source [get_property [lindex [all_clocks] 0] sources] { get_full_name $source }]
+set clock [get_clocks -quiet $::env(FLAT_CLOCK)]
+if {[llength $clock] != 1} { fail "no clock $::env(FLAT_CLOCK) in the constraints" }
+set sources [lmap source [get_property $clock sources] { get_full_name $source }]
 set start [clock milliseconds]
 foreach pin [all_registers -clock_pins] {
   if {[is_sink $pin]} { trace $pin }
@@ -270,19 +272,49 @@ set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
-lassign [measure "without derates"] plain_insertion plain_skew plain_whole_path plain - -
+lassign [measure "without derates"] plain_insertion plain_skew plain_whole_path plain plain_all -
 
 # without derates no path is pessimistic, so the pairs must give the plain spread over all sinks
 if {abs($plain_skew - $plain_whole_path) > 0.0005} {
   fail [format "skew from the tree %.4f ns differs from the spread over all sinks %.4f ns without derates" $plain_skew $plain_whole_path]
 }
 
+# the partition's timing view against its flops in the flat run, both from the partition's clock pin
+set view [open $::env(FLAT_PARTITION_VIEW)]
+set view_text [read $view]
+close $view
+foreach kind {min max} {
+  set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}]
+  if {![regexp $pattern $view_text -> view_path($kind)]} {
+    fail "no ${kind}_clock_tree_path in $::env(FLAT_PARTITION_VIEW)"
+  }
+}
+set view_lines [list [format "partition view against the flat run, from the partition's clock pin, without derates (view %.3f to %.3f ns)" \
+  $view_path(min) $view_path(max)]]
+set view_error 0.0
+foreach instance $instances {
+  # the pin is hierarchical in the flat netlist, so its arrival is taken at the first cell inside
+  set loads {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $instance/clk] -filter "direction == input"] {
+    if {[$load is_leaf]} { lappend loads [get_property $load arrival_max_rise] }
+  }
+  if {![llength $loads] || ![is_time [tcl::mathfunc::min {*}$loads]]} { fail "$instance/clk reaches no cell with a clock arrival" }
+  set pin_arrival [tcl::mathfunc::min {*}$loads]
+  set flops [lmap sink $plain_all { if {[lindex $sink 1] ne $instance} continue; lindex $sink 3 }]
+  set shortest [expr {[tcl::mathfunc::min {*}$flops] - $pin_arrival}]
+  set longest [expr {[tcl::mathfunc::max {*}$flops] - $pin_arrival}]
+  set view_error [expr {max($view_error, abs($shortest - $view_path(min)), abs($longest - $view_path(max)))}]
+  lappend view_lines [format "  %-16s pin %.3f ns, flops %.3f to %.3f ns after it" $instance $pin_arrival $shortest $longest]
+}
+lappend view_lines [format "  largest difference from the view %.3f ns" $view_error]
+
 set report [open $reports/clock.txt w]
 puts $report "mode $mode, corner $corner, partition instances $instances"
 puts $report "spef $top_spef, $partition_spef (each instance), $boundary_spef"
 puts $report [join $derated \n]
 puts $report [join $plain \n]
-puts $report [format "limits: insertion %.2f ns, skew %.2f ns" $insertion_limit $skew_limit]
+puts $report [join $view_lines \n]
+puts $report [format "limits: insertion %.2f ns, skew %.2f ns, view %.2f ns" $insertion_limit $skew_limit $view_limit]
 close $report
 
 set sorted [lsort -real -index 3 -decreasing $all]
@@ -295,6 +327,7 @@ close $sinks_report
 
 puts [join $derated \n]
 puts [join $plain \n]
+puts [join $view_lines \n]
 puts [format "FIGURE flat_clock_insertion_ns %.3f" $insertion]
 puts [format "FIGURE flat_clock_skew_ns %.3f" $skew]
 puts [format "FIGURE flat_clock_skew_without_derates_ns %.3f" $plain_skew]
@@ -302,6 +335,7 @@ puts [format "FIGURE flat_clock_skew_without_derates_ns %.3f" $plain_skew]
 set failures {}
 if {$insertion > $insertion_limit} { lappend failures [format "insertion %.3f ns over %.2f" $insertion $insertion_limit] }
 if {$skew > $skew_limit} { lappend failures [format "skew %.3f ns over %.2f" $skew $skew_limit] }
+if {$view_error > $view_limit} { lappend failures [format "partition view %.3f ns from the flat run, over %.2f" $view_error $view_limit] }
 if {[llength $failures]} {
   puts "FAIL $check: [join $failures {, }]"
   exit 1
