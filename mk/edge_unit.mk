@@ -109,7 +109,8 @@ EDGE_UNIT_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 EDGE_UNIT_LIB_slow := $(EDGE_UNIT_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib
 EDGE_UNIT_LIB_typical := $(EDGE_UNIT_LIBERTY)/sky130_fd_sc_hd__tt_025C_1v80.lib
 EDGE_UNIT_LIB_fast := $(EDGE_UNIT_LIBERTY)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-EDGE_UNIT_VIEW_INPUTS := $(EDGE_UNIT_RESULTS)/$(EDGE_UNIT_VIEW_STAGE).odb $(EDGE_UNIT_SDC) flow/common/write_views.tcl
+EDGE_UNIT_VIEW_INPUTS := $(EDGE_UNIT_RESULTS)/$(EDGE_UNIT_VIEW_STAGE).odb $(EDGE_UNIT_SDC) flow/common/write_views.tcl \
+	scripts/flat_extract.tcl
 
 $(EDGE_UNIT_RESULTS)/3_3_place_gp.odb: $(EDGE_UNIT_STAMPS)/gpl.done ;
 $(EDGE_UNIT_RESULTS)/3_place.odb: $(EDGE_UNIT_STAMPS)/place.done ;
@@ -118,9 +119,24 @@ $(EDGE_UNIT_RESULTS)/3_place.odb: $(EDGE_UNIT_STAMPS)/place.done ;
 edge_unit-abstract: $(EDGE_UNIT_ABSTRACT)/edge_unit.lef \
 	$(foreach corner,slow typical fast,$(EDGE_UNIT_ABSTRACT)/edge_unit_$(corner).lib)
 
+# each corner's view reads parasitics extracted with that corner's rules, as sign-off and the flat checks do
+EDGE_UNIT_VIEW_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+EDGE_UNIT_VIEW_RULES_slow := $(EDGE_UNIT_VIEW_RULES).max.calibre
+EDGE_UNIT_VIEW_RULES_typical := $(EDGE_UNIT_VIEW_RULES).nom.calibre
+EDGE_UNIT_VIEW_RULES_fast := $(EDGE_UNIT_VIEW_RULES).min.calibre
+EDGE_UNIT_VIEW_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+# an unrouted stage (CI) has no wires to extract, and the view session estimates them from placement
 define edge_unit_view
+	mkdir -p $(EDGE_UNIT_ABSTRACT)
+	rm -f $(EDGE_UNIT_ABSTRACT)/edge_unit_$(1).spef
+	$(if $(filter 6_final,$(EDGE_UNIT_VIEW_STAGE)),EXTRACT_ODB=$(EDGE_UNIT_RESULTS)/$(EDGE_UNIT_VIEW_STAGE).odb \
+	EXTRACT_RULES=$(EDGE_UNIT_VIEW_RULES_$(1)) EXTRACT_TECH_LEF=$(EDGE_UNIT_VIEW_TECH_LEF) \
+	EXTRACT_SPEF=$(EDGE_UNIT_ABSTRACT)/edge_unit_$(1).spef \
+	openroad -no_init -exit -threads 1 scripts/flat_extract.tcl > $(EDGE_UNIT_ABSTRACT)/extract_$(1).log 2>&1 \
+		|| { tail -n 20 $(EDGE_UNIT_ABSTRACT)/extract_$(1).log; exit 1; })
 	VIEW_ODB=$(EDGE_UNIT_RESULTS)/$(EDGE_UNIT_VIEW_STAGE).odb VIEW_SDC=$(EDGE_UNIT_SDC) \
-	VIEW_SPEF=$(EDGE_UNIT_RESULTS)/$(EDGE_UNIT_VIEW_STAGE).spef \
+	VIEW_SPEF=$(EDGE_UNIT_ABSTRACT)/edge_unit_$(1).spef \
 	VIEW_CORNER=$(1) VIEW_LIBS=$(EDGE_UNIT_LIB_$(1)) VIEW_DIR=$(EDGE_UNIT_ABSTRACT) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd DESIGN_NAME=edge_unit \
 	openroad -no_init -exit -threads $(EDGE_UNIT_CORES) flow/common/write_views.tcl
