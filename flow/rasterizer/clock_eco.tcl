@@ -1,6 +1,6 @@
 # clock balance on the routed tree
-# every clock sink is grouped by the cell that drives it (a leaf buffer, a clock gate, an SRAM pin's own buffer),
-# and the partition and PHY pins are groups of their own at their pin arrival plus their internal insertion
+# every clock sink is grouped by the cell that drives it (a leaf buffer, a clock gate, a macro pin's own buffer),
+# and the partition and PHY pins count at their arrival plus their internal insertion
 source $::env(TOP_FLOW)/clock_views.tcl
 set ::pad_count 0
 set ::balance_tolerance 0.05
@@ -31,22 +31,19 @@ proc net_driver {net} {
 }
 
 proc clock_groups {} {
-  set block [ord::get_db_block]
   set groups [dict create]
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[string match *dlclkp* [$master getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} {
       continue
     }
-    if {[$master getName] eq "edge_unit"} {
-      dict set groups [$inst getName] [dict create input $iterm sinks [list $pin] offset $::partition_insertion kind partition]
-      continue
-    }
-    if {[$master getName] eq "serdes_phy"} {
-      dict set groups [$inst getName] [dict create input $iterm sinks [list $pin] offset $::phy_insertion kind phy]
-      continue
+    switch -glob -- $master {
+      edge_unit { set kind partition; set offset $::partition_insertion }
+      serdes_phy { set kind phy; set offset $::phy_insertion }
+      sky130_sram_* { set kind sram; set offset 0.0 }
+      default { set kind flop; set offset 0.0 }
     }
     set driver [net_driver [$iterm getNet]]
     if {$driver eq "NULL"} {
@@ -57,10 +54,11 @@ proc clock_groups {} {
     if {$input eq "NULL"} {
       set input [$driver_inst findITerm CLK]
     }
-    set kind [expr {[$master isBlock] ? "sram" : "flop"}]
     set key [$driver_inst getName]
     if {![dict exists $groups $key]} {
-      dict set groups $key [dict create input $input sinks {} offset 0.0 kind $kind]
+      dict set groups $key [dict create input $input sinks {} offset $offset kind $kind]
+    } elseif {[dict get $groups $key kind] ne $kind} {
+      utl::error FLW 9505 "clock eco: $key drives both $kind and [dict get $groups $key kind] clock pins"
     }
     dict with groups $key {
       lappend sinks $pin
@@ -89,19 +87,11 @@ proc clock_summary {groups label} {
 }
 
 # one cell spliced in ahead of a pin, beside it
-proc pad_stage {master iterm kind} {
+proc pad_stage {master iterm} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   incr ::pad_count
   set name clock_pad_$::pad_count
   lassign [[$iterm getInst] getLocation] x y
-  if {$kind eq "partition"} {
-    set x [expr {$x - int(12 * $dbu)}]
-    set y [[$iterm getBBox] yCenter]
-  } elseif {$kind eq "phy"} {
-    set x [expr {$x - int(($::env(PHY_KEEPOUT) + 12) * $dbu)}]
-    set y [[$iterm getBBox] yCenter]
-  }
   set input_net [$iterm getNet]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -125,22 +115,16 @@ proc unpad_stage {inst iterm} {
   incr ::pad_count -1
 }
 
-# cells ahead of a group's input until its mean reaches the target
-# the first cell at a macro pin is a clock buffer, so the pin keeps a sharp edge
+# cells ahead of a group's driver until its mean reaches the target
 proc pad_group {group target} {
   set masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
   set iterm [dict get $group input]
-  set kind [dict get $group kind]
   set added 0
-  if {$kind in {partition phy} && [group_mean $group] < $target - $::balance_tolerance} {
-    set iterm [[pad_stage sky130_fd_sc_hd__clkbuf_16 $iterm $kind] findITerm A]
-    incr added
-  }
   while {[group_mean $group] < $target - $::balance_tolerance} {
     set fitted 0
     foreach master $masters {
-      set inst [pad_stage $master $iterm $kind]
+      set inst [pad_stage $master $iterm]
       if {[group_mean $group] <= $target + $::balance_tolerance} {
         set iterm [$inst findITerm A]
         set fitted 1

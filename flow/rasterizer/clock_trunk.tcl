@@ -198,12 +198,14 @@ proc branch_head {hub_net x y name} {
 }
 
 # partitions
-# the hub drives a half buffer between partitions 0 and 1 and one between 2 and 3, each driving two pins
+# the hub drives a half buffer between partitions 0 and 1 and one between 2 and 3, and each pin has a buffer
+# of its own beside it, so the pin sees the sharp edge with which the partition's timing view was written
 foreach {first second} {0 1 2 3} {
   set half_y [expr {([lindex $::partitions $first 0] + [lindex $::partitions $second 0]) / 2}]
   set half_net [trunk_stage $::trunk_buffer $hub_net $branch_x $half_y clock_partition]
   foreach index [list $first $second] {
-    [lindex $::partitions $index 2] connect $half_net
+    lassign [lindex $::partitions $index] pin_y pin_x iterm
+    $iterm connect [trunk_stage $::trunk_buffer $half_net [expr {$pin_x - int(12 * $dbu)}] $pin_y clock_partition_pin]
   }
 }
 
