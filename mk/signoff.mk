@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FULL_J ?= 8
 SIGNOFF_CHECKS := scan-shift reset-xcheck flat-timing flat-clock utilization shift-ir review-runs
 
-.PHONY: signoff layouts signoff-edge_unit signoff-rasterizer own-checks review-runs handoff
+.PHONY: signoff layouts signoff-edge_unit signoff-rasterizer own-checks review-runs
 
 layouts:
 	$(MAKE) --no-print-directory edge_unit-final EDGE_UNIT_CORES=$(THREADS)
@@ -31,21 +31,3 @@ signoff: layouts
 review-runs:
 	$(MAKE) --no-print-directory rasterizer-place-paths
 	grep -A3 "=== design hierarchy ===" build/edge_unit/cells_by_module.txt || { echo "review-runs: no cells by module for the partition"; exit 1; }
-
-# hand-off views of both levels
-HANDOFF := build/handoff
-EDGE_UNIT_FINAL := build/edge_unit/results/sky130hd/edge_unit/base
-RASTERIZER_FINAL := build/rasterizer/results/sky130hd/rasterizer/base
-
-handoff: layouts
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/edge_unit $(HANDOFF)/rasterizer $(HANDOFF)/serdes_phy
-	cp $(EDGE_UNIT_FINAL)/6_final.gds $(EDGE_UNIT_FINAL)/6_final.v $(EDGE_UNIT_FINAL)/6_final.spef $(HANDOFF)/edge_unit/
-	cp build/edge_unit/abstract/edge_unit.lef build/edge_unit/abstract/edge_unit_*.lib $(HANDOFF)/edge_unit/
-	cp constraints/edge_unit_func.sdc constraints/edge_unit_shift.sdc $(HANDOFF)/edge_unit/
-	cp $(RASTERIZER_FINAL)/6_final.gds $(RASTERIZER_FINAL)/6_final.v $(RASTERIZER_FINAL)/6_final.spef $(HANDOFF)/rasterizer/
-	$(MAKE) --no-print-directory rasterizer-abstract
-	cp build/rasterizer/abstract/rasterizer.lef build/rasterizer/abstract/rasterizer_*.lib $(HANDOFF)/rasterizer/
-	cp constraints/rasterizer_func.sdc constraints/rasterizer_shift.sdc $(HANDOFF)/rasterizer/
-	cp views/serdes_phy/serdes_phy.lef views/serdes_phy/serdes_phy_*.lib $(HANDOFF)/serdes_phy/
-	cd $(HANDOFF) && find . -type f | sort > MANIFEST

@@ -1,0 +1,755 @@
+============================
+Rasterizer integration notes
+============================
+
+The rasterizer is delivered as one hard block, ``rasterizer``, for a sky130
+chip (sky130hd cells, the kit's SRAM macros). It holds four instances of the
+hardened partition ``edge_unit``, eight ``sky130_sram_2kbyte_1rw1r_32x512_8``
+and the serializer PHY ``serdes_phy`` as a black box. Its layout contains the
+partitions and the SRAMs. The PHY's layout is not part of it, and the chip
+merges the mixed-signal team's GDS into the empty ``serdes_phy`` cell at the
+position given below. The block has one clock, ``clk``, at 75 MHz in
+operation and 20 MHz for scan shift, and one supply pair, ``vccd1`` (1.8 V)
+and ``vssd1``.
+
+The ports and their behaviour are specified in the interface document
+(Rasterizer interface), and the constraints and budgets in the constraints
+document (Rasterizer constraints). Figures that the layout sets are
+taken from the current layouts, the partition's r3 and the top's r7, and the
+table cells name the run. Figures that rest on the SRAM's typical-only view
+or on the partition's abstract are marked as estimates.
+
+Outline and macros
+==================
+
+Both levels are rectangles. Coordinates are in um from the southwest corner
+of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Signal routing
+     - Power routing
+     - Run
+   * - ``rasterizer``
+     - 4263.60 x 2842.40 (12.119 mm2)
+     - (10.12, 10.88) to (4253.16, 2831.52)
+     - met1 to met5
+     - met4, met5
+     - r7
+   * - ``edge_unit``
+     - 1187.905 x 595.955 (0.708 mm2)
+     - (2.30, 2.72) to (1185.88, 592.96)
+     - met1 to met4
+     - met4
+     - r3
+
+The outlines follow from the frozen netlists at the starting utilization
+(50% for the partition, 44% for the top, counted over all instances). The
+four partitions are stacked in one column, all in orientation R0, with
+39.925 um channels between them.
+
+.. list-table:: Hard macros in the top (r7)
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Origin
+     - Orientation
+   * - ``u_edge_unit0`` to ``u_edge_unit3``
+     - ``edge_unit``
+     - (1403.22, 2024.50), (1403.22, 1388.62), (1403.22, 752.74),
+       (1403.22, 116.86)
+     - R0
+   * - ``u_phy``
+     - ``serdes_phy`` (300 x 200)
+     - (3953.16, 851.36)
+     - R0
+   * - bucket and table SRAMs, one column
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - x 270.12, y 488.16 to 1937.16
+     - R0
+   * - row buffer SRAMs, one beside each partition
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - x 2651.125, y 205.26 to 2116.56
+     - R0
+
+The PHY's east side lies on the core's east edge, 10.44 um inside the die.
+Its 25 um keep-out is free of cells, and the PHY obstructs met1 to met4 over
+its area, so only met5 crosses it.
+
+Pins
+====
+
+Every signal pin is on met3 (on the west and east edges, 0.30 um wide and
+0.80 um deep) or on met2 (on the north and south edges, 0.14 um wide and
+0.485 um deep). The bits of a bus are not in bit order, because the pin
+placer put each bit where its wires are shortest, so the LEF gives the
+position of each bit. Spans below are pin centers along the edge, in the r7
+and r3 layouts.
+
+.. list-table:: Top, west edge (r7)
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Span (y)
+     - Notes
+   * - ``clk``
+     - met3
+     - 38.42
+     - beside the chip's clock buffer at the southwest corner
+   * - ``rst_n``
+     - met3
+     - 39.78
+     - asynchronous
+   * - ``s_data[63:0]``, ``s_valid``, ``s_ready``
+     - met3
+     - 1397.06 to 1500.42
+     - stream from the fracture engine, 66 pins 1.36 um apart or more
+
+.. list-table:: Top, north edge (r7)
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Span (x)
+     - Notes
+   * - ``status[13:8]``
+     - met2
+     - 150.19 to 154.79
+     - reserved, constant 0
+   * - ``status[7:0]``, ``status[15]``, ``irq``
+     - met2
+     - 1164.95 to 1266.15
+     - to chip control
+   * - ``status[14]``
+     - met2
+     - 3341.67
+     - live ``lock``
+
+.. list-table:: Top, east edge (r7)
+   :header-rows: 1
+
+   * - Pin
+     - Layer
+     - y
+   * - ``phy_lane_n[0]``
+     - met3
+     - 816.34
+   * - ``phy_lane_p[3]``
+     - met3
+     - 817.70
+   * - ``phy_lane_p[2]``
+     - met3
+     - 819.06
+   * - ``phy_lane_p[1]``
+     - met3
+     - 820.42
+   * - ``phy_lane_p[0]``
+     - met3
+     - 821.78
+   * - ``phy_lane_n[3]``
+     - met3
+     - 823.14
+   * - ``phy_lane_n[2]``
+     - met3
+     - 824.50
+   * - ``phy_lane_n[1]``
+     - met3
+     - 825.86
+
+The lanes leave just south of the PHY's keep-out, where they turn round its
+south end. Note that the two pins of a lane pair are not adjacent in this
+layout. The lanes are analog and have no timing at the block's edge.
+
+.. list-table:: Top, south edge (r7)
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Span (x)
+   * - ``scan_en``
+     - met2
+     - 942.31
+   * - ``scan_in[11:0]``
+     - met2
+     - 963.47 to 2176.03
+   * - ``scan_out[11:0]``
+     - met2
+     - 1020.51 to 3866.07
+   * - ``scan_mode``
+     - met2
+     - 3014.15
+
+The partition's pins are reached only by the top's own routing. They are
+listed for a chip that reuses the partition or checks the top's views.
+
+.. list-table:: Partition, west edge (r3)
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Span (y)
+   * - ``bc_data[63:0]``, ``bc_pass[4:0]``, ``bc_valid``, ``bc_kind[1:0]``
+     - met3
+     - 405.62 to 593.30
+   * - ``rst_n``, ``clk``, ``row[1:0]``
+     - met3
+     - 548.42, 551.14, 557.94 and 559.30
+
+.. list-table:: Partition, east edge (r3)
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - Span (y)
+   * - ``gray_data[31:0]``, ``gray_valid``, ``saturated``
+     - met3
+     - 545.70 to 590.58
+
+.. list-table:: Partition, south edge (r3)
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - x
+   * - ``scan_en``
+     - met2
+     - 3.91
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - met2
+     - 14.03, 761.99
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - met2
+     - 771.19, 1166.79
+
+The partition's north edge carries only the ends of its supply straps.
+
+Power
+=====
+
+One supply pair serves the whole block: the cells, the partitions, the SRAMs
+and the PHY. Every cell row has met1 rails, which join the met4 straps. The
+top's met4 and met5 straps run to the die edge, and their ends are the
+block's supply pins.
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width
+     - Pitch of each net
+     - Straps of each net
+     - Pin ends
+   * - ``rasterizer``
+     - met4
+     - north to south
+     - 1.6 um
+     - 54.28 um, the nets 27.14 um apart
+     - 78
+     - north and south edges
+   * - ``rasterizer``
+     - met5
+     - west to east
+     - 3.2 um
+     - 52.99 um
+     - 53
+     - west and east edges
+   * - ``edge_unit``
+     - met4
+     - north to south
+     - 1.6 um
+     - 27.14 um, the nets 13.57 um apart
+     - 43 ``vccd1``, 44 ``vssd1``
+     - north and south edges
+
+The met5 pitch is a whole fraction (one twelfth) of the partition stack step
+of 635.88 um, so every partition meets the straps at the same offsets. The
+top's met5 straps cross each partition and join its met4 straps, which are
+its supply pins, with vias. They land in the same way on the met4 sides of
+each SRAM's own rings and on the PHY's rings. Three further ``vssd1`` met5
+straps lie in the channels between the partitions.
+
+The PHY draws 12 mA from ``vccd1`` through its met4 rings, ``vssd1`` 5 um
+wide and 1 um inside its outline and ``vccd1`` 5 um wide and 8 um inside it.
+The met5 straps that cross the PHY (three of ``vccd1`` and four of
+``vssd1``) join the ring of their own net, and the PHY's supply is reached
+from met5 only.
+
+The chip must feed every strap end on the die edge: for each net the 53 met5
+ends on each of the west and east edges and the 78 met4 ends on each of the
+north and south edges. The project's shift-mode check takes ideal supplies at
+exactly those ends. Sign-off's check in ``func`` takes ideal supplies over
+every met5 pin shape, and each met5 strap is a pin shape over its full
+length, so its figures understate the drop. Both are static analyses at the
+typical corner (tt_025C_1v80, 1.8 V) with each SRAM at 8 mW and the PHY at
+21.6 mW. The specification's 3% limit per rail is shared as 1.0% inside the
+partition and 2.0% at the top, and the two drops add. The limits are counted
+from the strap ends, so any drop in the chip's grid up to them adds to the
+block's figures. The results are in the table under PHY window.
+
+Clock
+=====
+
+``clk`` enters on the west edge at y = 38.42 um, at the southwest corner
+where the chip's clock buffer sits. The constraints assume a
+``sky130_fd_sc_hd__buf_4`` driving every input, the clock included, and the
+top's clock pin is 65.4 fF in its slow view (r7). One trunk of ``clkbuf_16``
+stages runs from the corner along the south channel to a hub west of the
+partition column, from where it branches to the four partition pins, the
+register ribs on each side of the column, the SRAMs and the PHY.
+
+The port budgets of both levels count from the mean clock arrival at the
+block's registers, so the chip must clock its own registers that talk to the
+block's ports at the arrival at the ``clk`` pin plus that mean.
+
+.. list-table:: Latency to balance, ``func`` (sign-off, r7)
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the top's port registers
+     - Clock tree path in the top's view (min, max)
+   * - ss_100C_1v60
+     - 5.604 ns
+     - 4.892 ns, 5.773 ns
+   * - tt_025C_1v80
+     - 3.136 ns
+     - 2.834 ns, 3.339 ns
+   * - ff_n40C_1v95
+     - 2.072 ns
+     - 1.953 ns, 1.614 ns
+
+The top's fast view gives a minimum clock tree path above its maximum, so at
+ff the chip should balance to the mean above rather than to the view.
+
+.. list-table:: Clock tree across both levels (``make flat-clock``, ss with OCV)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - largest insertion, port to any flop or the PHY's ``clk`` pin
+     - 6.0 ns
+     - 6.273 ns (5.974 ns without derates)
+     - r7, r3
+   * - skew over all sinks, the PHY at its pin plus 0.9 ns, common path
+       removed
+     - 0.7 ns
+     - 1.266 ns (0.903 ns without derates), an estimate, because the early
+       end is an SRAM clock pin
+     - r7, r3
+   * - spread inside a partition, without derates
+     - 0.2 ns share
+     - 0.376 ns
+     - r3
+   * - spread of the top's flops, without derates
+     - 0.25 ns share
+     - 0.882 ns
+     - r7
+   * - PHY's ``clk`` pin against the mean of the top's flops, without
+       derates
+     -
+     - 1.34 ns early
+     - r7
+   * - PHY's registers (pin plus 0.9 ns) against the same mean
+     -
+     - 0.44 ns early
+     - r7
+
+Both clock limits are missed, so the block is not signed off as a whole
+(see Sign-off). The chip's own insertion up to the ``clk`` pin comes on top
+of these figures.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. In ``func`` both its assertion and
+its release pass through ``reset_sync`` (two flops on ``clk``), and the
+synchronized reset reaches every flop of both levels at a clock edge, timed
+as recovery and removal. The port is bounded to 5.0 ns up to the first stage
+and has no hold check. The chip must hold ``rst_n`` low for at least 4 cycles
+of a running ``clk``.
+
+A reset clears every flop of both levels except the flops that drive the
+PHY's ``data`` and ``valid``, which are loaded with ``valid`` low from the
+feeder's cleared state. ``s_ready`` is low from the second rising edge after
+``rst_n`` falls, and after ``rst_n`` rises it goes high at the third rising
+edge, so the first word is taken at the fourth. Words taken before the reset
+are lost and a band being sent to the PHY is cut short. SRAM contents are not
+cleared. The PHY is not reset by ``rst_n``. The full outcome is given in the
+specification (Area-coverage rasterizer specification, Resets).
+
+With ``scan_mode`` high, ``rst_n`` bypasses ``reset_sync`` and drives every
+flop's reset directly, as an ordinary input with the scan budget.
+
+Scan
+====
+
+Every flop is a scan flop, 26,016 in all, on twelve chains. ``scan_mode`` is
+static: high for the whole test, low in operation. ``scan_en`` is high while
+shifting and is also the test enable of every clock gate. Both are held low
+by case analysis in ``func`` and high in ``shift``. No capture mode is
+constrained. A tester that captures with ``scan_mode`` high and ``scan_en``
+low uses the paths that ``func`` times, except the reset, which then comes
+from ``rst_n`` directly as in ``shift``.
+
+.. list-table:: Chains (``make scan-shift``, r7 and r3)
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Level
+     - Flops per chain
+   * - 2r and 2r + 1, r = 0 to 3
+     - ``scan_in[2r+1:2r]``, ``scan_out[2r+1:2r]``
+     - ``u_edge_unit<r>``
+     - 3,004 and 3,003
+   * - 8 to 11
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - top
+     - 497 each
+
+Shift runs at 20 MHz (50 ns). The longest chain takes 3,004 cycles, 150.2 us
+a load. In ``shift`` the top's scan ports, ``rst_n``, ``scan_en`` and
+``scan_mode`` have budgets of 10 ns in and out. The gate-level shift
+simulation passes a pattern through every chain of the final netlists.
+
+PHY window
+==========
+
+The PHY clocks its registers 0.9 ns after its ``clk`` pin and needs 1.0 ns of
+setup and 0.3 ns of hold there, so ``data`` and ``valid`` must be stable from
+0.1 ns before to 1.2 ns after the rising edge at the pin. The internal 0.9 ns
+does not scale with the corner while the clock tree does. At ss the PHY's
+branch reaches its pin early, so that its registers clock near the mean of the
+top's flops (see Clock). At ff the tree is about 2.6 times faster and the
+PHY's registers clock after the flops, so ``data`` and ``valid`` carry hold
+delay between the feeder and the PHY. The window is derived in the constraints
+document (Rasterizer constraints, PHY window).
+
+The flat timing links both levels as logic on parasitics extracted from both
+layouts, so its figures rest on no abstract. The last column names the make
+target that measures each figure.
+
+.. list-table:: PHY pin timing and IR drop
+   :header-rows: 1
+   :widths: 30 8 8 10 22 10 12
+
+   * - Figure
+     - Mode
+     - Corner
+     - Limit
+     - Current
+     - Run
+     - Target
+   * - ``data``, ``valid`` setup slack
+     - ``func``
+     - ss
+     - 0
+     - +6.431 ns
+     - r7, r3
+     - ``phy-window``
+   * - ``data``, ``valid`` hold slack
+     - ``func``
+     - ss
+     - 0
+     - +2.654 ns
+     - r7, r3
+     - ``phy-window``
+   * - ``data``, ``valid`` setup slack
+     - ``func``
+     - ff
+     - 0
+     - +10.601 ns
+     - r7, r3
+     - ``phy-window``
+   * - ``data``, ``valid`` hold slack
+     - ``func``
+     - ff
+     - 0
+     - +0.082 ns (``valid``)
+     - r7, r3
+     - ``phy-window``
+   * - ``data``, ``valid`` setup slack
+     - ``shift``
+     - ss
+     - 0
+     - +43.098 ns
+     - r7, r3
+     - ``phy-window``
+   * - ``data``, ``valid`` hold slack
+     - ``shift``
+     - ss
+     - 0
+     - +2.654 ns
+     - r7, r3
+     - ``phy-window``
+   * - ``data``, ``valid`` setup slack
+     - ``shift``
+     - ff
+     - 0
+     - +47.268 ns
+     - r7, r3
+     - ``phy-window``
+   * - ``data``, ``valid`` hold slack
+     - ``shift``
+     - ff
+     - 0
+     - +0.082 ns (``valid``)
+     - r7, r3
+     - ``phy-window``
+   * - ``ready`` into the feeder's register, setup and hold slack
+     - both
+     - ss, ff
+     - 0
+     - not reported alone, within the flat timing's worst slack
+     - r7, r3
+     - ``phy-window``
+   * - IR drop at the PHY's supply pins, ``vccd1`` / ``vssd1``
+     - ``func``
+     - tt
+     - 2%
+     - not measured at the pins, but the level's worst ``vssd1`` node,
+       0.087% (1.56 mV, sign-off), is at ``u_phy``
+     - r7
+     - ``func-ir``
+   * - IR drop at the PHY's supply pins, ``vccd1`` / ``vssd1``
+     - ``shift``
+     - tt
+     - 2%
+     - 0.084% (1.51 mV) / 0.110% (1.98 mV)
+     - r7, r3
+     - ``shift-ir``
+   * - IR drop, top, ``vccd1`` / ``vssd1``
+     - ``func``
+     - tt
+     - 2.0%
+     - 0.083% (1.50 mV) / 0.087% (1.56 mV), sign-off on its workload,
+       met5 straps ideal over their length
+     - r7
+     - ``func-ir``
+   * - IR drop, top, ``vccd1`` / ``vssd1``
+     - ``shift``
+     - tt
+     - 2.0%
+     - 0.459% (8.27 mV) / 0.450% (8.10 mV)
+     - r7, r3
+     - ``shift-ir``
+   * - IR drop, partition, ``vccd1`` / ``vssd1``
+     - ``func``
+     - tt
+     - 1.0%
+     - 0.017% (0.31 mV) / 0.009% (0.16 mV), sign-off on its workload,
+       met4 straps ideal over their length
+     - r3
+     - ``func-ir``
+   * - IR drop, partition, ``vccd1`` / ``vssd1``
+     - ``shift``
+     - tt
+     - 1.0%
+     - 0.054% (0.97 mV) / 0.051% (0.92 mV)
+     - r3
+     - ``shift-ir``
+
+``make ir`` runs both IR targets. The shift-mode runs take their activity
+from the gate-level scan shift simulation at 20 MHz, and the top takes each
+partition at the power of the partition's own run (25.273 mW, r3). The PHY's
+views are written from the mixed-signal team's figures and are not a
+characterization, so every PHY figure holds only as far as those figures do.
+
+Port budgets
+============
+
+The top's ports are budgeted against the mean register arrival of the
+block's clock (see Clock). The chip must meet these delays outside the block.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - ``func`` (max, min)
+     - ``shift`` (max, min)
+   * - ``s_data``, ``s_valid`` in
+     - west
+     - 5.3 ns, 0 ns
+     - 5.3 ns, 0 ns
+   * - ``s_ready`` out
+     - west
+     - 5.3 ns, 0 ns
+     - 5.3 ns, 0 ns
+   * - ``status``, ``irq`` out
+     - north
+     - 6.7 ns, 0 ns
+     - 6.7 ns, 0 ns
+   * - ``rst_n`` in
+     - west
+     - asynchronous, 5.0 ns to ``reset_sync``
+     - 10 ns, 0 ns
+   * - ``scan_in`` in, ``scan_out`` out
+     - south
+     - 6.0 ns, 0 ns
+     - 10 ns, 0 ns
+   * - ``scan_en``, ``scan_mode`` in
+     - south
+     - held low
+     - 10 ns, 0 ns, held high
+   * - ``phy_lane_p``, ``phy_lane_n`` out
+     - east
+     - none (analog)
+     - none (analog)
+
+The partition's budgets are derived from the top's paths in the constraints
+document (Rasterizer constraints, Partition budgets), from slow-corner delays
+with a 5% late derate. They are summarized here.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - ``func`` (max, min)
+     - Outside, derived
+     - ``shift`` (max, min)
+   * - ``bc_valid``, ``bc_kind``, ``bc_pass``, ``bc_data`` in
+     - west
+     - 6.0 ns, 0 ns
+     - about 3.1 ns
+     - as in ``func``
+   * - ``rst_n`` in
+     - west
+     - 7.0 ns, 0 ns
+     - about 3.5 ns
+     - 15 ns, 0 ns
+   * - ``row`` in
+     - west
+     - 6.0 ns, 0 ns
+     - static
+     - as in ``func``
+   * - ``gray_valid``, ``gray_data``, ``saturated`` out
+     - east
+     - 6.0 ns, 0 ns
+     - about 2.5 ns
+     - as in ``func``
+   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out
+     - south
+     - 6.0 ns, 0 ns (``scan_en`` held low)
+     - no data in ``func``
+     - 15 ns, 0 ns
+
+The SDC files of both levels source the sign-off package's ``sdc.tcl``
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which sets each port
+delay against the register whose clock arrival is nearest the mean at every
+corner. A chip that times the block from its Liberty views does not need the
+SDC files.
+
+Metal fill and density
+======================
+
+The block has no metal fill, and its metal density has not been checked.
+The flow's fill shapes are not streamed into the GDS, so fill is switched off
+at both levels, and sign-off's DRC ran without density rules. Filler and tap
+cells are placed in every row. Metal fill and the density check over the
+block's area are left to the chip.
+
+Sign-off
+========
+
+Each level has passed the sign-off command at its own level, in both modes
+and at every corner. The block as a whole has not, because the project's
+flat clock check misses both of its limits (see Clock).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+     - Layout
+     - Built at commit
+   * - ``edge_unit``
+     - SIGNOFF PASS, 27 checks
+     - r3
+     - bd6c8b5
+   * - ``rasterizer``
+     - SIGNOFF PASS, 30 checks. Its timing figures are estimates, because
+       the partitions are timed by their abstract and the SRAMs by a
+       typical-only view.
+     - r7
+     - ad1d75f
+   * - both levels flat, clock
+     - not signed off, insertion and skew over their limits
+     - r7, r3
+     -
+   * - both levels flat, timing (``make flat-timing``)
+     - pass in both modes at both corners, setup +0.502 ns (``func``, ss),
+       hold +0.082 ns (ff), no unconstrained endpoint
+     - r7, r3
+     - constraints of 89757bc
+
+The RTL of both levels is frozen at commit 1c3f0c4. Not checked, or not
+checked inside: metal density at both levels, the PHY's layout (a black box
+with no transistors drawn in the GDS), and the SRAMs inside (the kit's own
+macros). The first line of the hand-off's ``MANIFEST`` gives the commit from
+which the hand-off was built, and whether the working tree differed from it.
+
+Hand-off files
+==============
+
+``make handoff`` builds both layouts if they are out of date, writes the
+views, extracts the parasitics, runs the flat timing and collects the files
+below under ``build/handoff`` with a ``MANIFEST`` of their sizes and sha256
+sums. Slow, typical and fast are ss_100C_1v60 with maximum RC, tt_025C_1v80
+with nominal RC and ff_n40C_1v95 with minimum RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Contents
+     - Built by
+   * - ``rasterizer/rasterizer.gds``
+     - the top with the partitions and SRAMs merged, ``serdes_phy`` empty
+     - ``make rasterizer-final``
+   * - ``rasterizer/rasterizer.lef``, ``rasterizer_{slow,typical,fast}.lib``
+     - the top's abstract and timing views
+     - ``make rasterizer-abstract``
+   * - ``rasterizer/rasterizer.v``, ``rasterizer_{slow,fast}.spef``
+     - netlist written from the final database with its physical cells (the
+       antenna diodes that the SPEF's nets pass through, taps and fill), and
+       its parasitics
+     - ``make flat-extract``
+   * - ``rasterizer/rasterizer_typical.spef``
+     - parasitics with the kit's nominal rules
+     - ``make handoff``
+   * - ``rasterizer/rasterizer_{func,shift}.sdc``
+     - constraints by mode
+     - committed
+   * - ``edge_unit/edge_unit.gds``
+     - the partition
+     - ``make edge_unit-final``
+   * - ``edge_unit/edge_unit.lef``, ``edge_unit_{slow,typical,fast}.lib``
+     - the partition's abstract and timing views
+     - ``make edge_unit-abstract``
+   * - ``edge_unit/edge_unit.v``, ``edge_unit_{slow,typical,fast}.spef``
+     - as for the top
+     - ``make flat-extract``, ``make handoff``
+   * - ``edge_unit/edge_unit_{func,shift}.sdc``
+     - the partition's budgets by mode
+     - committed
+   * - ``serdes_phy/serdes_phy.lef``, ``serdes_phy_{ss,tt,ff}.lib``
+     - the PHY's views as written from the mixed-signal team's figures
+     - committed, ``make views`` writes them again
+   * - ``doc/``
+     - these notes, the interface and the constraints documents
+     - committed
+   * - ``flat_timing/``
+     - flat timing of both levels in both modes at both corners, with its
+       verdict
+     - ``make flat-timing``
