@@ -29,7 +29,17 @@ foreach side {CORNER WEST EAST SOUTH NORTH} {
   if {$names == {}} {
     utl::error FLW 9241 "pins: PINS_$side matches no port"
   }
-  set_io_pin_constraint -pin_names $names -region [dict get $ranges $side]
+  if {$side eq "EAST"} {
+    # lane pairs side by side, lane 0 first
+    set names [lsort -command {apply {{a b} {
+      regexp {_([pn])\[(\d+)\]$} $a -> a_leg a_lane
+      regexp {_([pn])\[(\d+)\]$} $b -> b_leg b_lane
+      expr {$a_lane != $b_lane ? $a_lane - $b_lane : [string compare $b_leg $a_leg]}
+    }}} $names]
+    set_io_pin_constraint -pin_names $names -region [dict get $ranges $side] -group -order
+  } else {
+    set_io_pin_constraint -pin_names $names -region [dict get $ranges $side]
+  }
   utl::info FLW 9242 "pins: [llength $names] ports at [dict get $ranges $side]"
   lappend sided {*}$names
 }
