@@ -30,7 +30,9 @@ Findings on the plan
        start, dose and threshold packets are held. A dose or threshold packet
        inside a stripe is discarded and reported.
      - ``+test=packets``, with every packet kind at the start, middle and end
-       of a stripe, and a stripe whose last record is in band 100 of 500
+       of a stripe, and a stripe whose last record is in band 100 of 500.
+       The assertion ``dropped_config_not_ready`` holds that the table never
+       takes a discarded packet (the specification, Test plan).
    * - R2
      - Finishing eight pixels a cycle makes 40 bits a cycle into a 32-bit
        ``gray_data``, so a run of empty bands every 16 cycles falls four
@@ -63,7 +65,7 @@ Findings on the plan
        or more bands after the previous one, and a marker behind the current
        band is discarded and reported.
      - ``+test=marker``, with a stripe longer than 1024 rows and a wider
-       empty stretch
+       empty stretch, and a record in band 16,384 behind a band marker
    * - R6
      - Words already read when ``ready`` falls reach the PHY with ``ready``
        low. Read as valid and ready they would be lost.

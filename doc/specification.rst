@@ -832,9 +832,12 @@ check failed.
        is 64 pixels: pass counting, ``bc_pass`` width, survivor advance
      - R3, R4, S2
    * - ``marker``
-     - ``marker``
-     - a stripe over 1024 rows long with a wider empty stretch behind a band
-       marker, and a late marker: band unwrap
+     - ``far``, ``marker``
+     - a record in band 16,384 of a 16,385-band stripe behind a band marker,
+       whose words must all be taken within 200 cycles before a reset cuts
+       the stripe, then a stripe over 1024 rows long with a wider empty
+       stretch behind a band marker, and a late marker: band unwrap, band
+       numbers from 16,384 on
      - R5
    * - ``vertical``
      - ``vertical``
@@ -893,3 +896,43 @@ of ``raster_pkg`` and against cases generated for that lane count, because
 the testbench cannot override the parameter. Outside the bench, a four-state
 simulation checks that no control output is unknown after reset, and a scan
 shift simulation passes a pattern through every chain.
+
+Four mutants of the sign-off draw survive every run, because no input that
+keeps to this document reaches the condition that they change. Each such
+condition is an assertion in ``tb/rasterizer_assertions.sv``, which is bound
+into the RTL modules and compiled with the testbench outside sign-off, since
+the sign-off testbench may not reach inside the design. Every run passes
+with it, and each assertion fails when its condition is forced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 36 20
+
+   * - Place
+     - Mutant
+     - Why no input reaches it
+     - Assertion
+   * - ``coverage_lane``, interior term
+     - bit 21 of the area stuck at 0
+     - ``c(p)`` of a pixel before ``pmax`` lies within 0 to 8192 * 16 for
+       records that keep to the clipping rule
+     - ``interior_area_bit21``
+   * - ``prefetch_queue`` of the survivors
+     - bit 62 of an entry stuck at 0
+     - a table entry has bits 63:61 at 0, and a survivor is read only after
+       it has been written
+     - ``survivor_bit62``
+   * - ``rasterizer``, ``busy``
+     - ``stripe_open || band_open`` stuck at 0
+     - a stripe start opens the band sequence in the same cycle, the last
+       band ends only after the stripe end, and an open band keeps
+       ``drained`` low
+     - ``busy_open_covered``
+   * - ``stream_ingest``, dose or threshold packet inside a stripe
+     - forwarded as if outside a stripe
+     - the table takes configuration only while no band is open
+     - ``dropped_config_not_ready``
+
+A fifth mutant of the draw, bit 14 of the band of the last marker that the
+ingest wrote into the bucket stuck at 0, stops the stream at the first record
+from band 16,384 on, and the ``far`` case of the ``marker`` run catches it.

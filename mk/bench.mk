@@ -12,7 +12,7 @@ BENCH_MODELS := $(BENCH_BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(BENCH_BUILD
 BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps -j $(BENCH_JOBS) \
 	--top-module rasterizer_tb -o rasterizer_tb
 
-.PHONY: bench bench-build lanes-sim
+.PHONY: bench bench-build bench-assert lanes-sim
 
 # the kit's SRAM model prints every access unless VERBOSE is 0
 $(BENCH_BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.v: $(BENCH_SRAM)
@@ -70,3 +70,7 @@ lanes-sim: $(BENCH_MODELS)
 		else echo "LANES=$$lanes wide FAIL (see $$folder/wide.log)"; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# the testbench with its assertion file bound into the RTL, which the sign-off testbench may not reach into
+bench-assert:
+	$(MAKE) --no-print-directory bench BENCH_BUILD=build/tb_assert BENCH_TB="$(BENCH_TB) tb/rasterizer_assertions.sv"

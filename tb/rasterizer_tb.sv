@@ -71,6 +71,7 @@ module rasterizer_tb;
   int meta_irq = 0;
   int meta_issues = 0;
   int meta_passes = 0;
+  int meta_cut = 0;
   int section_first = -1;
   int section_last = -1;
   int section_issues = 0;
@@ -115,6 +116,7 @@ module rasterizer_tb;
     section_first = -1;
     section_last = -1;
     section_issues = 0;
+    meta_cut = 0;
     while (!$feof(file)) begin
       line = "";
       void'($fgets(line, file));
@@ -141,6 +143,7 @@ module rasterizer_tb;
         "section_first_band": section_first = meta_value(text);
         "section_last_band": section_last = meta_value(text);
         "section_edge_issues": section_issues = meta_value(text);
+        "cut_bands": meta_cut = meta_value(text);
         default: ;
       endcase
     end
@@ -532,6 +535,31 @@ module rasterizer_tb;
              most_words_after_fall, cycle);
   endtask
 
+  // A case that the next case's reset cuts. Its stream words fill a few entries of the 512-entry edge bucket,
+  // and a held stripe start waits only for the drain, which is immediate after reset, so every word must be
+  // taken within TAKE_LIMIT cycles. The PHY words of all but the last of its bands are compared first.
+  localparam longint TAKE_LIMIT = 200;
+
+  task automatic cut_case();
+    longint start;
+    start = cycle;
+    while (stream_next < stream_count && cycle - start < TAKE_LIMIT)
+      @(negedge clk);
+    if (stream_next < stream_count)
+      fail($sformatf("stream stopped at word %0d of %0d for %0d cycles, with at most %0d entries for the edge bucket",
+                     stream_next, stream_count, TAKE_LIMIT, 2 * stream_count));
+    while (phy_index < phy_count - BAND_WORDS && cycle - last_progress < PROGRESS_LIMIT)
+      @(negedge clk);
+    if (phy_index < phy_count - BAND_WORDS)
+      fail($sformatf("watchdog: %0d of %0d PHY words arrived, none for %0d cycles", phy_index, phy_count, PROGRESS_LIMIT));
+    if (mismatches > 0)
+      fail($sformatf("%0d PHY words wrong before the reset", mismatches));
+    if (status[15] !== 1'b1)
+      fail("busy low with the stripe open");
+    $display("case %s cut by reset after %0d stream words and %0d of its %0d bands", case_name, stream_next,
+             phy_index / BAND_WORDS, meta_cut);
+  endtask
+
   // stop rule: stall the PHY drain so that ready falls at every word offset of a band
 
   // offset of the word at which ready would fall if the drain stopped now and words kept coming
@@ -715,7 +743,7 @@ module rasterizer_tb;
       "packets": names = '{"packets"};
       "bands": names = '{"bands", "full"};
       "wide": names = '{"wide"};
-      "marker": names = '{"marker"};
+      "marker": names = '{"far", "marker"};
       "ready": names = '{"bands"};
       "vertical": names = '{"vertical"};
       "overflow": names = '{"overflow", "saturation"};
@@ -797,7 +825,12 @@ module rasterizer_tb;
           report_workload();
           check_band_switches();
         end
-        default: finish_case(0);
+        default: begin
+          if (meta_cut > 0)
+            cut_case();
+          else
+            finish_case(0);
+        end
       endcase
     end
 

@@ -276,6 +276,15 @@ def case_marker():
     return words
 
 
+def case_far_band():
+    """A record in band 16384, the last of its stripe, behind a band marker; the run is cut after a few bands."""
+    band = 1 << 14
+    words = [model.stripe_start(band + 1), model.band_marker(band)]
+    words += record_words(rectangle(band * 64 + 20, 16, 40 * X_PIXEL, 50 * X_PIXEL), last_band=band)
+    words.append(model.stripe_end())
+    return words
+
+
 def case_vertical():
     rng = random.Random(7)
     lanes = model.LANES
@@ -460,12 +469,19 @@ CASES = {
     "bands": case_bands,
     "wide": case_wide,
     "marker": case_marker,
+    "far": case_far_band,
     "vertical": case_vertical,
     "survivors": case_survivors,
     "overflow": case_overflow,
     "saturation": case_saturation,
     "workload": case_workload,
     "full": case_full_buffer,
+}
+
+
+# cases that a reset cuts after their first bands, because the whole stripe takes too long to simulate
+CUT_BANDS = {
+    "far": 4,
 }
 
 
@@ -496,20 +512,28 @@ def write_case(directory, name, words, lanes):
     if result.status_unknown & model.STICKY_MASK:
         raise RuntimeError("%s: status bits 0x%02x depend on timing" % (name, result.status_unknown))
     irq = result.irq
+    bands = result.bands
+    phy_words = result.phy_words
+    cut = CUT_BANDS.get(name)
+    if cut is not None:
+        bands = bands[:cut]
+        phy_words = phy_words[:cut * model.BAND_WORDS]
     meta = {
         "words": len(words),
-        "phy_words": len(result.phy_words),
+        "phy_words": len(phy_words),
         "stripes": len(result.stripes),
-        "bands": len(result.bands),
+        "bands": len(bands),
         "status": "0x%02x" % result.status,
         "status_unknown": "0x%02x" % result.status_unknown,
         "mask": "0x%02x" % result.mask,
         "irq": "x" if irq is None else str(irq),
-        "edge_issues": result.edge_issues,
-        "passes": result.passes,
+        "edge_issues": sum(b.edge_issues for b in bands),
+        "passes": sum(b.passes for b in bands),
         "lanes": lanes,
     }
-    section = busy_section(result)
+    if cut is not None:
+        meta["cut_bands"] = cut
+    section = busy_section(result) if cut is None else None
     if section:
         first, last = section
         meta["section_first_band"] = first
@@ -517,9 +541,9 @@ def write_case(directory, name, words, lanes):
         meta["section_edge_issues"] = sum(b.edge_issues for b in result.bands[first:last + 1])
         meta["section_passes"] = sum(b.passes for b in result.bands[first:last + 1])
     (directory / (name + ".stream.hex")).write_text(hex_lines(words, 16))
-    (directory / (name + ".phy.hex")).write_text(hex_lines(result.phy_words, 8))
+    (directory / (name + ".phy.hex")).write_text(hex_lines(phy_words, 8))
     (directory / (name + ".bands.hex")).write_text(
-        hex_lines([(b.edge_issues & 0xFFFF) << 16 | (b.passes & 0xFFFF) for b in result.bands], 8))
+        hex_lines([(b.edge_issues & 0xFFFF) << 16 | (b.passes & 0xFFFF) for b in bands], 8))
     (directory / (name + ".meta")).write_text(HEADER + "".join("%s=%s\n" % item for item in meta.items()))
     return meta
 
