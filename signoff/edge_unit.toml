@@ -87,3 +87,20 @@ output_ns = [0.0, 6.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 15.0]
+
+# own checks seen to fail on a planted fault, with the routed database
+[[fault]]
+name = "scan_enable_tied_low"
+build = "python3 -B scripts/scan_faults.py --top edge_unit --fault sce-low --chain 0 --out build/edge_unit/results/sky130hd/edge_unit/base/6_final.v build/edge_unit/results/sky130hd/edge_unit/base/6_final.v"
+command = "make scan-shift-edge_unit"
+says = "SCAN SHIFT edge_unit FAIL"
+needs = ["build/edge_unit/results/sky130hd/edge_unit/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "routing_layer_setting"
+build = "sed -i 's/^export MAX_ROUTING_LAYER = met4/export MAX_ROUTING_LAYER = met3/' flow/edge_unit/config.mk"
+command = "openroad -python -exit scripts/check_floorplan.py --odb build/edge_unit/results/sky130hd/edge_unit/base/3_place.odb --synth-odb build/edge_unit/results/sky130hd/edge_unit/base/1_synth.odb --config flow/edge_unit/config.mk --utilization 50 --aspect 0.5 --max-layer met4 --chains 2 --max-chain 3500"
+says = "FAIL flow setting MAX_ROUTING_LAYER = met3, target met4"
+needs = ["build/edge_unit/results/sky130hd/edge_unit/base/3_place.odb", "build/edge_unit/results/sky130hd/edge_unit/base/1_synth.odb"]
+release = true

@@ -118,3 +118,36 @@ output_ns = [0.0, 6.7]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 6.7]
+
+# own checks seen to fail on a planted fault, with the routed databases
+[[fault]]
+name = "status_reset_tied_off"
+build = "python3 -B scripts/reset_fault.py --port status[0] --out build/rasterizer/results/sky130hd/rasterizer/base/6_final.v build/rasterizer/results/sky130hd/rasterizer/base/6_final.v"
+command = "make reset-xcheck"
+says = "RESET X CHECK FAIL"
+needs = ["build/rasterizer/results/sky130hd/rasterizer/base/6_final.v", "build/edge_unit/results/sky130hd/edge_unit/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "partition_netlist_as_top"
+build = "cp build/edge_unit/results/sky130hd/edge_unit/base/1_synth.odb build/rasterizer/results/sky130hd/rasterizer/base/1_synth.odb"
+command = "make rasterizer-utilization"
+says = "FAIL starting utilization"
+needs = ["build/edge_unit/results/sky130hd/edge_unit/base/1_synth.odb", "build/rasterizer/results/sky130hd/rasterizer/base/6_final.odb"]
+release = true
+
+[[fault]]
+name = "routing_layer_setting"
+build = "sed -i 's/^export MAX_ROUTING_LAYER = met5/export MAX_ROUTING_LAYER = met4/' flow/rasterizer/config.mk"
+command = "openroad -python -exit scripts/check_floorplan.py --odb build/rasterizer/results/sky130hd/rasterizer/base/3_place.odb --synth-odb build/rasterizer/results/sky130hd/rasterizer/base/1_synth.odb --config flow/rasterizer/config.mk --utilization 44 --aspect 0.6667 --max-layer met5 --macro-orient '*=R0' --halo 'u_phy=25' --chains 4 --first-chain 8 --max-chain 3500"
+says = "FAIL flow setting MAX_ROUTING_LAYER = met4, target met5"
+needs = ["build/rasterizer/results/sky130hd/rasterizer/base/3_place.odb", "build/rasterizer/results/sky130hd/rasterizer/base/1_synth.odb"]
+release = true
+
+[[fault]]
+name = "period_9ns_in_flat_timing"
+build = "sed -i 's/^create_clock -name clk -period 13.333/create_clock -name clk -period 9.0/' constraints/rasterizer_func.sdc"
+command = "make flat-timing-func-slow FLAT_JOBS=2"
+says = "FAIL flat timing func slow: setup slack"
+needs = ["build/rasterizer/results/sky130hd/rasterizer/base/6_final.odb", "build/edge_unit/results/sky130hd/edge_unit/base/6_final.odb"]
+release = true
