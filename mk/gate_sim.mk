@@ -150,3 +150,46 @@ reset-xcheck-faults: $(GATE_SIM_RASTERIZER_NETLIST) $(GATE_SIM_EDGE_UNIT_NETLIST
 		echo "RESET X CHECK FAULTS FAIL"; exit 1; \
 	else grep 'FAIL' $(GATE_SIM_FAULTS)/reset.log | grep -v '^make' | sed 's/^/reset: /'; \
 		echo "RESET X CHECK FAULTS PASS (the faulty netlist failed)"; fi
+
+# func-mode activity for the IR-drop script: the testbench's sustained workload on both final netlists, with
+# the nets of both levels dumped over GATE_SIM_WORKLOAD_CYCLES cycles inside the busy section
+GATE_SIM_WORKLOAD_START ?= 2000
+GATE_SIM_WORKLOAD_CYCLES ?= 1000
+GATE_SIM_WORKLOAD_TB := $(GATE_SIM_BUILD)/rasterizer_tb_icarus.sv
+GATE_SIM_WORKLOAD_VCD ?= $(GATE_SIM_OUT)/rasterizer_workload.vcd
+
+.PHONY: workload-sim
+
+# Icarus 13 has no string getc, calls no method on a function's result and matches no string in a case
+# statement, so the run-time copy of the testbench rewrites those lines. The PHY model and its package carry
+# no timescale of their own (Verilator sets one on its command line), so the copy declares it ahead of them.
+$(GATE_SIM_WORKLOAD_TB): tb/phy_sim_pkg.sv tb/serdes_phy_model.sv tb/rasterizer_tb.sv
+	@mkdir -p $(@D)
+	{ echo '`timescale 1ns/1ps'; cat tb/phy_sim_pkg.sv tb/serdes_phy_model.sv; \
+	sed -e 's/return text\.substr(2, text\.len() - 1)\.atohex();/begin string digits; digits = text.substr(2, text.len() - 1); return digits.atohex(); end/' \
+		-e 's/\b\([a-z_]*\)\.getc(\([^()]*\(([^()]*)[^()]*\)*\))/\1[\2]/g' \
+		-e '/^ *case (\(key\|test_name\))$$/,/^ *endcase$$/s/^\( *\)"\([a-z_]*\)":/\1(SELECTOR == "\2"):/' \
+		-e '/^ *case (key)$$/,/^ *endcase$$/s/SELECTOR/key/' \
+		-e '/^ *case (test_name)$$/,/^ *endcase$$/s/SELECTOR/test_name/' \
+		-e "s/^\( *\)case (\(key\|test_name\))$$/\1case (1'b1)/" tb/rasterizer_tb.sv; } > $@.new
+	! grep -n 'getc(\|)\.atohex\|case (key)\|case (test_name)\|SELECTOR\|^ *"[a-z_]*":' $@.new
+	mv $@.new $@
+
+workload-sim: $(GATE_SIM_RASTERIZER_NETLIST) $(GATE_SIM_EDGE_UNIT_NETLIST) $(GATE_SIM_SRAM) $(GATE_SIM_WORKLOAD_TB)
+	@mkdir -p $(GATE_SIM_OUT)
+	@echo "workload on $(GATE_SIM_RASTERIZER_NETLIST) $(GATE_SIM_EDGE_UNIT_NETLIST)"
+	@rm -f $(GATE_SIM_WORKLOAD_VCD); result=FAIL; start=$$(date +%s); \
+	if $(GATE_SIM_IVERILOG) -s rasterizer_tb -s activity_window -o $(GATE_SIM_OUT)/workload.vvp $(GATE_SIM_MODELS) \
+		$(GATE_SIM_RASTERIZER_NETLIST) $(GATE_SIM_EDGE_UNIT_NETLIST) $(GATE_SIM_SRAM) $(GATE_SIM_WORKLOAD_TB) \
+		tb/activity_window.sv > $(GATE_SIM_OUT)/workload_compile.log 2>&1; then \
+		if timeout $(GATE_SIM_TIMEOUT) vvp -n $(GATE_SIM_OUT)/workload.vvp +test=workload +period_ns=$(GATE_SIM_FUNC_PERIOD) \
+			+vcd=$(GATE_SIM_WORKLOAD_VCD) +vcd_start=$(GATE_SIM_WORKLOAD_START) +vcd_cycles=$(GATE_SIM_WORKLOAD_CYCLES) \
+			> $(GATE_SIM_OUT)/workload.log 2>&1 && grep -q '^activity: cycles' $(GATE_SIM_OUT)/workload.log && \
+			[ "$$(grep '^BENCH ' $(GATE_SIM_OUT)/workload.log | tail -n 1)" = "BENCH PASS" ]; then result=PASS; fi; \
+		grep '^case\|^workload\|^FIGURE\|^activity\|^BENCH' $(GATE_SIM_OUT)/workload.log | head -n 40; \
+	else \
+		tail -20 $(GATE_SIM_OUT)/workload_compile.log; \
+	fi; \
+	echo "workload: $$(( $$(date +%s) - start )) s"; \
+	if [ $$result = FAIL ]; then rm -f $(GATE_SIM_WORKLOAD_VCD); fi; \
+	echo "WORKLOAD SIM $$result"; [ $$result = PASS ]

@@ -3,7 +3,7 @@
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FULL_J ?= 8
-SIGNOFF_CHECKS := scan-shift reset-xcheck flat-timing flat-clock utilization shift-ir review-runs
+SIGNOFF_CHECKS := scan-shift reset-xcheck workload-sim flat-timing flat-clock phy-window utilization ir review-runs
 
 .PHONY: signoff layouts signoff-edge_unit signoff-rasterizer own-checks review-runs
 

@@ -1,4 +1,4 @@
-# run as: openroad -no_init -exit -threads 4 scripts/shift_ir.tcl, with the IR_* settings of mk/power.mk
+# run as: openroad -no_init -exit -threads 4 scripts/static_ir.tcl, with the IR_* settings of mk/power.mk
 set failures 0
 
 proc fail {text} {
@@ -14,6 +14,13 @@ proc check {ok text} {
   }
 }
 
+proc figure {name value limit ok} {
+  puts [format "FIGURE %s %.3f %s %s" $name $value $limit [expr {$ok ? "PASS" : "FAIL"}]]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -25,16 +32,20 @@ proc setting {name {default ""}} {
   return $default
 }
 
+set mode [setting IR_MODE]
+set name [setting IR_NAME]
+set summary [file join [setting IR_OUT] ir.txt]
+
 # every input must exist before anything runs, and a failed run leaves no summary behind
-file delete [file join [setting IR_OUT] shift_ir.txt]
+file delete $summary
 set inputs [list database [setting IR_ODB] parasitics [setting IR_SPEF] constraints [setting IR_SDC] \
   activity [setting IR_ACTIVITY]]
 foreach library [setting IR_LIBS] {
   lappend inputs Liberty $library
 }
-foreach {master result} [setting IR_BLOCK_RESULTS none] {
-  if {$master ne "none"} {
-    lappend inputs "$master result" $result
+foreach {block result} [setting IR_BLOCK_RESULTS none] {
+  if {$block ne "none"} {
+    lappend inputs "$block result" $result
   }
 }
 set missing 0
@@ -45,7 +56,7 @@ foreach {what path} $inputs {
   }
 }
 if {$missing} {
-  puts "shift_ir: $missing inputs missing"
+  puts "FAIL $mode IR $name: $missing inputs missing"
   exit 1
 }
 
@@ -63,7 +74,7 @@ set limit_pct [setting IR_LIMIT_PCT]
 set scope [setting IR_SCOPE]
 set min_activity_pct [setting IR_MIN_ACTIVITY_PCT 95]
 
-# design, typical corner and shift constraints
+# design, typical corner and the mode's constraints
 read_db $::env(IR_ODB)
 foreach library $::env(IR_LIBS) {
   read_liberty $library
@@ -76,9 +87,19 @@ set dbu [$block getDbUnitsPerMicron]
 set scene [sta::cmd_scene]
 puts "design [$block getName]: $::env(IR_ODB), constraints $::env(IR_SDC), activity $::env(IR_ACTIVITY)"
 
-set clocks [all_clocks]
+# the clock that enters at a port; others start timed paths at macro pins
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[llength [get_ports -quiet [get_full_name $source]]]} {
+      lappend clocks $clock
+      break
+    }
+  }
+}
 if {[llength $clocks] != 1} {
-  fail "the constraints define [llength $clocks] clocks, not one"
+  puts "FAIL $mode IR $name: the constraints define [llength $clocks] clocks on ports, not one"
+  exit 1
 }
 set clock [lindex $clocks 0]
 set period [get_property $clock period]
@@ -87,12 +108,14 @@ set clock_port [get_full_name [lindex [get_property $clock sources] 0]]
 # activity
 # read_vcd annotates pins only and counts time from zero, while the simulation dumps the nets of the
 # netlist's own level over a window late in the run. The copy therefore declares each net's driver pin
-# under the net's code and starts the window at zero.
+# under the net's code, keeps only the changes of the scope's nets and starts the window at zero. A window
+# closed by $dumpoff ends there, because the simulator then sets every net unknown.
 proc rewrite_vcd {source target scope block clock_port} {
   set in [open $source r]
   set out [open $target w]
   set path {}
   set declarations ""
+  set codes [dict create]
   set nets 0
   set unknown 0
   set clock_code ""
@@ -131,6 +154,7 @@ proc rewrite_vcd {source target scope block clock_port} {
           incr unknown
         } else {
           incr nets
+          dict set codes $code 1
           foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
               set instance [string map {\\[ [ \\] ]} [[$iterm getInst] getName]]
@@ -151,7 +175,8 @@ proc rewrite_vcd {source target scope block clock_port} {
   set first_rise ""
   set last_rise ""
   while {[gets $in line] >= 0} {
-    if {[string index $line 0] eq "#"} {
+    set first [string index $line 0]
+    if {$first eq "#"} {
       set time [string range $line 1 end]
       if {$start eq ""} {
         set start $time
@@ -165,6 +190,15 @@ proc rewrite_vcd {source target scope block clock_port} {
         set first_rise $time
       }
       set last_rise $time
+    }
+    if {$first in {0 1 x z X Z}} {
+      if {![dict exists $codes [string range $line 1 end]]} {
+        continue
+      }
+    } elseif {$first in {b B r R}} {
+      continue
+    } elseif {[string match {$dumpoff*} $line]} {
+      break
     }
     puts $out $line
   }
@@ -274,28 +308,43 @@ if {[regexp {Found (\d+) unannotated drivers} $parasitics -> bare]
 }
 
 # instance power, macros set to their own figures
+# a block's result names either its master, for every instance, or one instance
 set macro_mw [dict create]
+set instance_mw [dict create]
 foreach {master mw} [setting IR_MACRO_POWER none] {
   if {$master ne "none"} {
     dict set macro_mw $master $mw
   }
 }
-foreach {master result} [setting IR_BLOCK_RESULTS none] {
-  if {$master eq "none"} {
+set block_drops [dict create]
+foreach {block_name result} [setting IR_BLOCK_RESULTS none] {
+  if {$block_name eq "none"} {
     continue
   }
   set text [read [set handle [open $result r]]]
   close $handle
-  if {[regexp -line {^power_mw\s+(\S+)} $text -> mw] && [string is double -strict $mw]} {
-    dict set macro_mw $master $mw
-    set source_db unknown
-    set source_activity unknown
-    regexp -line {^database\s+(\S+)} $text -> source_db
-    regexp -line {^activity\s+(\S+)} $text -> source_activity
-    puts "power of $master from its own shift run: $mw mW ($result, on $source_db with $source_activity)"
-  } else {
+  if {![regexp -line {^power_mw\s+(\S+)} $text -> mw] || ![string is double -strict $mw]} {
     fail "no power_mw line in $result"
+    continue
   }
+  if {![regexp -line {^mode\s+(\S+)} $text -> result_mode] || $result_mode ne $mode} {
+    fail "$result is not a $mode result"
+  }
+  if {[$block findInst $block_name] ne "NULL"} {
+    dict set instance_mw $block_name $mw
+  } else {
+    dict set macro_mw $block_name $mw
+  }
+  foreach net_name [list $power_net $ground_net] {
+    if {[regexp -line "^${net_name}_drop_mv\\s+(\\S+)" $text -> drop_mv]} {
+      dict set block_drops $block_name $net_name $drop_mv
+    }
+  }
+  set source_db unknown
+  set source_activity unknown
+  regexp -line {^database\s+(\S+)} $text -> source_db
+  regexp -line {^activity\s+(\S+)} $text -> source_activity
+  puts "power of $block_name from its own $mode run: $mw mW ($result, on $source_db with $source_activity)"
 }
 
 set design_mw [expr {1000.0 * [lindex [sta::design_power $scene] 3]}]
@@ -311,10 +360,16 @@ foreach inst [$block getInsts] {
     lappend macro_names [$inst getName]
     dict incr macro_masters $master
   }
-  if {![dict exists $macro_mw $master]} {
+  if {[dict exists $instance_mw [$inst getName]]} {
+    set target [dict get $instance_mw [$inst getName]]
+  } elseif {[dict exists $macro_mw $master]} {
+    set target [dict get $macro_mw $master]
+  } elseif {[[$inst getMaster] isBlock]} {
+    fail "[$inst getName]: no power figure for $master"
+    continue
+  } else {
     continue
   }
-  set target [dict get $macro_mw $master]
   set liberty_mw [expr {1000.0 * [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]}]
   # set_pdnsim_inst_power adds to the Liberty power of the instance in this OpenROAD, although its report
   # shows the set figure, so each macro is given the difference
@@ -441,14 +496,14 @@ foreach {net_name volts} [list $power_net $supply $ground_net 0.0] {
     }
     close $handle
     set source_args [list -vsrc $source_file]
-    set mode "source file on [$top getName]"
+    set source_kind "source file on [$top getName]"
   } else {
     foreach box $others {
       odb::dbBoolProperty_create $box PSM_DISCONNECT 1
     }
-    set mode "pin shapes"
+    set source_kind "pin shapes"
   }
-  puts "$net_name: [llength $ends] strap ends as sources ($mode): [join [lmap {key count} $sides {list $count $key}] {, }]"
+  puts "$net_name: [llength $ends] strap ends as sources ($source_kind): [join [lmap {key count} $sides {list $count $key}] {, }]"
 
   set_pdnsim_net_voltage -net $net_name -voltage $volts
   set voltage_file [file join $out_dir $net_name.voltage.csv]
@@ -479,8 +534,13 @@ foreach {net_name volts} [list $power_net $supply $ground_net 0.0] {
   dict set results $net_name $drop
   set drop_mv [expr {1000.0 * $drop}]
   set drop_pct [expr {100.0 * $drop / $supply}]
-  check [expr {$drop_pct <= $limit_pct}] \
-    [format "%s: worst static drop %.2f mV, %.3f%% of %g V (limit %g%%)" $net_name $drop_mv $drop_pct $supply $limit_pct]
+  puts [format "%s: worst static drop %.2f mV, %.3f%% of %g V" $net_name $drop_mv $drop_pct $supply]
+  figure ir_${mode}_${name}_${net_name}_pct $drop_pct "<=$limit_pct" [expr {$drop_pct <= $limit_pct}]
+}
+foreach net_name [list $power_net $ground_net] {
+  if {![dict exists $results $net_name]} {
+    fail "$net_name: no worst drop"
+  }
 }
 
 # drop at the macros' supply pins, from the voltage files
@@ -528,15 +588,57 @@ foreach {instance pin_limit} [setting IR_PIN_LIMITS none] {
       fail "$instance: no $net_name pin in the voltage file"
       continue
     }
-    set drop [dict get $pin_drops $instance $net_name]
-    check [expr {100.0 * $drop / $supply <= $pin_limit}] [format "%s %s pins: drop %.2f mV, %.3f%% (limit %g%%)" \
-      $instance $net_name [expr {1000.0 * $drop}] [expr {100.0 * $drop / $supply}] $pin_limit]
+    set drop_pct [expr {100.0 * [dict get $pin_drops $instance $net_name] / $supply}]
+    puts [format "%s %s pins: drop %.2f mV, %.3f%%" $instance $net_name \
+      [expr {1000.0 * [dict get $pin_drops $instance $net_name]}] $drop_pct]
+    figure ir_${mode}_${name}_${instance}_${net_name}_pct $drop_pct "<=$pin_limit" [expr {$drop_pct <= $pin_limit}]
+  }
+}
+
+# drop of each block's own grid added to this level's drop at the block's pins
+if {[dict size $block_drops]} {
+  set sum_limit [setting IR_SUM_LIMIT_PCT]
+  foreach net_name [list $power_net $ground_net] {
+    set worst {}
+    foreach inst [$block getInsts] {
+      set instance [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $block_drops $instance $net_name]} {
+        set inner [dict get $block_drops $instance $net_name]
+      } elseif {[dict exists $block_drops $master $net_name]} {
+        set inner [dict get $block_drops $master $net_name]
+      } elseif {[dict exists $block_drops $instance] || [dict exists $block_drops $master]} {
+        fail "$instance: no $net_name drop in its own result"
+        continue
+      } else {
+        continue
+      }
+      if {![dict exists $pin_drops $instance $net_name]} {
+        fail "$instance: no $net_name pin in the voltage file"
+        continue
+      }
+      set outer [expr {1000.0 * [dict get $pin_drops $instance $net_name]}]
+      set total [expr {$inner + $outer}]
+      puts [format "%s %s: %.2f mV at its pins and %.2f mV inside, %.3f%%" $instance $net_name $outer $inner \
+        [expr {0.1 * $total / $supply}]]
+      if {![llength $worst] || $total > [lindex $worst 1]} {
+        set worst [list $instance $total]
+      }
+    }
+    if {![llength $worst]} {
+      fail "$net_name: no block with its own drop"
+      continue
+    }
+    set sum_pct [expr {0.1 * [lindex $worst 1] / $supply}]
+    puts "worst sum of both levels on $net_name at [lindex $worst 0]"
+    figure ir_${mode}_${name}_sum_${net_name}_pct $sum_pct "<=$sum_limit" [expr {$sum_pct <= $sum_limit}]
   }
 }
 
 # summary for the level above
-set handle [open [file join $out_dir shift_ir.txt] w]
+set handle [open $summary w]
 puts $handle "design [$block getName]"
+puts $handle "mode $mode"
 puts $handle "database $::env(IR_ODB)"
 puts $handle "activity $::env(IR_ACTIVITY)"
 puts $handle [format "power_mw %.3f" $total_mw]
@@ -547,7 +649,7 @@ puts $handle "failures $failures"
 close $handle
 
 if {$failures} {
-  puts "shift_ir: $failures failed"
+  puts "FAIL $mode IR $name: $failures failed"
   exit 1
 }
-puts "shift_ir: all passed"
+puts "PASS $mode IR $name"
