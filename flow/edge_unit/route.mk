@@ -3,7 +3,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree and repair
-export PRE_CTS_TCL = $(COMMON_FLOW)/tie_padding.tcl
+# the partition's tree is built in the hook, which also points the tree builder at the pin net alone (CTS_ARGS)
+export PRE_CTS_TCL = $(EDGE_UNIT_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EDGE_UNIT_FLOW)/cts_post.tcl
 export REPAIR_SDC_FILE = $(SDC_FILE)
