@@ -56,7 +56,9 @@ proc clock_groups {} {
     }
     set key [$driver_inst getName]
     if {![dict exists $groups $key]} {
-      dict set groups $key [dict create input $input sinks {} offset $offset kind $kind]
+      set driver_pin [lindex [sta::net_driver_pins [$pin net]] 0]
+      set input_pin [[$driver_pin instance] find_pin [[$input getMTerm] getName]]
+      dict set groups $key [dict create input $input input_pin $input_pin sinks {} offset $offset kind $kind]
     } elseif {[dict get $groups $key kind] ne $kind} {
       utl::error FLW 9505 "clock eco: $key drives both $kind and [dict get $groups $key kind] clock pins"
     }
@@ -115,20 +117,26 @@ proc unpad_stage {inst iterm} {
   incr ::pad_count -1
 }
 
-# cells ahead of a group's driver until its mean reaches the target
-proc pad_group {group target} {
+# cells ahead of a group's driver until the delay they add meets the group's shortfall
+# a splice drops the extracted wire of the net that it cuts, so the added delay is taken from the chain's input,
+# where that error cancels, and not from the clock port
+proc pad_group {group need} {
   set masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
   set iterm [dict get $group input]
-  set added 0
-  while {[group_mean $group] < $target - $::balance_tolerance} {
+  set below [expr {[group_mean $group] - [pin_arrival [dict get $group input_pin]]}]
+  set added 0.0
+  set cells 0
+  while {$added < $need - $::balance_tolerance} {
     set fitted 0
     foreach master $masters {
       set inst [pad_stage $master $iterm]
-      if {[group_mean $group] <= $target + $::balance_tolerance} {
+      set trial [expr {[group_mean $group] - [pin_arrival [get_pins [$inst getName]/A]] - $below}]
+      if {$trial <= $need + $::balance_tolerance} {
         set iterm [$inst findITerm A]
+        set added $trial
         set fitted 1
-        incr added
+        incr cells
         break
       }
       unpad_stage $inst $iterm
@@ -137,32 +145,30 @@ proc pad_group {group target} {
       break
     }
   }
-  return $added
+  return [list $cells $added]
 }
 
-# balance at the slow corner without derates
+# balance at the slow corner without derates, on the extracted parasitics as routed
 clock_derates 1.0 1.0
 set groups [clock_groups]
 set target [clock_summary $groups "as routed"]
-# a splice drops the extracted wire of the net it cuts, which moves the other groups on that net, so the
-# groups are visited again until none moves
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set padded 0
-  set cells 0
-  dict for {key group} $groups {
-    set added [pad_group $group $target]
-    if {$added > 0} {
-      incr padded
-      incr cells $added
-    }
-  }
-  utl::info FLW 9503 [format "clock eco: pass %d, %d of %d groups padded to %.3f ns with %d cells" $pass $padded \
-    [dict size $groups] $target $cells]
-  clock_summary $groups "pass $pass"
-  if {$padded == 0} {
-    break
-  }
+set means [dict create]
+dict for {key group} $groups {
+  dict set means $key [group_mean $group]
 }
+set padded 0
+set cells 0
+set expected {}
+dict for {key group} $groups {
+  lassign [pad_group $group [expr {$target - [dict get $means $key]}]] count added
+  if {$count > 0} {
+    incr padded
+    incr cells $count
+  }
+  lappend expected [expr {[dict get $means $key] + $added}]
+}
+utl::info FLW 9503 [format "clock eco: %d of %d groups padded towards %.3f ns with %d cells, expected %.3f to %.3f ns" \
+  $padded [dict size $groups] $target $cells [tcl::mathfunc::min {*}$expected] [tcl::mathfunc::max {*}$expected]]
 if {$target > $::env(CLOCK_LATEST_NS)} {
   utl::warn FLW 9504 [format "clock eco: target %.3f ns is past the %.2f ns planned for the latest sink" $target $::env(CLOCK_LATEST_NS)]
 }
