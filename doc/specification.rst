@@ -758,6 +758,71 @@ flat clock check finds that pin by tracing each sink's clock path back to the
 ``clk`` port through buffers, clock gates and the partition pins, and fails
 on any sink that cannot be traced or has no arrival.
 
+Partition tree
+--------------
+
+The partition's clock tree is built by the flow rather than by the tree
+builder, so that every flop sits the same number of cells below the ``clk``
+pin. A clkbuf_16 beside the pin drives a root at the centre of the
+partition. The root drives three levels of branch buffers (4, 16 and 64
+drivers), each placed at the centroid of the loads it serves, and the last
+level drives 474 leaves of about eight each. A leaf is either a clock gate
+followed by a clkbuf_8 or clkbuf_16 at the centroid of the gate's flops, or a
+delay cell followed by a buffer of the same sizes that drives a cluster of 13
+or 14 ungated flops. A gate cannot drive its flops directly, because an
+sdlclkp_4 reaches the 0.15 ns slew limit at tt with about 50 fF, less than a
+gate's flops and their wire. The delay cell ahead of a free leaf stands in for
+the gate's own delay, so a flop is seven cells below the pin.
+
+At ss each stage takes 0.35 to 0.6 ns: 0.42 ns for the pin buffer, 0.60 ns
+for the root, 0.40 to 0.55 ns for each branch level, and about 0.72 ns for a
+leaf. The insertion from the pin is therefore about 3.15 ns, not the 2.0 ns
+that the plan assumed. After the tree is built, every driver and a dummy load
+beside it (a clock inverter with no load of its own) are sized level by level
+towards the latest arrival that the fastest sizes allow, with a slew limit of
+0.20 ns at ss, which keeps every clock pin under 0.15 ns at tt. The tree
+builder is still called, on the pin's net alone, and finds no sink to build.
+
+The partition's timing view gives its flops' shortest and longest tree paths
+as ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin. The
+slow view is written from parasitics extracted with the maximum-RC rules, as
+sign-off extracts them, and the flat clock check fails when the view and the
+partition's flops in the flat run differ by more than 0.1 ns.
+
+Top trunk
+---------
+
+The top's flops and clock gates are split at the partition column into two
+ribs, each rooted at the centroid of its sinks, and the tree builder builds
+the ribs and the gated nets below them. A trunk of clkbuf_16 buffers then
+runs from the corner port east along the south channel and north to a hub
+west of the partition column, between partitions 1 and 2, with a repeater at
+most every 1,400 um. From the hub, two half buffers feed the four partition
+pins, each through a buffer of its own beside the pin, so the pin sees the
+sharp edge with which the partition's view was written. Two heads feed the
+west rib and, across the channel between partitions 1 and 2, the east rib
+and the PHY. Each clock gate hangs on a tap buffer fed from its rib's input
+net, and each SRAM clock pin on a buffer of its own beside it.
+
+Each trunk stage takes about 0.5 ns at ss, because each buffer drives about
+0.25 pF of wire, so the partition pins are reached about 2.56 ns after the
+port. With the partition's 3.15 ns, the partitions' flops arrive at about
+5.7 ns, which is the latest that the 6.0 ns cap allows with the 1.05 late
+derate (5.71 ns).
+
+The branches are balanced on the routed database, not on placement
+estimates, which were 0.3 ns off on the leaf nets. After detailed routing the
+final stage extracts both corners and groups every clock sink by the cell
+that drives it (a leaf buffer, a clock gate's buffer, a macro pin's own
+buffer). A partition pin counts at its arrival plus the mean of its view's
+tree paths, and the PHY's pin at its arrival plus 0.9 ns. Delay cells are
+spliced ahead of each group's driver until the group's mean reaches the
+latest group's, within 0.05 ns, and the touched nets are placed and routed
+again. The delay a chain adds is read from the chain's input, because a
+splice drops the extracted wire of the net that it cuts. Two such rounds are
+run, the second on the first round's extraction. Timing repair at both
+corners follows each round.
+
 The static IR drop limit of 3% per rail is split as 1.0% inside the
 partition and 2.0% at the top, which also holds the PHY's supply pins within
 2%. Each SRAM is taken as 8 mW and the PHY as 21.6 mW (12 mA at 1.8 V).

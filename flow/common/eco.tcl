@@ -51,94 +51,101 @@ proc eco_detailed_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# as routed
-eco_parasitics $::env(RESULTS_DIR)/5_route.odb
-eco_report before
-set routed_pins [eco_net_pins $block]
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [[$inst getMaster] getName]
-}
-
-# fillers out, global routing as in the route stage
-set filler_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
-    lappend filler_masters [$master getName]
+# each round measures the layout that the one before wrote
+set source_odb $::env(RESULTS_DIR)/5_route.odb
+for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} {
+  # as routed, or as the round before left it
+  eco_parasitics $source_odb
+  eco_report "before round $::eco_round"
+  set routed_pins [eco_net_pins $block]
+  set routed_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set routed_cells [$inst getName] [[$inst getMaster] getName]
   }
-}
-remove_fillers
-if {$::env(ECO_GRT_TCL) ne ""} {
-  source $::env(ECO_GRT_TCL)
-}
-global_route -start_incremental
 
-# level's own edits
-source $::env(ECO_EDIT_TCL)
+  # fillers out, global routing as in the route stage
+  set filler_masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $filler_masters} {
+      lappend filler_masters [$master getName]
+    }
+  }
+  remove_fillers
+  if {$::env(ECO_GRT_TCL) ne ""} {
+    source $::env(ECO_GRT_TCL)
+  }
+  global_route -start_incremental
 
-# legalize new and resized cells only
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name]
-      && [dict get $routed_cells $name] eq [[$inst getMaster] getName]} {
-    lappend held $inst
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-utl::info FLW 9403 "eco: [llength $held] cells held, [expr {[llength [$block getInsts]] - [llength $held]}] others"
+  # level's own edits
+  source $::env(ECO_EDIT_TCL)
 
-# nets whose pins changed, moved or were resized
-# route the nets of ECO_REROUTE_PINS again too, because in any new session the router stops on those pins
-# (DRT-1231, a pin without access point), with or without the patch
-set reroute {}
-foreach name $::env(ECO_REROUTE_PINS) {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    error "eco: no pin $name in ECO_REROUTE_PINS"
+  # legalize new and resized cells only
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name]
+        && [dict get $routed_cells $name] eq [[$inst getMaster] getName]} {
+      lappend held $inst
+      $inst setPlacementStatus LOCKED
+    }
   }
-  lappend reroute [[[sta::sta_to_db_pin $pin] getNet] getName]
-}
-set rerouted {}
-dict for {name pins} [eco_net_pins $block] {
-  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $pins && $name ni $reroute} {
-    continue
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  lappend rerouted $name
-}
-set stream [open $::env(REPORTS_DIR)/6_eco_nets.rpt w]
-puts $stream [join $rerouted \n]
-close $stream
-utl::info FLW 9404 "eco: [llength $rerouted] nets routed again"
-global_route -end_incremental
-eco_detailed_route
+  utl::info FLW 9403 "eco: [llength $held] cells held, [expr {[llength [$block getInsts]] - [llength $held]}] others"
 
-# antennas on the new wires
-# repair without a margin, because the flow's 30% put 80 diodes on 52 nets for 2 violations and took a clock
-# gate's enable over the slew limit
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  # nets whose pins changed, moved or were resized
+  # route the nets of ECO_REROUTE_PINS again too, because in any new session the router stops on those pins
+  # (DRT-1231, a pin without access point), with or without the patch
+  set reroute {}
+  # names as the database spells them, with the escapes of the netlist's bus brackets
+  foreach name $::env(ECO_REROUTE_PINS) {
+    set inst [$block findInst [file dirname $name]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no connected pin $name in ECO_REROUTE_PINS"
+    }
+    lappend reroute [[$iterm getNet] getName]
+  }
+  set rerouted {}
+  dict for {name pins} [eco_net_pins $block] {
+    if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $pins && $name ni $reroute} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+  }
+  set stream [open $::env(REPORTS_DIR)/6_eco_nets.rpt w]
+  puts $stream [join $rerouted \n]
+  close $stream
+  utl::info FLW 9404 "eco: [llength $rerouted] nets routed again"
+  global_route -end_incremental
   eco_detailed_route
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
 
-filler_placement $filler_masters
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  # antennas on the new wires
+  # repair without a margin, because the flow's 30% put 80 diodes on 52 nets for 2 violations and took a clock
+  # gate's enable over the slew limit
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    eco_detailed_route
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+
+  filler_placement $filler_masters
+  global_connect
+  check_placement -verbose
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  set source_odb $::env(RESULTS_DIR)/6_1_fill.odb
+}
 
 # after the patch
-eco_parasitics $::env(RESULTS_DIR)/6_1_fill.odb
+eco_parasitics $source_odb
 eco_report after

@@ -2,7 +2,9 @@
 # every clock sink is grouped by the cell that drives it (a leaf buffer, a clock gate, a macro pin's own buffer),
 # and the partition and PHY pins count at their arrival plus their internal insertion
 source $::env(TOP_FLOW)/clock_views.tcl
-set ::pad_count 0
+if {![info exists ::pad_count]} {
+  set ::pad_count 0
+}
 set ::balance_tolerance 0.05
 
 proc clock_derates {early late} {
@@ -50,15 +52,11 @@ proc clock_groups {} {
       utl::error FLW 9501 "clock eco: no driver on the clock net of [$inst getName]"
     }
     set driver_inst [$driver getInst]
-    set input [$driver_inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$driver_inst findITerm CLK]
-    }
     set key [$driver_inst getName]
     if {![dict exists $groups $key]} {
       set driver_pin [lindex [sta::net_driver_pins [$pin net]] 0]
-      set input_pin [[$driver_pin instance] find_pin [[$input getMTerm] getName]]
-      dict set groups $key [dict create input $input input_pin $input_pin sinks {} offset $offset kind $kind]
+      dict set groups $key [dict create driver $driver_inst output $driver output_pin $driver_pin sinks {} \
+        offset $offset kind $kind]
     } elseif {[dict get $groups $key kind] ne $kind} {
       utl::error FLW 9505 "clock eco: $key drives both $kind and [dict get $groups $key kind] clock pins"
     }
@@ -117,24 +115,61 @@ proc unpad_stage {inst iterm} {
   incr ::pad_count -1
 }
 
-# cells ahead of a group's driver until the delay they add meets the group's shortfall
-# a splice drops the extracted wire of the net that it cuts, so the added delay is taken from the chain's input,
-# where that error cancels, and not from the clock port
+# a copy of the group's driver takes over its sinks, and the delay cells go between the two
+# the net above the driver keeps its pins and so its route and extracted wire, and the sinks' own net keeps its
+# loads and a driver of the same strength, so the delay that it adds is known before any routing
 proc pad_group {group need} {
   set masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
-  set iterm [dict get $group input]
-  set below [expr {[group_mean $group] - [pin_arrival [dict get $group input_pin]]}]
-  set added 0.0
-  set cells 0
-  while {$added < $need - $::balance_tolerance} {
+  if {$need < $::balance_tolerance} {
+    return {0 0.0}
+  }
+  set driver [dict get $group driver]
+  set output [dict get $group output]
+  set before [group_mean $group]
+  set wire [expr {$before - [pin_arrival [dict get $group output_pin]]}]
+  set copy_master [[$driver getMaster] getName]
+  if {![string match *clkbuf* $copy_master]} {
+    set copy_master sky130_fd_sc_hd__clkbuf_16
+  }
+
+  set block [ord::get_db_block]
+  incr ::pad_count
+  set name clock_pad_$::pad_count
+  lassign [$driver getLocation] x y
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster $copy_master] $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set sink_net [$output getNet]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  $output disconnect
+  $output connect $net
+  [$copy findITerm A] connect $net
+  [$copy findITerm X] connect $sink_net
+  set copy_output [get_pins $name/X]
+  set expected [expr {[pin_arrival $copy_output] + $wire}]
+  if {$expected > $before + $need + $::balance_tolerance} {
+    [$copy findITerm X] disconnect
+    [$copy findITerm A] disconnect
+    $output disconnect
+    $output connect $sink_net
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $net
+    incr ::pad_count -1
+    return {0 0.0}
+  }
+
+  set iterm [$copy findITerm A]
+  set cells 1
+  while {$expected < $before + $need - $::balance_tolerance} {
     set fitted 0
     foreach master $masters {
       set inst [pad_stage $master $iterm]
-      set trial [expr {[group_mean $group] - [pin_arrival [get_pins [$inst getName]/A]] - $below}]
-      if {$trial <= $need + $::balance_tolerance} {
+      set trial [expr {[pin_arrival $copy_output] + $wire}]
+      if {$trial <= $before + $need + $::balance_tolerance} {
         set iterm [$inst findITerm A]
-        set added $trial
+        set expected $trial
         set fitted 1
         incr cells
         break
@@ -145,27 +180,24 @@ proc pad_group {group need} {
       break
     }
   }
-  return [list $cells $added]
+  return [list $cells [expr {$expected - $before}]]
 }
 
 # balance at the slow corner without derates, on the extracted parasitics as routed
 clock_derates 1.0 1.0
 set groups [clock_groups]
 set target [clock_summary $groups "as routed"]
-set means [dict create]
-dict for {key group} $groups {
-  dict set means $key [group_mean $group]
-}
 set padded 0
 set cells 0
 set expected {}
 dict for {key group} $groups {
-  lassign [pad_group $group [expr {$target - [dict get $means $key]}]] count added
+  set mean [group_mean $group]
+  lassign [pad_group $group [expr {$target - $mean}]] count added
   if {$count > 0} {
     incr padded
     incr cells $count
   }
-  lappend expected [expr {[dict get $means $key] + $added}]
+  lappend expected [expr {$mean + $added}]
 }
 utl::info FLW 9503 [format "clock eco: %d of %d groups padded towards %.3f ns with %d cells, expected %.3f to %.3f ns" \
   $padded [dict size $groups] $target $cells [tcl::mathfunc::min {*}$expected] [tcl::mathfunc::max {*}$expected]]

@@ -10,6 +10,8 @@ export GDS_ALLOW_EMPTY = serdes_phy
 
 # clock balance on the routed tree, then repair at both corners
 include $(COMMON_FLOW)/eco.mk
+# a second round measures the first round's rerouted clock nets, whose extracted delay the first could only estimate
+export ECO_ROUNDS = 2
 export ECO_EDIT_TCL = $(TOP_FLOW)/clock_eco.tcl
 export ECO_GRT_TCL =
 export ECO_REROUTE_PINS =
