@@ -47,8 +47,34 @@ proc eco_net_pins {block} {
   return $pins
 }
 
+# the router can stop on a pin without access point (DRT-1231) on a net that the patch did not touch, in any
+# new session; that net's wire is taken off and the route run again, up to five times
 proc eco_detailed_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set block [ord::get_db_block]
+  set log $::env(LOG_DIR)/6_1_eco_route.log
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    if {![catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+      return
+    }
+    set stream [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$attempt == 6 || ![llength $pins]} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {- name} $pins {
+      set inst [$block findInst [file dirname $name]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no connected pin $name, which the router reports"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 9406 "eco: no access point on $name, its net [[$iterm getNet] getName] is routed afresh"
+    }
+  }
 }
 
 # each round measures the layout that the one before wrote

@@ -9,4 +9,5 @@ export ECO_ROUNDS = 1
 export ECO_EDIT_TCL = $(COMMON_FLOW)/eco_repair.tcl
 export ECO_GRT_TCL = $(EDGE_UNIT_FLOW)/grt_layers.tcl
 # pins whose nets are routed again, because the router in a new session finds no access point (DRT-1231)
-export ECO_REROUTE_PINS = {u_accumulator/g_bank\[0\].g_pixel\[3\].value\[2\]$$_DFF_PN0_/RESET_B}
+export ECO_REROUTE_PINS = {u_accumulator/g_bank\[0\].g_pixel\[3\].value\[2\]$$_DFF_PN0_/RESET_B} \
+	{u_setup/s9_reciprocal\[13\]$$_DFF_PN0_/RESET_B}
