@@ -53,7 +53,8 @@ proc eco_detailed_route {} {
   set block [ord::get_db_block]
   set log $::env(LOG_DIR)/6_1_eco_route.log
   for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    if {![catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+    set route [list detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -file $log $route} message]} {
       return
     }
     set stream [open $log]
