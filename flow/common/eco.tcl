@@ -78,12 +78,14 @@ proc eco_detailed_route {} {
   }
 }
 
-# each round measures the layout that the one before wrote
+# each round measures the layout that the one before wrote, up to ECO_ROUNDS
 set source_odb $::env(RESULTS_DIR)/5_route.odb
 for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} {
   # as routed, or as the round before left it
-  eco_parasitics $source_odb
-  eco_report "before round $::eco_round"
+  if {$::eco_round == 1} {
+    eco_parasitics $source_odb
+    eco_report "before round 1"
+  }
   set routed_pins [eco_net_pins $block]
   set routed_cells [dict create]
   foreach inst [$block getInsts] {
@@ -171,8 +173,12 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
   check_placement -verbose
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   set source_odb $::env(RESULTS_DIR)/6_1_fill.odb
-}
 
-# after the patch
-eco_parasitics $source_odb
-eco_report after
+  # after the patch; another round only where a violation is left
+  eco_parasitics $source_odb
+  eco_report "after round $::eco_round"
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::endpoint_violation_count max] \
+      + [sta::endpoint_violation_count min] == 0} {
+    break
+  }
+}

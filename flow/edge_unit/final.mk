@@ -5,7 +5,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
 export USE_FILL = 0
 
 include $(COMMON_FLOW)/eco.mk
-export ECO_ROUNDS = 1
+export ECO_ROUNDS = 2
 export ECO_EDIT_TCL = $(COMMON_FLOW)/eco_repair.tcl
 export ECO_GRT_TCL = $(EDGE_UNIT_FLOW)/grt_layers.tcl
 # pins whose nets are routed again, because the router in a new session finds no access point (DRT-1231)

@@ -183,32 +183,35 @@ proc pad_group {group need} {
   return [list $cells [expr {$expected - $before}]]
 }
 
-# balance at the slow corner without derates, on the extracted parasitics as routed
-clock_derates 1.0 1.0
-set groups [clock_groups]
-set target [clock_summary $groups "as routed"]
-set padded 0
-set cells 0
-set expected {}
-set report [open $::env(REPORTS_DIR)/6_clock_eco_round$::eco_round.rpt w]
-puts $report "group kind sinks mean_ns added_ns cells first_sink"
-dict for {key group} $groups {
-  set mean [group_mean $group]
-  lassign [pad_group $group [expr {$target - $mean}]] count added
-  if {$count > 0} {
-    incr padded
-    incr cells $count
+# the clock is balanced in the first round, and later rounds only repair
+if {$::eco_round == 1} {
+  # balance at the slow corner without derates, on the extracted parasitics as routed
+  clock_derates 1.0 1.0
+  set groups [clock_groups]
+  set target [clock_summary $groups "as routed"]
+  set padded 0
+  set cells 0
+  set expected {}
+  set report [open $::env(REPORTS_DIR)/6_clock_eco_round$::eco_round.rpt w]
+  puts $report "group kind sinks mean_ns added_ns cells first_sink"
+  dict for {key group} $groups {
+    set mean [group_mean $group]
+    lassign [pad_group $group [expr {$target - $mean}]] count added
+    if {$count > 0} {
+      incr padded
+      incr cells $count
+    }
+    lappend expected [expr {$mean + $added}]
+    puts $report [format "%s %s %d %.3f %.3f %d %s" $key [dict get $group kind] [llength [dict get $group sinks]] $mean $added $count \
+      [get_full_name [lindex [dict get $group sinks] 0]]]
   }
-  lappend expected [expr {$mean + $added}]
-  puts $report [format "%s %s %d %.3f %.3f %d %s" $key [dict get $group kind] [llength [dict get $group sinks]] $mean $added $count \
-    [get_full_name [lindex [dict get $group sinks] 0]]]
+  close $report
+  utl::info FLW 9503 [format "clock eco: %d of %d groups padded towards %.3f ns with %d cells, expected %.3f to %.3f ns" \
+    $padded [dict size $groups] $target $cells [tcl::mathfunc::min {*}$expected] [tcl::mathfunc::max {*}$expected]]
+  if {$target > $::env(CLOCK_LATEST_NS)} {
+    utl::warn FLW 9504 [format "clock eco: target %.3f ns is past the %.2f ns planned for the latest sink" $target $::env(CLOCK_LATEST_NS)]
+  }
+  clock_derates 0.95 1.05
 }
-close $report
-utl::info FLW 9503 [format "clock eco: %d of %d groups padded towards %.3f ns with %d cells, expected %.3f to %.3f ns" \
-  $padded [dict size $groups] $target $cells [tcl::mathfunc::min {*}$expected] [tcl::mathfunc::max {*}$expected]]
-if {$target > $::env(CLOCK_LATEST_NS)} {
-  utl::warn FLW 9504 [format "clock eco: target %.3f ns is past the %.2f ns planned for the latest sink" $target $::env(CLOCK_LATEST_NS)]
-}
-clock_derates 0.95 1.05
 
 source $::env(COMMON_FLOW)/eco_repair.tcl

@@ -10,7 +10,7 @@ export GDS_ALLOW_EMPTY = serdes_phy
 
 # clock balance on the routed tree, then repair at both corners
 include $(COMMON_FLOW)/eco.mk
-# a second round measures the first round's rerouted clock nets, whose extracted delay the first could only estimate
+# a second round repairs what the first round's extraction shows, if anything
 export ECO_ROUNDS = 2
 export ECO_EDIT_TCL = $(TOP_FLOW)/clock_eco.tcl
 export ECO_GRT_TCL =
