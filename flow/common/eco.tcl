@@ -78,6 +78,20 @@ proc eco_detailed_route {} {
   }
 }
 
+# nets named like an instance
+# a SPEF name map cannot tell a net from an instance of the same name (STA-1652 on every pin of the instance),
+# so such a net takes a suffix before the first extraction
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    if {![$net rename "[$net getName]_net"]} {
+      utl::error FLW 9407 "eco: net [$net getName] cannot be renamed apart from its instance"
+    }
+    incr renamed
+  }
+}
+utl::info FLW 9408 "eco: $renamed nets renamed apart from instances of the same name"
+
 # each round measures the layout that the one before wrote, up to ECO_ROUNDS
 set source_odb $::env(RESULTS_DIR)/5_route.odb
 for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} {
