@@ -115,9 +115,9 @@ proc unpad_stage {inst iterm} {
   incr ::pad_count -1
 }
 
-# a copy of the group's driver takes over its sinks, and the delay cells go between the two
-# the net above the driver keeps its pins and so its route and extracted wire, and the sinks' own net keeps its
-# loads and a driver of the same strength, so the delay that it adds is known before any routing
+# a copy of the group's driver takes over the group's sinks, and the delay cells go ahead of the copy
+# the nets above the driver keep their pins and so their routes and extracted wire, and the sinks keep a driver
+# of the same strength, so the delay that a chain adds is known before any routing
 proc pad_group {group need} {
   set masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16}
@@ -140,20 +140,23 @@ proc pad_group {group need} {
   set copy [odb::dbInst_create $block [[ord::get_db] findMaster $copy_master] $name]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  set sink_net [$output getNet]
+  set driver_net [$output getNet]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
-  $output disconnect
-  $output connect $net
-  [$copy findITerm A] connect $net
-  [$copy findITerm X] connect $sink_net
+  set sinks [lmap pin [dict get $group sinks] {sta::sta_to_db_pin $pin}]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$copy findITerm A] connect $driver_net
+  [$copy findITerm X] connect $net
   set copy_output [get_pins $name/X]
   set expected [expr {[pin_arrival $copy_output] + $wire}]
   if {$expected > $before + $need + $::balance_tolerance} {
-    [$copy findITerm X] disconnect
-    [$copy findITerm A] disconnect
-    $output disconnect
-    $output connect $sink_net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $driver_net
+    }
     odb::dbInst_destroy $copy
     odb::dbNet_destroy $net
     incr ::pad_count -1
