@@ -55,16 +55,40 @@ Other targets: `make bench` (the twelve testbench runs with Verilator),
 ## Status
 
 The RTL of both levels is frozen at commit 1c3f0c4 (the specification,
-RTL freeze). Both levels are routed to GDS and have had a full sign-off run
-in both modes, and both are signed off at their own level: SIGNOFF PASS
-edge_unit (27 checks) and SIGNOFF PASS rasterizer (30 checks), recorded. The
-block as a whole is not signed off, because the project's own flat clock
-check misses both of its limits and flat timing has one unconstrained
-endpoint (rows in `signoff/pending`). The partition's figures are from its
-layout r3, built by the flow at commit bd6c8b5, and the top's from its layout
-r7, built at commit ad1d75f, with sign-off 1.6d runs with `--record`
-(`runs/signoff.csv`) and the own checks run on those layouts; the run records
-in `runs/` give the tool's own lines.
+RTL freeze). The block is not signed off, and release 1.0 is not declared.
+
+The measured figures in the table below are from the partition's layout r3
+(flow of commit bd6c8b5) and the top's layout r7 (flow of commit ad1d75f),
+both signed off at their own level (SIGNOFF PASS edge_unit, 27 checks, and
+SIGNOFF PASS rasterizer, 30 checks, recorded in `runs/signoff.csv`). The flow
+has changed since then, and the layouts that the current commit builds have
+not been taken through sign-off:
+
+- the partition's clock tree is now built by the flow
+  (`flow/edge_unit/clock_tree.tcl`). Its flops spread 0.109 ns placed and
+  0.177 ns at global route (stock tree 0.418 and 0.414), but its insertion
+  from the pin is about 3.15 ns at ss, not the planned 2.0 ns. The first
+  routed run (r4) passed its first ECO round at setup +0.415 ns and hold
+  +0.087 ns with one reset net at 1.31 ns of slew, and its second ECO round
+  stopped with RSZ-0074 (a global route that reaches one of two pins).
+- the top is now synthesized with ABC and the lookahead adders (12,291 cells
+  and 97,377 um2 for 13,543 and 102,548 with `-noabc`, placed WNS +2.148 ns
+  for +1.603 ns, same die), its partition pins have buffers of their own, and
+  its final stage balances every clock group on the extracted routed database
+  (`flow/rasterizer/clock_eco.tcl`). On a trial top with the partition's r3
+  views that ECO predicted the routed group arrivals within 0.05 ns (mean
+  error +0.056 ns), where the first version, splicing ahead of each driver,
+  was up to 1.2 ns off.
+- the PHY's `lock` pin now carries a clock of its own, so that the 5 ns bound
+  to its synchronizer applies; with the current constraints flat timing on
+  r3 and r7 has no unconstrained endpoint.
+
+Open: a full build and sign-off of both levels from the current commit, the
+partition's second ECO round (RSZ-0074), the flat clock insertion (the
+partition's 3.15 ns tree and the top's 2.56 ns to the partition pins leave no
+room under 5.71 ns without derates) and skew, and `make signoff` from a clean
+checkout, which was started but stopped with the first DRT-1231 failure of
+the partition's ECO. `signoff/pending` lists each miss with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
