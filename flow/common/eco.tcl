@@ -4,11 +4,23 @@ set block [ord::get_db_block]
 # stops the detailed router (DRT-1010)
 proc eco_parasitics {odb} {
   file mkdir $::env(OBJECTS_DIR)
+  set ::eco_spefs {}
   foreach corner $::env(CORNERS) {
     set spef $::env(OBJECTS_DIR)/eco_[file rootname [file tail $odb]]_$corner.spef
     exec env EXTRACT_ODB=$odb EXTRACT_RULES=$::env(ECO_RULES_$corner) EXTRACT_TECH_LEF=$::env(ECO_TECH_LEF) \
       EXTRACT_SPEF=$spef $::env(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit \
       $::env(PROJECT_ROOT)/scripts/flat_extract.tcl >& $::env(LOG_DIR)/6_1_eco_extract_$corner.log
+    read_spef -corner $corner $spef
+    lappend ::eco_spefs $corner $spef
+  }
+}
+
+# the resizer estimates the nets that it changes from their placement, and every other net keeps its extracted
+# parasitics; with the extraction alone it gave new nets no wire (EST-0027) and put a clkbuf_1 on a 260 um reset
+# wire, and after a round's routing it built trees from stale global routes (RSZ-0074)
+proc eco_repair_parasitics {} {
+  estimate_parasitics -placement
+  foreach {corner spef} $::eco_spefs {
     read_spef -corner $corner $spef
   }
 }
@@ -121,6 +133,7 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
   global_route -start_incremental
 
   # level's own edits
+  eco_repair_parasitics
   source $::env(ECO_EDIT_TCL)
 
   # legalize new and resized cells only
