@@ -128,6 +128,26 @@ abstract are estimates.
      - 0
      - 447,130
      - *edge_unit r3, root buffer at the clock pin and the routed-database ECO*
+   * - ``edge_unit``
+     - r4, flow-built clock tree, first final stage
+     - ECO round two
+     - +0.415
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - not measured
+     - *edge_unit r4, flow-built clock tree, to GDS and sign-off*
+   * - ``edge_unit``
+     - r4, flow-built clock tree, sign-off
+     - GDS
+     - +0.415
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 424,272
+     - *edge_unit r4, flow-built clock tree, to GDS and sign-off*
    * - ``rasterizer``
      - r1, first partition abstract
      - placement
