@@ -18,6 +18,8 @@ proc eco_parasitics {odb} {
 # the resizer estimates the nets that it changes from their placement, and every other net keeps its extracted
 # parasitics; with the extraction alone it gave new nets no wire (EST-0027) and put a clkbuf_1 on a 260 um reset
 # wire, and after a round's routing it built trees from stale global routes (RSZ-0074)
+# called ahead of the resizer's repair, after any odb edit of the round, since odb edits after it stop the
+# estimator (EST-0104)
 proc eco_repair_parasitics {} {
   estimate_parasitics -placement
   foreach {corner spef} $::eco_spefs {
@@ -133,7 +135,6 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
   global_route -start_incremental
 
   # level's own edits
-  eco_repair_parasitics
   source $::env(ECO_EDIT_TCL)
 
   # legalize new and resized cells only

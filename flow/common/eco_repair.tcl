@@ -1,5 +1,6 @@
 # repair at both corners
 set_dont_use $::env(DONT_USE_CELLS)
+eco_repair_parasitics
 
 # buffers on register outputs over 0.9 ns (the constraints' 1 ns less the repair margin)
 set registers [all_registers -cells]
