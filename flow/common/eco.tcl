@@ -114,6 +114,8 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
     eco_parasitics $source_odb
     eco_report "before round 1"
   }
+  # the level's edit script sets eco_again when its edits need a round of their own after this one
+  set ::eco_again 0
   set routed_pins [eco_net_pins $block]
   set routed_cells [dict create]
   foreach inst [$block getInsts] {
@@ -205,8 +207,8 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
   # after the patch; another round only where a violation is left
   eco_parasitics $source_odb
   eco_report "after round $::eco_round"
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::endpoint_violation_count max] \
-      + [sta::endpoint_violation_count min] == 0} {
+  if {!$::eco_again && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+      + [sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] == 0} {
     break
   }
 }

@@ -186,8 +186,112 @@ proc pad_group {group need} {
   return [list $cells [expr {$expected - $before}]]
 }
 
-# the clock is balanced in the first round, and later rounds only repair
-if {$::eco_round == 1} {
+# clock nets over the slew or capacitance limit as routed, which the resizer leaves alone
+# a macro's output pin gets a clock buffer beside it, outside the macro, that takes all its loads; a clock buffer
+# gets a copy beside it, on the same input net, that takes the lower or the western half of its loads, whichever
+# way they spread more (r8: an east rib net at 1.18 ns with three SRAM buffers on it, and the PHY's lock pin at
+# 0.12 pF against 0.10, a clock since the lock bound)
+proc clock_limit_pins {} {
+  set report $::env(REPORTS_DIR)/6_clock_eco_limits_round$::eco_round.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set stream [open $report]
+  set pins {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  return $pins
+}
+
+proc clock_limit_repair {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach name [clock_limit_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  set changed 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    # antenna diodes count as loads, so that each goes with the wire it sits on
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        lappend loads $iterm
+      }
+    }
+    if {[$master isBlock]} {
+      # beside the pin, 10 um out from the macro's nearest edge
+      set box [$driver getBBox]
+      set macro [$driver_inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set gap [expr {10 * $dbu}]
+      set sides [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+        [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
+      set side [lindex [lsort -integer -stride 2 -index 0 $sides] 1]
+      switch $side {
+        west { set x [expr {[$macro xMin] - $gap}] }
+        east { set x [expr {[$macro xMax] + $gap}] }
+        south { set y [expr {[$macro yMin] - $gap}] }
+        north { set y [expr {[$macro yMax] + $gap}] }
+      }
+      set moved $loads
+      set new_master sky130_fd_sc_hd__clkbuf_4
+      set input_net $net
+    } elseif {[string match *clkbuf* [$master getName]] && [$net getSigType] eq "CLOCK" && [llength $loads] > 1} {
+      lassign [$driver_inst getLocation] x y
+      set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+      set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set sorted [lsort -integer -command [list apply {{index a b} {
+        expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}}} $index] $loads]
+      set moved [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+      set new_master [$master getName]
+      set input_net [[$driver_inst findITerm A] getNet]
+    } else {
+      utl::warn FLW 9507 "clock eco: [$net getName] is over a limit and has no clock buffer or macro pin to split"
+      continue
+    }
+    incr ::pad_count
+    set name clock_split_$::pad_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $new_master] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType [$net getSigType]
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $new_net
+    utl::info FLW 9508 "clock eco: [$net getName] over a limit, $name ([[$inst getMaster] getName]) takes [llength $moved] of its [llength $loads] loads"
+    incr changed
+  }
+  return $changed
+}
+
+# the clock is balanced once, in the first round with no clock net over a limit, and later rounds only repair
+if {![info exists ::clock_balanced] && [clock_limit_repair] > 0} {
+  set ::eco_again 1
+} elseif {![info exists ::clock_balanced]} {
+  set ::clock_balanced 1
   # balance at the slow corner without derates, on the extracted parasitics as routed
   clock_derates 1.0 1.0
   set groups [clock_groups]

@@ -10,8 +10,9 @@ export GDS_ALLOW_EMPTY = serdes_phy
 
 # clock balance on the routed tree, then repair at both corners
 include $(COMMON_FLOW)/eco.mk
-# a second round repairs what the first round's extraction shows, if anything
-export ECO_ROUNDS = 2
+# a round splits the clock nets that are over a limit as routed, if any, the next balances the clock, and a last
+# one repairs what the extraction after it shows
+export ECO_ROUNDS = 3
 export ECO_EDIT_TCL = $(TOP_FLOW)/clock_eco.tcl
 export ECO_GRT_TCL =
 export ECO_REROUTE_PINS =
