@@ -188,8 +188,8 @@ proc pad_group {group need} {
 
 # clock nets over the slew or capacitance limit as routed, which the resizer leaves alone
 # a macro's output pin gets a clock buffer beside it, outside the macro, that takes all its loads; a clock buffer
-# gets a copy beside it, on the same input net, that takes the lower or the western half of its loads, whichever
-# way they spread more (r8: an east rib net at 1.18 ns with three SRAM buffers on it, and the PHY's lock pin at
+# gets a copy on the same input net, at the centroid of the lower or the western half of its loads (whichever way
+# they spread more), that takes that half (r8: an east rib net at 1.18 ns with three SRAM buffers on it, and the PHY's lock pin at
 # 0.12 pF against 0.10, a clock since the lock bound)
 proc clock_limit_pins {} {
   set report $::env(REPORTS_DIR)/6_clock_eco_limits_round$::eco_round.rpt
@@ -203,6 +203,29 @@ proc clock_limit_pins {} {
   }
   close $stream
   return $pins
+}
+
+# a point inside a macro, with 10 um around it, goes to the nearest side outside
+proc point_outside_macros {x y} {
+  set block [ord::get_db_block]
+  set gap [expr {10 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $gap}]
+    set y0 [expr {[$box yMin] - $gap}]
+    set x1 [expr {[$box xMax] + $gap}]
+    set y1 [expr {[$box yMax] + $gap}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list $x0 $y [expr {$x - $x0}]] [list $x1 $y [expr {$x1 - $x}]] \
+        [list $x $y0 [expr {$y - $y0}]] [list $x $y1 [expr {$y1 - $y}]]]
+      lassign [lindex [lsort -integer -index 2 $moves] 0] x y
+      return [point_outside_macros $x $y]
+    }
+  }
+  return [list $x $y]
 }
 
 proc clock_limit_repair {} {
@@ -254,7 +277,6 @@ proc clock_limit_repair {} {
       set new_master sky130_fd_sc_hd__clkbuf_4
       set input_net $net
     } elseif {[string match *clkbuf* [$master getName]] && [$net getSigType] eq "CLOCK" && [llength $loads] > 1} {
-      lassign [$driver_inst getLocation] x y
       set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
       set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
       set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
@@ -262,6 +284,10 @@ proc clock_limit_repair {} {
       set sorted [lsort -integer -command [list apply {{index a b} {
         expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}}} $index] $loads]
       set moved [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+      # at the centroid of the loads it takes, since beside the driver it left their wire as long as before
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [[$iterm getInst] getLocation] 0}]] / [llength $moved]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [[$iterm getInst] getLocation] 1}]] / [llength $moved]}]
+      lassign [point_outside_macros $x $y] x y
       set new_master [$master getName]
       set input_net [[$driver_inst findITerm A] getNet]
     } else {

@@ -3,6 +3,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set ::repeater_distance 1400.0
+# the stem from the port to the hub has one repeater fewer: its wire adds less than a stage's cell delay
+set ::stem_distance 2800.0
 set ::trunk_count 0
 
 source $::env(TOP_FLOW)/clock_views.tcl
@@ -25,8 +27,11 @@ proc trunk_stage {master input_net x y prefix} {
 
 # repeaters spaced evenly along a Manhattan path of corner points, x first; returns the last net
 # a path that ends at a buffer's input needs no repeater at its end
-proc trunk_path {input_net points prefix {into_buffer 0}} {
-  set step [expr {$::repeater_distance * [[ord::get_db_block] getDbUnitsPerMicron]}]
+proc trunk_path {input_net points prefix {into_buffer 0} {distance 0}} {
+  if {$distance == 0} {
+    set distance $::repeater_distance
+  }
+  set step [expr {$distance * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set total 0.0
   foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
     set total [expr {$total + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
@@ -189,7 +194,8 @@ if {[llength $::partitions] != 4} {
 set branch_x [expr {$::column_x0 - int(20 * $dbu)}]
 set hub_y [expr {([lindex $::partitions 1 4] + [lindex $::partitions 2 3]) / 2}]
 set first_stage [trunk_stage $::trunk_buffer $port_net $start_x $start_y clock_stem]
-set hub_net [trunk_path $first_stage [list [list $start_x $start_y] [list $branch_x $start_y] [list $branch_x $hub_y]] clock_stem]
+set hub_net [trunk_path $first_stage [list [list $start_x $start_y] [list $branch_x $start_y] [list $branch_x $hub_y]] clock_stem 0 \
+  $::stem_distance]
 
 # branch heads at the hub
 proc branch_head {hub_net x y name} {
