@@ -796,8 +796,10 @@ The top's flops and clock gates are split at the partition column into two
 ribs, each rooted at the centroid of its sinks, and the tree builder builds
 the ribs and the gated nets below them. A trunk of clkbuf_16 buffers then
 runs from the corner port east along the south channel and north to a hub
-west of the partition column, between partitions 1 and 2, with a repeater at
-most every 1,400 um. From the hub, two half buffers feed the four partition
+west of the partition column, between partitions 1 and 2. A buffer beside the
+port drives the whole stem, 2,680 um of wire, to the hub's buffer, because
+a repeater halfway added more cell delay than it took off the wire. Every
+other trunk path has a repeater at most every 1,400 um. From the hub, two half buffers feed the four partition
 pins, each through a buffer of its own beside the pin, so the pin sees the
 sharp edge with which the partition's view was written. Two heads feed the
 west rib and, across the channel between partitions 1 and 2, the east rib
@@ -819,9 +821,16 @@ tree paths, and the PHY's pin at its arrival plus 0.9 ns. Delay cells are
 spliced ahead of each group's driver until the group's mean reaches the
 latest group's, within 0.05 ns, and the touched nets are placed and routed
 again. The delay a chain adds is read from the chain's input, because a
-splice drops the extracted wire of the net that it cuts. Two such rounds are
-run, the second on the first round's extraction. Timing repair at both
-corners follows each round.
+splice drops the extracted wire of the net that it cuts. Timing repair at
+both corners follows each round.
+
+The resizer leaves clock nets alone, so a clock net over the slew or
+capacitance limit as routed is split before the balance. A clock buffer gets
+a copy on its own input net, at the centroid of the half of its loads that
+lies lowest or furthest west, whichever way they spread more, and the copy
+takes that half. A macro's output pin gets a clkbuf_4 10 um outside the
+macro, which takes every load. The balance then waits for the next round, on
+a fresh extraction, and a third round only repairs.
 
 The static IR drop limit of 3% per rail is split as 1.0% inside the
 partition and 2.0% at the top, which also holds the PHY's supply pins within

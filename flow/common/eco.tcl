@@ -92,6 +92,65 @@ proc eco_detailed_route {} {
   }
 }
 
+# a point inside a macro, with 10 um around it, goes to the nearest side outside
+proc eco_outside_macros {x y} {
+  set block [ord::get_db_block]
+  set gap [expr {10 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $gap}]
+    set y0 [expr {[$box yMin] - $gap}]
+    set x1 [expr {[$box xMax] + $gap}]
+    set y1 [expr {[$box yMax] + $gap}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list $x0 $y [expr {$x - $x0}]] [list $x1 $y [expr {$x1 - $x}]] \
+        [list $x $y0 [expr {$y - $y0}]] [list $x $y1 [expr {$y1 - $y}]]]
+      lassign [lindex [lsort -integer -index 2 $moves] 0] x y
+      return [eco_outside_macros $x $y]
+    }
+  }
+  return [list $x $y]
+}
+
+# a buffer halfway between the driver and the centroid of the net's gates
+proc eco_antenna_buffer {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 9412 "eco: no net $name, which the antenna check reports"
+  }
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } elseif {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver eq "" || ![llength $xs]} {
+    utl::error FLW 9410 "eco: net $name has no driver or no gate to buffer"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}$xs] / [llength $xs]) / 2}]
+  set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}$ys] / [llength $ys]) / 2}]
+  lassign [eco_outside_macros $x $y] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  insert_buffer -net [get_nets [regsub -all {\\?([][])} [$net getName] {\\\1}]] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+    -buffer_name eco_antenna_buffer -net_name eco_antenna_net
+  utl::info FLW 9411 [format "eco: buffer on %s at %.1f %.1f um for its antenna ratio" $name $x $y]
+}
+
 # nets named like an instance
 # a SPEF name map cannot tell a net from an instance of the same name (STA-1652 on every pin of the instance),
 # so such a net takes a suffix before the first extraction
@@ -137,6 +196,11 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
   global_route -start_incremental
 
   # level's own edits
+  if {[info exists ::eco_antenna_nets]} {
+    foreach name $::eco_antenna_nets {
+      eco_antenna_buffer $name
+    }
+  }
   source $::env(ECO_EDIT_TCL)
 
   # legalize new and resized cells only
@@ -193,7 +257,18 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
     repair_antennas
     eco_detailed_route
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+  # a net that three repairs leave over the ratio gets a buffer halfway in the next round (r8: a 800 um scan net
+  # on met5 still broke the rule with 46 diodes)
+  set ::eco_antenna_nets {}
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]} {
+    set stream [open $::env(REPORTS_DIR)/6_eco_antennas.log]
+    foreach {- name} [regexp -all -line -inline {^Net: (\S+)} [read $stream]] {
+      lappend ::eco_antenna_nets $name
+    }
+    close $stream
+    set ::eco_again 1
+    utl::warn FLW 9409 "eco: [llength $::eco_antenna_nets] nets still break an antenna rule: $::eco_antenna_nets"
+  }
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }

@@ -205,27 +205,15 @@ proc clock_limit_pins {} {
   return $pins
 }
 
-# a point inside a macro, with 10 um around it, goes to the nearest side outside
-proc point_outside_macros {x y} {
-  set block [ord::get_db_block]
-  set gap [expr {10 * [$block getDbUnitsPerMicron]}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $gap}]
-    set y0 [expr {[$box yMin] - $gap}]
-    set x1 [expr {[$box xMax] + $gap}]
-    set y1 [expr {[$box yMax] + $gap}]
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set moves [list [list $x0 $y [expr {$x - $x0}]] [list $x1 $y [expr {$x1 - $x}]] \
-        [list $x $y0 [expr {$y - $y0}]] [list $x $y1 [expr {$y1 - $y}]]]
-      lassign [lindex [lsort -integer -index 2 $moves] 0] x y
-      return [point_outside_macros $x $y]
-    }
-  }
-  return [list $x $y]
+# the centroid of the loads lies over 150 um from the driver
+proc clock_far_loads {driver_inst loads} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver_inst getLocation] x y
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set distance [expr {abs([tcl::mathop::+ {*}$xs] / double([llength $xs]) - $x)
+    + abs([tcl::mathop::+ {*}$ys] / double([llength $ys]) - $y)}]
+  return [expr {$distance > 150 * $dbu}]
 }
 
 proc clock_limit_repair {} {
@@ -242,8 +230,22 @@ proc clock_limit_repair {} {
       lappend nets $net
     }
   }
+
+  set slow_nets {}
+  # flop and macro clock pins over 0.25 ns at ss, which keeps them within the 150 ps at tt (r8: leaf buffers of
+  # the row buffer's gated nets 430 um from their flops, 385 ps at tt)
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] || [get_property $pin slew_max] <= 0.25} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net ni $nets && $net ni $slow_nets} {
+      lappend slow_nets $net
+    }
+  }
   set changed 0
-  foreach net $nets {
+  foreach net [concat $nets $slow_nets] {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
       continue
@@ -276,6 +278,15 @@ proc clock_limit_repair {} {
       set moved $loads
       set new_master sky130_fd_sc_hd__clkbuf_4
       set input_net $net
+    } elseif {[string match *clkbuf* [$master getName]] && [$net getSigType] eq "CLOCK" && $net in $slow_nets
+        && [clock_far_loads $driver_inst $loads]} {
+      # loads far from their driver get a buffer of the same size at their centroid, which takes all of them
+      set moved $loads
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [[$iterm getInst] getLocation] 0}]] / [llength $moved]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [[$iterm getInst] getLocation] 1}]] / [llength $moved]}]
+      lassign [eco_outside_macros $x $y] x y
+      set new_master [$master getName]
+      set input_net $net
     } elseif {[string match *clkbuf* [$master getName]] && [$net getSigType] eq "CLOCK" && [llength $loads] > 1} {
       set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
       set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
@@ -287,7 +298,7 @@ proc clock_limit_repair {} {
       # at the centroid of the loads it takes, since beside the driver it left their wire as long as before
       set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [[$iterm getInst] getLocation] 0}]] / [llength $moved]}]
       set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [[$iterm getInst] getLocation] 1}]] / [llength $moved]}]
-      lassign [point_outside_macros $x $y] x y
+      lassign [eco_outside_macros $x $y] x y
       set new_master [$master getName]
       set input_net [[$driver_inst findITerm A] getNet]
     } else {
@@ -313,8 +324,9 @@ proc clock_limit_repair {} {
   return $changed
 }
 
-# the clock is balanced once, in the first round with no clock net over a limit, and later rounds only repair
-if {![info exists ::clock_balanced] && [clock_limit_repair] > 0} {
+# clock nets are mended in the first round, the clock is balanced once, in the first round with no mended net,
+# and later rounds only repair
+if {$::eco_round == 1 && [clock_limit_repair] > 0} {
   set ::eco_again 1
 } elseif {![info exists ::clock_balanced]} {
   set ::clock_balanced 1
