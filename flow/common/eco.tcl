@@ -196,10 +196,8 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
   global_route -start_incremental
 
   # level's own edits
-  if {[info exists ::eco_antenna_nets]} {
-    foreach name $::eco_antenna_nets {
-      eco_antenna_buffer $name
-    }
+  if {![info exists ::eco_antenna_nets]} {
+    set ::eco_antenna_nets {}
   }
   source $::env(ECO_EDIT_TCL)
 

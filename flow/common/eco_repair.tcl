@@ -2,6 +2,11 @@
 set_dont_use $::env(DONT_USE_CELLS)
 eco_repair_parasitics
 
+# nets that the last round's diodes did not mend
+foreach name $::eco_antenna_nets {
+  eco_antenna_buffer $name
+}
+
 # buffers on register outputs over 0.9 ns (the constraints' 1 ns less the repair margin)
 set registers [all_registers -cells]
 # report and skip the nets where insert_buffer stops with RSZ-3006 (a load it takes for dont_touch)
@@ -46,6 +51,11 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     continue
   }
   set net [get_nets -of_objects $pin]
+  # clock nets are the clock ECO's, since a buf_4 on a rib net took its leaves to 2.4 ns (r8c)
+  set db_net [[sta::sta_to_db_pin $pin] getNet]
+  if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+    continue
+  }
   set points {}
   foreach end [list $pin {*}[get_pins -of_objects $net -filter "direction == input"]] {
     set box [[[sta::sta_to_db_pin $end] getInst] getBBox]
