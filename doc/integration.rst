@@ -15,8 +15,9 @@ and ``vssd1``.
 The ports and their behaviour are specified in the interface document
 (Rasterizer interface), and the constraints and budgets in the constraints
 document (Rasterizer constraints). Figures that the layout sets are
-taken from the current layouts, the partition's r3 and the top's r7, and the
-table cells name the run. Figures that rest on the SRAM's typical-only view
+taken from the layouts named in each table cell. The current layouts are
+the partition's r4 and the top's r8, and a figure that names r3 or r7 was
+measured on the earlier layouts and has not been measured again. Figures that rest on the SRAM's typical-only view
 or on the partition's abstract are marked as estimates.
 
 Outline and macros
@@ -39,20 +40,20 @@ of the die.
      - (10.12, 10.88) to (4253.16, 2831.52)
      - met1 to met5
      - met4, met5
-     - r7
+     - r8
    * - ``edge_unit``
      - 1187.905 x 595.955 (0.708 mm2)
      - (2.30, 2.72) to (1185.88, 592.96)
      - met1 to met4
      - met4
-     - r3
+     - r4
 
 The outlines follow from the frozen netlists at the starting utilization
 (50% for the partition, 44% for the top, counted over all instances). The
 four partitions are stacked in one column, all in orientation R0, with
 39.925 um channels between them.
 
-.. list-table:: Hard macros in the top (r7)
+.. list-table:: Hard macros in the top (r8)
    :header-rows: 1
 
    * - Instance
@@ -88,10 +89,10 @@ Every signal pin is on met3 (on the west and east edges, 0.30 um wide and
 0.80 um deep) or on met2 (on the north and south edges, 0.14 um wide and
 0.485 um deep). The bits of a bus are not in bit order, because the pin
 placer put each bit where its wires are shortest, so the LEF gives the
-position of each bit. Spans below are pin centers along the edge, in the r7
-and r3 layouts.
+position of each bit. Spans below are pin centers along the edge, in the r8
+and r4 layouts.
 
-.. list-table:: Top, west edge (r7)
+.. list-table:: Top, west edge (r8)
    :header-rows: 1
 
    * - Pins
@@ -108,10 +109,10 @@ and r3 layouts.
      - asynchronous
    * - ``s_data[63:0]``, ``s_valid``, ``s_ready``
      - met3
-     - 1397.06 to 1500.42
+     - 1372.58 to 1460.98
      - stream from the fracture engine, 66 pins 1.36 um apart or more
 
-.. list-table:: Top, north edge (r7)
+.. list-table:: Top, north edge (r8)
    :header-rows: 1
 
    * - Pins
@@ -120,53 +121,54 @@ and r3 layouts.
      - Notes
    * - ``status[13:8]``
      - met2
-     - 150.19 to 154.79
+     - 151.11 to 155.71
      - reserved, constant 0
    * - ``status[7:0]``, ``status[15]``, ``irq``
      - met2
-     - 1164.95 to 1266.15
+     - 1133.67 to 1224.75
      - to chip control
    * - ``status[14]``
      - met2
      - 3341.67
      - live ``lock``
 
-.. list-table:: Top, east edge (r7)
+.. list-table:: Top, east edge (r8)
    :header-rows: 1
 
    * - Pin
      - Layer
      - y
+   * - ``phy_lane_p[0]``
+     - met3
+     - 809.54
    * - ``phy_lane_n[0]``
+     - met3
+     - 810.90
+   * - ``phy_lane_p[1]``
+     - met3
+     - 812.26
+   * - ``phy_lane_n[1]``
+     - met3
+     - 813.62
+   * - ``phy_lane_p[2]``
+     - met3
+     - 814.98
+   * - ``phy_lane_n[2]``
      - met3
      - 816.34
    * - ``phy_lane_p[3]``
      - met3
      - 817.70
-   * - ``phy_lane_p[2]``
-     - met3
-     - 819.06
-   * - ``phy_lane_p[1]``
-     - met3
-     - 820.42
-   * - ``phy_lane_p[0]``
-     - met3
-     - 821.78
    * - ``phy_lane_n[3]``
      - met3
-     - 823.14
-   * - ``phy_lane_n[2]``
-     - met3
-     - 824.50
-   * - ``phy_lane_n[1]``
-     - met3
-     - 825.86
+     - 819.06
 
 The lanes leave just south of the PHY's keep-out, where they turn round its
-south end. Note that the two pins of a lane pair are not adjacent in this
-layout. The lanes are analog and have no timing at the block's edge.
+south end. The two pins of each lane pair are adjacent, and the pairs are in
+lane order from the south. The lanes are analog and have no timing at the
+block's edge.
 
-.. list-table:: Top, south edge (r7)
+.. list-table:: Top, south edge (r8)
    :header-rows: 1
 
    * - Pins
@@ -174,21 +176,21 @@ layout. The lanes are analog and have no timing at the block's edge.
      - Span (x)
    * - ``scan_en``
      - met2
-     - 942.31
+     - 930.35
    * - ``scan_in[11:0]``
      - met2
-     - 963.47 to 2176.03
+     - 951.51 to 2176.03
    * - ``scan_out[11:0]``
      - met2
-     - 1020.51 to 3866.07
+     - 554.07 to 3682.07
    * - ``scan_mode``
      - met2
-     - 3014.15
+     - 3001.27
 
 The partition's pins are reached only by the top's own routing. They are
 listed for a chip that reuses the partition or checks the top's views.
 
-.. list-table:: Partition, west edge (r3)
+.. list-table:: Partition, west edge (r4)
    :header-rows: 1
 
    * - Pins
@@ -201,7 +203,7 @@ listed for a chip that reuses the partition or checks the top's views.
      - met3
      - 548.42, 551.14, 557.94 and 559.30
 
-.. list-table:: Partition, east edge (r3)
+.. list-table:: Partition, east edge (r4)
    :header-rows: 1
 
    * - Pins
@@ -211,7 +213,7 @@ listed for a chip that reuses the partition or checks the top's views.
      - met3
      - 545.70 to 590.58
 
-.. list-table:: Partition, south edge (r3)
+.. list-table:: Partition, south edge (r4)
    :header-rows: 1
 
    * - Pins
