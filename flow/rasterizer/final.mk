@@ -10,9 +10,10 @@ export GDS_ALLOW_EMPTY = serdes_phy
 
 # clock balance on the routed tree, then repair at both corners
 include $(COMMON_FLOW)/eco.mk
-# the first round mends clock nets over a limit as routed, if any, the next balances the clock, and the rest
-# repair what the extraction shows, antennas that diodes did not mend among it
-export ECO_ROUNDS = 4
+# the first round mends clock nets over a limit as routed, if any, the next balances the clock, and the third
+# repairs what the extraction shows, antennas that diodes did not mend among it
+# a fourth round stopped with RSZ-0074 (a global route that the third round's diodes had made stale)
+export ECO_ROUNDS = 3
 export ECO_EDIT_TCL = $(TOP_FLOW)/clock_eco.tcl
 export ECO_GRT_TCL =
 export ECO_REROUTE_PINS =
