@@ -311,24 +311,25 @@ The port budgets of both levels count from the mean clock arrival at the
 block's registers, so the chip must clock its own registers that talk to the
 block's ports at the arrival at the ``clk`` pin plus that mean.
 
-.. list-table:: Latency to balance, ``func`` (sign-off, r7)
+.. list-table:: Latency to balance, ``func``
    :header-rows: 1
 
    * - Corner
-     - Mean arrival at the top's port registers
-     - Clock tree path in the top's view (min, max)
+     - Mean arrival at the top's port registers (sign-off, r8b)
+     - Clock tree path in the top's view (min, max; view of r7)
    * - ss_100C_1v60
-     - 5.604 ns
+     - 5.447 ns
      - 4.892 ns, 5.773 ns
    * - tt_025C_1v80
-     - 3.136 ns
+     - 3.060 ns
      - 2.834 ns, 3.339 ns
    * - ff_n40C_1v95
-     - 2.072 ns
+     - 2.013 ns
      - 1.953 ns, 1.614 ns
 
-The top's fast view gives a minimum clock tree path above its maximum, so at
-ff the chip should balance to the mean above rather than to the view.
+The top's own views were not written again for r8, so the last column is
+r7's. The fast view of r7 gives a minimum clock tree path above its maximum,
+so at ff the chip should balance to the mean rather than to the view.
 
 .. list-table:: Clock tree across both levels (``make flat-clock``, ss with OCV)
    :header-rows: 1
@@ -339,35 +340,34 @@ ff the chip should balance to the mean above rather than to the view.
      - Run
    * - largest insertion, port to any flop or the PHY's ``clk`` pin
      - 6.0 ns
-     - 6.273 ns (5.974 ns without derates)
-     - r7, r3
+     - 5.962 ns (5.678 ns without derates)
+     - r8b, r4
    * - skew over all sinks, the PHY at its pin plus 0.9 ns, common path
        removed
      - 0.7 ns
-     - 1.266 ns (0.903 ns without derates), an estimate, because the early
-       end is an SRAM clock pin
-     - r7, r3
+     - 0.872 ns (0.503 ns without derates)
+     - r8b, r4
    * - spread inside a partition, without derates
      - 0.2 ns share
-     - 0.376 ns
-     - r3
+     - 0.182 ns
+     - r8b, r4
    * - spread of the top's flops, without derates
      - 0.25 ns share
-     - 0.882 ns
-     - r7
+     - 0.503 ns
+     - r8b
    * - PHY's ``clk`` pin against the mean of the top's flops, without
        derates
      -
-     - 1.34 ns early
-     - r7
+     - 0.85 ns early
+     - r8b
    * - PHY's registers (pin plus 0.9 ns) against the same mean
      -
-     - 0.44 ns early
-     - r7
+     - 0.06 ns late
+     - r8b
 
-Both clock limits are missed, so the block is not signed off as a whole
-(see Sign-off). The chip's own insertion up to the ``clk`` pin comes on top
-of these figures.
+The skew limit is missed, so the block is not signed off as a whole (see
+Sign-off). The chip's own insertion up to the ``clk`` pin comes on top of
+these figures.
 
 Reset
 =====
@@ -664,9 +664,11 @@ block's area are left to the chip.
 Sign-off
 ========
 
-Each level has passed the sign-off command at its own level, in both modes
-and at every corner. The block as a whole has not, because the project's
-flat clock check misses both of its limits (see Clock).
+The partition has passed the sign-off command in both modes and at every
+corner. The top's current layout has not: its last measured layout, r8b,
+fails the antenna check on one net and the clock-pin slew at tt, and the
+project's flat clock check misses its skew limit (see Clock). The top's r7,
+an earlier layout on the partition's r3, had passed at its own level.
 
 .. list-table::
    :header-rows: 1
@@ -676,24 +678,24 @@ flat clock check misses both of its limits (see Clock).
      - Layout
      - Built at commit
    * - ``edge_unit``
-     - SIGNOFF PASS, 27 checks
-     - r3
-     - bd6c8b5
+     - SIGNOFF PASS, 28 checks
+     - r4
+     - f09ab9a
    * - ``rasterizer``
-     - SIGNOFF PASS, 30 checks. Its timing figures are estimates, because
-       the partitions are timed by their abstract and the SRAMs by a
-       typical-only view.
-     - r7
-     - ad1d75f
+     - SIGNOFF FAIL, 28 checks pass, antenna and clocks fail. Its timing
+       figures are estimates, because the partitions are timed by their
+       abstract and the SRAMs by a typical-only view.
+     - r8b
+     - 999181b
    * - both levels flat, clock
-     - not signed off, insertion and skew over their limits
-     - r7, r3
+     - insertion 5.962 ns passes, skew 0.872 ns over its 0.7 ns limit
+     - r8b, r4
      -
    * - both levels flat, timing (``make flat-timing``)
-     - pass in both modes at both corners, setup +0.502 ns (``func``, ss),
-       hold +0.082 ns (ff), no unconstrained endpoint
-     - r7, r3
-     - constraints of 89757bc
+     - pass in both modes at both corners, setup +0.415 ns (``func``, ss),
+       hold +0.015 ns (ff), no unconstrained endpoint
+     - r8b, r4
+     - 999181b
 
 The RTL of both levels is frozen at commit 1c3f0c4. Not checked, or not
 checked inside: metal density at both levels, the PHY's layout (a black box

@@ -807,10 +807,11 @@ and the PHY. Each clock gate hangs on a tap buffer fed from its rib's input
 net, and each SRAM clock pin on a buffer of its own beside it.
 
 Each trunk stage takes about 0.5 ns at ss, because each buffer drives about
-0.25 pF of wire, so the partition pins are reached about 2.56 ns after the
-port. With the partition's 3.15 ns, the partitions' flops arrive at about
-5.7 ns, which is the latest that the 6.0 ns cap allows with the 1.05 late
-derate (5.71 ns).
+0.25 pF of wire. Routed (top r8b), the partition pins are reached 2.39 ns
+after the port and the partitions' flops 2.96 to 3.14 ns after their pins,
+so the latest flop arrives at 5.68 ns without derates and 5.96 ns with the
+1.05 late derate, within the 6.0 ns cap. The derates add about 0.37 ns to
+the skew, because everything below the hub is unshared.
 
 The branches are balanced on the routed database, not on placement
 estimates, which were 0.3 ns off on the leaf nets. After detailed routing the

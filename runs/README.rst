@@ -228,6 +228,26 @@ abstract are estimates.
      - 0
      - 176,110
      - *rasterizer r5, trunk with a hub and two register ribs*
+   * - ``rasterizer``
+     - r8b, ABC, two-stage stem, routed clock ECO, sign-off
+     - GDS
+     - +0.888
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 178,950
+     - *rasterizer r8, ABC synthesis, a shorter stem and the routed clock ECO*
+   * - ``rasterizer``
+     - r8d, clock nets mended at far loads, antenna buffer
+     - ECO round four (RSZ-0074)
+     - +0.937
+     - 0
+     - -0.021
+     - 0
+     - not measured
+     - not measured
+     - *rasterizer r8, ABC synthesis, a shorter stem and the routed clock ECO*
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -1,6 +1,6 @@
-=====================================================
+========================================================
 edge_unit r4, flow-built clock tree, to GDS and sign-off
-=====================================================
+========================================================
 
 The partition was rebuilt from the clock tree on, from the placement of r3
 (RTL of commit 7945c68), with the clock tree that the flow builds itself

@@ -37,9 +37,9 @@ Changes since r7
 Final stage
 ===========
 
-The final stage was run five times on the same routed database, or on
-routed databases from the same placement. Each run found what the next one
-fixed.
+The final stage was run six times, on the routed database of r7's flow
+changes and, from r8b on, on one routed with the two-stage stem. Each run
+found what the next one fixed.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +71,18 @@ fixed.
      - clean after two rounds; sign-off failed on one antenna net and on
        the clock-pin slew at tt (below)
    * - r8c
-     - antenna buffer halfway, clock pins over 0.25 ns at ss mended
-       (c81c08d)
-     - see below
+     - antenna buffer halfway, clock pins over 0.25 ns at ss mended with a
+       buffer at the centroid of far loads (c81c08d)
+     - its third round's long-wire repair put a buf_4 on an east rib net
+       (2.38 ns slew at 12 leaves, 80 hold misses on the estimate); stopped
+   * - r8d
+     - long-wire buffers skip clock nets (45cc555)
+     - after round 3 no slew, capacitance or antenna violation, hold
+       -0.021 ns at ff on two PHY ``data`` pins; round 4 stopped with
+       RSZ-0074
+   * - r8e
+     - three ECO rounds (4d06d13)
+     - started, not finished when this record was written
 
 r8b
 ---
@@ -149,3 +158,30 @@ which three antenna repairs in the ECO had given 46 diodes without bringing
 it under the ratio. The slow clock pins sit on the row buffer's gated
 nets, whose leaf buffers the tree builder placed about 430 um from their
 flops, and on the ECO's copies of those buffers.
+
+r8d
+---
+
+::
+
+    [INFO FLW-9502] clock eco as routed: flops 4.420 to 5.650 ns, flop groups 4.420 to 5.627, SRAM pins 4.490 to 5.178, partitions 5.415 5.415 5.416 5.413, PHY registers 4.122, groups 4.122 to 5.627
+    [INFO FLW-9503] clock eco: 251 of 256 groups padded towards 5.627 ns with 679 cells, expected 5.507 to 5.677 ns
+    [WARNING FLW-9409] eco: 1 nets still break an antenna rule: net7614
+    [INFO FLW-9411] eco: buffer on net7614 at 595.7 1417.1 um for its antenna ratio
+    [INFO FLW-9401] eco after round 3: fast worst setup slack 3.889 ns, worst hold slack -0.021 ns
+    [INFO FLW-9402] eco after round 3: 0 slew, 0 capacitance, 0 setup and 2 hold violations
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_stream_ingest/place6527/X' and net 'u_stream_ingest/net6522' at grid (182850, 1445550): found route to 1 pins, expected 2
+
+The buffers at the centroid of the row buffer's far flops add a stage to
+those groups, which then set the balance's target (5.627 ns against 5.416 ns
+in r8b), so the whole clock is padded about 0.21 ns later. Moving the leaf
+buffer itself to its flops' centroid would keep the stage count and was not
+tried. The two hold misses are the PHY's ``data[24]`` and ``data[25]``,
+which the resizer's estimate showed repaired at +0.052 ns. RSZ-0074 in round
+four is the partition's round-two failure again: the placement estimate
+switch does not stop the resizer from reading the global routes that the
+antenna repair's diodes made stale. A clean clone of commit 45cc555 gave
+the same ECO figures to the last digit through round three.
+
+Not run on r8d: sign-off, ``make flat``, the gate-level checks, IR and the
+PHY window, since its final stage did not complete.

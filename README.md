@@ -32,8 +32,8 @@ levels, and the floorplan and scan target check.
 `make signoff` rebuilds both levels to GDS and runs sign-off on each and the
 project's own checks: `scan-shift` and `reset-xcheck` (gate-level scan shift
 through every chain and the four-state reset run in Icarus), `flat-timing` and
-`flat-clock` (both levels flat with extracted parasitics), `utilization` and
-`shift-ir`. It takes about three hours on 8 threads. `make handoff` collects
+`flat-clock` (both levels flat with extracted parasitics), `phy-window`,
+`workload-sim`, `utilization` and `ir`. It takes about three hours on 8 threads. `make handoff` collects
 GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
 Each stage of a level's flow reruns only when the content of its inputs
 changes (`make edge_unit-final`, `make rasterizer-final` and the stages before
@@ -57,38 +57,46 @@ Other targets: `make bench` (the twelve testbench runs with Verilator),
 The RTL of both levels is frozen at commit 1c3f0c4 (the specification,
 RTL freeze). The block is not signed off, and release 1.0 is not declared.
 
-The measured figures in the table below are from the partition's layout r3
-(flow of commit bd6c8b5) and the top's layout r7 (flow of commit ad1d75f),
-both signed off at their own level (SIGNOFF PASS edge_unit, 27 checks, and
-SIGNOFF PASS rasterizer, 30 checks, recorded in `runs/signoff.csv`). The flow
-has changed since then, and the layouts that the current commit builds have
-not been taken through sign-off:
+The partition's layout r4 (flow of commit f09ab9a, flow-built clock tree)
+is signed off: SIGNOFF PASS edge_unit, 28 checks, recorded in
+`runs/signoff.csv` (`runs/edge_unit/route_r4.rst`). A clean clone of
+commit 51469c2, later fast-forwarded to 45cc555 between its stages, rebuilt
+the partition to the same ECO figures and gave SIGNOFF PASS edge_unit again,
+with the same views.
 
-- the partition's clock tree is now built by the flow
-  (`flow/edge_unit/clock_tree.tcl`). Its flops spread 0.109 ns placed and
-  0.177 ns at global route (stock tree 0.418 and 0.414), but its insertion
-  from the pin is about 3.15 ns at ss, not the planned 2.0 ns. The first
-  routed run (r4) passed its first ECO round at setup +0.415 ns and hold
-  +0.087 ns with one reset net at 1.31 ns of slew, and its second ECO round
-  stopped with RSZ-0074 (a global route that reaches one of two pins).
-- the top is now synthesized with ABC and the lookahead adders (12,291 cells
-  and 97,377 um2 for 13,543 and 102,548 with `-noabc`, placed WNS +2.148 ns
-  for +1.603 ns, same die), its partition pins have buffers of their own, and
-  its final stage balances every clock group on the extracted routed database
-  (`flow/rasterizer/clock_eco.tcl`). On a trial top with the partition's r3
-  views that ECO predicted the routed group arrivals within 0.05 ns (mean
-  error +0.056 ns), where the first version, splicing ahead of each driver,
-  was up to 1.2 ns off.
-- the PHY's `lock` pin now carries a clock of its own, so that the 5 ns bound
-  to its synchronizer applies; with the current constraints flat timing on
-  r3 and r7 has no unconstrained endpoint.
+The top is not signed off. Its layout r8 (ABC synthesis, the `phy_lock`
+clock for the lock bound, a two-stage stem and the routed-database clock
+ECO) was taken through the final stage four times in this session, each run
+fixing what the one before showed (`runs/rasterizer/route_r8.rst`):
 
-Open: a full build and sign-off of both levels from the current commit, the
-partition's second ECO round (RSZ-0074), the flat clock insertion (the
-partition's 3.15 ns tree and the top's 2.56 ns to the partition pins leave no
-room under 5.71 ns without derates) and skew, and `make signoff` from a clean
-checkout, which was started but stopped with the first DRT-1231 failure of
-the partition's ECO. `signoff/pending` lists each miss with its figure.
+- r8b (commit 999181b) passed flat timing in both modes at ss and ff with no
+  unconstrained endpoint, met the flat insertion limit (5.962 ns against
+  6.0 ns with OCV) and the partition's spread (0.182 ns against 0.2 ns), and
+  its partition view matched the flat run within 0.024 ns. Sign-off failed
+  on one antenna net and on clock-pin slew at tt (384.82 ps against 150 ps on
+  57 row buffer flops, whose leaf buffers the tree builder placed 430 um
+  away). The flat skew was 0.872 ns against 0.7 ns.
+- r8c added buffers at the centroid of those flops and a buffer halfway on
+  the antenna net; its third ECO round put a buffer on a clock rib net
+  (2.4 ns of slew), fixed in 45cc555.
+- r8d (commit 45cc555) ended its third ECO round with every slew and
+  capacitance within limits and the antenna net mended, but with hold at two
+  PHY `data` pins at ff at -0.021 and -0.007 ns as routed, and its fourth
+  round stopped with RSZ-0074 (a global route that the third round's diodes
+  had made stale). The relocated row buffer leaves also raised the balance's
+  target from 5.416 to 5.627 ns, which takes insertion back towards the
+  limit. Commit 4d06d13 limits the top's ECO to three rounds; its final stage
+  was started and had not finished when this status was written, so it has
+  no figures here.
+
+The figures for the top in the table are therefore from r8b, the last top
+layout that completed its final stage and was measured (`make flat`,
+`signoff run`), and the RTL and bench figures are from the current commit.
+
+`make signoff` from a clean checkout was not completed: the clean clone
+reproduced r8d's ECO figures to the last digit through three rounds and was
+stopped there, since r8d's hold misses showed that its layout would not pass. Release 1.0 is not declared. `signoff/pending` lists
+each miss with its figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -96,40 +104,42 @@ the partition's ECO. `signoff/pending` lists each miss with its figure.
 | Issue rate (`bench_issue_rate_pct`) | at least 95 | 99.4 | workload run |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | 100%, 100% | sign-off coverage, in `make test` |
-| Partition setup and hold, ss and ff, both modes | 0 or better | setup +0.383 ns (func, ss), hold +0.103 ns (ff) | `runs/edge_unit/route_r3.rst` |
-| Partition slew and capacitance | Liberty and 1.0 ns | none over at any corner | r3 |
-| Partition DRC, LVS, antennas, routing | clean | clean (density not checked) | r3 |
-| Top setup and hold, ss and ff, both modes | 0 or better | all 48 items pass: setup +1.397 ns (func, ss); hold +0.082 ns (ff) | `runs/rasterizer/route_r5.rst` r7 |
-| Top slew and capacitance | Liberty and 1.0 ns | pass | r7 |
-| Top LVS, routing, DRC | clean | clean (density not checked) | r7 |
-| Top antennas | clean | clean | r7 |
-| Clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns | pass | r7 |
-| Flat timing, both levels, ss and ff, both modes | 0 or better, no unconstrained endpoint | setup +0.502 ns, hold +0.082 ns; 1 unconstrained endpoint (lock synchronizer) | `make flat-timing` |
+| Partition setup and hold, ss and ff, both modes | 0 or better | setup +0.415 ns (func, ss), hold +0.082 ns (ff) | sign-off r4, `runs/edge_unit/route_r4.rst` |
+| Partition slew and capacitance | Liberty and 1.0 ns | none over at any corner | sign-off r4 |
+| Partition DRC, LVS, antennas, routing | clean | clean (density not checked) | sign-off r4 |
+| Top setup and hold, ss and ff, both modes | 0 or better | all 48 items pass: setup +0.888 ns, hold +0.015 ns (ff) | sign-off r8b, `runs/rasterizer/route_r8.rst` |
+| Top slew and capacitance | Liberty and 1.0 ns | pass | sign-off r8b |
+| Top LVS, routing, DRC | clean | clean (density not checked) | sign-off r8b |
+| Top antennas | clean | **fail**: one scan net on met5, ratio 12118 against 11133 | sign-off r8b |
+| Clock-pin slew at tt, port-register skew | 150 ps; 0.5 ns | **fail**: 384.82 ps on 57 row buffer flops; port skew 0.183 ns (ss) | sign-off r8b |
+| Flat timing, both levels, ss and ff, both modes | 0 or better, no unconstrained endpoint | setup +0.415 ns (func, ss), hold +0.015 ns (ff), no unconstrained endpoint | `make flat`, r8b on r4 |
 | Table write path, placed (R11) | about 5 ns of slack | +10.298 ns at ss over 84 pins | `make review-runs` |
-| PHY pin slack at ff, both modes (R9) | 0 or better | hold +0.082 ns, setup +10.601 ns | `make flat-timing` |
-| Clock insertion, flat, ss with OCV | 6.0 ns | 6.273 ns | `make flat-clock` |
-| Clock skew, flat, PHY at pin + 0.9 ns, common path removed | 0.7 ns | 1.266 ns (0.903 ns without derates) | `make flat-clock` |
-| Partition clock spread | 0.2 ns share | 0.376 ns without derates, flat | `make flat-clock` |
-| Scan shift, every chain | every chain shifts its traced length | 2 chains (3,004 and 3,003) and 12 chains at the top, pass | `make scan-shift` |
-| Four-state reset | no control output unknown | pass | `make reset-xcheck` |
+| PHY pin slack at ff, both modes (R9) | 0 or better | hold +0.021 ns, setup +10.629 ns (func) | `make flat`, r8b on r4 |
+| Clock insertion, flat, ss with OCV | 6.0 ns | 5.962 ns | `make flat-clock`, r8b on r4 |
+| Clock skew, flat, PHY at pin + 0.9 ns, common path removed | 0.7 ns | **fail**: 0.872 ns (0.503 ns without derates) | `make flat-clock`, r8b on r4 |
+| Partition clock spread, and view against flat run | 0.2 ns share; 0.1 ns | 0.182 ns without derates; 0.024 ns | `make flat-clock`, r8b on r4 |
+| Scan shift, every chain | every chain shifts its traced length | 2 chains (3,004 and 3,003) and 12 chains at the top, pass | `make scan-shift`, r7 and r3 (not run on r8b) |
+| Four-state reset | no control output unknown | pass | `make reset-xcheck`, r7 and r3 (not run on r8b) |
 | Starting utilization | 50% partition, 44% top | 50.39%, 44.04% | `make utilization` |
-| Shift-mode IR drop | 1.0% partition, 2.0% top, 2% at the PHY | partition 0.054%, top 0.459%, PHY pins 0.110% | `make shift-ir` |
-| Partition outline | 2:1 at 50% | 1187.905 x 595.955 um (0.708 mm2), frozen netlist | r3 |
-| Top outline | 3:2 at 44% | 4263.60 x 2842.40 um (12.119 mm2), frozen netlist | r7 |
+| Static IR drop, sign-off (func activity) | 3% per rail | pass | sign-off ir, r4 and r8b |
+| Own IR, func and shift | 1.0% partition, 2.0% top, 2% at the PHY | on r3 and r7 (top func 0.628%, PHY pins 0.119%); not run on r8b | `make ir` |
+| Partition outline | 2:1 at 50% | 1187.905 x 595.955 um (0.708 mm2), frozen netlist | r4 |
+| Top outline | 3:2 at 44% | 4263.60 x 2842.40 um (12.119 mm2), frozen netlist | r8 |
 | Partition cells, synthesized | planned 47,000 (the requirements' first estimate was 16,000) | 47,067 at 8 lanes | sign-off size |
-| Die area goal | partition 714,000 um2, top 12,130,000 um2 | 707,937 um2, 12,118,857 um2 | r3, r7 |
+| Die area goal | partition 714,000 um2, top 12,130,000 um2 | 707,937 um2, 12,118,857 um2 | r4, r8b |
 
 Closed: the specification and reference model, the full RTL of both levels
 (frozen), the testbench with mutants and coverage, the PHY's views, the
-constraints, both floorplans, scan at both levels, the partition's clock tree
-and its routed-database ECO (`flow/edge_unit/eco.tcl`, run by the final
-stage), the top's clock trunk, routing and GDS of both levels, the full
-sign-off runs of both levels (SIGNOFF PASS) and the project's own checks.
+constraints (with the lock synchronizer's bound now applied through the
+`phy_lock` clock), both floorplans, scan at both levels, the partition's
+flow-built clock tree and its sign-off (r4), the top's ABC synthesis, the
+flat insertion limit and the partition's spread on r8b, and flat timing with
+no unconstrained endpoint on r8b.
 
-Open: the lock synchronizer's unbounded input (the PHY's view gives `lock`
-no arc, so the bound in the constraints matches no path), and the flat clock
-insertion (0.27 ns over) and skew (0.57 ns over with OCV), to which the
-partition's own spread of 0.376 ns (against its 0.2 ns share), the top's
-flop spread of 0.88 ns and the PHY's registers, 0.44 ns ahead of the top's
-flops, contribute. Metal density fill is not done, because the flow's fill shapes are not
+Open: the top's sign-off (one antenna net and clock-pin slew at tt on r8b,
+hold at two PHY `data` pins at ff on r8d), the flat clock skew (0.872 ns
+against 0.7 ns with OCV, the top's flops spread 0.503 ns against their
+0.25 ns share), the top's final stage at the current commit, the own checks
+on the current layouts, `make signoff` from a clean checkout and release
+1.0. Metal density fill is not done, because the flow's fill shapes are not
 streamed into the GDS.
