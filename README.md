@@ -10,7 +10,7 @@ partition (`edge_unit`) placed four times, one for each row of a four-row band.
 
 ![Routed top level](runs/rasterizer/final.png)
 
-The picture shows the routed top: the bucket and table SRAMs on the west, the
+The picture shows the routed top (layout r8b): the bucket and table SRAMs on the west, the
 four partitions stacked in the middle, their row buffer SRAMs east of them,
 and the PHY on the east edge. Blue marks the top's own cells.
 
