@@ -82,7 +82,7 @@ found what the next one fixed.
        RSZ-0074
    * - r8e
      - three ECO rounds (4d06d13)
-     - started, not finished when this record was written
+     - the same figures as r8d's three rounds; sign-off subset below
 
 r8b
 ---
@@ -185,3 +185,22 @@ the same ECO figures to the last digit through round three.
 
 Not run on r8d: sign-off, ``make flat``, the gate-level checks, IR and the
 PHY window, since its final stage did not complete.
+
+r8e
+---
+
+r8e is r8d stopped after its third round, and gave the same ECO figures.
+``signoff run signoff/rasterizer.toml --only antenna,clocks,slack,electrical``::
+
+    PASS  antenna      1 of 1 items passed, 54 s
+    PASS  electrical   19 of 19 items passed, 92 s
+    FAIL  slack        46 of 48 items passed, 92 s
+            fail hold/func/ff_n40C_1v95: -0.020564 ns (at least 0), u_phy_feeder/phy_data[16]$_DFF_P_/Q to u_phy/data[16]; 2 of 4714 endpoints miss, by 0.02709 ns in all
+    FAIL  clocks       8 of 10 items passed, 114 s
+            fail slew/func/tt_025C_1v80: 337.43 ps (at most 150), u_row_buffer/g_capture[1].data[10]$_DFF_PN0_/CLK; 47 of 1986 pins over
+
+The buffer halfway mended the antenna net. The clock-pin slew at tt fell
+only from 384.82 ps on 57 pins to 337.43 ps on 47: the 0.25 ns target at ss
+that the ECO mends to is too loose for these leaves, and the balance's
+copies of the new buffers still sit beside them with their whole group.
+The other checks of sign-off were not run on r8e.

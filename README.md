@@ -80,18 +80,19 @@ fixing what the one before showed (`runs/rasterizer/route_r8.rst`):
   the antenna net; its third ECO round put a buffer on a clock rib net
   (2.4 ns of slew), fixed in 45cc555.
 - r8d (commit 45cc555) ended its third ECO round with every slew and
-  capacitance within limits and the antenna net mended, but with hold at two
-  PHY `data` pins at ff at -0.021 and -0.007 ns as routed, and its fourth
+  capacitance within limits and the antenna net mended, but its fourth
   round stopped with RSZ-0074 (a global route that the third round's diodes
-  had made stale). The relocated row buffer leaves also raised the balance's
-  target from 5.416 to 5.627 ns, which takes insertion back towards the
-  limit. Commit 4d06d13 limits the top's ECO to three rounds; its final stage
-  was started and had not finished when this status was written, so it has
-  no figures here.
+  had made stale). Commit 4d06d13 limits the top's ECO to three rounds, and
+  that run (r8e) completed. A sign-off subset on r8e passes antenna and
+  electrical, and fails hold at two PHY `data` pins at ff (-0.021 ns) and
+  clock-pin slew at tt (337.43 ps on 47 row buffer flops). The relocated row
+  buffer leaves also raised the balance's target from 5.416 to 5.627 ns,
+  which takes insertion back towards its limit; `make flat` was not run on
+  r8e.
 
-The figures for the top in the table are therefore from r8b, the last top
-layout that completed its final stage and was measured (`make flat`,
-`signoff run`), and the RTL and bench figures are from the current commit.
+The figures for the top in the table are from r8b, the last top layout that
+was measured in full (`make flat`, `signoff run`), and the RTL and bench
+figures are from the current commit.
 
 `make signoff` from a clean checkout was not completed: the clean clone
 reproduced r8d's ECO figures to the last digit through three rounds and was
@@ -136,10 +137,10 @@ flow-built clock tree and its sign-off (r4), the top's ABC synthesis, the
 flat insertion limit and the partition's spread on r8b, and flat timing with
 no unconstrained endpoint on r8b.
 
-Open: the top's sign-off (one antenna net and clock-pin slew at tt on r8b,
-hold at two PHY `data` pins at ff on r8d), the flat clock skew (0.872 ns
+Open: the top's sign-off (clock-pin slew at tt on r8b and r8e, hold at two
+PHY `data` pins at ff on r8e), the flat clock skew (0.872 ns
 against 0.7 ns with OCV, the top's flops spread 0.503 ns against their
-0.25 ns share), the top's final stage at the current commit, the own checks
+0.25 ns share), the own checks
 on the current layouts, `make signoff` from a clean checkout and release
 1.0. Metal density fill is not done, because the flow's fill shapes are not
 streamed into the GDS.
