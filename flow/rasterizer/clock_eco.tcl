@@ -209,11 +209,109 @@ proc clock_limit_pins {} {
 proc clock_far_loads {driver_inst loads} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [$driver_inst getLocation] x y
-  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
-  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
-  set distance [expr {abs([tcl::mathop::+ {*}$xs] / double([llength $xs]) - $x)
-    + abs([tcl::mathop::+ {*}$ys] / double([llength $ys]) - $y)}]
-  return [expr {$distance > 150 * $dbu}]
+  lassign [clock_centroid $loads] load_x load_y
+  return [expr {abs($load_x - $x) + abs($load_y - $y) > 150 * $dbu}]
+}
+
+proc clock_centroid {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# loads cut into clusters that span at most 150 um in x and in y, along x and then along y
+proc clock_clusters {loads} {
+  set span [expr {150 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set clusters [list $loads]
+  foreach index {0 1} {
+    set cut {}
+    foreach cluster $clusters {
+      set sorted [lsort -integer -command [list apply {{index a b} {
+        expr {[lindex [[$a getInst] getLocation] $index] - [lindex [[$b getInst] getLocation] $index]}}} $index] $cluster]
+      set current {}
+      set start ""
+      foreach iterm $sorted {
+        set value [lindex [[$iterm getInst] getLocation] $index]
+        if {$start ne "" && $value - $start > $span} {
+          lappend cut $current
+          set current {}
+          set start ""
+        }
+        if {$start eq ""} {
+          set start $value
+        }
+        lappend current $iterm
+      }
+      lappend cut $current
+    }
+    set clusters $cut
+  }
+  return $clusters
+}
+
+# a leaf buffer whose loads spread or lie far from it gives way to one copy at the centroid of each cluster of its
+# loads, on its own input net, so the stage count stays (r8b: leaves of the row buffer's gated nets 430 um from
+# flops that spread over 600 um, 385 ps at tt; r8e: one added buffer at their centroid still left 337 ps)
+# antenna diodes go with the nearest cluster
+proc clock_leaf_split {net driver_inst} {
+  set block [ord::get_db_block]
+  set loads {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver_inst} {
+      continue
+    }
+    if {[string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      lappend diodes $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    return 0
+  }
+  set clusters [clock_clusters $loads]
+  if {[llength $clusters] == 1 && ![clock_far_loads $driver_inst $loads]} {
+    return 0
+  }
+  set centroids [lmap cluster $clusters {clock_centroid $cluster}]
+  foreach diode $diodes {
+    lassign [[$diode getInst] getLocation] x y
+    set best 0
+    set best_distance ""
+    for {set i 0} {$i < [llength $centroids]} {incr i} {
+      lassign [lindex $centroids $i] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      }
+    }
+    lset clusters $best [concat [lindex $clusters $best] [list $diode]]
+  }
+  set master [$driver_inst getMaster]
+  set input_net [[$driver_inst findITerm A] getNet]
+  set driver_name [$driver_inst getName]
+  foreach cluster $clusters centroid $centroids {
+    lassign [eco_outside_macros {*}$centroid] x y
+    incr ::pad_count
+    set name clock_split_$::pad_count
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $new_net
+  }
+  odb::dbInst_destroy $driver_inst
+  odb::dbNet_destroy $net
+  utl::info FLW 9509 "clock eco: $driver_name gives way to [llength $clusters] copies at the centroids of its [llength $loads] loads"
+  return 1
 }
 
 proc clock_limit_repair {} {
@@ -232,11 +330,11 @@ proc clock_limit_repair {} {
   }
 
   set slow_nets {}
-  # flop and macro clock pins over 0.25 ns at ss, which keeps them within the 150 ps at tt (r8: leaf buffers of
-  # the row buffer's gated nets 430 um from their flops, 385 ps at tt)
+  # flop and macro clock pins over 0.20 ns at ss, for the 150 ps at tt (r8e: 0.25 ns left a balance copy at
+  # 199 ps at tt)
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] || [get_property $pin slew_max] <= 0.25} {
+    if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] || [get_property $pin slew_max] <= 0.20} {
       continue
     }
     set net [$iterm getNet]
@@ -279,14 +377,9 @@ proc clock_limit_repair {} {
       set new_master sky130_fd_sc_hd__clkbuf_4
       set input_net $net
     } elseif {[string match *clkbuf* [$master getName]] && [$net getSigType] eq "CLOCK" && $net in $slow_nets
-        && [clock_far_loads $driver_inst $loads]} {
-      # loads far from their driver get a buffer of the same size at their centroid, which takes all of them
-      set moved $loads
-      set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [[$iterm getInst] getLocation] 0}]] / [llength $moved]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved {lindex [[$iterm getInst] getLocation] 1}]] / [llength $moved]}]
-      lassign [eco_outside_macros $x $y] x y
-      set new_master [$master getName]
-      set input_net $net
+        && [clock_leaf_split $net $driver_inst]} {
+      incr changed
+      continue
     } elseif {[string match *clkbuf* [$master getName]] && [$net getSigType] eq "CLOCK" && [llength $loads] > 1} {
       set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
       set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
@@ -360,3 +453,21 @@ if {$::eco_round == 1 && [clock_limit_repair] > 0} {
 }
 
 source $::env(COMMON_FLOW)/eco_repair.tcl
+
+# pins of ECO_HOLD_PINS under ECO_HOLD_MARGIN of hold slack get a delay cell beside them, because the routed
+# extraction read such pins worse than the resizer's estimate (r8e: u_phy/data[16] at +0.052 ns estimated, -0.021 ns
+# as routed)
+if {[info exists ::env(ECO_HOLD_PINS)] && $::env(ECO_HOLD_PINS) ne ""} {
+  set delayed 0
+  foreach pin [get_pins $::env(ECO_HOLD_PINS)] {
+    if {[get_property $pin slack_min] >= $::env(ECO_HOLD_MARGIN)} {
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lassign [eco_outside_macros [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+    insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold -net_name eco_hold_net
+    incr delayed
+  }
+  utl::info FLW 9413 "eco: $delayed delay cells at pins under $::env(ECO_HOLD_MARGIN) ns of hold slack"
+}

@@ -19,3 +19,7 @@ export ECO_GRT_TCL =
 export ECO_REROUTE_PINS =
 # the latest sink's planned arrival without derates, 6.0 ns over the 1.05 late derate
 export CLOCK_LATEST_NS = 5.71
+# hold at the PHY's inputs at ff in both modes (R9) with a delay cell beside the pin where the estimate leaves less
+# than 0.15 ns
+export ECO_HOLD_PINS = u_phy/data* u_phy/valid
+export ECO_HOLD_MARGIN = 0.15
