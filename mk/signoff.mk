@@ -3,6 +3,8 @@
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FULL_J ?= 8
+# --release --record for the release run
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := scan-shift reset-xcheck workload-sim flat-timing flat-clock phy-window utilization ir review-runs
 
 .PHONY: signoff layouts signoff-edge_unit signoff-rasterizer own-checks review-runs
@@ -13,10 +15,10 @@ layouts:
 	$(MAKE) --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS)
 
 signoff-edge_unit:
-	signoff run signoff/edge_unit.toml -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/edge_unit
+	signoff run signoff/edge_unit.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/edge_unit
 
 signoff-rasterizer:
-	signoff run signoff/rasterizer.toml -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/rasterizer
+	signoff run signoff/rasterizer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/rasterizer
 
 # the partition's full run comes first, since the top reads its views
 signoff: layouts

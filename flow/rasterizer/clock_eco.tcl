@@ -160,7 +160,7 @@ proc pad_group {group need} {
     odb::dbInst_destroy $copy
     odb::dbNet_destroy $net
     incr ::pad_count -1
-    return {0 0.0}
+    return [trim_group $group [expr {$before + $need}]]
   }
 
   set iterm [$copy findITerm A]
@@ -184,6 +184,80 @@ proc pad_group {group need} {
     }
   }
   return [list $cells [expr {$expected - $before}]]
+}
+
+# cells that set a group's delay alone: its driver, where it clocks only the group's sinks, and the delay chain
+# ahead of a balance copy, each stage with one load
+proc group_stages {group} {
+  set driver [dict get $group driver]
+  set output [dict get $group output]
+  set sinks [lmap pin [dict get $group sinks] {sta::sta_to_db_pin $pin}]
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output && $iterm ni $sinks && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      return {}
+    }
+  }
+  set stages [list $driver]
+  set inst $driver
+  while {[string match clock_pad_* [$inst getName]]} {
+    set net [[$inst findITerm A] getNet]
+    set upstream [net_driver $net]
+    if {$upstream eq "NULL" || [llength [$net getITerms]] != 2 || ![string match clock_pad_* [[$upstream getInst] getName]]} {
+      break
+    }
+    set inst [$upstream getInst]
+    lappend stages $inst
+  }
+  return $stages
+}
+
+# one stage of the group resized, to the master that brings its mean nearest the target; the group's driver keeps
+# its sinks within 0.16 ns of slew at ss and a chain stage its load within 0.60 ns (r9b: 0.20 ns as estimated gave
+# 0.242 ns at ss and 154 ps at tt once the resized driver's net was routed again)
+# (r9a: groups under a copy's delay left up to 0.16 ns early; the delay chains as routed up to 0.25 ns later than the
+# estimate that set them, since their new nets had no wire)
+proc trim_group {group target} {
+  set masters {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16}
+  set before [group_mean $group]
+  set best_error [expr {abs($target - $before)}]
+  if {$best_error < $::balance_tolerance} {
+    return {0 0.0}
+  }
+  set best {}
+  set driver [dict get $group driver]
+  foreach inst [group_stages $group] {
+    set original [$inst getMaster]
+    if {![string match *clk* [$original getName]]} {
+      continue
+    }
+    foreach name $masters {
+      if {$inst eq $driver && ![string match *clkbuf* $name]} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      set error [expr {abs($target - [group_mean $group])}]
+      if {$inst eq $driver} {
+        set slew [tcl::mathfunc::max {*}[lmap pin [dict get $group sinks] {get_property $pin slew_max}]]
+        set limit 0.16
+      } else {
+        set slew [get_property [get_pins [$inst getName]/X] slew_max]
+        set limit 0.60
+      }
+      if {$slew <= $limit && $error < $best_error - 0.01} {
+        set best [list $inst $name]
+        set best_error $error
+      }
+    }
+    $inst swapMaster $original
+  }
+  if {![llength $best]} {
+    return {0 0.0}
+  }
+  lassign $best inst name
+  $inst swapMaster [[ord::get_db] findMaster $name]
+  return [list 1 [expr {[group_mean $group] - $before}]]
 }
 
 # clock nets over the slew or capacitance limit as routed, which the resizer leaves alone
@@ -421,12 +495,34 @@ proc clock_limit_repair {} {
 # and later rounds only repair
 if {$::eco_round == 1 && [clock_limit_repair] > 0} {
   set ::eco_again 1
+} elseif {[info exists ::clock_balanced] && $::eco_round == $::clock_balanced + 1} {
+  # each group that the balance left off its target as routed gets one stage resized
+  clock_derates 1.0 1.0
+  set groups [clock_groups]
+  clock_summary $groups "as balanced"
+  set trimmed 0
+  set report [open $::env(REPORTS_DIR)/6_clock_eco_round$::eco_round.rpt w]
+  puts $report "group kind sinks mean_ns added_ns cells first_sink"
+  dict for {key group} $groups {
+    set mean [group_mean $group]
+    lassign [trim_group $group $::clock_target] count added
+    incr trimmed $count
+    puts $report [format "%s %s %d %.3f %.3f %d %s" $key [dict get $group kind] [llength [dict get $group sinks]] $mean $added $count \
+      [get_full_name [lindex [dict get $group sinks] 0]]]
+  }
+  close $report
+  clock_summary $groups "trimmed"
+  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed towards %.3f ns" $trimmed [dict size $groups] $::clock_target]
+  clock_derates 0.95 1.05
 } elseif {![info exists ::clock_balanced]} {
-  set ::clock_balanced 1
+  set ::clock_balanced $::eco_round
+  # the round after trims what the routing shows
+  set ::eco_again 1
   # balance at the slow corner without derates, on the extracted parasitics as routed
   clock_derates 1.0 1.0
   set groups [clock_groups]
   set target [clock_summary $groups "as routed"]
+  set ::clock_target $target
   set padded 0
   set cells 0
   set expected {}

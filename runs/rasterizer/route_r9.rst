@@ -1,0 +1,141 @@
+==============================================================
+rasterizer r9, leaf clusters, a routed trim and PHY hold cells
+==============================================================
+
+r9 is r8's routed database (commit 999181b's flow up to detailed routing,
+on partition r4) with a new final stage: the routed-database clock ECO of
+``flow/rasterizer/clock_eco.tcl`` changed three ways. Every stage ran on 8
+threads. The detailed-routed database of a clean clone at commit eead49a
+was identical byte for byte to the one these runs started from.
+
+Changes since r8e
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - a leaf buffer whose loads spread over more than 150 um, or lie more
+       than 150 um from it, gives way to one copy of itself at the centroid
+       of each cluster of its loads (at most 150 um in x and in y), on its
+       own input net; clock pins over 0.20 ns at ss are mended (was 0.25)
+     - r8e's added buffer at the far loads' centroid kept a 600 um leaf
+       wire (1.7 kOhm, 0.21 pF on one net), left 337.43 ps at tt, and added
+       a stage that raised the balance's target by 0.21 ns
+   * - a delay cell (``dlygate4sd3_1``) beside each PHY ``data`` and
+       ``valid`` pin that the resizer's estimate leaves under 0.15 ns of
+       hold slack
+     - r8e's estimate showed +0.052 ns where the routed extraction gave
+       -0.021 ns at ``data[16]``
+   * - (r9b) in the round after the balance, each group off its target as
+       routed by more than 0.05 ns gets one stage resized: its driver, where
+       it clocks only the group's sinks (kept within 0.20 ns of slew at ss),
+       or a stage of its delay chain; a group whose need is smaller than a
+       copy's delay is trimmed the same way in the balance itself
+     - r9a's delay chains came out up to 0.25 ns later as routed than the
+       estimate that set them, since their new nets had no wire (a
+       ``clkdlybuf4s25_1`` stage took 0.67 ns driving the copy's clkbuf_16
+       as routed); the top's flops spread 0.415 ns without derates
+
+r9a
+===
+
+Commit 29ac37d. Three ECO rounds: clock nets mended (11 leaf buffers of the
+row buffer's and the bucket's gated nets gave way to 2 or 3 copies each),
+then the balance, then repair::
+
+    [INFO FLW-9509] clock eco: clkbuf_2_2__f_u_row_buffer\/capture_clk\[0\] gives way to 3 copies at the centroids of its 7 loads
+    [INFO FLW-9502] clock eco as routed: flops 4.419 to 5.294 ns, flop groups 4.420 to 5.294, SRAM pins 4.492 to 5.189, partitions 5.415 5.415 5.416 5.413, PHY registers 4.122, groups 4.122 to 5.416
+    [INFO FLW-9503] clock eco: 253 of 259 groups padded towards 5.416 ns with 526 cells, expected 5.259 to 5.466 ns
+    [INFO FLW-9413] eco: 6 delay cells at pins under 0.15 ns of hold slack
+    [INFO FLW-9401] eco after round 3: slow worst setup slack 0.888 ns, worst hold slack 0.300 ns
+    [INFO FLW-9401] eco after round 3: fast worst setup slack 3.889 ns, worst hold slack 0.043 ns
+    [INFO FLW-9402] eco after round 3: 0 slew, 0 capacitance, 0 setup and 0 hold violations
+
+The balance's target stayed at the partitions' 5.416 ns (r8e: 5.627 ns).
+``signoff run signoff/rasterizer.toml --only antenna,clocks,slack,electrical``::
+
+    PASS  antenna      1 of 1 items passed, 99 s
+    PASS  electrical   19 of 19 items passed, 105 s
+    PASS  slack        48 of 48 items passed, 105 s
+    PASS  clocks       10 of 10 items passed, 128 s
+    figures: period_ns=13.333 setup_slack_ns=0.888 hold_slack_ns=0.04313
+
+Clock-pin slew at tt 102.82 ps (r8e: 337.43 ps), port skew 0.191 ns at ss.
+``make flat`` on r9a and partition r4: flat timing passes in both modes at ss
+and ff with no unconstrained endpoint (setup +0.415 ns, hold +0.043 ns, PHY
+hold +0.179 ns at ff in shift); insertion 5.939 ns with OCV; skew
+**0.805 ns** with OCV (0.415 ns without derates), between a flop of the
+table's captured word (late, its delay chain) and a row buffer input flop
+(early, a leaf buffer that also clocks gates and so was left unpadded).
+
+r9b
+===
+
+r9a's flow with the trim (the round after the balance resizes one stage of
+each group off its target). Three ECO rounds::
+
+    [INFO FLW-9503] clock eco: 254 of 259 groups padded towards 5.416 ns with 527 cells, expected 5.259 to 5.466 ns
+    [INFO FLW-9502] clock eco as balanced: flops 5.242 to 5.667 ns, flop groups 5.242 to 5.666, SRAM pins 5.301 to 5.494, partitions 5.417 5.417 5.423 5.420, PHY registers 5.503, groups 5.242 to 5.666
+    [INFO FLW-9502] clock eco trimmed: flops 5.242 to 5.485 ns, flop groups 5.242 to 5.484, SRAM pins 5.319 to 5.462, partitions 5.417 5.417 5.423 5.420, PHY registers 5.421, groups 5.242 to 5.484
+    [INFO FLW-9510] clock eco: 81 of 259 groups trimmed towards 5.416 ns
+    [INFO FLW-9401] eco after round 3: slow worst setup slack 1.045 ns, worst hold slack 0.346 ns
+    [INFO FLW-9401] eco after round 3: fast worst setup slack 3.889 ns, worst hold slack 0.066 ns
+    [INFO FLW-9402] eco after round 3: 0 slew, 0 capacitance, 0 setup and 0 hold violations
+
+``make flat`` on r9b and partition r4 (flat timing passes in both modes at ss
+and ff with no unconstrained endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - r8b
+     - r9a
+     - r9b
+   * - insertion, ss with OCV
+     - 6.0 ns
+     - 5.962 ns
+     - 5.939 ns
+     - 5.814 ns
+   * - skew with OCV, common path removed
+     - 0.7 ns
+     - 0.872 ns
+     - 0.805 ns
+     - 0.682 ns
+   * - skew without derates
+     -
+     - 0.503 ns
+     - 0.415 ns
+     - 0.297 ns
+   * - top flops, spread without derates
+     - 0.25 ns
+     - 0.503 ns
+     - 0.415 ns
+     - 0.245 ns
+   * - partition flops, spread without derates
+     - 0.2 ns
+     - 0.182 ns
+     - 0.182 ns
+     - 0.182 ns
+
+The worst pair of r9b's skew is a partition flop (late) against a row buffer
+input flop (early) whose leaf buffer also clocks two clock gates, so the
+balance neither copies it (a copy adds more than its 0.157 ns need) nor
+resizes it (which would move the gated branches too).
+
+Sign-off subset on r9b::
+
+    PASS  antenna      1 of 1 items passed, 72 s
+    PASS  slack        48 of 48 items passed, 119 s
+    PASS  electrical   19 of 19 items passed, 119 s
+    FAIL  clocks       8 of 10 items passed, 144 s
+            fail slew/func/tt_025C_1v80: 154.24 ps (at most 150), u_row_buffer/g_capture[1].data[0]$_DFF_PN0_/CLK; 7 of 1986 pins over
+    figures: period_ns=13.333 setup_slack_ns=1.0454 hold_slack_ns=0.066454
+
+The seven pins are on ``clock_split_16``, which the trim took from
+clkbuf_16 to clkbuf_4 at an estimated 0.20 ns of slew at ss; routed again,
+the net read 0.242 ns at ss. The trim's limit on a resized driver is now
+0.16 ns at ss (r9c).
