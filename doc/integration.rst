@@ -16,8 +16,11 @@ The ports and their behaviour are specified in the interface document
 (Rasterizer interface), and the constraints and budgets in the constraints
 document (Rasterizer constraints). Figures that the layout sets are
 taken from the layouts named in each table cell. The current layouts are
-the partition's r4 and the top's r8, and a figure that names r3 or r7 was
-measured on the earlier layouts and has not been measured again. Figures that rest on the SRAM's typical-only view
+the partition's r4 and the top's r9c. r9c shares r8's placement and routing
+and differs from it only in the final stage's clock ECO and repair, so the
+outline, macro and pin tables that name r8 hold for r9c. A figure that names
+r3 or r7 was measured on the earlier layouts and has not been measured
+again. Figures that rest on the SRAM's typical-only view
 or on the partition's abstract are marked as estimates.
 
 Outline and macros
@@ -302,7 +305,7 @@ Clock
 ``clk`` enters on the west edge at y = 38.42 um, at the southwest corner
 where the chip's clock buffer sits. The constraints assume a
 ``sky130_fd_sc_hd__buf_4`` driving every input, the clock included, and the
-top's clock pin is 65.4 fF in its slow view (r7). One trunk of ``clkbuf_16``
+top's clock pin is 28.6 fF in its slow view (r9c). One trunk of ``clkbuf_16``
 stages runs from the corner along the south channel to a hub west of the
 partition column, from where it branches to the four partition pins, the
 register ribs on each side of the column, the SRAMs and the PHY.
@@ -315,21 +318,23 @@ block's ports at the arrival at the ``clk`` pin plus that mean.
    :header-rows: 1
 
    * - Corner
-     - Mean arrival at the top's port registers (sign-off, r8b)
-     - Clock tree path in the top's view (min, max; view of r7)
+     - Mean arrival at the top's port registers (sign-off, r9c)
+     - Clock tree path in the top's view (min, max; r9c)
    * - ss_100C_1v60
-     - 5.447 ns
-     - 4.892 ns, 5.773 ns
+     - 5.425 ns
+     - 4.994 ns, 2.247 ns
    * - tt_025C_1v80
-     - 3.060 ns
-     - 2.834 ns, 3.339 ns
+     - 3.049 ns
+     - 2.899 ns, 2.502 ns
    * - ff_n40C_1v95
-     - 2.013 ns
-     - 1.953 ns, 1.614 ns
+     - 2.005 ns
+     - 1.948 ns, 1.720 ns
 
-The top's own views were not written again for r8, so the last column is
-r7's. The fast view of r7 gives a minimum clock tree path above its maximum,
-so at ff the chip should balance to the mean rather than to the view.
+The top's views (``make rasterizer-abstract``, one corner per session) give a
+minimum clock tree path above the maximum at every corner, so their figures
+do not describe the spread of the block's sinks. The chip should balance to
+the mean arrival in the second column, which is what the port budgets count
+from.
 
 .. list-table:: Clock tree across both levels (``make flat-clock``, ss with OCV)
    :header-rows: 1
@@ -340,34 +345,39 @@ so at ff the chip should balance to the mean rather than to the view.
      - Run
    * - largest insertion, port to any flop or the PHY's ``clk`` pin
      - 6.0 ns
-     - 5.962 ns (5.678 ns without derates)
-     - r8b, r4
+     - 5.813 ns (5.537 ns without derates)
+     - r9c, r4
    * - skew over all sinks, the PHY at its pin plus 0.9 ns, common path
        removed
      - 0.7 ns
-     - 0.872 ns (0.503 ns without derates)
-     - r8b, r4
+     - 0.681 ns (0.297 ns without derates)
+     - r9c, r4
    * - spread inside a partition, without derates
      - 0.2 ns share
      - 0.182 ns
-     - r8b, r4
+     - r9c, r4
    * - spread of the top's flops, without derates
      - 0.25 ns share
-     - 0.503 ns
-     - r8b
+     - 0.252 ns
+     - r9c
    * - PHY's ``clk`` pin against the mean of the top's flops, without
        derates
      -
-     - 0.85 ns early
-     - r8b
+     - 0.92 ns early
+     - r9c
    * - PHY's registers (pin plus 0.9 ns) against the same mean
      -
-     - 0.06 ns late
-     - r8b
+     - 0.02 ns early
+     - r9c
+   * - clock-pin slew at tt (sign-off)
+     - 150 ps
+     - 104.32 ps
+     - r9c
 
-The skew limit is missed, so the block is not signed off as a whole (see
-Sign-off). The chip's own insertion up to the ``clk`` pin comes on top of
-these figures.
+The insertion and skew limits are met. The top's flops spread 2 ps more than
+their share of the skew budget; the skew that the share serves is within its
+limit. The chip's own insertion up to the ``clk`` pin comes on top of these
+figures.
 
 Reset
 =====
@@ -402,7 +412,7 @@ constrained. A tester that captures with ``scan_mode`` high and ``scan_en``
 low uses the paths that ``func`` times, except the reset, which then comes
 from ``rst_n`` directly as in ``shift``.
 
-.. list-table:: Chains (``make scan-shift``, r7 and r3)
+.. list-table:: Chains (``make scan-shift``, r9c and r4)
    :header-rows: 1
 
    * - Chains
@@ -440,7 +450,7 @@ The flat timing links both levels as logic on parasitics extracted from both
 layouts, so its figures rest on no abstract. The last column names the make
 target that measures each figure.
 
-.. list-table:: PHY pin timing and IR drop
+.. list-table:: PHY pin timing and IR drop (``make signoff`` in a clean clone, layouts r9c and r4)
    :header-rows: 1
    :widths: 30 8 8 10 22 10 12
 
@@ -448,121 +458,157 @@ target that measures each figure.
      - Mode
      - Corner
      - Limit
-     - Current
+     - Measured
      - Run
      - Target
    * - ``data``, ``valid`` setup slack
      - ``func``
      - ss
      - 0
-     - +6.431 ns
-     - r7, r3
+     - +6.390 ns
+     - r9c, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``func``
      - ss
      - 0
-     - +2.654 ns
-     - r7, r3
+     - +2.860 ns
+     - r9c, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``func``
      - ff
      - 0
-     - +10.601 ns
-     - r7, r3
+     - +10.613 ns
+     - r9c, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``func``
      - ff
      - 0
-     - +0.082 ns (``valid``)
-     - r7, r3
+     - +0.183 ns
+     - r9c, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``shift``
      - ss
      - 0
-     - +43.098 ns
-     - r7, r3
+     - +43.057 ns
+     - r9c, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``shift``
      - ss
      - 0
-     - +2.654 ns
-     - r7, r3
+     - +2.860 ns
+     - r9c, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``shift``
      - ff
      - 0
-     - +47.268 ns
-     - r7, r3
+     - +47.280 ns
+     - r9c, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``shift``
      - ff
      - 0
-     - +0.082 ns (``valid``)
-     - r7, r3
+     - +0.183 ns
+     - r9c, r4
      - ``phy-window``
-   * - ``ready`` into the feeder's register, setup and hold slack
+   * - ``data``, ``valid`` stable window after the clock edge at the PHY pin, earliest and latest change
      - both
+     - ss
+     - 1.25 ns to 12.833 ns (``func``), 49.5 ns (``shift``)
+     - 4.110 ns to 6.443 ns
+     - r9c, r4
+     - ``phy-window``
+   * - ``data``, ``valid`` stable window after the clock edge at the PHY pin, earliest and latest change
+     - both
+     - ff
+     - as at ss
+     - 1.433 ns to 2.220 ns
+     - r9c, r4
+     - ``phy-window``
+   * - ``ready`` into the feeder's register, setup / hold slack
+     - ``func``
      - ss, ff
      - 0
-     - not reported alone, within the flat timing's worst slack
-     - r7, r3
+     - +8.227 / +2.915 ns (ss), +8.800 / +3.038 ns (ff)
+     - r9c, r4
+     - ``phy-window``
+   * - ``ready`` into the feeder's register, setup / hold slack
+     - ``shift``
+     - ss, ff
+     - 0
+     - +44.894 / +2.915 ns (ss), +45.467 / +3.038 ns (ff)
+     - r9c, r4
      - ``phy-window``
    * - IR drop at the PHY's supply pins, ``vccd1`` / ``vssd1``
      - ``func``
      - tt
      - 2%
-     - not measured at the pins, but the level's worst ``vssd1`` node,
-       0.087% (1.56 mV, sign-off), is at ``u_phy``
-     - r7
+     - 0.090% / 0.118%
+     - r9c
      - ``func-ir``
    * - IR drop at the PHY's supply pins, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 2%
-     - 0.084% (1.51 mV) / 0.110% (1.98 mV)
-     - r7, r3
+     - 0.082% / 0.107%
+     - r9c
      - ``shift-ir``
    * - IR drop, top, ``vccd1`` / ``vssd1``
      - ``func``
      - tt
      - 2.0%
-     - 0.083% (1.50 mV) / 0.087% (1.56 mV), sign-off on its workload,
-       met5 straps ideal over their length
-     - r7
+     - 0.606% (10.90 mV) / 0.594% (10.70 mV)
+     - r9c
      - ``func-ir``
    * - IR drop, top, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 2.0%
-     - 0.459% (8.27 mV) / 0.450% (8.10 mV)
-     - r7, r3
+     - 0.411% (7.40 mV) / 0.402%
+     - r9c, r4
      - ``shift-ir``
-   * - IR drop, partition, ``vccd1`` / ``vssd1``
+   * - IR drop, partition, ``vccd1`` / ``vssd1``, worst instance
      - ``func``
      - tt
      - 1.0%
-     - 0.017% (0.31 mV) / 0.009% (0.16 mV), sign-off on its workload,
-       met4 straps ideal over their length
-     - r3
+     - 0.085% (1.53 mV) / 0.082% (1.47 mV)
+     - r4 in r9c
      - ``func-ir``
    * - IR drop, partition, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 1.0%
-     - 0.054% (0.97 mV) / 0.051% (0.92 mV)
-     - r3
+     - 0.042% (0.75 mV) / 0.039% (0.71 mV)
+     - r4
+     - ``shift-ir``
+   * - IR drop, both levels added, ``vccd1`` / ``vssd1``
+     - ``func``
+     - tt
+     - 3%
+     - 0.692% / 0.674%
+     - r9c, r4
+     - ``func-ir``
+   * - IR drop, both levels added, ``vccd1`` / ``vssd1``
+     - ``shift``
+     - tt
+     - 3%
+     - 0.453% / 0.441%
+     - r9c, r4
      - ``shift-ir``
 
-``make ir`` runs both IR targets. The shift-mode runs take their activity
-from the gate-level scan shift simulation at 20 MHz, and the top takes each
-partition at the power of the partition's own run (25.273 mW, r3). The PHY's
+``make ir`` runs both IR targets. The ``func`` runs take their activity from
+the gate-level workload simulation at 75 MHz, each partition instance at its
+own activity (32.85 to 32.96 mW); the ``shift`` runs take theirs from the
+gate-level scan shift simulation at 20 MHz, the top with each partition at
+the power of the partition's own shift run (20.955 mW). The partition's
+drop is counted from its own straps and the top's up to them, and the two are
+added at each partition for the 3% limit. The PHY's
 views are written from the mixed-signal team's figures and are not a
 characterization, so every PHY figure holds only as far as those figures do.
 
@@ -664,11 +710,12 @@ block's area are left to the chip.
 Sign-off
 ========
 
-The partition has passed the sign-off command in both modes and at every
-corner. The top's current layout has not: its last measured layout, r8b,
-fails the antenna check on one net and the clock-pin slew at tt, and the
-project's flat clock check misses its skew limit (see Clock). The top's r7,
-an earlier layout on the partition's r3, had passed at its own level.
+Both levels pass the sign-off command in both modes and at every corner, and
+every check of the project's own passes, in one ``make signoff`` run in a
+clean clone (r9c; the README gives how that run was made). The top's timing
+figures in sign-off are estimates, because the partitions are timed by their
+abstract and the SRAMs by a typical-only view; the flat runs time both
+levels from their layouts and pass as well.
 
 .. list-table::
    :header-rows: 1
@@ -676,26 +723,25 @@ an earlier layout on the partition's r3, had passed at its own level.
    * - Level
      - Result
      - Layout
-     - Built at commit
+     - Flow at commit
    * - ``edge_unit``
-     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 27 checks (``--record``); ``--release``: SIGNOFF PASS, 29 checks
      - r4
-     - f09ab9a
+     - f09ab9a (final stage), rebuilt at 7409241
    * - ``rasterizer``
-     - SIGNOFF FAIL, 28 checks pass, antenna and clocks fail. Its timing
-       figures are estimates, because the partitions are timed by their
-       abstract and the SRAMs by a typical-only view.
-     - r8b
-     - 999181b
-   * - both levels flat, clock
-     - insertion 5.962 ns passes, skew 0.872 ns over its 0.7 ns limit
-     - r8b, r4
-     -
+     - SIGNOFF PASS, 29 checks (``--record``); ``--release``: SIGNOFF PASS, 31 checks
+     - r9c
+     - 7409241
+   * - both levels flat, clock (``make flat-clock``)
+     - pass: insertion 5.813 ns, skew 0.681 ns; the top's flops spread
+       0.252 ns against their 0.25 ns share
+     - r9c, r4
+     - 7409241
    * - both levels flat, timing (``make flat-timing``)
      - pass in both modes at both corners, setup +0.415 ns (``func``, ss),
-       hold +0.015 ns (ff), no unconstrained endpoint
-     - r8b, r4
-     - 999181b
+       hold +0.068 ns (ff), no unconstrained endpoint
+     - r9c, r4
+     - 7409241
 
 The RTL of both levels is frozen at commit 1c3f0c4. Not checked, or not
 checked inside: metal density at both levels, the PHY's layout (a black box

@@ -807,31 +807,58 @@ and the PHY. Each clock gate hangs on a tap buffer fed from its rib's input
 net, and each SRAM clock pin on a buffer of its own beside it.
 
 Each trunk stage takes about 0.5 ns at ss, because each buffer drives about
-0.25 pF of wire. Routed (top r8b), the partition pins are reached 2.39 ns
+0.25 pF of wire. Routed (top r9c), the partition pins are reached 2.39 ns
 after the port and the partitions' flops 2.96 to 3.14 ns after their pins,
-so the latest flop arrives at 5.68 ns without derates and 5.96 ns with the
-1.05 late derate, within the 6.0 ns cap. The derates add about 0.37 ns to
-the skew, because everything below the hub is unshared.
+so the latest flop arrives at 5.54 ns without derates and 5.81 ns with the
+1.05 late derate, within the 6.0 ns cap. The derates add about 0.38 ns to
+the skew, because everything below the hub is unshared, which leaves
+0.32 ns for the spread of all sinks without derates.
 
 The branches are balanced on the routed database, not on placement
 estimates, which were 0.3 ns off on the leaf nets. After detailed routing the
 final stage extracts both corners and groups every clock sink by the cell
 that drives it (a leaf buffer, a clock gate's buffer, a macro pin's own
 buffer). A partition pin counts at its arrival plus the mean of its view's
-tree paths, and the PHY's pin at its arrival plus 0.9 ns. Delay cells are
-spliced ahead of each group's driver until the group's mean reaches the
-latest group's, within 0.05 ns, and the touched nets are placed and routed
-again. The delay a chain adds is read from the chain's input, because a
-splice drops the extracted wire of the net that it cuts. Timing repair at
-both corners follows each round.
+tree paths, and the PHY's pin at its arrival plus 0.9 ns. The ECO runs in
+three rounds, each ending with the touched nets placed and routed again, a
+fresh extraction and timing repair at both corners.
 
-The resizer leaves clock nets alone, so a clock net over the slew or
-capacitance limit as routed is split before the balance. A clock buffer gets
-a copy on its own input net, at the centroid of the half of its loads that
-lies lowest or furthest west, whichever way they spread more, and the copy
-takes that half. A macro's output pin gets a clkbuf_4 10 um outside the
-macro, which takes every load. The balance then waits for the next round, on
-a fresh extraction, and a third round only repairs.
+1. Mending. The resizer leaves clock nets alone, so a clock net over the
+   slew or capacitance limit as routed, or with a flop or macro clock pin
+   over 0.20 ns of slew at ss (which keeps it under 0.15 ns at tt), is
+   mended first. A leaf buffer whose loads spread over more than 150 um, or
+   lie more than 150 um from it, gives way to one copy of itself at the
+   centroid of each cluster of its loads, clusters spanning at most 150 um
+   in x and in y, all on its own input net, so the number of stages stays.
+   Any other clock buffer gets a copy on its own input net at the centroid
+   of the half of its loads that lies lowest or furthest west, and a
+   macro's output pin a clkbuf_4 10 um outside the macro. The tree builder
+   had put the row buffer's gated leaves up to 430 um from flops that
+   spread over 600 um (r8b: 385 ps at tt).
+2. Balance. Each group gets a copy of its driver, which takes the group's
+   sinks, and delay cells ahead of the copy until the group's mean reaches
+   the latest group's within 0.05 ns. The delay a chain adds is read from
+   the chain's input, because a splice drops the extracted wire of the net
+   that it cuts. A group that needs less than a copy's own delay gets its
+   driver resized instead, where the driver clocks only that group.
+3. Trim. The chains' new nets have no wire until they are routed, so the
+   chains come out up to 0.25 ns later than estimated (r9a). On the fresh
+   extraction, each group more than 0.05 ns off the target gets one stage
+   resized, its driver or a stage of its chain, to the size that brings its
+   mean nearest the target. A resized driver keeps its sinks within
+   0.16 ns at ss, since its net is routed again after the estimate.
+
+Routed (r9c), the top's flops spread 0.252 ns without derates, the SRAM
+clock pins lie inside that window and the PHY's registers 0.02 ns before the
+flops' mean. The earliest group is a leaf of the row buffer that also clocks
+two clock gates, which neither a copy (0.2 ns, more than its 0.16 ns need)
+nor a resize (which would move the gated branches) can bring up. The skew
+with on-chip variation and the common path removed is 0.681 ns.
+
+After the ECO's last timing repair, each PHY ``data`` and ``valid`` pin with
+less than 0.15 ns of hold slack at ff on the resizer's estimate gets a delay
+cell (``dlygate4sd3_1``) beside the pin, because the routed extraction read
+up to 0.07 ns less slack there than the estimate.
 
 The static IR drop limit of 3% per rail is split as 1.0% inside the
 partition and 2.0% at the top, which also holds the PHY's supply pins within

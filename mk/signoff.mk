@@ -3,7 +3,7 @@
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FULL_J ?= 8
-# --release --record for the release run
+# --record or --release, one at a time (sign-off refuses both in one run: the release compares with the record)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := scan-shift reset-xcheck workload-sim flat-timing flat-clock phy-window utilization ir review-runs
 

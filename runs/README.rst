@@ -248,6 +248,36 @@ abstract are estimates.
      - not measured
      - not measured
      - *rasterizer r8, ABC synthesis, a shorter stem and the routed clock ECO*
+   * - ``rasterizer``
+     - r9a, leaf clusters, PHY hold cells, sign-off subset
+     - GDS
+     - +0.888
+     - 0
+     - +0.043
+     - 0
+     - not run
+     - not measured
+     - *rasterizer r9, leaf clusters, a routed trim and PHY hold cells*
+   * - ``rasterizer``
+     - r9b, routed trim, sign-off subset
+     - GDS
+     - +1.045
+     - 0
+     - +0.066
+     - 0
+     - not run
+     - not measured
+     - *rasterizer r9, leaf clusters, a routed trim and PHY hold cells*
+   * - ``rasterizer``
+     - r9c, clean clone, trim with the 0.16 ns driver limit, sign-off
+     - GDS
+     - +1.041
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 178,542
+     - *rasterizer r9, leaf clusters, a routed trim and PHY hold cells*
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

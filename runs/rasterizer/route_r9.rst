@@ -139,3 +139,94 @@ The seven pins are on ``clock_split_16``, which the trim took from
 clkbuf_16 to clkbuf_4 at an estimated 0.20 ns of slew at ss; routed again,
 the net read 0.242 ns at ss. The trim's limit on a resized driver is now
 0.16 ns at ss (r9c).
+
+r9c, the clean run
+==================
+
+A clean clone of commit eead49a built the partition (its final stage, its
+views) and the top through detailed routing on 8 threads; its top routed
+database was identical byte for byte to the one that r9a and r9b started
+from. The clone was then fast-forwarded to commit 7409241, which changed
+only the final stage's clock ECO, the sign-off make file and this record,
+and ``make signoff SIGNOFF_FLAGS="--release --record"`` ran there: the top's
+final stage (r9c, the trim with the 0.16 ns driver limit), both sign-off
+runs and every own check. The two sign-off runs stopped at once with
+``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own`` (the flags cannot be given together), so they were
+run again by hand on the same build, first with ``--record`` and then with
+``--release``. Every own check passed.
+
+::
+
+    [INFO FLW-9502] clock eco as balanced: flops 5.241 to 5.657 ns, flop groups 5.242 to 5.656, SRAM pins 5.301 to 5.493, partitions 5.416 5.416 5.423 5.420, PHY registers 5.502, groups 5.242 to 5.656
+    [INFO FLW-9502] clock eco trimmed: flops 5.241 to 5.496 ns, flop groups 5.242 to 5.495, SRAM pins 5.319 to 5.455, partitions 5.416 5.416 5.423 5.420, PHY registers 5.404, groups 5.242 to 5.495
+    [INFO FLW-9510] clock eco: 80 of 259 groups trimmed towards 5.416 ns
+    [INFO FLW-9401] eco after round 3: slow worst setup slack 1.041 ns, worst hold slack 0.349 ns
+    [INFO FLW-9401] eco after round 3: fast worst setup slack 3.889 ns, worst hold slack 0.068 ns
+    [INFO FLW-9402] eco after round 3: 0 slew, 0 capacitance, 0 setup and 0 hold violations
+
+``signoff run signoff/edge_unit.toml --record``::
+
+    SIGNOFF PASS edge_unit: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+
+It wrote the same figures as r4's record. ``signoff run
+signoff/rasterizer.toml --record``::
+
+    PASS  clocks       10 of 10 items passed, 269 s
+    PASS  slack        48 of 48 items passed, 184 s
+    PASS  antenna      1 of 1 items passed, 65 s
+    PASS  drc          3 of 3 items passed, 1225 s
+    PASS  lvs          11 of 11 items passed, 580 s
+    figures: bench_cycles=7352 bench_issue_rate_pct=99.4 synth_cells=12278 die_area_um2=1.2119e+07 core_area_um2=1.1968e+07 cell_area_um2=1.7854e+05 wire_length_um=1.4665e+06 power_mw=295.41 period_ns=13.333 setup_slack_ns=1.0409 hold_slack_ns=0.068144 timed_endpoints=13383 exceptions=10 excepted_endpoints=8 max_delays_ns=5
+    SIGNOFF PASS rasterizer: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Clock-pin slew at tt 104.32 ps (at most 150), port skew 0.066 ns at ss, 0.114
+ns at tt and 0.081 ns at ff. The lock check is not applicable in the clone,
+which has no copy of the specification's locked limits beside it; in the
+working checkout ``signoff lock`` compares them.
+
+``make flat-clock`` (ss, with OCV unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - r9c
+   * - largest insertion (flops and the PHY pin)
+     - 6.0 ns
+     - 5.813 ns (5.537 ns without derates)
+   * - skew, the PHY at its pin plus 0.9 ns, common path removed
+     - 0.7 ns
+     - 0.681 ns (0.297 ns without derates)
+   * - top flops, spread without derates
+     - 0.25 ns share
+     - 0.252 ns
+   * - partition flops, spread without derates
+     - 0.2 ns share
+     - 0.182 ns
+   * - partition view against the flat run
+     - 0.1 ns
+     - 0.024 ns
+
+``make flat-timing``: every mode and corner passes with no unconstrained
+endpoint; setup +0.415 ns (``func``, ss), hold +0.068 ns (ff), PHY hold
++0.183 ns at ff in both modes.
+
+``make handoff`` in the same clone, after those runs, wrote the top's views
+at each corner, the typical-corner parasitics and the flat timing again, and
+collected 46 files under ``build/handoff``. Its ``MANIFEST`` names commit
+7409241 with a modified working tree: the ``--record`` run had rewritten
+``runs/signoff.csv`` and ``make rasterizer-final-image`` the picture.
+
+Release runs on the same build, after the record runs::
+
+    signoff run signoff/edge_unit.toml --release
+    PASS  faults       2 of 2 items passed, 184 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS edge_unit: 29 passed; not applicable: lock, frozen, macros, rebuilt, levels
+
+    signoff run signoff/rasterizer.toml --release
+    PASS  drc          3 of 3 items passed, 1308 s
+    PASS  faults       4 of 4 items passed, 178 s
+    SIGNOFF PASS rasterizer: 31 passed; not applicable: lock, frozen, rebuilt
