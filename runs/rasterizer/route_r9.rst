@@ -230,3 +230,10 @@ Release runs on the same build, after the record runs::
     PASS  drc          3 of 3 items passed, 1308 s
     PASS  faults       4 of 4 items passed, 178 s
     SIGNOFF PASS rasterizer: 31 passed; not applicable: lock, frozen, rebuilt
+
+Once the release commit 1b498ec was pulled into the same clone (layouts up
+to date, no stage rerun), a plain ``make signoff`` ran to the end::
+
+    SIGNOFF PASS edge_unit: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS rasterizer: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    signoff: every level and every own check passed

@@ -87,7 +87,11 @@ that `--record` run), the picture, `signoff/pending` and the comment on
 `SIGNOFF_FLAGS`; no flow, constraint or RTL file. The lock check is not
 applicable in the clone, which has no copy of the specification's locked
 limits beside it; in the working checkout `signoff lock` compares them.
-`make handoff` then ran in the same clone and collected 46 files under
+After the release commit (1b498ec) was pulled into the same clone, with the
+layouts up to date, a plain `make signoff` ran once more and ended with
+`signoff: every level and every own check passed` (SIGNOFF PASS edge_unit,
+28 checks, and rasterizer, 30 checks, each compared with the record).
+`make handoff` had run in the same clone before and collected 46 files under
 `build/handoff`; its `MANIFEST` names commit 7409241 with the working tree
 modified by the record run's `runs/signoff.csv` and the picture.
 
