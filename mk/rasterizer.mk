@@ -170,25 +170,44 @@ rasterizer-place-paths: $(RASTERIZER_STAMPS)/place.done
 	$(RASTERIZER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rasterizer/placed_paths.tcl RUN_LOG_NAME_STEM=3_place_paths
 	cat $(RASTERIZER_BUILD)/reports/sky130hd/rasterizer/base/3_place_paths.rpt
 
-# the top's own views for chip integration, one corner per session, from the final database
-RASTERIZER_ABSTRACT := $(RASTERIZER_BUILD)/abstract
+# the top's own views for chip integration, one corner per session, from the final database or from another one (an
+# ECO's) named on the command line with its constraints and output folder
+RASTERIZER_VIEW_ODB ?= $(RASTERIZER_RESULTS)/6_final.odb
+RASTERIZER_VIEW_SDC ?= $(RASTERIZER_SDC)
+RASTERIZER_ABSTRACT ?= $(RASTERIZER_BUILD)/abstract
+RASTERIZER_VIEW_PARTITION ?= $(CURDIR)/build/edge_unit/abstract
 RASTERIZER_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-RASTERIZER_LIBS_slow := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CURDIR)/build/edge_unit/abstract/edge_unit_slow.lib \
+RASTERIZER_LIBS_slow := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(RASTERIZER_VIEW_PARTITION)/edge_unit_slow.lib \
 	views/serdes_phy/serdes_phy_ss.lib $(SRAM_LIB_COPY)
-RASTERIZER_LIBS_typical := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(CURDIR)/build/edge_unit/abstract/edge_unit_typical.lib \
+RASTERIZER_LIBS_typical := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(RASTERIZER_VIEW_PARTITION)/edge_unit_typical.lib \
 	views/serdes_phy/serdes_phy_tt.lib $(SRAM_LIB_COPY)
-RASTERIZER_LIBS_fast := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(CURDIR)/build/edge_unit/abstract/edge_unit_fast.lib \
+RASTERIZER_LIBS_fast := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(RASTERIZER_VIEW_PARTITION)/edge_unit_fast.lib \
 	views/serdes_phy/serdes_phy_ff.lib $(SRAM_LIB_COPY)
 
+# each corner's view reads parasitics extracted with that corner's rules, as the partition's views and flat timing do
+RASTERIZER_VIEW_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RASTERIZER_VIEW_RULES_slow := $(RASTERIZER_VIEW_RULES).max.calibre
+RASTERIZER_VIEW_RULES_typical := $(RASTERIZER_VIEW_RULES).nom.calibre
+RASTERIZER_VIEW_RULES_fast := $(RASTERIZER_VIEW_RULES).min.calibre
+RASTERIZER_VIEW_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
 define rasterizer_view
-	VIEW_ODB=$(RASTERIZER_RESULTS)/6_final.odb VIEW_SDC=$(RASTERIZER_SDC) VIEW_SPEF=$(RASTERIZER_RESULTS)/6_final.spef \
-	VIEW_CORNER=$(1) VIEW_LIBS="$(RASTERIZER_LIBS_$(1))" VIEW_DIR=$(RASTERIZER_ABSTRACT) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd DESIGN_NAME=rasterizer \
-	openroad -no_init -exit -threads $(RASTERIZER_CORES) flow/common/write_views.tcl
+	mkdir -p $(RASTERIZER_ABSTRACT)
+	EXTRACT_ODB=$(RASTERIZER_VIEW_ODB) EXTRACT_RULES=$(RASTERIZER_VIEW_RULES_$(1)) EXTRACT_TECH_LEF=$(RASTERIZER_VIEW_TECH_LEF) \
+	EXTRACT_SPEF=$(RASTERIZER_ABSTRACT)/rasterizer_$(1).spef \
+	openroad -no_init -exit -threads 1 scripts/flat_extract.tcl > $(RASTERIZER_ABSTRACT)/extract_$(1).log 2>&1 \
+		|| { tail -n 20 $(RASTERIZER_ABSTRACT)/extract_$(1).log; exit 1; }
+	$(call rasterizer_view_inputs,$(1)) VIEW_STEP=slews \
+	openroad -no_init -exit -threads $(RASTERIZER_CORES) flow/rasterizer/write_views.tcl
+	$(call rasterizer_view_inputs,$(1)) openroad -no_init -exit -threads $(RASTERIZER_CORES) flow/rasterizer/write_views.tcl
 endef
 
+rasterizer_view_inputs = VIEW_ODB=$(RASTERIZER_VIEW_ODB) VIEW_SDC=$(RASTERIZER_VIEW_SDC) \
+	VIEW_SPEF=$(RASTERIZER_ABSTRACT)/rasterizer_$(1).spef VIEW_SLEWS=$(RASTERIZER_ABSTRACT)/input_slews_$(1).tcl \
+	VIEW_CORNER=$(1) VIEW_LIBS="$(RASTERIZER_LIBS_$(1))" VIEW_DIR=$(RASTERIZER_ABSTRACT) DESIGN_NAME=rasterizer
+
 .PHONY: rasterizer-abstract
-rasterizer-abstract: $(RASTERIZER_STAMPS)/final.done
+rasterizer-abstract: $(RASTERIZER_VIEW_ODB) $(SRAM_LIB_COPY)
 	$(call rasterizer_view,typical)
 	$(call rasterizer_view,slow)
 	$(call rasterizer_view,fast)
