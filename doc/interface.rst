@@ -190,10 +190,16 @@ Status register and interrupt
      - ``stripe_done``
      - sticky
      - the last word of a stripe has been sent to the PHY
-   * - 13:8
-     - zero
-     -
-     -
+   * - 12:8
+     - ``bands_waiting``
+     - live
+     - finished bands in the row buffer that the feeder has not read to the
+       end, 0 to 25 (see Band count and underrun)
+   * - 13
+     - ``underrun``
+     - sticky
+     - the PHY is ready and idle in the middle of a stripe because no band
+       waits (see Band count and underrun)
    * - 14
      - ``lock``
      - live
@@ -205,11 +211,59 @@ Status register and interrupt
        to the PHY
 
 A status clear packet clears every sticky bit whose position holds a one in
-its bits 7:0. The interrupt mask packet writes the mask, whose reset value is
-0x7F, so ``stripe_done`` does not raise the interrupt after reset.
+its bits 7:0 and 13. The interrupt mask packet writes the mask, whose reset
+value is 0x7F, so ``stripe_done`` does not raise the interrupt after reset.
+Either packet acts at the rising edge after the first cycle in which it is the
+oldest word that the stream port holds. With no earlier word waiting, that is
+the edge after the one at which it is transferred.
 ``irq`` is the OR of ``status[7:0] & mask[7:0]``, registered, so it follows a
 change of the status or the mask one cycle later. ``irq`` stays high until
-the bits that cause it are cleared or masked.
+the bits that cause it are cleared or masked. ``underrun`` has no mask bit and
+never raises ``irq``.
+
+Release 1.0 reads ``status[13:8]`` as 0. Bits 13:8 were added in release 1.1
+as an ECO on the routed layout.
+
+Band count and underrun
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The feeder counts the finished bands that wait in the row buffer. Cycle t
+below is the clock period that begins with rising edge t.
+
+* A band joins the count at edge t + 3 when the last of its 80 gray words is
+  valid at the partition outputs (``gray_valid``) in cycle t. The four rows
+  of a band may end in different cycles, and the latest of them counts.
+* A band leaves the count at edge t + 1 when the feeder reads its 80th word
+  in cycle t. That word is valid at the PHY in cycle t + 3, so the count falls
+  two cycles before the band's last word reaches the PHY.
+* A band that joins and a band that leaves at one edge leave the count
+  unchanged.
+
+``status[12:8]`` is the count registered once more, so it shows a change at
+the edge after the count changes (edge t + 4 for a band that joins, edge
+t + 2 for one that leaves). It reads 0 from reset until the first band
+joins.
+
+A stripe is in flight at the feeder from the cycle after the first word of
+its first band is read until the cycle in which the 80th word of its last
+band is read, both included. In PHY terms, it starts two cycles before the
+stripe's first word is valid at the PHY and ends three cycles before its last
+word is. ``underrun`` is set at edge t + 1 when, in cycle t, all of these hold:
+
+* a stripe is in flight,
+* the count is 0,
+* the feeder's registered ``ready`` is high (the PHY's ``ready`` in cycle
+  t - 1), and
+* the synchronized ``lock`` (``status[14]``) is high.
+
+These are the cycles in which the PHY would take a word and the feeder has
+none, so the PHY idles in the middle of a stripe. While a band is being read
+it is still in the count, so a stripe of one band never sets ``underrun``,
+and neither do the cycles between two stripes or a stall of ``ready`` or
+``lock`` inside a band. A status clear packet with bit 13 set clears
+``underrun`` by the same rule as bits 7:0, and a new underrun in the cycle of
+the clear keeps the bit set. The reset clears the count, the stripe in flight
+and ``underrun``.
 
 Serializer PHY
 ==============

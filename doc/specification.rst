@@ -168,7 +168,7 @@ report. The slope range of plus or minus 4096 pixels a row covers a segment
      - accepted at once
    * - 6
      - status clear
-     - bits 7:0, a one clears the status bit
+     - bits 7:0 and 13, a one clears the status bit
      - accepted at once
    * - 7 to 15
      - reserved
@@ -567,6 +567,35 @@ of ``lock`` sets ``lock_lost``. The pin timing of the PHY and the counting of
 words after ``ready`` falls are given in the interface document (Rasterizer
 interface, Serializer PHY).
 
+The feeder counts the finished bands in ``bands_ready``. A band joins at the
+edge after ``band_written`` and leaves at the edge after its 80th word is read,
+so a band that is being read still counts. The feeder reads only while the
+count is above 0, the registered ``ready`` is high and the synchronized
+``lock`` is high. Its ``in_flight`` flop marks a stripe whose words are being
+read. Every read loads it, with 0 when the word is the 80th of a band whose
+slot is marked as the stripe's last (``stripe_last``, the same condition that
+raises ``stripe_done``) and with 1 otherwise, and it holds between reads. The
+feeder raises ``underrun`` in every cycle in which ``in_flight`` is 1, the
+count is 0 and the registered ``ready`` and the synchronized ``lock`` are
+high. These are the cycles in which a read is lost inside a stripe.
+The signal comes from flops only and is registered in the status block. The
+cycle timing of the count and of ``underrun`` is given in the interface
+document (Rasterizer interface, Band count and underrun).
+
+.. list-table:: Feeder registers added in release 1.1
+   :header-rows: 1
+   :widths: 16 8 8 68
+
+   * - Register
+     - Bits
+     - Reset
+     - Next state
+   * - ``in_flight``
+     - 1
+     - 0
+     - on a read, 0 for the 80th word of the stripe's last band and 1 for
+       any other word, otherwise held
+
 Errors and status
 =================
 
@@ -612,20 +641,49 @@ interrupt). The outcomes are these.
    * - fall of the synchronized PHY ``lock``
      - reads stop until ``lock`` is high again, no word is lost
      - ``lock_lost``
+   * - PHY ready and locked inside a stripe with no band in the row buffer
+     - the PHY idles until the next band is written, no word is lost
+     - ``underrun``
    * - record that breaks the clipping rule
      - its own rows are not specified
      - none
 
 A status clear packet clears the sticky bits at the positions of the ones in
-its bits 7:0. When a clear and a new event for the same bit meet in one
+its bits 7:0 and 13. When a clear and a new event for the same bit meet in one
 cycle, the event wins and the bit stays set. The ingest bits (``late``,
 ``config_dropped``, ``bad_packet``, ``no_stripe``) are set when the word that
 causes them is taken, so their order against a clear is the stream order. The
 table and the row finish set ``table_overflow`` and ``saturated`` while the
 stripe is processed, which can be long after its words were taken, so a
 clear of those bits is ordered against them only once the stripe has drained,
-for example behind the next held packet. ``stripe_done`` follows the PHY and
-is never ordered against the stream.
+for example behind the next held packet. ``stripe_done`` and ``underrun``
+follow the PHY and are never ordered against the stream.
+
+Status bits 12:8 are a registered copy of the feeder's band count, and bit 13
+is ``underrun``. Both were added in release 1.1 as an ECO on the routed top,
+and release 1.0 reads bits 13:8 as 0. The ingest passes bits 13:0 of a status
+clear or interrupt mask packet to the status block, which uses bits 7:0 for
+the sticky bits and the mask and bit 13 for ``underrun``. ``underrun`` has no
+mask bit and never raises ``irq``. Every 1.0 register keeps its name and its
+next state, and the new registers are plain flops without a clock gate.
+
+.. list-table:: Status block registers added in release 1.1
+   :header-rows: 1
+   :widths: 16 8 8 68
+
+   * - Register
+     - Bits
+     - Reset
+     - Next state
+   * - ``waiting``
+     - 5
+     - 0
+     - the feeder's ``bands_ready``, shown as ``status[12:8]``
+   * - ``underrun``
+     - 1
+     - 0
+     - set by the feeder's ``underrun``, otherwise cleared by a status clear
+       with bit 13 set, otherwise held, shown as ``status[13]``
 
 Resets
 ======
@@ -869,6 +927,54 @@ Every flop is a scan flop. Each partition has two chains, reached through
 four chains of its own on bits 11:8. No chain is longer than 3,500 flops, so
 a load takes at most 175 us at 20 MHz, and no chain ends on the first stage
 of a synchronizer.
+
+Release 1.1 patch
+=================
+
+Release 1.1 adds status bits 13:8 as an ECO on the routed 1.0 top. The 1.0
+RTL, constraints and flow stay as they are, so ``make`` still builds the 1.0
+databases. The RTL change (``eco/rtl.patch``) and the verification change
+(``eco/bench.patch``) apply to a copy of the sources in ``build/eco/src``,
+which is synthesized with the top's own settings. The patch
+(``flow/eco/status_patch.tcl``) then runs as the only edit of one round of
+the common routed-database ECO, in a work folder of its own whose routed
+database is the 1.0 top's final one. Its steps carry these labels in the
+script.
+
+1. Register match. Each register of the patched netlist is matched to a 1.0
+   register by its name where synthesis took the name from the RTL, and
+   otherwise by the name of its output net, because synthesis numbers
+   unnamed registers afresh on every run and names a register after a port
+   that it drives. A 1.0 register without a counterpart, or one matched
+   twice, stops the patch. The registers left over are the new ones.
+2. Cones. Each new register's inputs are traced back through the patched
+   netlist to a 1.0 register, a port or a macro pin. A net that also feeds a
+   pin of a 1.0 register is that pin's net in the layout, which the flow has
+   only buffered, so the synchronized reset and the feeder's count are read
+   where they already run. Every gate on the way is copied.
+3. Ports. Each output listed as changed (``status[13:8]``) gets a
+   ``buf_4`` at its pin, as the flow gives every port, and the tie cell that
+   held it low is removed with any gate left without a load.
+4. Places. A new register sits at the centroid of its module's 1.0
+   registers, so that the leaf clocking them is close. A copied gate sits at
+   the mean of the cells on its nets.
+5. Clock, reset and scan enable. A new register is clocked from the nearest
+   leaf of the existing tree that clocks a flop, and its reset comes from the
+   nearest 1.0 register on the same reset net. Its scan enable is the
+   nearest net of the scan enable's buffer tree.
+6. Scan. The new registers join the end of the top chain whose end lies
+   nearest to them, nearest first, and a buffer of their own drives the
+   chain's port buffer.
+7. Taps. A new gate more than 50 um from the nearest pin of a 1.0 net that
+   it reads gets a buffer beside that pin, so that the long wire is a new net.
+8. Legalization. Every 1.0 cell is locked while the new cells are placed.
+9. Repair. With every 1.0 cell and net held (dont_touch), the resizer
+   repairs slew, capacitance, setup and hold on the new nets at the flow's
+   margins (50% on slew, 30% on capacitance).
+
+The common ECO round then routes again every net whose pins changed, repairs
+antennas and fills, and extracts both corners. A second round runs only
+when that extraction shows a violation.
 
 Reference model
 ===============
