@@ -156,6 +156,9 @@ reset-xcheck-faults: $(GATE_SIM_RASTERIZER_NETLIST) $(GATE_SIM_EDGE_UNIT_NETLIST
 GATE_SIM_WORKLOAD_START ?= 2000
 GATE_SIM_WORKLOAD_CYCLES ?= 1000
 GATE_SIM_WORKLOAD_TB := $(GATE_SIM_BUILD)/rasterizer_tb_icarus.sv
+# the testbench's folder and extra plusargs (the ECO's checks run the patched copy's)
+GATE_SIM_TB_DIR ?= tb
+GATE_SIM_WORKLOAD_ARGS ?=
 GATE_SIM_WORKLOAD_VCD ?= $(GATE_SIM_OUT)/rasterizer_workload.vcd
 
 .PHONY: workload-sim
@@ -163,15 +166,15 @@ GATE_SIM_WORKLOAD_VCD ?= $(GATE_SIM_OUT)/rasterizer_workload.vcd
 # Icarus 13 has no string getc, calls no method on a function's result and matches no string in a case
 # statement, so the run-time copy of the testbench rewrites those lines. The PHY model and its package carry
 # no timescale of their own (Verilator sets one on its command line), so the copy declares it ahead of them.
-$(GATE_SIM_WORKLOAD_TB): tb/phy_sim_pkg.sv tb/serdes_phy_model.sv tb/rasterizer_tb.sv
+$(GATE_SIM_WORKLOAD_TB): $(addprefix $(GATE_SIM_TB_DIR)/,phy_sim_pkg.sv serdes_phy_model.sv rasterizer_tb.sv)
 	@mkdir -p $(@D)
-	{ echo '`timescale 1ns/1ps'; cat tb/phy_sim_pkg.sv tb/serdes_phy_model.sv; \
+	{ echo '`timescale 1ns/1ps'; cat $(GATE_SIM_TB_DIR)/phy_sim_pkg.sv $(GATE_SIM_TB_DIR)/serdes_phy_model.sv; \
 	sed -e 's/return text\.substr(2, text\.len() - 1)\.atohex();/begin string digits; digits = text.substr(2, text.len() - 1); return digits.atohex(); end/' \
 		-e 's/\b\([a-z_]*\)\.getc(\([^()]*\(([^()]*)[^()]*\)*\))/\1[\2]/g' \
 		-e '/^ *case (\(key\|test_name\))$$/,/^ *endcase$$/s/^\( *\)"\([a-z_]*\)":/\1(SELECTOR == "\2"):/' \
 		-e '/^ *case (key)$$/,/^ *endcase$$/s/SELECTOR/key/' \
 		-e '/^ *case (test_name)$$/,/^ *endcase$$/s/SELECTOR/test_name/' \
-		-e "s/^\( *\)case (\(key\|test_name\))$$/\1case (1'b1)/" tb/rasterizer_tb.sv; } > $@.new
+		-e "s/^\( *\)case (\(key\|test_name\))$$/\1case (1'b1)/" $(GATE_SIM_TB_DIR)/rasterizer_tb.sv; } > $@.new
 	! grep -n 'getc(\|)\.atohex\|case (key)\|case (test_name)\|SELECTOR\|^ *"[a-z_]*":' $@.new
 	mv $@.new $@
 
@@ -182,7 +185,7 @@ workload-sim: $(GATE_SIM_RASTERIZER_NETLIST) $(GATE_SIM_EDGE_UNIT_NETLIST) $(GAT
 	if $(GATE_SIM_IVERILOG) -s rasterizer_tb -s activity_window -o $(GATE_SIM_OUT)/workload.vvp $(GATE_SIM_MODELS) \
 		$(GATE_SIM_RASTERIZER_NETLIST) $(GATE_SIM_EDGE_UNIT_NETLIST) $(GATE_SIM_SRAM) $(GATE_SIM_WORKLOAD_TB) \
 		tb/activity_window.sv > $(GATE_SIM_OUT)/workload_compile.log 2>&1; then \
-		if timeout $(GATE_SIM_TIMEOUT) vvp -n $(GATE_SIM_OUT)/workload.vvp +test=workload +period_ns=$(GATE_SIM_FUNC_PERIOD) \
+		if timeout $(GATE_SIM_TIMEOUT) vvp -n $(GATE_SIM_OUT)/workload.vvp +test=workload +period_ns=$(GATE_SIM_FUNC_PERIOD) $(GATE_SIM_WORKLOAD_ARGS) \
 			+vcd=$(GATE_SIM_WORKLOAD_VCD) +vcd_start=$(GATE_SIM_WORKLOAD_START) +vcd_cycles=$(GATE_SIM_WORKLOAD_CYCLES) \
 			> $(GATE_SIM_OUT)/workload.log 2>&1 && grep -q '^activity: cycles' $(GATE_SIM_OUT)/workload.log && \
 			[ "$$(grep '^BENCH ' $(GATE_SIM_OUT)/workload.log | tail -n 1)" = "BENCH PASS" ]; then result=PASS; fi; \

@@ -15,8 +15,17 @@ HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/constraints.rst
 
 .PHONY: handoff handoff-files
 
+# release 1.1's hand-off is the ECO's top (its GDS, views, netlist, parasitics and flat timing) with the partition;
 # the layouts are brought up to date first, in a make of their own, so that no flow stage runs beside the collection
+HANDOFF_RASTERIZER_RESULTS ?= $(RASTERIZER_RESULTS)
+
+.PHONY: handoff-1.0
+
 handoff: layouts
+	$(MAKE) --no-print-directory eco-layout ECO_CORES=$(THREADS)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files $(ECO_CHECK_VARS) HANDOFF_RASTERIZER_RESULTS=$(ECO_RESULTS)
+
+handoff-1.0: layouts
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
 
 handoff-files: RASTERIZER_CORES = $(THREADS)
@@ -28,7 +37,7 @@ handoff-files: rasterizer-abstract $(HANDOFF_PARTITION_VIEWS) $(HANDOFF_SPEF) $(
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rasterizer $(HANDOFF)/edge_unit $(HANDOFF)/serdes_phy $(HANDOFF)/doc $(HANDOFF)/flat_timing
 
-	cp $(RASTERIZER_RESULTS)/6_final.gds $(HANDOFF)/rasterizer/rasterizer.gds
+	cp $(HANDOFF_RASTERIZER_RESULTS)/6_final.gds $(HANDOFF)/rasterizer/rasterizer.gds
 	cp $(RASTERIZER_ABSTRACT)/rasterizer.lef $(HANDOFF)/rasterizer/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(RASTERIZER_ABSTRACT)/rasterizer_$(corner).lib) $(HANDOFF)/rasterizer/
 	cp $(FLAT_NETLIST)/rasterizer_slow.v $(HANDOFF)/rasterizer/rasterizer.v

@@ -3,16 +3,24 @@
 
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FULL_J ?= 8
+# thread counts for the steps that run side by side with another
+SIGNOFF_SIDE_J ?= 4
+SIGNOFF_ECO_J ?= 8
 # --record or --release, one at a time (sign-off refuses both in one run: the release compares with the record)
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := scan-shift reset-xcheck workload-sim flat-timing flat-clock phy-window utilization ir review-runs
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 
-.PHONY: signoff layouts signoff-edge_unit signoff-rasterizer own-checks review-runs
+.PHONY: signoff signoff-1.0 layouts partition-layout signoff-edge_unit signoff-rasterizer signoff-rasterizer_eco
+.PHONY: review-runs signoff-top-layouts signoff-partition signoff-eco signoff-eco-checks
 
 layouts:
+	$(MAKE) --no-print-directory partition-layout
+	$(MAKE) --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS)
+
+partition-layout:
 	$(MAKE) --no-print-directory edge_unit-final EDGE_UNIT_CORES=$(THREADS)
 	$(MAKE) --no-print-directory edge_unit-abstract EDGE_UNIT_CORES=$(THREADS)
-	$(MAKE) --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS)
 
 signoff-edge_unit:
 	signoff run signoff/edge_unit.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/edge_unit
@@ -20,14 +28,46 @@ signoff-edge_unit:
 signoff-rasterizer:
 	signoff run signoff/rasterizer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/rasterizer
 
-# the partition's full run comes first, since the top reads its views
-signoff: layouts
+signoff-rasterizer_eco:
+	signoff run signoff/rasterizer_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/rasterizer_eco
+
+# release 1.1: the partition, the 1.0 top and the ECO on it, signed off at the partition and at the ECO's top, with
+# every own check on the ECO's layout
+# The partition's sign-off runs beside the top's flow, and the ECO's sign-off beside the own checks. The
+# partition's comes before the top's, which reads its report.
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory partition-layout || echo partition-layout >> $(SIGNOFF_FAILED)
+	-$(MAKE) --no-print-directory -j 2 signoff-top-layouts signoff-partition
+	-$(MAKE) --no-print-directory -j 2 signoff-eco signoff-eco-checks
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
+
+signoff-top-layouts:
+	$(MAKE) --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS) || echo rasterizer-final >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-layout ECO_CORES=$(THREADS) || echo eco-layout >> $(SIGNOFF_FAILED)
+
+signoff-partition:
+	$(MAKE) --no-print-directory signoff-edge_unit SIGNOFF_FULL_J=$(SIGNOFF_SIDE_J) || echo signoff-edge_unit >> $(SIGNOFF_FAILED)
+
+signoff-eco:
+	$(MAKE) --no-print-directory signoff-rasterizer_eco SIGNOFF_FULL_J=$(SIGNOFF_ECO_J) \
+		|| echo signoff-rasterizer_eco >> $(SIGNOFF_FAILED)
+
+signoff-eco-checks:
+	@for target in eco-checks review-runs; do \
+		$(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
+	done
+
+# release 1.0 as signed off: the partition's full run comes first, since the top reads its views
+signoff-1.0: layouts
 	@failed=""; \
 	for target in signoff-edge_unit signoff-rasterizer $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	if [ -n "$$failed" ]; then echo "signoff-1.0: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1.0: every level and every own check passed"
 
 # design review runs: placed table write path (R11), cells by module (R8); the PHY pin slack (R9) is in flat-timing
 review-runs:

@@ -17,12 +17,13 @@ styles = {
     "soft": (0x2ca02c, 0x2ca02c, 9, 1),
     "hard": (0xd62728, 0xd62728, 9, 1),
     "pin": (0xff7f0e, 0xff7f0e, 0, 3),
+    "patch": (0xd62728, 0xd62728, 0, 2),
 }
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(styles)}
 for line in open(shapes_path):
     kind, *values = line.split()
     x0, y0, x1, y1 = (float(value) for value in values)
-    if kind == "pin":
+    if kind in ("pin", "patch"):
         x0, y0, x1, y1 = x0 - 4, y0 - 4, x1 + 4, y1 + 4
     top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
 

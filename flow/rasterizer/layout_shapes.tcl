@@ -7,10 +7,28 @@ proc box_line {out kind box dbu} {
 }
 box_line $out die [$block getDieArea] $dbu
 box_line $out core [$block getCoreArea] $dbu
+# cells that an ECO added, from its report's line 'added: NAMES', are drawn apart
+set patch [dict create]
+if {[info exists ::env(PATCH_CELLS)]} {
+  set stream [open $::env(PATCH_CELLS)]
+  foreach line [split [read $stream] \n] {
+    if {[lindex $line 0] eq "added:"} {
+      foreach name [lrange $line 1 end] {
+        dict set patch $name 1
+      }
+    }
+  }
+  close $stream
+  if {![dict size $patch]} {
+    error "no added cells in $::env(PATCH_CELLS)"
+  }
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match BLOCK* [$master getType]]} {
     box_line $out macro [$inst getBBox] $dbu
+  } elseif {[dict exists $patch [$inst getName]]} {
+    box_line $out patch [$inst getBBox] $dbu
   } elseif {[$master getType] eq "CORE"} {
     box_line $out cell [$inst getBBox] $dbu
   }
