@@ -177,11 +177,11 @@ RASTERIZER_VIEW_SDC ?= $(RASTERIZER_SDC)
 RASTERIZER_ABSTRACT ?= $(RASTERIZER_BUILD)/abstract
 RASTERIZER_VIEW_PARTITION ?= $(CURDIR)/build/edge_unit/abstract
 RASTERIZER_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-RASTERIZER_LIBS_slow := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(RASTERIZER_VIEW_PARTITION)/edge_unit_slow.lib \
+RASTERIZER_LIBS_slow := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(RASTERIZER_ABSTRACT)/partition/edge_unit_slow.lib \
 	views/serdes_phy/serdes_phy_ss.lib $(SRAM_LIB_COPY)
-RASTERIZER_LIBS_typical := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(RASTERIZER_VIEW_PARTITION)/edge_unit_typical.lib \
+RASTERIZER_LIBS_typical := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(RASTERIZER_ABSTRACT)/partition/edge_unit_typical.lib \
 	views/serdes_phy/serdes_phy_tt.lib $(SRAM_LIB_COPY)
-RASTERIZER_LIBS_fast := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(RASTERIZER_VIEW_PARTITION)/edge_unit_fast.lib \
+RASTERIZER_LIBS_fast := $(RASTERIZER_CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(RASTERIZER_ABSTRACT)/partition/edge_unit_fast.lib \
 	views/serdes_phy/serdes_phy_ff.lib $(SRAM_LIB_COPY)
 
 # each corner's view reads parasitics extracted with that corner's rules, as the partition's views and flat timing do
@@ -191,8 +191,14 @@ RASTERIZER_VIEW_RULES_typical := $(RASTERIZER_VIEW_RULES).nom.calibre
 RASTERIZER_VIEW_RULES_fast := $(RASTERIZER_VIEW_RULES).min.calibre
 RASTERIZER_VIEW_TECH_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 
+# The session reads the partition's views written again with the same script, from the partition's layout and the
+# extraction of its own views, because the partition's views in the flow have no slew on their clock pin and give
+# its flops 0.024 ns too early at ss against flat timing (p7).
 define rasterizer_view
-	mkdir -p $(RASTERIZER_ABSTRACT)
+	mkdir -p $(RASTERIZER_ABSTRACT)/partition
+	$(call partition_view_inputs,$(1)) VIEW_STEP=slews \
+	openroad -no_init -exit -threads $(RASTERIZER_CORES) flow/rasterizer/write_views.tcl
+	$(call partition_view_inputs,$(1)) openroad -no_init -exit -threads $(RASTERIZER_CORES) flow/rasterizer/write_views.tcl
 	EXTRACT_ODB=$(RASTERIZER_VIEW_ODB) EXTRACT_RULES=$(RASTERIZER_VIEW_RULES_$(1)) EXTRACT_TECH_LEF=$(RASTERIZER_VIEW_TECH_LEF) \
 	EXTRACT_SPEF=$(RASTERIZER_ABSTRACT)/rasterizer_$(1).spef \
 	openroad -no_init -exit -threads 1 scripts/flat_extract.tcl > $(RASTERIZER_ABSTRACT)/extract_$(1).log 2>&1 \
@@ -201,6 +207,11 @@ define rasterizer_view
 	openroad -no_init -exit -threads $(RASTERIZER_CORES) flow/rasterizer/write_views.tcl
 	$(call rasterizer_view_inputs,$(1)) openroad -no_init -exit -threads $(RASTERIZER_CORES) flow/rasterizer/write_views.tcl
 endef
+
+partition_view_inputs = VIEW_ODB=$(CURDIR)/build/edge_unit/results/sky130hd/edge_unit/base/6_final.odb \
+	VIEW_SDC=constraints/edge_unit_func.sdc VIEW_SPEF=$(RASTERIZER_VIEW_PARTITION)/edge_unit_$(1).spef \
+	VIEW_SLEWS=$(RASTERIZER_ABSTRACT)/partition/input_slews_$(1).tcl VIEW_CORNER=$(1) \
+	VIEW_LIBS="$(firstword $(RASTERIZER_LIBS_$(1)))" VIEW_DIR=$(RASTERIZER_ABSTRACT)/partition DESIGN_NAME=edge_unit
 
 rasterizer_view_inputs = VIEW_ODB=$(RASTERIZER_VIEW_ODB) VIEW_SDC=$(RASTERIZER_VIEW_SDC) \
 	VIEW_SPEF=$(RASTERIZER_ABSTRACT)/rasterizer_$(1).spef VIEW_SLEWS=$(RASTERIZER_ABSTRACT)/input_slews_$(1).tcl \

@@ -68,7 +68,11 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.sum
 # target with the top's database, netlist and synthesis taken from the ECO and its outputs in a folder of its own
 # the patched testbench reads the patched copy's cases
 ECO_BENCH_ARGS := +cases=$(ECO_SRC)/tests/cases/
-ECO_CHECKS := scan-shift reset-xcheck workload-sim flat-timing flat-clock phy-window utilization ir rasterizer-abstract top-views
+# two streams that run side by side: the simulations with the IR runs that read their activity, and the timing
+# checks
+ECO_CHECKS_simulation := scan-shift reset-xcheck workload-sim ir
+ECO_CHECKS_timing := flat-timing flat-clock phy-window utilization rasterizer-abstract top-views
+ECO_CHECKS := $(ECO_CHECKS_simulation) $(ECO_CHECKS_timing)
 ECO_CHECK_VARS = GATE_SIM_BUILD=$(ECO_BUILD)/gate_sim GATE_SIM_RASTERIZER_NETLIST=$(ECO_RESULTS)/6_final.v \
 	GATE_SIM_TB_DIR=$(ECO_SRC)/tb GATE_SIM_WORKLOAD_ARGS="$(ECO_BENCH_ARGS)" \
 	FLAT_BUILD=$(ECO_BUILD)/flat FLAT_RASTERIZER_RESULTS=$(ECO_RESULTS) PHY_BUILD=$(ECO_BUILD)/phy \
@@ -82,16 +86,22 @@ ECO_CHECK_VARS = GATE_SIM_BUILD=$(ECO_BUILD)/gate_sim GATE_SIM_RASTERIZER_NETLIS
 	TOP_VIEW_BUILD=$(ECO_BUILD)/top_views
 
 
-.PHONY: eco-checks $(addprefix eco-,$(ECO_CHECKS)) eco-flat-timing-func-slow eco-image
+.PHONY: eco-checks eco-checks-simulation eco-checks-timing $(addprefix eco-,$(ECO_CHECKS)) eco-flat-timing-func-slow eco-image
 
-# every check runs even when an earlier one fails; the IR runs read the activity of the simulations before them
+# every check runs even when an earlier one fails
+ECO_CHECKS_FAILED := $(ECO_BUILD)/checks_failed.txt
+
 eco-checks:
-	@failed=""; \
-	for check in $(ECO_CHECKS); do \
-		$(MAKE) --no-print-directory eco-$$check || failed="$$failed eco-$$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	@mkdir -p $(ECO_BUILD)
+	@rm -f $(ECO_CHECKS_FAILED)
+	-$(MAKE) --no-print-directory -j 2 eco-checks-simulation eco-checks-timing
+	@if [ -s $(ECO_CHECKS_FAILED) ]; then echo "eco-checks: failed: $$(tr '\n' ' ' < $(ECO_CHECKS_FAILED))"; exit 1; fi; \
 	echo "eco-checks: every own check passed on the ECO's layout"
+
+eco-checks-simulation eco-checks-timing: eco-checks-%:
+	@for check in $(ECO_CHECKS_$*); do \
+		$(MAKE) --no-print-directory eco-$$check || echo eco-$$check >> $(ECO_CHECKS_FAILED); \
+	done
 
 $(addprefix eco-,$(ECO_CHECKS)) eco-flat-timing-func-slow: eco-%:
 	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)

@@ -123,7 +123,7 @@ keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
 except = [
     # the six tie cells that held status bits 13:8 low, removed with the nets they drove
     "rasterizer_25", "rasterizer_26", "rasterizer_27", "rasterizer_28", "rasterizer_29", "rasterizer_30",
-    # the seven new registers, each a new sink on the nearest leaf of the 1.0 tree
+    # the seven new registers, each a new sink on a leaf of the 1.0 tree near it
     "u_phy_feeder/in_flight*", "u_status_block/waiting*", "u_status_block/underrun*",
 ]
 reason = "the patch removes the tie cells of status bits 13:8 and clocks its seven new registers from leaves of the existing tree"
@@ -141,9 +141,10 @@ max = 200
 figure = "cells_moved"
 max = 0
 
-# the new nets, one for each added cell, and the 1.0 nets that gained or lost a pin: those the cones read, the
-# leaf clocks, resets and scan enables of the new registers, the chain's end and the six port nets; more would
-# mean that routing reached beyond the patch
+# the new nets, one for each added cell, the 1.0 nets that gained or lost a pin (those the cones read, the leaf
+# clocks, resets and scan enables of the new registers, the chain's end and the six port nets), and the 1.0 nets
+# that the detailed router takes up and lays again beside them (about 100 in p7); more would mean that routing
+# reached well beyond the patch
 [[goal]]
 figure = "nets_rerouted"
 max = 300

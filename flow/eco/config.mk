@@ -10,6 +10,8 @@ export ECO_SCAN_ENABLE_PORT = scan_en
 export ECO_CHANGED_PORTS = status[8] status[9] status[10] status[11] status[12] status[13]
 # the top's own chains, one of which takes the new registers at its end
 export ECO_SCAN_OUTPUTS = scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+# a new gate this far (um) from the nearest pin of a 1.0 net that it reads gets a buffer beside that pin
 export ECO_TAP_DISTANCE = 50
-# a new register takes the least loaded leaf of the 1.0 tree that clocks a flop within this distance (um)
+# a new register takes the leaf of the 1.0 tree with the least slew among those that clock a flop within this
+# distance (um)
 export ECO_CLOCK_RADIUS = 100

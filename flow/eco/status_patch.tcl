@@ -265,7 +265,11 @@ proc patch_register_taps {net} {
         || [dict exists $::patch_new_names [$inst getName]]} {
       continue
     }
-    set register [$::block findInst [$inst getName]]
+    # the layout's register is the patched one's match, since numbered registers shift between syntheses
+    if {![dict exists $::patch_match [$inst getName]] || [dict get $::patch_match [$inst getName]] eq ""} {
+      continue
+    }
+    set register [$::block findInst [dict get $::patch_match [$inst getName]]]
     if {$register eq "NULL" || [set pin [$register findITerm [[$iterm getMTerm] getName]]] eq "NULL"
         || [$pin getNet] eq "NULL"} {
       continue
@@ -456,8 +460,8 @@ if {$::eco_round == 1} {
   set base [patch_read_block $::env(ECO_BASE_ODB)]
   set ::patch_base_outputs [patch_register_outputs $base]
 
-  # registers matched to 1.0 by a name that synthesis gave from the RTL, else by the name of their output net,
-  # since synthesis numbers unnamed registers afresh and names a register's output after a port it drives
+  # registers matched to 1.0 by a name that synthesis gave from the RTL, else by the RTL name of their output
+  # net, since synthesis numbers unnamed registers afresh and names a register's output after a port it drives
   set base_registers [dict create]
   foreach inst [$base getInsts] {
     if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
@@ -476,7 +480,7 @@ if {$::eco_round == 1} {
       set match $name
     } else {
       foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [patch_public [[$iterm getNet] getName]]
             && [dict exists $::patch_base_outputs [[$iterm getNet] getName]]} {
           set match [lindex [dict get $::patch_base_outputs [[$iterm getNet] getName]] 0]
         }
@@ -616,8 +620,8 @@ if {$::eco_round == 1} {
   }
   patch_places
 
-  # clock from the nearest leaf of the existing tree that clocks flops, reset from the nearest 1.0 register on
-  # the same reset, scan enable from the nearest point of its tree
+  # clock from a nearby leaf of the existing tree, reset from the nearest 1.0 register on the same reset, scan
+  # enable from the nearest point of its tree
   set clock [[$block findBTerm $::env(ECO_CLOCK_PORT)] getNet]
   set scan_enable [[$block findBTerm $::env(ECO_SCAN_ENABLE_PORT)] getNet]
   foreach register $::patch_registers {
