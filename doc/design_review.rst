@@ -172,3 +172,57 @@ Later changes to the architecture were reviewed the same way.
      - ``+test=reset`` (reset in mid-traffic, ``valid`` low from the third
        edge of the reset), recovery and removal, and the reset crossing at
        sign-off
+
+Findings on release 1.1
+=======================
+
+The status patch (interface document, Band count and underrun; specification,
+Release 1.1 patch) was reviewed after it was built, by working concrete cases
+through the documents, the RTL patch, the ECO script and its sign-off
+configuration, with the p7 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A 12-cycle stall of the PHY's ``ready`` inside a band leaves about 4
+       words in the PHY's buffer. A 4-cycle gap at the next band boundary
+       then sets ``underrun`` for 4 cycles while the lanes never idle, so
+       the documented meaning, that the PHY idles, is false.
+     - medium
+     - The documents say what the bit reports: cycles in which the PHY is
+       ready and the feeder has no word. The feeder cannot see the PHY's
+       buffer, so no logic changes.
+     - ``+test=underrun``, which checks the bit against that rule in every
+       cycle
+   * - E2
+     - Of the 252 nets routed again in p7, about 100 are 1.0 nets with
+       unchanged pins that the detailed router laid again beside the
+       patch, two clock leaves among them. ``[frozen]`` checks the clock
+       tree's cells and sinks, not its wires.
+     - low
+     - The specification and the goal's reason say so; the timing checks
+       guard those wires.
+     - sign-off clocks and slack, ``make eco-flat-clock``
+   * - E3
+     - A cone net that feeds a numbered 1.0 register (``u_stream_ingest``'s
+       ``_2412_`` in the patched netlist is ``_2420_`` in 1.0) would be
+       wired to the input of another bit, because the layout's register was
+       looked up by its patched name. p7 had no such net.
+     - low
+     - The lookup goes through the register match, and numbered output nets
+       no longer match registers.
+     - sign-off equiv and rtl; p7 again gave the same database
+   * - E4
+     - The specification named the nearest clock leaf, where the script
+       takes the least slew within 100 um, read once, so six registers
+       share one leaf.
+     - low
+     - The specification describes the script's rule.
+     - sign-off clocks (104.32 ps at tt)

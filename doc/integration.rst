@@ -16,9 +16,11 @@ The ports and their behaviour are specified in the interface document
 (Rasterizer interface), and the constraints and budgets in the constraints
 document (Rasterizer constraints). Figures that the layout sets are
 taken from the layouts named in each table cell. The current layouts are
-the partition's r4 and the top's r9c. r9c shares r8's placement and routing
-and differs from it only in the final stage's clock ECO and repair, so the
-outline, macro and pin tables that name r8 hold for r9c. A figure that names
+the partition's r4 and, for release 1.1, the top's p7: release 1.0's top r9c
+with the status patch, an ECO that adds 128 cells and moves none (run record
+*rasterizer p1 to p7*). r9c shares r8's placement and routing and differs
+from it only in the final stage's clock ECO and repair, so the outline, macro
+and pin tables that name r8 hold for r9c and p7. A figure that names
 r3 or r7 was measured on the earlier layouts and has not been measured
 again. Figures that rest on the SRAM's typical-only view
 or on the partition's abstract are marked as estimates.
@@ -125,7 +127,8 @@ and r4 layouts.
    * - ``status[13:8]``
      - met2
      - 151.11 to 155.71
-     - reserved, constant 0
+     - band count (12:8) and ``underrun`` (13), driven from release 1.1;
+       constant 0 in release 1.0
    * - ``status[7:0]``, ``status[15]``, ``irq``
      - met2
      - 1133.67 to 1224.75
@@ -305,7 +308,7 @@ Clock
 ``clk`` enters on the west edge at y = 38.42 um, at the southwest corner
 where the chip's clock buffer sits. The constraints assume a
 ``sky130_fd_sc_hd__buf_4`` driving every input, the clock included, and the
-top's clock pin is 28.6 fF in its slow view (r9c). One trunk of ``clkbuf_16``
+top's clock pin is 29.5 fF in its slow view (p7). One trunk of ``clkbuf_16``
 stages runs from the corner along the south channel to a hub west of the
 partition column, from where it branches to the four partition pins, the
 register ribs on each side of the column, the SRAMs and the PHY.
@@ -318,25 +321,40 @@ block's ports at the arrival at the ``clk`` pin plus that mean.
    :header-rows: 1
 
    * - Corner
-     - Mean arrival at the top's port registers (sign-off, r9c)
-     - Clock tree path in the top's view (min, max; r9c)
+     - Mean arrival at the top's port registers (sign-off, p7)
+     - Clock tree path in the top's view, min and max (p7)
+     - Top's sinks in flat timing, earliest and latest (p7)
    * - ss_100C_1v60
-     - 5.425 ns
-     - 4.994 ns, 2.247 ns
+     - 5.431 ns
+     - 5.160 ns, 5.433 ns
+     - 5.268 ns, 5.536 ns
    * - tt_025C_1v80
-     - 3.049 ns
-     - 2.899 ns, 2.502 ns
+     - see the view
+     - 2.868 ns, 3.408 ns
+     - 2.932 ns, 3.471 ns
    * - ff_n40C_1v95
-     - 2.005 ns
-     - 1.948 ns, 1.720 ns
+     - see the view
+     - 1.875 ns, 2.562 ns
+     - 1.921 ns, 2.607 ns
 
-The top's views (``make rasterizer-abstract``, one corner per session) give a
-minimum clock tree path above the maximum at every corner, so their figures
-do not describe the spread of the block's sinks. The chip should balance to
-the mean arrival in the second column, which is what the port budgets count
-from.
+The top's views (``make rasterizer-abstract``, one corner per session) are
+written from each corner's own extraction, without the constraints' port
+drivers, whose delay the chip counts itself, and with the slews that those
+drivers give (0.145 ns at ``clk`` at ss). Their clock tree paths are the
+whole latency of the earliest and latest sink, the partitions' flops and the
+PHY's registers counted with their internal insertion. The view session
+reads partition views written the same way, because the partition's views
+of the flow have no slew on their clock pin and would put its flops 0.024 ns
+early. Timed through the view with a ``buf_4`` driving ``clk`` (0.108 ns at
+ss, 0.064 ns at tt, 0.046 ns at ff), the paths match the flat sinks within
+0.005 ns at every corner (``make top-views``), and setup, hold and
+clock-to-output arcs of the stream and status ports within 0.010 ns. Release
+1.0's views gave a minimum above the maximum (4.994 ns and 2.247 ns at ss),
+because the writer took only the network latency to the latest sink's pin.
+The chip balances its registers that talk to the block's ports to the mean
+arrival, which is what the port budgets count from.
 
-.. list-table:: Clock tree across both levels (``make flat-clock``, ss with OCV)
+.. list-table:: Clock tree across both levels (``make eco-flat-clock``, ss with OCV)
    :header-rows: 1
 
    * - Figure
@@ -345,39 +363,43 @@ from.
      - Run
    * - largest insertion, port to any flop or the PHY's ``clk`` pin
      - 6.0 ns
-     - 5.813 ns (5.537 ns without derates)
-     - r9c, r4
+     - 5.813 ns (5.536 ns without derates)
+     - p7, r4
    * - skew over all sinks, the PHY at its pin plus 0.9 ns, common path
        removed
      - 0.7 ns
-     - 0.681 ns (0.297 ns without derates)
-     - r9c, r4
+     - 0.654 ns (0.268 ns without derates)
+     - p7, r4
    * - spread inside a partition, without derates
      - 0.2 ns share
      - 0.182 ns
-     - r9c, r4
+     - p7, r4
    * - spread of the top's flops, without derates
      - 0.25 ns share
-     - 0.252 ns
-     - r9c
+     - 0.236 ns (release 1.0, r9c: 0.252 ns)
+     - p7
    * - PHY's ``clk`` pin against the mean of the top's flops, without
        derates
      -
-     - 0.92 ns early
-     - r9c
+     - 0.91 ns early
+     - p7
    * - PHY's registers (pin plus 0.9 ns) against the same mean
      -
-     - 0.02 ns early
-     - r9c
+     - 0.01 ns early
+     - p7
    * - clock-pin slew at tt (sign-off)
      - 150 ps
      - 104.32 ps
-     - r9c
+     - p7
 
-The insertion and skew limits are met. The top's flops spread 2 ps more than
-their share of the skew budget; the skew that the share serves is within its
-limit. The chip's own insertion up to the ``clk`` pin comes on top of these
-figures.
+The insertion, skew and spread limits are met. The patch's seven registers
+are sinks of leaves that already clocked flops near them. Without derates
+the top's flops arrive from 5.268 ns to 5.504 ns, against 5.240 ns to
+5.492 ns in release 1.0's r9c, whose spread missed its share by 2 ps. The
+earliest came 0.028 ns later, which was not traced to a single net; the
+detailed router laid about 100 1.0 nets beside the patch again, two clock
+leaves among them. The chip's own insertion up to the ``clk`` pin comes on
+top of these figures.
 
 Reset
 =====
@@ -404,7 +426,8 @@ flop's reset directly, as an ordinary input with the scan budget.
 Scan
 ====
 
-Every flop is a scan flop, 26,016 in all, on twelve chains. ``scan_mode`` is
+Every flop is a scan flop, 26,021 in all (26,014 in release 1.0), on twelve
+chains. ``scan_mode`` is
 static: high for the whole test, low in operation. ``scan_en`` is high while
 shifting and is also the test enable of every clock gate. Both are held low
 by case analysis in ``func`` and high in ``shift``. No capture mode is
@@ -412,7 +435,7 @@ constrained. A tester that captures with ``scan_mode`` high and ``scan_en``
 low uses the paths that ``func`` times, except the reset, which then comes
 from ``rst_n`` directly as in ``shift``.
 
-.. list-table:: Chains (``make scan-shift``, r9c and r4)
+.. list-table:: Chains (``make eco-scan-shift``, p7 and r4)
    :header-rows: 1
 
    * - Chains
@@ -426,7 +449,8 @@ from ``rst_n`` directly as in ``shift``.
    * - 8 to 11
      - ``scan_in[11:8]``, ``scan_out[11:8]``
      - top
-     - 497 each
+     - 497, 497, 504 and 495; chain 10 ends on the seven registers that
+       release 1.1 adds (495 to 497 each in release 1.0)
 
 Shift runs at 20 MHz (50 ns). The longest chain takes 3,004 cycles, 150.2 us
 a load. In ``shift`` the top's scan ports, ``rst_n``, ``scan_en`` and
@@ -450,7 +474,7 @@ The flat timing links both levels as logic on parasitics extracted from both
 layouts, so its figures rest on no abstract. The last column names the make
 target that measures each figure.
 
-.. list-table:: PHY pin timing and IR drop (``make signoff`` in a clean clone, layouts r9c and r4)
+.. list-table:: PHY pin timing and IR drop (``make eco-checks`` in the working build, layouts p7 and r4)
    :header-rows: 1
    :widths: 30 8 8 10 22 10 12
 
@@ -465,120 +489,120 @@ target that measures each figure.
      - ``func``
      - ss
      - 0
-     - +6.390 ns
-     - r9c, r4
+     - +6.379 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``func``
      - ss
      - 0
-     - +2.860 ns
-     - r9c, r4
+     - +2.868 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``func``
      - ff
      - 0
-     - +10.613 ns
-     - r9c, r4
+     - +10.609 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``func``
      - ff
      - 0
-     - +0.183 ns
-     - r9c, r4
+     - +0.186 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``shift``
      - ss
      - 0
-     - +43.057 ns
-     - r9c, r4
+     - +43.046 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``shift``
      - ss
      - 0
-     - +2.860 ns
-     - r9c, r4
+     - +2.868 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``shift``
      - ff
      - 0
-     - +47.280 ns
-     - r9c, r4
+     - +47.276 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``shift``
      - ff
      - 0
-     - +0.183 ns
-     - r9c, r4
+     - +0.186 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` stable window after the clock edge at the PHY pin, earliest and latest change
      - both
      - ss
      - 1.25 ns to 12.833 ns (``func``), 49.5 ns (``shift``)
-     - 4.110 ns to 6.443 ns
-     - r9c, r4
+     - 4.118 ns to 6.454 ns
+     - p7, r4
      - ``phy-window``
    * - ``data``, ``valid`` stable window after the clock edge at the PHY pin, earliest and latest change
      - both
      - ff
      - as at ss
-     - 1.433 ns to 2.220 ns
-     - r9c, r4
+     - 1.436 ns to 2.224 ns
+     - p7, r4
      - ``phy-window``
    * - ``ready`` into the feeder's register, setup / hold slack
      - ``func``
      - ss, ff
      - 0
-     - +8.227 / +2.915 ns (ss), +8.800 / +3.038 ns (ff)
-     - r9c, r4
+     - +8.235 / +2.904 ns (ss), +8.803 / +3.033 ns (ff)
+     - p7, r4
      - ``phy-window``
    * - ``ready`` into the feeder's register, setup / hold slack
      - ``shift``
      - ss, ff
      - 0
-     - +44.894 / +2.915 ns (ss), +45.467 / +3.038 ns (ff)
-     - r9c, r4
+     - +44.902 / +2.904 ns (ss), +45.470 / +3.033 ns (ff)
+     - p7, r4
      - ``phy-window``
    * - IR drop at the PHY's supply pins, ``vccd1`` / ``vssd1``
      - ``func``
      - tt
      - 2%
      - 0.090% / 0.118%
-     - r9c
+     - p7
      - ``func-ir``
    * - IR drop at the PHY's supply pins, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 2%
      - 0.082% / 0.107%
-     - r9c
+     - p7
      - ``shift-ir``
    * - IR drop, top, ``vccd1`` / ``vssd1``
      - ``func``
      - tt
      - 2.0%
      - 0.606% (10.90 mV) / 0.594% (10.70 mV)
-     - r9c
+     - p7
      - ``func-ir``
    * - IR drop, top, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 2.0%
-     - 0.411% (7.40 mV) / 0.402%
-     - r9c, r4
+     - 0.412% / 0.403%
+     - p7, r4
      - ``shift-ir``
    * - IR drop, partition, ``vccd1`` / ``vssd1``, worst instance
      - ``func``
      - tt
      - 1.0%
      - 0.085% (1.53 mV) / 0.082% (1.47 mV)
-     - r4 in r9c
+     - r4 in p7
      - ``func-ir``
    * - IR drop, partition, ``vccd1`` / ``vssd1``
      - ``shift``
@@ -592,14 +616,14 @@ target that measures each figure.
      - tt
      - 3%
      - 0.692% / 0.674%
-     - r9c, r4
+     - p7, r4
      - ``func-ir``
    * - IR drop, both levels added, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 3%
-     - 0.453% / 0.441%
-     - r9c, r4
+     - 0.453% / 0.442%
+     - p7, r4
      - ``shift-ir``
 
 ``make ir`` runs both IR targets. The ``func`` runs take their activity from
@@ -710,12 +734,16 @@ block's area are left to the chip.
 Sign-off
 ========
 
-Both levels pass the sign-off command in both modes and at every corner, and
-every check of the project's own passes, in one ``make signoff`` run in a
-clean clone (r9c; the README gives how that run was made). The top's timing
-figures in sign-off are estimates, because the partitions are timed by their
-abstract and the SRAMs by a typical-only view; the flat runs time both
-levels from their layouts and pass as well.
+Release 1.0 (partition r4, top r9c) passed the sign-off command at both
+levels in both modes and at every corner, with the release bars, and every
+check of the project's own, in one ``make signoff`` run in a clean clone (the
+README gives how that run was made).
+
+Release 1.1 (partition r4, top p7) has been signed off in the working build,
+not yet in one clean ``make signoff`` run. The top's timing figures in
+sign-off are estimates, because the partitions are timed by their abstract
+and the SRAMs by a typical-only view; the flat runs time both levels from
+their layouts and pass as well.
 
 .. list-table::
    :header-rows: 1
@@ -723,39 +751,42 @@ levels from their layouts and pass as well.
    * - Level
      - Result
      - Layout
-     - Flow at commit
    * - ``edge_unit``
-     - SIGNOFF PASS, 27 checks (``--record``); ``--release``: SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
      - r4
-     - f09ab9a (final stage), rebuilt at 7409241
-   * - ``rasterizer``
-     - SIGNOFF PASS, 29 checks (``--record``); ``--release``: SIGNOFF PASS, 31 checks
-     - r9c
-     - 7409241
-   * - both levels flat, clock (``make flat-clock``)
-     - pass: insertion 5.813 ns, skew 0.681 ns; the top's flops spread
-       0.252 ns against their 0.25 ns share
-     - r9c, r4
-     - 7409241
-   * - both levels flat, timing (``make flat-timing``)
+   * - ``rasterizer_eco``
+     - every check passes with ``--record`` (28 checks in one run, and size,
+       equiv and gatesim in a second with the same layout, because the first
+       found the patched synthesis' netlist missing); ``--release`` not yet run
+     - p7
+   * - both levels flat, clock (``make eco-flat-clock``)
+     - pass: insertion 5.813 ns, skew 0.654 ns, the top's flops spread
+       0.236 ns
+     - p7, r4
+   * - both levels flat, timing (``make eco-flat-timing``)
      - pass in both modes at both corners, setup +0.415 ns (``func``, ss),
        hold +0.068 ns (ff), no unconstrained endpoint
-     - r9c, r4
-     - 7409241
+     - p7, r4
+   * - PHY window, IR, scan shift, four-state reset, workload, utilization,
+       views against flat timing (``make eco-checks``)
+     - pass
+     - p7, r4
 
-The RTL of both levels is frozen at commit 1c3f0c4. Not checked, or not
-checked inside: metal density at both levels, the PHY's layout (a black box
-with no transistors drawn in the GDS), and the SRAMs inside (the kit's own
-macros). The first line of the hand-off's ``MANIFEST`` gives the commit from
-which the hand-off was built, and whether the working tree differed from it.
+The RTL of both levels is frozen at commit 1c3f0c4, and release 1.1's change
+is ``eco/rtl.patch`` on it. Not checked, or not checked inside: metal
+density at both levels, the PHY's layout (a black box with no transistors
+drawn in the GDS), and the SRAMs inside (the kit's own macros). The first
+line of the hand-off's ``MANIFEST`` gives the commit from which the hand-off
+was built, and whether the working tree differed from it.
 
 Hand-off files
 ==============
 
-``make handoff`` builds both layouts if they are out of date, writes the
-views, extracts the parasitics, runs the flat timing and collects the files
-below under ``build/handoff`` with a ``MANIFEST`` of their sizes and sha256
-sums. Slow, typical and fast are ss_100C_1v60 with maximum RC, tt_025C_1v80
+``make handoff`` builds both layouts and release 1.1's patch if they are out
+of date, writes the top's views from the patched layout, extracts the
+parasitics, runs the flat timing and collects the files below under
+``build/handoff`` with a ``MANIFEST`` of their sizes and sha256 sums
+(``make handoff-1.0`` collects release 1.0's). Slow, typical and fast are ss_100C_1v60 with maximum RC, tt_025C_1v80
 with nominal RC and ff_n40C_1v95 with minimum RC.
 
 .. list-table::
@@ -766,10 +797,10 @@ with nominal RC and ff_n40C_1v95 with minimum RC.
      - Built by
    * - ``rasterizer/rasterizer.gds``
      - the top with the partitions and SRAMs merged, ``serdes_phy`` empty
-     - ``make rasterizer-final``
+     - ``make eco-layout``
    * - ``rasterizer/rasterizer.lef``, ``rasterizer_{slow,typical,fast}.lib``
      - the top's abstract and timing views
-     - ``make rasterizer-abstract``
+     - ``make eco-rasterizer-abstract``
    * - ``rasterizer/rasterizer.v``, ``rasterizer_{slow,fast}.spef``
      - netlist written from the final database with its physical cells (the
        antenna diodes that the SPEF's nets pass through, taps and fill), and

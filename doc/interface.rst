@@ -198,8 +198,8 @@ Status register and interrupt
    * - 13
      - ``underrun``
      - sticky
-     - the PHY is ready and idle in the middle of a stripe because no band
-       waits (see Band count and underrun)
+     - the PHY is ready in the middle of a stripe and no band waits, so the
+       feeder has no word to give it (see Band count and underrun)
    * - 14
      - ``lock``
      - live
@@ -257,7 +257,9 @@ word is. ``underrun`` is set at edge t + 1 when, in cycle t, all of these hold:
 * the synchronized ``lock`` (``status[14]``) is high.
 
 These are the cycles in which the PHY would take a word and the feeder has
-none, so the PHY idles in the middle of a stripe. While a band is being read
+none. The lanes idle only once the PHY's own buffer runs empty, which the
+feeder does not see, so after a stall of ``ready`` the bit can be set while the
+PHY still sends words that it took before. While a band is being read
 it is still in the count, so a stripe of one band never sets ``underrun``,
 and neither do the cycles between two stripes or a stall of ``ready`` or
 ``lock`` inside a band. A status clear packet with bit 13 set clears

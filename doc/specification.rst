@@ -642,7 +642,8 @@ interrupt). The outcomes are these.
      - reads stop until ``lock`` is high again, no word is lost
      - ``lock_lost``
    * - PHY ready and locked inside a stripe with no band in the row buffer
-     - the PHY idles until the next band is written, no word is lost
+     - the feeder has no word for the PHY until the next band is written, no
+       word is lost
      - ``underrun``
    * - record that breaks the clipping rule
      - its own rows are not specified
@@ -949,18 +950,23 @@ script.
    twice, stops the patch. The registers left over are the new ones.
 2. Cones. Each new register's inputs are traced back through the patched
    netlist to a 1.0 register, a port or a macro pin. A net that also feeds a
-   pin of a 1.0 register is that pin's net in the layout, which the flow has
-   only buffered, so the synchronized reset and the feeder's count are read
-   where they already run. Every gate on the way is copied.
+   pin of a 1.0 register (of the register that it matches) is that pin's net
+   in the layout, which the flow has only buffered, so the feeder's read
+   enable, which is also the input of one of its registers, is read where it
+   already runs. Every gate on the way is copied.
 3. Ports. Each output listed as changed (``status[13:8]``) gets a
    ``buf_4`` at its pin, as the flow gives every port, and the tie cell that
    held it low is removed with any gate left without a load.
 4. Places. A new register sits at the centroid of its module's 1.0
    registers, so that the leaf clocking them is close. A copied gate sits at
    the mean of the cells on its nets.
-5. Clock, reset and scan enable. A new register is clocked from the nearest
-   leaf of the existing tree that clocks a flop, and its reset comes from the
-   nearest 1.0 register on the same reset net. Its scan enable is the
+5. Clock, reset and scan enable. A new register is clocked from the leaf of
+   the existing tree with the least slew at ss among those that clock a flop
+   within 100 um of it, because the nearest leaf of p4 and p5 went over the
+   clock-pin slew limit at tt. The slews are read once from the 1.0
+   extraction, so registers placed together share a leaf (the six of the
+   status block took one from 6 to 12 sinks). Its reset comes from the
+   nearest 1.0 register on the same reset net, and its scan enable is the
    nearest net of the scan enable's buffer tree.
 6. Scan. The new registers join the end of the top chain whose end lies
    nearest to them, nearest first, and a buffer of their own drives the
@@ -972,9 +978,12 @@ script.
    repairs slew, capacitance, setup and hold on the new nets at the flow's
    margins (50% on slew, 30% on capacitance).
 
-The common ECO round then routes again every net whose pins changed, repairs
-antennas and fills, and extracts both corners. A second round runs only
-when that extraction shows a violation.
+The common ECO round then takes the wires off every net whose pins changed
+and routes them again, repairs antennas and fills, and extracts both corners.
+The detailed router also takes up and lays again 1.0 nets beside the patch
+where it needs their tracks (about 100 in p7, two clock leaves among them), so
+the timing checks, not ``[frozen]``, guard those wires. A second round runs
+only when the extraction shows a violation.
 
 Reference model
 ===============

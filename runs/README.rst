@@ -278,6 +278,27 @@ abstract are estimates.
      - 0
      - 178,542
      - *rasterizer r9, leaf clusters, a routed trim and PHY hold cells*
+   * - ``rasterizer``
+     - p4, status patch on r9c, repair at the flow's margins
+     - GDS
+     - +1.016
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 180,680
+     - *rasterizer p1 to p7, the status patch on the routed 1.0 top*
+   * - ``rasterizer``
+     - p7, status patch, registers by their module on the least-slew leaf,
+       sign-off
+     - GDS
+     - +1.009
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 180,603
+     - *rasterizer p1 to p7, the status patch on the routed 1.0 top*
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -8,11 +8,13 @@ to a serializer PHY at 32 bits a cycle. The block is built for sky130
 (`rasterizer`) with eight SRAMs and the PHY black box, and one hardened
 partition (`edge_unit`) placed four times, one for each row of a four-row band.
 
-![Routed top level](runs/rasterizer/final.png)
+![Routed top level](runs/rasterizer/eco.png)
 
-The picture shows the routed top (layout r9c): the bucket and table SRAMs on the west, the
-four partitions stacked in the middle, their row buffer SRAMs east of them,
-and the PHY on the east edge. Blue marks the top's own cells.
+The picture shows the routed top of release 1.1 (layout p7, release 1.0's
+r9c with the status patch): the bucket and table SRAMs on the west, the four
+partitions stacked in the middle, their row buffer SRAMs east of them, and
+the PHY on the east edge. Blue marks the top's own cells and red the 128
+cells that the patch added.
 
 The design is described in `doc/`: the specification (formats, arithmetic,
 sequencing, floorplan and clocking), the interface (ports, registers and the
@@ -24,20 +26,30 @@ outcome of every collision), the constraints, and the design review table.
 
 It runs the reference model's self-checks, checks that the committed test
 cases are what the generator writes, and runs `signoff run
-signoff/rasterizer.toml --only lock,design,bench,mutants,coverage`. Continuous
-integration (`.ci/run`) adds `make ci-flow`: the partition's flow through
-global placement with its constraint and supply checks, early sign-off of both
-levels, and the floorplan and scan target check.
+signoff/rasterizer.toml --only lock,design,bench,mutants,coverage`. It does
+the same for release 1.1 on the patched copy of the sources (`make eco-src`
+lays `eco/*.patch` onto a copy in `build/eco/src`): the copy's model test,
+`signoff run signoff/rasterizer_eco.toml --only
+design,bench,mutants,coverage` and the bench with its assertions.
+Continuous integration (`.ci/run`) adds `make ci-flow`: the partition's flow
+through global placement with its constraint and supply checks, early
+sign-off of both levels, and the floorplan and scan target check.
 
-`make signoff` rebuilds both levels to GDS and runs sign-off on each and the
-project's own checks: `scan-shift` and `reset-xcheck` (gate-level scan shift
-through every chain and the four-state reset run in Icarus), `flat-timing` and
-`flat-clock` (both levels flat with extracted parasitics), `phy-window`,
-`workload-sim`, `utilization` and `ir`. It takes about three hours on 8 threads. `make handoff` collects
-GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`.
-Each stage of a level's flow reruns only when the content of its inputs
-changes (`make edge_unit-final`, `make rasterizer-final` and the stages before
-them).
+`make signoff` builds release 1.1 from a clean checkout: the partition, the
+1.0 top, and the status patch on the routed 1.0 top (`make eco-layout`), then
+signs off the partition (`signoff/edge_unit.toml`) and the patched top
+(`signoff/rasterizer_eco.toml`), and runs every own check on the patched
+top's layout (`make eco-checks`): `scan-shift` and `reset-xcheck` (gate-level
+scan shift through every chain and the four-state reset run in Icarus),
+`workload-sim`, `flat-timing` and `flat-clock` (both levels flat with
+extracted parasitics), `phy-window`, `utilization`, `ir`, and the top's
+timing views with their check against flat timing (`top-views`), then the
+design review runs. The partition's sign-off runs beside the top's flow and
+the patched top's sign-off beside the own checks. `make signoff-1.0` runs
+release 1.0's sign-off and checks instead. `make handoff` collects GDS, LEF,
+Liberty, netlist, SPEF and SDC of both levels of release 1.1 under
+`build/handoff` (`make handoff-1.0` those of release 1.0). Each stage of a
+level's flow reruns only when the content of its inputs changes.
 
 Other targets: `make bench` (the twelve testbench runs with Verilator),
 `make lanes-sim` (the full-width edge at 6 and 10 lanes), `make cases`,
@@ -54,51 +66,64 @@ Other targets: `make bench` (the twelve testbench runs with Verilator),
 
 ## Status
 
-Release 1.0 is declared at the commit that carries this statement, whose
-flow, constraints and RTL are those of commit 7409241, at which the release
-run was made. Its layouts are the partition's r4 and the top's r9c, and every figure below comes from one `make signoff` run in a
-clean clone (run r9c, `runs/rasterizer/route_r9.rst`), unless the Run column
-names another run. The RTL of both levels is frozen at commit 1c3f0c4 (the
-specification, RTL freeze).
+Release 1.0 is signed off and declared at commit 1b498ec (flow, constraints
+and RTL of commit 7409241, partition r4, top r9c): SIGNOFF PASS at both
+levels with `--record` and `--release`, and every own check passed, in one
+`make signoff` in a clean clone, made as `runs/rasterizer/route_r9.rst` and
+this file's history at 5131455 describe (the clone was fast-forwarded before
+the top's final stage, and the two sign-off runs were repeated by hand after
+a flag error). A clean checkout of 5131455 was reported to run `make signoff` end
+to end with the same verdict in 4 h 42 min on 8 threads (not recorded in
+`runs/`). `make signoff-1.0`
+still builds and signs off that release: its RTL, constraints and flow are
+unchanged.
 
-Both levels are signed off, and every own check passes:
+Release 1.1 is not declared yet. It adds status bits 13:8 (the feeder's band
+count and a sticky `underrun`, interface document, Band count and underrun)
+as an ECO on the routed 1.0 top. Done and measured in the working build at
+the commit that carries this statement, on the 1.0 layouts rebuilt from the
+committed flow (top r9c byte for byte as released, partition r4), as run p7
+(`runs/rasterizer/eco_p1.rst`):
 
-- `signoff run signoff/edge_unit.toml --record`: SIGNOFF PASS edge_unit, 27
-  checks; `--release`: SIGNOFF PASS edge_unit, 29 checks (the
-  faults and the comparison with the record among them).
-- `signoff run signoff/rasterizer.toml --record`: SIGNOFF PASS rasterizer,
-  29 checks; `--release`: SIGNOFF PASS rasterizer, 31 checks.
-- `make signoff`'s own checks: scan shift, four-state reset, workload
-  simulation, flat timing, flat clock, PHY window, starting utilization, IR
-  and the design review runs, all pass.
+- the patch: 128 cells added (7 registers, 23 copied gates, 6 port buffers,
+  1 chain buffer, 13 buffers beside far 1.0 nets, 78 repair buffers), 6 tie
+  cells removed, 0 cells moved or resized, 252 nets routed again; 8.5
+  minutes on 8 threads (synthesis 10 s, the patch and its routing 6 min,
+  report 2 min, GDS 13 s);
+- `signoff run signoff/rasterizer_eco.toml --record`: every check passes
+  (28 in one run and size, equiv and gatesim in a second on the same
+  layout, because the first found the patched synthesis' netlist missing),
+  the faults and `--release` not yet run; partition `signoff run
+  signoff/edge_unit.toml`: SIGNOFF PASS, 29 checks;
+- `make eco-checks`: every own check passes on p7 (scan shift, four-state
+  reset, workload simulation, flat timing, flat clock, PHY window,
+  utilization, IR in both modes, the top's views against flat timing);
+- `make test` with the patched copy's model test, function checks (bench 12
+  of 12 runs, coverage 100%, mutants 29 of 30 and 18 of 20 in the changed
+  modules) and assertion bench, and `.ci/run` in a clean clone, pass.
 
-How the run was made, plainly: a clean clone of commit eead49a built the
-partition (final stage and views) and the top through detailed routing; the
-top's routed database was identical byte for byte to the one in the working
-build. The clone was then fast-forwarded to commit 7409241, which changed
-only the top's final-stage clock ECO, the sign-off make file and a run
-record, and `make signoff SIGNOFF_FLAGS="--release --record"` ran there: the
-top's final stage, both sign-off runs and every own check. The two sign-off
-runs stopped at once with SIGNOFF ERROR, because the command refuses
-`--release` and `--record` together, so both were run again by hand on the
-same build, first with `--record`, then with `--release`. Commits after
-7409241 change only documents, run records, `runs/signoff.csv` (written by
-that `--record` run), the picture, `signoff/pending` and the comment on
-`SIGNOFF_FLAGS`; no flow, constraint or RTL file. The lock check is not
-applicable in the clone, which has no copy of the specification's locked
-limits beside it; in the working checkout `signoff lock` compares them.
-After the release commit (1b498ec) was pulled into the same clone, with the
-layouts up to date, a plain `make signoff` ran once more and ended with
-`signoff: every level and every own check passed` (SIGNOFF PASS edge_unit,
-28 checks, and rasterizer, 30 checks, each compared with the record).
-`make handoff` had run in the same clone before and collected 46 files under
-`build/handoff`; its `MANIFEST` names commit 7409241 with the working tree
-modified by the record run's `runs/signoff.csv` and the picture.
+Open for release 1.1: the release run itself, one `make signoff` from a
+clean checkout at one commit (with `--record`, then `--release` for the
+faults), and `make handoff` from it. Three of the patched bench's mutants
+survive in 1.0 ingest logic that looks unreachable (not proved). Metal
+density fill is left to the chip at both releases.
 
-One item of the plan is missed by a hair and stays in `signoff/pending`:
-the top's flops spread 0.252 ns without derates against their 0.25 ns share
-of the skew budget, while the skew that the share serves passes (0.681 ns
-against 0.7 ns).
+Release 1.1 (p7) beside release 1.0 (r9c), same partition r4:
+
+| Figure | Release 1.0 (r9c) | Release 1.1 (p7) |
+|---|---|---|
+| Cells added, removed, moved by the patch | | 128, 6, 0 (252 nets routed again) |
+| Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | +1.041 ns, +0.068 ns | +1.009 ns, +0.068 ns |
+| Flat timing setup, hold | +0.415 ns, +0.068 ns | +0.415 ns, +0.068 ns |
+| Clock insertion, skew (flat, ss with OCV) | 5.813 ns, 0.681 ns | 5.813 ns, 0.654 ns |
+| Top's flops spread without derates (0.25 ns share) | 0.252 ns | 0.236 ns |
+| Clock-pin slew at tt, port-register skew in `func` at ss, tt, ff | 104.32 ps; 0.066, 0.114, 0.081 ns | 104.32 ps; 0.072, 0.079, 0.061 ns |
+| PHY hold at ff | +0.183 ns | +0.186 ns |
+| IR func: top, PHY pins, summed | 0.606%, 0.118%, 0.692% | 0.606%, 0.118%, 0.692% |
+| Top view's clock tree path at ss against flat sinks | 4.994 ns and 2.247 ns (unusable) | 5.160 + 0.108 and 5.433 + 0.108 ns against 5.268 to 5.536 ns |
+| Scan flops, top chains | 26,014; 497, 497, 497, 495 | 26,021; 497, 497, 504, 495 |
+
+Release 1.0's figures, from its release run:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -116,7 +141,7 @@ against 0.7 ns).
 | Table write path, placed (R11) | about 5 ns of slack | +10.305 ns at ss over 84 pins | `make review-runs`, r9c |
 | Clock insertion, flat, ss with OCV | 6.0 ns | 5.813 ns | `make flat-clock`, r9c on r4 |
 | Clock skew, flat, PHY at pin + 0.9 ns, common path removed | 0.7 ns | 0.681 ns (0.297 ns without derates) | `make flat-clock`, r9c on r4 |
-| Clock spread without derates: partition, top | 0.2 ns, 0.25 ns shares | 0.182 ns; **0.252 ns** (listed in `signoff/pending`) | `make flat-clock`, r9c on r4 |
+| Clock spread without derates: partition, top | 0.2 ns, 0.25 ns shares | 0.182 ns; **0.252 ns**, 2 ps over the share (release 1.1's p7: 0.236 ns) | `make flat-clock`, r9c on r4 |
 | Partition view against the flat run | 0.1 ns | 0.024 ns | `make flat-clock`, r9c on r4 |
 | Scan shift, every chain | every chain shifts its traced length | 2 partition chains (3,004 and 3,003 flops) and 12 top chains, pass | `make scan-shift`, r9c and r4 |
 | Four-state reset | no control output unknown | pass | `make reset-xcheck`, r9c |
@@ -133,11 +158,12 @@ Closed: the specification and reference model, the full RTL of both levels
 constraints (with the lock synchronizer's bound applied through the
 `phy_lock` clock), both floorplans, scan at both levels, both clock trees
 (the partition's flow-built tree, the top's trunk with the routed clock ECO),
-sign-off of both levels with the release bars, flat timing and the flat
-clock limits, the PHY's pin timing and IR in both modes, the integration
-notes and `make handoff`.
+sign-off of release 1.0 at both levels with the release bars, flat timing and
+the flat clock limits, the PHY's pin timing and IR in both modes, the
+integration notes and `make handoff`; for release 1.1, the RTL and test
+patches, the routed-database patch, its sign-off configuration and the top's
+timing views.
 
-Open: the top's flops spread 0.252 ns against their 0.25 ns share (the skew
-limit passes). Metal density fill is not done, and density was not checked,
-because the flow's fill shapes are not streamed into the GDS; fill is left
-to the chip.
+Open: release 1.1's clean release run and hand-off (above). Metal density
+fill is not done, and density was not checked, because the flow's fill
+shapes are not streamed into the GDS; fill is left to the chip.
