@@ -740,7 +740,9 @@ check of the project's own, in one ``make signoff`` run in a clean clone (the
 README gives how that run was made).
 
 Release 1.1 (partition r4, top p7) has been signed off in the working build,
-not yet in one clean ``make signoff`` run. The top's timing figures in
+not yet in one clean ``make signoff`` run; the working build's partition
+database is an r4 whose final stage ran before the last change to the common
+ECO script. The top's timing figures in
 sign-off are estimates, because the partitions are timed by their abstract
 and the SRAMs by a typical-only view; the flat runs time both levels from
 their layouts and pass as well.
@@ -755,9 +757,8 @@ their layouts and pass as well.
      - SIGNOFF PASS, 29 checks
      - r4
    * - ``rasterizer_eco``
-     - every check passes with ``--record`` (28 checks in one run, and size,
-       equiv and gatesim in a second with the same layout, because the first
-       found the patched synthesis' netlist missing); ``--release`` not yet run
+     - SIGNOFF PASS, 33 checks (``--release``, the faults and the record
+       among them)
      - p7
    * - both levels flat, clock (``make eco-flat-clock``)
      - pass: insertion 5.813 ns, skew 0.654 ns, the top's flops spread

@@ -115,7 +115,25 @@ The three failures were errors: ``files.synth: there is no file
 build/eco/synth/results/sky130hd/rasterizer/base/1_synth.v``, which the
 stray make had copied to another folder. With the file in place, ``--record
 --only size,equiv,gatesim`` passed all three. The faults run only with
-``--release``, which has not run.
+``--release``: afterwards ``signoff run signoff/rasterizer_eco.toml
+--release -j 8`` on p7 gave::
+
+    PASS  faults       3 of 3 items passed, 1510 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rasterizer_eco: 33 passed; not applicable: rebuilt
+
+The partition in the working build is an r4 database whose final stage ran
+before the last change to the common ECO script (commit 45cc555, antenna
+buffers and clock nets in the long-wire repair); ``signoff run
+signoff/edge_unit.toml`` passed on it (29 checks). The release run's
+partition is the one that a clean checkout builds. A ``make handoff`` started
+afterwards found that partition final stage out of date against the
+committed script and was stopped at its start, so the working build needs it
+again; no hand-off of release 1.1 has been made.
+
+``make eco-checks`` ran once more in its final form, the simulations and the
+timing checks as two streams side by side, in 36 minutes on p7: every
+own check passed again, with the same figures.
 
 Figures (sign-off): cells added 128, removed 6, resized 0, moved 0, nets
 rerouted 252; setup +1.009 ns (ss), hold +0.068 ns (ff); clock-pin slew at tt

@@ -81,20 +81,23 @@ unchanged.
 Release 1.1 is not declared yet. It adds status bits 13:8 (the feeder's band
 count and a sticky `underrun`, interface document, Band count and underrun)
 as an ECO on the routed 1.0 top. Done and measured in the working build at
-the commit that carries this statement, on the 1.0 layouts rebuilt from the
-committed flow (top r9c byte for byte as released, partition r4), as run p7
-(`runs/rasterizer/eco_p1.rst`):
+the commit that carries this statement, as run p7
+(`runs/rasterizer/eco_p1.rst`), on the top r9c rebuilt from the committed
+flow byte for byte as released, and on the working build's partition r4,
+whose final stage ran before the last change to the common ECO script
+(45cc555) and is not the release run's partition database:
 
 - the patch: 128 cells added (7 registers, 23 copied gates, 6 port buffers,
   1 chain buffer, 13 buffers beside far 1.0 nets, 78 repair buffers), 6 tie
   cells removed, 0 cells moved or resized, 252 nets routed again; 8.5
   minutes on 8 threads (synthesis 10 s, the patch and its routing 6 min,
   report 2 min, GDS 13 s);
-- `signoff run signoff/rasterizer_eco.toml --record`: every check passes
-  (28 in one run and size, equiv and gatesim in a second on the same
-  layout, because the first found the patched synthesis' netlist missing),
-  the faults and `--release` not yet run; partition `signoff run
-  signoff/edge_unit.toml`: SIGNOFF PASS, 29 checks;
+- `signoff run signoff/rasterizer_eco.toml --release`: SIGNOFF PASS
+  rasterizer_eco, 33 checks, the three faults and the comparison with the
+  record among them (the record from a `--record` run in which every check
+  passed: 28 in one run and size, equiv and gatesim in a second on the same
+  layout, because the first found the patched synthesis' netlist missing);
+  partition `signoff run signoff/edge_unit.toml`: SIGNOFF PASS, 29 checks;
 - `make eco-checks`: every own check passes on p7 (scan shift, four-state
   reset, workload simulation, flat timing, flat clock, PHY window,
   utilization, IR in both modes, the top's views against flat timing);
@@ -103,8 +106,9 @@ committed flow (top r9c byte for byte as released, partition r4), as run p7
   modules) and assertion bench, and `.ci/run` in a clean clone, pass.
 
 Open for release 1.1: the release run itself, one `make signoff` from a
-clean checkout at one commit (with `--record`, then `--release` for the
-faults), and `make handoff` from it. Three of the patched bench's mutants
+clean checkout at one commit (with `--record`, then `--release` on both
+levels), and `make handoff` from it; then the README declares 1.1 with that
+run's figures. Three of the patched bench's mutants
 survive in 1.0 ingest logic that looks unreachable (not proved). Metal
 density fill is left to the chip at both releases.
 
