@@ -5,7 +5,7 @@ EDGE_UNIT_CONFIG := $(CURDIR)/flow/edge_unit/config.mk
 EDGE_UNIT_CORES ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 
-EDGE_UNIT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+EDGE_UNIT_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(EDGE_UNIT_CONFIG) WORK_HOME=$(EDGE_UNIT_BUILD) \
 	NUM_CORES=$(EDGE_UNIT_CORES) TMPDIR=/tmp $(EDGE_UNIT_ORFS_ARGS)
 

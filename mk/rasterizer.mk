@@ -5,7 +5,7 @@ RASTERIZER_CONFIG := $(CURDIR)/flow/rasterizer/config.mk
 RASTERIZER_CORES ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 
-RASTERIZER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+RASTERIZER_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(RASTERIZER_CONFIG) WORK_HOME=$(RASTERIZER_BUILD) \
 	NUM_CORES=$(RASTERIZER_CORES) TMPDIR=/tmp $(RASTERIZER_ORFS_ARGS)
 

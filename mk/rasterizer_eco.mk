@@ -20,7 +20,7 @@ ECO_SYNTH_RESULTS := $(ECO_SYNTH)/results/sky130hd/rasterizer/base
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_CORES ?= 8
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RASTERIZER_RTL))
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_CORES) TMPDIR=/tmp
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_CORES) TMPDIR=/tmp
 
 .PHONY: eco-synth eco-layout eco-FORCE
 

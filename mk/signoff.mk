@@ -34,7 +34,8 @@ signoff-rasterizer_eco:
 # release 1.1: the partition, the 1.0 top and the ECO on it, signed off at the partition and at the ECO's top, with
 # every own check on the ECO's layout
 # The partition's sign-off runs beside the top's flow, and the ECO's sign-off beside the own checks. The
-# partition's comes before the top's, which reads its report.
+# partition's comes before the top's, which reads its report. Each branch runs its own steps one at a time (-j1),
+# because a flow call that names several stages would otherwise run them at once on a free job slot.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
@@ -45,19 +46,19 @@ signoff:
 	echo "signoff: every level and every own check passed"
 
 signoff-top-layouts:
-	$(MAKE) --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS) || echo rasterizer-final >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-layout ECO_CORES=$(THREADS) || echo eco-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS) || echo rasterizer-final >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 --no-print-directory eco-layout ECO_CORES=$(THREADS) || echo eco-layout >> $(SIGNOFF_FAILED)
 
 signoff-partition:
-	$(MAKE) --no-print-directory signoff-edge_unit SIGNOFF_FULL_J=$(SIGNOFF_SIDE_J) || echo signoff-edge_unit >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 --no-print-directory signoff-edge_unit SIGNOFF_FULL_J=$(SIGNOFF_SIDE_J) || echo signoff-edge_unit >> $(SIGNOFF_FAILED)
 
 signoff-eco:
-	$(MAKE) --no-print-directory signoff-rasterizer_eco SIGNOFF_FULL_J=$(SIGNOFF_ECO_J) \
+	$(MAKE) -j1 --no-print-directory signoff-rasterizer_eco SIGNOFF_FULL_J=$(SIGNOFF_ECO_J) \
 		|| echo signoff-rasterizer_eco >> $(SIGNOFF_FAILED)
 
 signoff-eco-checks:
 	@for target in eco-checks review-runs; do \
-		$(MAKE) --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
+		$(MAKE) -j1 --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done
 
 # release 1.0 as signed off: the partition's full run comes first, since the top reads its views
