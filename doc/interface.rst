@@ -207,8 +207,9 @@ Status register and interrupt
    * - 15
      - ``busy``
      - live
-     - a stripe is open, or a band of an earlier stripe has not yet been sent
-       to the PHY
+     - a stripe is open, a band of an earlier stripe has not yet been sent
+       to the PHY, or a forwarded dose table entry or gray threshold is in
+       the table pipeline (see below)
 
 A status clear packet clears every sticky bit whose position holds a one in
 its bits 7:0 and 13. The interrupt mask packet writes the mask, whose reset
@@ -220,6 +221,13 @@ the edge after the one at which it is transferred.
 change of the status or the mask one cycle later. ``irq`` stays high until
 the bits that cause it are cleared or masked. ``underrun`` has no mask bit and
 never raises ``irq``.
+
+A dose table entry or gray threshold taken outside a stripe passes through
+the active-edge table's pipeline when it is forwarded, and ``busy`` is high
+for exactly five cycles while it does. When the previous stripe has drained,
+a packet transferred at edge t is forwarded at edge t + 1 and ``busy`` reads
+high after edges t + 2 to t + 6. Interrupt mask, status clear and discarded
+packets leave ``busy`` low.
 
 Release 1.0 reads ``status[13:8]`` as 0. Bits 13:8 were added in release 1.1
 as an ECO on the routed layout.

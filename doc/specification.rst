@@ -501,7 +501,9 @@ The bands of an open stripe up to the band of its last record are therefore
 finished and sent, and the rest wait for more records or the stripe end.
 ``stripe_done`` is set when the last word of a stripe has been sent to the
 PHY, and ``busy`` is high while a stripe is open or a band of an earlier
-stripe has not yet been sent.
+stripe has not yet been sent, and for five cycles while a forwarded
+configuration packet passes through the table's pipeline (interface
+document, Status register and interrupt).
 
 Capacities
 ----------
@@ -1153,3 +1155,21 @@ with it, and each assertion fails when its condition is forced.
 A fifth mutant of the draw, bit 14 of the band of the last marker that the
 ingest wrote into the bucket stuck at 0, stops the stream at the first record
 from band 16,384 on, and the ``far`` case of the ``marker`` run catches it.
+
+Release 1.1 changes the runs as follows. The ``survivors`` case runs inside
+``vertical`` and ``reset``, and the ``underrun`` run takes its place. Every
+run compares ``status[13:8]`` with the interface document's rules in every
+cycle. The ``packets`` run starts with the ``idle`` case, which sends each
+packet kind alone outside a stripe and checks ``busy`` in every cycle, and
+the ``overflow`` run ends with the ``bucket`` case, which fills the edge
+bucket so that a stripe end must wait for a free entry.
+
+In release 1.1 a mutant that lets the ingest take a held dose or threshold
+packet once the stripe has drained, without ``config_ready``, survives every
+run. A k-induction proof on the patched ingest, table, band sequencer and
+feeder (``make eco-formal``) shows that such a packet never finds the stripe
+drained while the table is not ready, and the same property fails on a copy
+of the band sequencer whose ``drained`` ignores the unwritten bands. The proof
+assumes that ``band_written`` comes only after the table has sent that band's
+end, which is not proved and is checked in simulation instead by the
+assertion ``written_after_end`` in every run of ``make eco-bench-assert``.

@@ -5,7 +5,7 @@ ECO_BENCH_CASES := $(ECO_BENCH_SRC)/tests/cases/
 ECO_BENCH_TESTS ?= random packets bands wide marker ready vertical overflow lock reset workload underrun
 ECO_SIGNOFF_J ?= 4
 
-.PHONY: eco-test eco-model-test eco-bench eco-bench-assert eco-test-function
+.PHONY: eco-test eco-model-test eco-bench eco-bench-assert eco-test-function eco-formal
 
 # the copy's RTL is listed when the recipe runs, because eco-src lays it out anew
 eco_bench_rtl = $(ECO_BENCH_SRC)/rtl/common/raster_pkg.sv \
@@ -30,7 +30,10 @@ define eco_bench_run
 	exit $$failed
 endef
 
-eco-test: eco-model-test eco-bench eco-bench-assert
+eco-test: eco-model-test eco-bench eco-bench-assert eco-formal
+
+# make test also runs the proof
+test: eco-formal
 
 # model self-checks, and the copy's cases must match its generator
 eco-model-test: eco-src
@@ -52,3 +55,24 @@ eco-bench-assert: eco-src $(BENCH_MODELS)
 eco-test-function: eco-src
 	signoff run signoff/rasterizer_eco.toml -j $(ECO_SIGNOFF_J) --only design,bench,mutants,coverage \
 		--out build/signoff/eco-function
+
+# config_ready proof on the patched copy: the proof and every cover must pass, and the bad copy must fail on
+# the property itself
+ECO_FORMAL := build/eco/formal
+ECO_FORMAL_TASKS := prove cover bad
+
+eco-formal: eco-src
+	rm -rf $(ECO_FORMAL)
+	mkdir -p $(ECO_FORMAL)
+	@for task in $(ECO_FORMAL_TASKS); do \
+		(cd formal/config_ready && sby -f -d $(CURDIR)/$(ECO_FORMAL)/$$task config_ready.sby $$task) \
+			> $(ECO_FORMAL)/$$task.log 2>&1; \
+		printf '%-6s %s\n' $$task "$$(cat $(ECO_FORMAL)/$$task/status 2>/dev/null || echo 'no status')"; \
+	done
+	grep -q '^PASS ' $(ECO_FORMAL)/prove/status
+	grep -q 'successful proof by k-induction' $(ECO_FORMAL)/prove.log
+	grep -q '^PASS ' $(ECO_FORMAL)/cover/status
+	test "$$(grep -c 'summary: *reached cover statement' $(ECO_FORMAL)/cover.log)" \
+		-eq "$$(grep -c ': cover (' formal/config_ready/config_ready_proof.sv)"
+	grep -q '^FAIL ' $(ECO_FORMAL)/bad/status
+	grep -q 'failed assertion config_ready_proof.config_ready_when_drained' $(ECO_FORMAL)/bad.log
