@@ -179,7 +179,8 @@ Findings on release 1.1
 The status patch (interface document, Band count and underrun; specification,
 Release 1.1 patch) was reviewed after it was built, by working concrete cases
 through the documents, the RTL patch, the ECO script and its sign-off
-configuration, with the p7 layout.
+configuration, with the p7 layout. Finding E5 comes from the analysis of the
+patched bench's surviving mutants.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +227,15 @@ configuration, with the p7 layout.
      - low
      - The specification describes the script's rule.
      - sign-off clocks (104.32 ps at tt)
+   * - E5
+     - Two mutants of the patched bench survived because no case filled the
+       edge bucket ahead of a stripe end and no run checked that ``busy``
+       is low. The frozen design holds ``busy`` high for five cycles after
+       a forwarded dose or threshold packet, which the interface document
+       did not say.
+     - medium
+     - The interface document gives the five cycles. The ``idle`` case
+       checks ``busy`` in every cycle and the ``bucket`` case makes a stripe
+       end wait for the full bucket. A third survivor is covered by a
+       k-induction proof under an assumption checked in simulation.
+     - bench ``packets`` and ``overflow``, ``make eco-formal``

@@ -298,7 +298,8 @@ abstract are estimates.
      - 0
      - 0
      - 180,603
-     - *rasterizer p1 to p7, the status patch on the routed 1.0 top*
+     - *rasterizer p1 to p7, the status patch on the routed 1.0 top*;
+       release run in *Release 1.1 run*
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -30,7 +30,9 @@ signoff/rasterizer.toml --only lock,design,bench,mutants,coverage`. It does
 the same for release 1.1 on the patched copy of the sources (`make eco-src`
 lays `eco/*.patch` onto a copy in `build/eco/src`): the copy's model test,
 `signoff run signoff/rasterizer_eco.toml --only
-design,bench,mutants,coverage` and the bench with its assertions.
+design,bench,mutants,coverage`, the bench with its assertions and the
+`config_ready` proof (`make eco-formal`, which also runs its cover task and
+must see the property fail on a broken copy of the band sequencer).
 Continuous integration (`.ci/run`) adds `make ci-flow`: the partition's flow
 through global placement with its constraint and supply checks, early
 sign-off of both levels, and the floorplan and scan target check.
@@ -78,45 +80,46 @@ to end with the same verdict in 4 h 42 min on 8 threads (not recorded in
 still builds and signs off that release: its RTL, constraints and flow are
 unchanged.
 
-Release 1.1 is not declared yet. It adds status bits 13:8 (the feeder's band
-count and a sticky `underrun`, interface document, Band count and underrun)
-as an ECO on the routed 1.0 top. Done and measured in the working build at
-the commit that carries this statement, as run p7
-(`runs/rasterizer/eco_p1.rst`), on the top r9c rebuilt from the committed
-flow byte for byte as released, and on the working build's partition r4,
-whose final stage ran before the last change to the common ECO script
-(45cc555) and is not the release run's partition database:
+Release 1.1 is signed off and declared at commit 1e2c29b. It adds status
+bits 13:8 (the feeder's band count and a sticky `underrun`, interface
+document, Band count and underrun) as an ECO on the routed 1.0 top, layout
+p7 on r9c and r4. One `make signoff SIGNOFF_FLAGS=--record` in a clean clone
+of 1e2c29b built every layout and passed every check in 2 h 26 min
+(`runs/rasterizer/release_1_1.rst`):
 
+- the partition, the 1.0 top and the patched top came out byte for byte as
+  in the working build (r4, r9c, p7);
 - the patch: 128 cells added (7 registers, 23 copied gates, 6 port buffers,
   1 chain buffer, 13 buffers beside far 1.0 nets, 78 repair buffers), 6 tie
-  cells removed, 0 cells moved or resized, 252 nets routed again; 8.5
-  minutes on 8 threads (synthesis 10 s, the patch and its routing 6 min,
-  report 2 min, GDS 13 s);
-- `signoff run signoff/rasterizer_eco.toml --release`: SIGNOFF PASS
-  rasterizer_eco, 33 checks, the three faults and the comparison with the
-  record among them (the record from a `--record` run in which every check
-  passed: 28 in one run and size, equiv and gatesim in a second on the same
-  layout, because the first found the patched synthesis' netlist missing);
-  partition `signoff run signoff/edge_unit.toml`: SIGNOFF PASS, 29 checks;
-- `make eco-checks`: every own check passes on p7 (scan shift, four-state
+  cells removed, 0 cells moved or resized, 252 nets routed again; 7 min 22 s
+  on 8 threads in the release run;
+- SIGNOFF PASS edge_unit (28 checks) and rasterizer_eco (31 checks) with
+  `--record`, and every own check on the patched top (scan shift, four-state
   reset, workload simulation, flat timing, flat clock, PHY window,
-  utilization, IR in both modes, the top's views against flat timing);
-- `make test` with the patched copy's model test, function checks (bench 12
-  of 12 runs, coverage 100%, mutants 29 of 30 and 18 of 20 in the changed
-  modules) and assertion bench, and `.ci/run` in a clean clone, pass.
+  utilization, IR in both modes, the top's views against flat timing, the
+  design review runs);
+- then, on the same build, `signoff run --release`: SIGNOFF PASS edge_unit,
+  30 checks, and rasterizer_eco, 33 checks (the three own-check
+  faults and the comparison with the record among them);
+- `make handoff` from the same clone: 46 files, the MANIFEST's first line
+  `commit 1e2c29b66cc1225708d820ed40421609a763e809` with a clean tree, the
+  patched top's GDS among them.
 
-Open for release 1.1: the release run itself, one `make signoff` from a
-clean checkout at one commit (with `--record`, then `--release` on both
-levels), and `make handoff` from it; then the README declares 1.1 with that
-run's figures. Three of the patched bench's mutants
-survive in 1.0 ingest logic that looks unreachable (not proved). Metal
-density fill is left to the chip at both releases.
+Commit 7dca4fa, after the release, adds tests for two mutants of the
+patched bench that had survived (the `idle` case checks `busy` in every
+cycle, the `bucket` case makes a stripe end wait for the full edge bucket)
+and a k-induction proof for a third (`make eco-formal`). They change no
+layout input. With them `make test` passes and the patched bench's mutants
+are 29 of 30 and 20 of 20 (18 of 20 at the release commit). The third
+mutant survives: the proof shows it unreachable only under an assumption on
+`band_written` that is checked in simulation, not proved.
 
-Release 1.1 (p7) beside release 1.0 (r9c), same partition r4:
+Release 1.1 (p7, release run at 1e2c29b) beside release 1.0 (r9c), same partition r4:
 
 | Figure | Release 1.0 (r9c) | Release 1.1 (p7) |
 |---|---|---|
 | Cells added, removed, moved by the patch | | 128, 6, 0 (252 nets routed again) |
+| Patch run time, 8 threads | | 7 min 22 s |
 | Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | +1.041 ns, +0.068 ns | +1.009 ns, +0.068 ns |
 | Flat timing setup, hold | +0.415 ns, +0.068 ns | +0.415 ns, +0.068 ns |
 | Clock insertion, skew (flat, ss with OCV) | 5.813 ns, 0.681 ns | 5.813 ns, 0.654 ns |
@@ -164,10 +167,13 @@ constraints (with the lock synchronizer's bound applied through the
 (the partition's flow-built tree, the top's trunk with the routed clock ECO),
 sign-off of release 1.0 at both levels with the release bars, flat timing and
 the flat clock limits, the PHY's pin timing and IR in both modes, the
-integration notes and `make handoff`; for release 1.1, the RTL and test
-patches, the routed-database patch, its sign-off configuration and the top's
-timing views.
+integration notes and `make handoff`; release 1.1 with its RTL and test
+patches, the routed-database patch, its sign-off configuration, the top's
+timing views, its release run and its hand-off.
 
-Open: release 1.1's clean release run and hand-off (above). Metal density
-fill is not done, and density was not checked, because the flow's fill
-shapes are not streamed into the GDS; fill is left to the chip.
+Open: the surviving mutant of the patched bench rests on an unproved
+assumption (above), and the mutants of release 1.0's own draws that survive
+are listed in the specification's Test plan. Release 1.0's top keeps its
+0.252 ns flop spread, 2 ps over the share; release 1.1's is 0.236 ns. Metal
+density fill is not done, and density was not checked, because the flow's
+fill shapes are not streamed into the GDS; fill is left to the chip.
