@@ -134,5 +134,7 @@ Not run here
 
 Tests added after the release commit (the ``idle`` and ``bucket`` cases and
 the ``config_ready`` proof, commit 7dca4fa) change no layout input, and were
-run by ``make test`` and by a function-only sign-off on the working build,
-not by this run. Metal density fill is left to the chip.
+run by ``make test`` and by a plain ``signoff run
+signoff/rasterizer_eco.toml`` at 1a39ba4 on the working build, whose
+layouts are the released ones byte for byte (SIGNOFF PASS, 32 checks,
+mutants 29 of 30 and 20 of 20), not by this run. Metal density fill is left to the chip.

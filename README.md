@@ -112,7 +112,10 @@ and a k-induction proof for a third (`make eco-formal`). They change no
 layout input. With them `make test` passes and the patched bench's mutants
 are 29 of 30 and 20 of 20 (18 of 20 at the release commit). The third
 mutant survives: the proof shows it unreachable only under an assumption on
-`band_written` that is checked in simulation, not proved.
+`band_written` that is checked in simulation, not proved. A plain
+`signoff run signoff/rasterizer_eco.toml` at 1a39ba4, on the working build
+whose layouts are byte for byte the released ones, gave SIGNOFF PASS with 32
+checks (faults run only with `--release`), mutants 29 of 30 and 20 of 20.
 
 Release 1.1 (p7, release run at 1e2c29b) beside release 1.0 (r9c), same partition r4:
 
