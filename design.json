@@ -45,8 +45,8 @@
       "+test=overflow",
       "+test=lock",
       "+test=reset",
-      "+test=survivors",
-      "+test=workload"
+      "+test=workload",
+      "+test=underrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 BENCH_BUILD := build/tb
 BENCH_JOBS ?= 3
 BENCH_PERIOD ?= 13.333
-BENCH_TESTS ?= random packets bands wide marker ready vertical overflow lock reset survivors workload
+BENCH_TESTS ?= random packets bands wide marker ready vertical overflow lock reset survivors workload underrun
 BENCH_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 BENCH_RTL := rtl/common/clock_gate.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/sram_32x512.sv \

@@ -15,17 +15,10 @@ HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/constraints.rst
 
 .PHONY: handoff handoff-files
 
-# release 1.1's hand-off is the ECO's top (its GDS, views, netlist, parasitics and flat timing) with the partition;
-# the layouts are brought up to date first, in a make of their own, so that no flow stage runs beside the collection
 HANDOFF_RASTERIZER_RESULTS ?= $(RASTERIZER_RESULTS)
 
-.PHONY: handoff-1.0
-
+# the layouts are brought up to date first, in a make of their own, so that no flow stage runs beside the collection
 handoff: layouts
-	$(MAKE) --no-print-directory eco-layout ECO_CORES=$(THREADS)
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files $(ECO_CHECK_VARS) HANDOFF_RASTERIZER_RESULTS=$(ECO_RESULTS)
-
-handoff-1.0: layouts
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
 
 handoff-files: RASTERIZER_CORES = $(THREADS)

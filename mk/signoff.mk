@@ -5,14 +5,13 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_FULL_J ?= 8
 # thread counts for the steps that run side by side with another
 SIGNOFF_SIDE_J ?= 4
-SIGNOFF_ECO_J ?= 8
+SIGNOFF_TOP_J ?= 8
 # --record or --release, one at a time (sign-off refuses both in one run: the release compares with the record)
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := scan-shift reset-xcheck workload-sim flat-timing flat-clock phy-window utilization ir review-runs
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 
-.PHONY: signoff signoff-1.0 layouts partition-layout signoff-edge_unit signoff-rasterizer signoff-rasterizer_eco
-.PHONY: review-runs signoff-top-layouts signoff-partition signoff-eco signoff-eco-checks
+.PHONY: signoff layouts partition-layout signoff-edge_unit signoff-rasterizer review-runs
+.PHONY: signoff-top-layout signoff-partition signoff-top signoff-checks checks checks-simulation checks-timing
 
 layouts:
 	$(MAKE) --no-print-directory partition-layout
@@ -28,47 +27,51 @@ signoff-edge_unit:
 signoff-rasterizer:
 	signoff run signoff/rasterizer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/rasterizer
 
-signoff-rasterizer_eco:
-	signoff run signoff/rasterizer_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/rasterizer_eco
-
-# release 1.1: the partition, the 1.0 top and the ECO on it, signed off at the partition and at the ECO's top, with
-# every own check on the ECO's layout
-# The partition's sign-off runs beside the top's flow, and the ECO's sign-off beside the own checks. The
-# partition's comes before the top's, which reads its report. Each branch runs its own steps one at a time (-j1),
-# because a flow call that names several stages would otherwise run them at once on a free job slot.
+# both levels from a clean checkout, signed off, with every own check on the top's layout
+# The partition's sign-off runs beside the top's flow, and the top's beside the own checks. The partition's comes
+# before the top's, which reads its report. Each branch runs its own steps one at a time (-j1), because a flow call
+# that names several stages would otherwise run them at once on a free job slot.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory partition-layout || echo partition-layout >> $(SIGNOFF_FAILED)
-	-$(MAKE) --no-print-directory -j 2 signoff-top-layouts signoff-partition
-	-$(MAKE) --no-print-directory -j 2 signoff-eco signoff-eco-checks
+	-$(MAKE) --no-print-directory -j 2 signoff-top-layout signoff-partition
+	-$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
-signoff-top-layouts:
+signoff-top-layout:
 	$(MAKE) -j1 --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS) || echo rasterizer-final >> $(SIGNOFF_FAILED)
-	$(MAKE) -j1 --no-print-directory eco-layout ECO_CORES=$(THREADS) || echo eco-layout >> $(SIGNOFF_FAILED)
 
 signoff-partition:
 	$(MAKE) -j1 --no-print-directory signoff-edge_unit SIGNOFF_FULL_J=$(SIGNOFF_SIDE_J) || echo signoff-edge_unit >> $(SIGNOFF_FAILED)
 
-signoff-eco:
-	$(MAKE) -j1 --no-print-directory signoff-rasterizer_eco SIGNOFF_FULL_J=$(SIGNOFF_ECO_J) \
-		|| echo signoff-rasterizer_eco >> $(SIGNOFF_FAILED)
+signoff-top:
+	$(MAKE) -j1 --no-print-directory signoff-rasterizer SIGNOFF_FULL_J=$(SIGNOFF_TOP_J) || echo signoff-rasterizer >> $(SIGNOFF_FAILED)
 
-signoff-eco-checks:
-	@for target in eco-checks review-runs; do \
+signoff-checks:
+	@for target in checks review-runs; do \
 		$(MAKE) -j1 --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
 	done
 
-# release 1.0 as signed off: the partition's full run comes first, since the top reads its views
-signoff-1.0: layouts
-	@failed=""; \
-	for target in signoff-edge_unit signoff-rasterizer $(SIGNOFF_CHECKS); do \
-		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff-1.0: failed:$$failed"; exit 1; fi; \
-	echo "signoff-1.0: every level and every own check passed"
+# the project's own checks on the top's layout, in two streams that run side by side: the simulations with the IR
+# runs that read their activity, and the timing checks with the top's views and their check against flat timing
+# Every check runs even when an earlier one fails.
+CHECKS_simulation := scan-shift reset-xcheck workload-sim ir
+CHECKS_timing := flat-timing flat-clock phy-window utilization rasterizer-abstract top-views
+CHECKS_FAILED := $(SIGNOFF_OUT)/checks_failed.txt
+
+checks:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(CHECKS_FAILED)
+	-$(MAKE) --no-print-directory -j 2 checks-simulation checks-timing
+	@if [ -s $(CHECKS_FAILED) ]; then echo "checks: failed: $$(tr '\n' ' ' < $(CHECKS_FAILED))"; exit 1; fi; \
+	echo "checks: every own check passed"
+
+checks-simulation checks-timing: checks-%:
+	@for check in $(CHECKS_$*); do \
+		$(MAKE) --no-print-directory $$check || echo $$check >> $(CHECKS_FAILED); \
+	done
 
 # design review runs: placed table write path (R11), cells by module (R8); the PHY pin slack (R9) is in flat-timing
 review-runs:

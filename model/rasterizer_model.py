@@ -31,8 +31,10 @@ STATUS_BAD_PACKET = 4
 STATUS_NO_STRIPE = 5
 STATUS_LOCK_LOST = 6
 STATUS_STRIPE_DONE = 7
+STATUS_UNDERRUN = 13
 
 STICKY_MASK = 0x3F
+CLEAR_MASK = 0xFF | 1 << STATUS_UNDERRUN
 BACKEND_BITS = (STATUS_TABLE_OVERFLOW, STATUS_SATURATED)
 INGEST_BITS = (STATUS_LATE, STATUS_CONFIG_DROPPED, STATUS_BAD_PACKET, STATUS_NO_STRIPE)
 MASK_RESET = 0x7F
@@ -127,7 +129,7 @@ def irq_mask_packet(mask):
 
 
 def status_clear_packet(bits):
-    return encode_packet(PACKET_STATUS_CLEAR, bits & 0xFF)
+    return encode_packet(PACKET_STATUS_CLEAR, bits & CLEAR_MASK)
 
 
 # table entries
@@ -593,7 +595,7 @@ class Rasterizer:
         elif kind == PACKET_IRQ_MASK:
             self.mask = field_of(word, 7, 0)
         elif kind == PACKET_STATUS_CLEAR:
-            bits = field_of(word, 7, 0)
+            bits = word & CLEAR_MASK
             self.ingest_status &= ~bits
             self.clears.append((self.position, bits))
         else:
@@ -618,6 +620,9 @@ class Rasterizer:
         value, ambiguous = self.stripe_done_bit()
         status |= value << STATUS_STRIPE_DONE
         unknown |= ambiguous << STATUS_STRIPE_DONE
+        value, ambiguous = self.underrun_bit()
+        status |= value << STATUS_UNDERRUN
+        unknown |= ambiguous << STATUS_UNDERRUN
         return Result(phy_words, status, unknown, self.mask, self.stripes, bands, self.events)
 
     def backend_bit(self, bit):
@@ -658,6 +663,20 @@ class Rasterizer:
             return 1, 0
         return 0, 1
 
+    def underrun_bit(self):
+        # Whether a stripe of two or more bands underruns depends on the PHY's ready and lock, so the bit is
+        # never certain to be set. A clear behind a packet held for the stripe's drain comes after its last
+        # band has joined the count, which then keeps the stripe from setting the bit again.
+        ambiguous = 0
+        for stripe in self.stripes:
+            if stripe.band_count < 2 or not stripe.bands:
+                continue
+            cleared_after = stripe.drain_position is not None and any(
+                bits >> STATUS_UNDERRUN & 1 and position > stripe.drain_position for position, bits in self.clears)
+            if not cleared_after:
+                ambiguous = 1
+        return 0, ambiguous
+
 
 def run(words, lanes=None):
     model = Rasterizer(lanes)
@@ -693,7 +712,7 @@ def main(argv=None):
         for band in result.bands:
             print("stripe %d band %d issues %d passes %d" % (band.stripe, band.band, band.edge_issues, band.passes))
     print("words %d" % len(result.phy_words))
-    print("status 0x%02x" % result.status)
+    print("status 0x%04x" % result.status)
     print("edge_issues %d" % result.edge_issues)
     print("passes %d" % result.passes)
     return 0

@@ -250,6 +250,35 @@ class Stream(unittest.TestCase):
         result = model.run([model.stripe_start(10)] + records)
         self.assertEqual(len(result.bands), 3)
 
+    def test_underrun_clear_bit(self):
+        word = model.status_clear_packet(1 << model.STATUS_UNDERRUN | 0x10)
+        self.assertEqual(word & 0xFFFF, 0x2010)
+        self.assertEqual(model.status_clear_packet(0x1F00) & 0xFFFF, 0)
+        words = stripe_words(2, [model.encode_packet(12), word])
+        self.assertEqual(model.run(words).status & 0x3F, 0)
+
+    def test_underrun_known_only_where_the_stream_decides(self):
+        underrun = 1 << model.STATUS_UNDERRUN
+        clear = model.status_clear_packet(underrun)
+        record = model.encode_record(64 + 10, 16, 20 * 128, 0, 0, 0)
+        cases = (
+            (stripe_words(1, []) + stripe_words(1, [record]), 0),
+            (stripe_words(2, []), underrun),
+            (stripe_words(2, []) + [clear], underrun),
+            (stripe_words(2, []) + [clear] + stripe_words(1, []), underrun),
+            (stripe_words(2, []) + [model.stripe_start(1), clear, model.stripe_end()], 0),
+            (stripe_words(2, []) + [model.dose_packet(0, 3), clear] + stripe_words(2, []), underrun),
+            (stripe_words(2, []) + [model.dose_packet(0, 3), clear], 0),
+            (stripe_words(2, []) + [model.dose_packet(0, 3), model.status_clear_packet(0xFF)], underrun),
+            ([model.stripe_start(5), record], underrun),
+            ([model.stripe_start(5)], 0),
+        )
+        for words, unknown in cases:
+            result = model.run(words)
+            self.assertEqual(result.status & underrun, 0)
+            self.assertEqual(result.status_unknown & underrun, unknown)
+            self.assertEqual(result.status & 0x1F00, 0)
+
     def test_merge_order(self):
         survivors = [entry(5), entry(50)]
         new_edges = [entry(5, dir=1), entry(20)]

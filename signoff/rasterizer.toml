@@ -60,11 +60,6 @@ reason = "the reset port is asynchronous and enters through reset_sync"
 name = ["*/u_sram/addr0*", "*/u_sram/addr1*", "*/u_sram/din0*", "*/u_sram/csb0", "*/u_sram/csb1", "*/u_sram/web0", "*/u_sram/wmask0*"]
 reason = "the SRAM view's 0.04 ns input slew limit is met by no sky130hd cell"
 
-[[allow]]
-what = "constant_output"
-names = ["status[8]", "status[9]", "status[10]", "status[11]", "status[12]", "status[13]"]
-reason = "status bits 8 to 13 are reserved and read as 0"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -125,6 +120,14 @@ name = "status_reset_tied_off"
 build = "python3 -B scripts/reset_fault.py --port status[0] --out build/rasterizer/results/sky130hd/rasterizer/base/6_final.v build/rasterizer/results/sky130hd/rasterizer/base/6_final.v"
 command = "make reset-xcheck"
 says = "RESET X CHECK FAIL"
+needs = ["build/rasterizer/results/sky130hd/rasterizer/base/6_final.v", "build/edge_unit/results/sky130hd/edge_unit/base/6_final.v"]
+release = true
+
+[[fault]]
+name = "chain_scan_enable_low"
+build = "python3 -B scripts/scan_faults.py --top rasterizer --fault sce-low --chain 10 --out build/rasterizer/results/sky130hd/rasterizer/base/6_final.v build/rasterizer/results/sky130hd/rasterizer/base/6_final.v"
+command = "make scan-shift-rasterizer"
+says = "SCAN SHIFT rasterizer FAIL"
 needs = ["build/rasterizer/results/sky130hd/rasterizer/base/6_final.v", "build/edge_unit/results/sky130hd/edge_unit/base/6_final.v"]
 release = true
 

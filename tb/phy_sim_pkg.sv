@@ -4,10 +4,16 @@ package phy_sim_pkg;
   localparam int FIFO_DEPTH = 16;
   localparam int SPACE_LOW = 6;
 
-  // words taken at the pins, oldest first; the testbench pops them
+  // words taken at the pins, oldest first, with the number of the rising edge that took each; the testbench
+  // pops them
   logic [31:0] received[$];
   realtime received_time[$];
+  longint unsigned received_edge[$];
   longint unsigned words_taken = 0;
+  longint unsigned phy_edges = 0;
+
+  // ready as the top registers it at the latest edge, which is ready in the cycle before
+  bit ready_sampled = 1'b1;
 
   // drain control: one word every drain_period cycles unless stalled
   bit stall = 1'b0;

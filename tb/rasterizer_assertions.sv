@@ -120,6 +120,140 @@ module dropped_config_check (
 
 endmodule
 
+// band count of status[12:8] against the bands finished at the partition outputs and the words at the PHY
+module band_count_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic [3:0]  gray_valid,
+  input logic        phy_valid,
+  input logic [15:0] status
+);
+
+  localparam int ROW_WORDS = 20;
+  localparam int BAND_WORDS = 80;
+  localparam int SLOTS = 16;
+  localparam int RESET_QUIET = 10;
+
+  longint edge_number = 0;
+  int quiet = RESET_QUIET;
+  int row_words [4];
+  longint rows_done [4];
+  longint bands_done = 0;
+  longint phy_words = 0;
+  int count = 0;
+  bit join_at [SLOTS];
+  bit leave_at [SLOTS];
+  int waiting_at [SLOTS];
+  longint checked = 0;
+  int mismatches = 0;
+  int most = 0;
+  longint least_done;
+  longint counted;
+
+  // Inputs are sampled at edge e, so they hold cycle e - 1. A band that ends in cycle e - 1 joins at edge
+  // e + 2, and a band whose 80th word is at the PHY in cycle e - 1 was read in cycle e - 4 and left at edge
+  // e - 3, so the count is known three edges late and is held against status[12:8] one cycle after it.
+  always @(posedge clk) begin
+    edge_number++;
+    waiting_at[edge_number % SLOTS] = int'(status[12:8]);
+    if (!rst_n) begin
+      quiet = RESET_QUIET;
+      count = 0;
+      bands_done = 0;
+      phy_words = 0;
+      for (int r = 0; r < 4; r++) begin
+        row_words[r] = 0;
+        rows_done[r] = 0;
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        join_at[i] = 1'b0;
+        leave_at[i] = 1'b0;
+      end
+    end else begin
+      if (quiet > 0)
+        quiet--;
+
+      // rows and bands at the partition outputs
+      for (int r = 0; r < 4; r++)
+        if (gray_valid[r]) begin
+          row_words[r]++;
+          if (row_words[r] == ROW_WORDS) begin
+            row_words[r] = 0;
+            rows_done[r]++;
+          end
+        end
+      least_done = rows_done[0];
+      for (int r = 1; r < 4; r++)
+        if (rows_done[r] < least_done)
+          least_done = rows_done[r];
+      if (least_done > bands_done) begin
+        bands_done++;
+        join_at[(edge_number + 2) % SLOTS] = 1'b1;
+      end
+
+      // words at the PHY
+      if (phy_valid === 1'b1) begin
+        phy_words++;
+        if (phy_words % BAND_WORDS == 0 && edge_number > 3)
+          leave_at[(edge_number - 3) % SLOTS] = 1'b1;
+      end
+
+      // count after edge e - 3, shown in cycle e - 2
+      if (edge_number > 3) begin
+        counted = edge_number - 3;
+        count = count + int'(join_at[counted % SLOTS]) - int'(leave_at[counted % SLOTS]);
+        join_at[counted % SLOTS] = 1'b0;
+        leave_at[counted % SLOTS] = 1'b0;
+        if (count > most)
+          most = count;
+        if (quiet == 0) begin
+          checked++;
+          if (waiting_at[(edge_number - 1) % SLOTS] != count) begin
+            mismatches++;
+            if (mismatches <= 5)
+              $error("band count %0d after edge %0d, status[12:8] reads %0d in the cycle after", count, counted,
+                     waiting_at[(edge_number - 1) % SLOTS]);
+          end
+        end
+      end
+    end
+  end
+
+  final $display("ASSERT %m: band count checked in %0d cycles, at most %0d, %0d mismatches", checked, most,
+                 mismatches);
+
+endmodule
+
+// band written only after its band end has left the table, which the config_ready proof assumes
+module band_written_check (
+  input logic clk,
+  input logic rst_n,
+  input logic band_end_sent,
+  input logic band_written
+);
+
+  int unwritten = 0;
+  int most = 0;
+  longint written = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      unwritten = 0;
+    end else begin
+      written_after_end: assert (!band_written || unwritten > 0)
+        else $error("band_written with no band end sent and unwritten");
+      unwritten = unwritten + int'(band_end_sent) - int'(band_written);
+      written += longint'(band_written);
+      if (unwritten > most)
+        most = unwritten;
+    end
+  end
+
+  final $display("ASSERT %m: %0d bands written, each behind its band end, at most %0d band ends unwritten", written,
+                 most);
+
+endmodule
+
 // The sign-off testbench may not reach inside the design, so these checks are bound only when this file is
 // compiled with the testbench outside sign-off.
 bind coverage_lane lane_area_check u_area_check (
@@ -158,4 +292,19 @@ bind stream_ingest dropped_config_check u_config_check (
   .kind(kind),
   .stripe_open(stripe_open),
   .config_ready(config_ready)
+);
+
+bind rasterizer band_count_check u_band_count_check (
+  .clk(clk),
+  .rst_n(rst_n),
+  .gray_valid({u_edge_unit3.gray_valid, u_edge_unit2.gray_valid, u_edge_unit1.gray_valid, u_edge_unit0.gray_valid}),
+  .phy_valid(u_phy.valid),
+  .status(status)
+);
+
+bind rasterizer band_written_check u_band_written_check (
+  .clk(clk),
+  .rst_n(rst_sync_n),
+  .band_end_sent(band_end_sent),
+  .band_written(band_written)
 );

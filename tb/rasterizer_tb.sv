@@ -196,11 +196,13 @@ module rasterizer_tb;
   int presented = -1;
   bit drive_enable = 1'b0;
   int gap_percent = 0;
+  int hold_at = STREAM_LIMIT;
+  int first_hold = STREAM_LIMIT;
 
   always @(negedge clk) begin
     if (drive_enable) begin
       if (!(s_valid && presented == stream_next)) begin
-        if (stream_next < stream_count && $urandom_range(99) >= gap_percent) begin
+        if (stream_next < stream_count && stream_next < hold_at && $urandom_range(99) >= gap_percent) begin
           s_valid = 1'b1;
           s_data = stream_words[stream_next][63:0];
           presented = stream_next;
@@ -229,6 +231,39 @@ module rasterizer_tb;
 
   function automatic bit in_reset_window();
     return (!rst_n && edges_low >= 2) || (!scan_mode && rst_n && reset_seen && edges_high < 3);
+  endfunction
+
+  // status clears of underrun, from the edge after the transfer to the transfer of the next word (-1 until
+  // it is taken)
+  longint clear_from[$];
+  longint clear_deadline[$];
+  logic [7:0] clear_bits[$];
+
+  // A word behind a held packet is taken only once the previous stripe has drained and the packet has been
+  // forwarded, and s_ready comes from a flop, so every band before it joined the count two edges earlier at
+  // the latest.
+  bit held_waiting = 1'b0;
+  int held_bands = 0;
+  longint behind_edge[$];
+  int behind_bands[$];
+
+  // edge of the last dose or threshold transfer outside a stripe
+  longint config_edge = -1000;
+  int config_packets = 0;
+
+  // words read by the feeder, by cycle, as the PHY pins show them four cycles later
+  localparam int HISTORY = 64;
+  localparam longint READ_LATENCY = 4;
+  int read_history [HISTORY];
+  longint band_first_edge = 0;
+  longint last_taken_edge = 0;
+
+  function automatic void note_read(longint taken_edge, int index);
+    longint read_cycle;
+    last_taken_edge = taken_edge;
+    read_cycle = taken_edge - READ_LATENCY;
+    if (read_cycle >= 0 && cycle - read_cycle < HISTORY - 2)
+      read_history[read_cycle % HISTORY] = index;
   endfunction
 
   // stream decode, as the ingest sees it
@@ -263,6 +298,21 @@ module rasterizer_tb;
           fail("testbench: the port holds a word other than the next one");
         if (stream_next == 0)
           accept_cycle = cycle;
+        if (clear_deadline.size() > 0 && clear_deadline[clear_deadline.size() - 1] < 0)
+          clear_deadline[clear_deadline.size() - 1] = cycle;
+        if (held_waiting) begin
+          behind_edge.push_back(cycle);
+          behind_bands.push_back(held_bands);
+          held_waiting = 1'b0;
+        end
+        if (!stripe_open && s_data[63] && (s_data[62:59] == 4'd0 || s_data[62:59] == 4'd3 || s_data[62:59] == 4'd4)) begin
+          held_waiting = 1'b1;
+          held_bands = stripe_words / BAND_WORDS;
+        end
+        if (!stripe_open && s_data[63] && (s_data[62:59] == 4'd3 || s_data[62:59] == 4'd4)) begin
+          config_edge = cycle;
+          config_packets++;
+        end
         decode_word(s_data);
         stream_next++;
         last_progress = cycle;
@@ -305,7 +355,15 @@ module rasterizer_tb;
           mask_tracked = int'(word[7:0]);
           mask_cycle = cycle;
         end
-        4'd6: if (word[7]) done_clear_cycle = cycle;
+        4'd6: begin
+          if (word[7])
+            done_clear_cycle = cycle;
+          if (word[13]) begin
+            clear_from.push_back(cycle + 1);
+            clear_deadline.push_back(-1);
+            clear_bits.push_back(word[7:0]);
+          end
+        end
         default: ;
       endcase
     end else if (stripe_open && word[48:41] != 0) begin
@@ -329,9 +387,11 @@ module rasterizer_tb;
   function automatic void take_phy_words();
     logic [31:0] word;
     realtime taken;
+    longint taken_edge;
     while (received.size() > 0) begin
       word = received.pop_front();
       taken = received_time.pop_front();
+      taken_edge = longint'(received_edge.pop_front());
       last_progress = cycle;
       // before the first reset has acted the PHY may take anything
       if (case_name == "" && !(phy_quiet && taken > quiet_from))
@@ -350,8 +410,12 @@ module rasterizer_tb;
         mismatches++;
         if (mismatches <= report_limit)
           fail($sformatf("PHY word %0d beyond the %0d expected: got %08h", phy_index, phy_count, word));
+        note_read(taken_edge, phy_index);
         phy_index++;
       end else begin
+        note_read(taken_edge, phy_index);
+        if (phy_index % BAND_WORDS == 0)
+          band_first_edge = taken_edge;
         if (phy_index % BAND_WORDS == 0 && phy_index / BAND_WORDS < BAND_LIMIT)
           band_first_time[phy_index / BAND_WORDS] = taken;
         if (phy_index % BAND_WORDS == BAND_WORDS - 1 && phy_index / BAND_WORDS < BAND_LIMIT)
@@ -431,11 +495,250 @@ module rasterizer_tb;
     end else if (rst_n && edges_high >= 4) begin
       if (status_known && cycle - mask_cycle > MASK_SETTLE && irq !== |(status_before[7:0] & mask_tracked[7:0]))
         fail($sformatf("irq %b with status %02h and mask %02h one cycle before", irq, status_before[7:0], mask_tracked));
-      if (status[13:8] !== 6'd0)
-        fail($sformatf("status bits 13:8 read %02h", status[13:8]));
       status_before = status;
       status_known = 1'b1;
     end
+  end
+
+  // busy in the idle case
+  //
+  // A dose entry or gray threshold taken outside a stripe once the previous stripe has drained is forwarded
+  // at once, and busy is then high after exactly the second to the sixth rising edge after its transfer,
+  // while the packet passes through the table pipeline. Every other packet leaves busy low.
+  localparam longint CONFIG_BUSY_FIRST = 2;
+  localparam longint CONFIG_BUSY_LAST = 6;
+  localparam int IDLE_GAP = 24;
+
+  longint busy_checked = 0;
+  longint busy_high = 0;
+  int busy_wrong = 0;
+
+  always @(negedge clk) begin
+    bit expected;
+    if (case_name == "idle" && rst_n && !in_reset_window()) begin
+      expected = cycle - config_edge >= CONFIG_BUSY_FIRST && cycle - config_edge <= CONFIG_BUSY_LAST;
+      busy_checked++;
+      if (status[15] === 1'b1)
+        busy_high++;
+      if (status[15] !== expected) begin
+        busy_wrong++;
+        if (busy_wrong <= report_limit)
+          fail($sformatf("busy reads %b with no stripe in cycle %0d, expected %b (last dose or threshold taken at edge %0d)",
+                         status[15], cycle, expected, config_edge));
+        else
+          errors++;
+      end
+    end
+  end
+
+  // status bits 13:8 against the document's rules
+  //
+  // Cycle t is checked CHECK_LAG cycles later, once the PHY has taken every word read up to it. The band
+  // count in cycle t is status[12:8] one cycle later, and every change of it must be a band that leaves,
+  // when its 80th word was read in cycle t - 1, or one that joins. Bands join when the partitions finish
+  // them, which the pins do not show, so a join is taken from the count itself; the bound assertion file
+  // checks the joins against gray_valid. The feeder reads in a cycle exactly when the count is above 0 with
+  // the registered ready and the synchronized lock high, and underrun is set at the edge after a cycle in
+  // flight that has the count at 0 with ready and lock high. Cycles near a reset are not checked.
+  localparam longint CHECK_LAG = 6;
+  localparam int RESET_MARGIN = 2;
+  localparam int BAND_SLOTS = 25;
+
+  logic [15:0] status_history [HISTORY];
+  bit ready_history [HISTORY];
+  bit reset_history [HISTORY];
+  bit flight = 1'b0;
+  bit underrun_expected = 1'b0;
+  bit clear_started = 1'b0;
+  bit clear_before = 1'b0;
+  bit clear_set_seen = 1'b0;
+  int high_reports = 0;
+
+  // figures of the checks, for the run log and the underrun run
+  longint high_checked = 0;
+  int joins_seen = 0;
+  int most_waiting = 0;
+  int underrun_rises = 0;
+  int lock_blocked = 0;
+  int ready_blocked = 0;
+  int clear_drops = 0;
+  int clear_collisions = 0;
+
+  function automatic void high_fail(string message);
+    high_reports++;
+    if (high_reports <= report_limit)
+      fail(message);
+    else
+      errors++;
+  endfunction
+
+  function automatic bit stripe_first(int index);
+    if (index == 0)
+      return 1'b1;
+    foreach (stripe_ends[i])
+      if (stripe_ends[i] == index)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit stripe_last(int index);
+    foreach (stripe_ends[i])
+      if (stripe_ends[i] == index + 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void clear_underrun_state();
+    flight = 1'b0;
+    underrun_expected = 1'b0;
+    clear_started = 1'b0;
+  endfunction
+
+  // the pending clear, applied at some edge from clear_from to clear_deadline, or the value without one
+  function automatic void check_underrun(longint edge_number, bit set, logic [15:0] status_then,
+                                        logic [15:0] status_next);
+    bit observed;
+    bit kept;
+    bit bits_fell;
+    observed = status_next[13];
+    if (clear_from.size() > 0 && clear_from[0] <= edge_number) begin
+      if (!clear_started) begin
+        clear_started = 1'b1;
+        clear_before = underrun_expected;
+        clear_set_seen = 1'b0;
+      end
+      kept = underrun_expected || set;
+      bits_fell = |(status_then[7:0] & ~status_next[7:0] & clear_bits[0]);
+      if (kept && !observed) begin
+        if (set)
+          high_fail($sformatf("underrun cleared at edge %0d although a new underrun was set at it", edge_number));
+        underrun_expected = 1'b0;
+        clear_drops++;
+        clear_started = 1'b0;
+      end else if (bits_fell) begin
+        // the same rule as bits 7:0, so the same edge
+        if (observed != set)
+          high_fail($sformatf("underrun %b at edge %0d, at which bits %02h of its status clear fell, expected %b",
+                              observed, edge_number, status_then[7:0] & ~status_next[7:0] & clear_bits[0], set));
+        underrun_expected = set;
+        if (set)
+          clear_collisions++;
+        else if (clear_before)
+          clear_drops++;
+        clear_started = 1'b0;
+      end else if (observed && !kept) begin
+        high_fail($sformatf("underrun set at edge %0d with no cause", edge_number));
+        underrun_expected = 1'b1;
+      end else begin
+        underrun_expected = kept;
+        clear_set_seen |= set;
+        if (clear_deadline[0] >= 0 && edge_number >= clear_deadline[0]) begin
+          if (underrun_expected && !clear_set_seen)
+            high_fail($sformatf("underrun still set at edge %0d, the transfer of the word after its status clear",
+                                edge_number));
+          else if (underrun_expected && clear_before)
+            clear_collisions++;
+          clear_started = 1'b0;
+        end
+      end
+      if (!clear_started) begin
+        void'(clear_from.pop_front());
+        void'(clear_deadline.pop_front());
+        void'(clear_bits.pop_front());
+      end
+    end else begin
+      if (observed != (underrun_expected || set))
+        high_fail($sformatf("underrun reads %b at edge %0d, expected %b (set %b)", observed, edge_number,
+                            underrun_expected || set, set));
+      underrun_expected = observed;
+    end
+  endfunction
+
+  function automatic void check_status_high(longint t);
+    logic [15:0] status_then;
+    logic [15:0] status_next;
+    int waiting_before;
+    int waiting;
+    int last_word;
+    int read_word;
+    int step;
+    bit leave;
+    bit ready_seen;
+    bit lock_seen;
+    bit set;
+    bit was_set;
+
+    for (longint k = t - RESET_MARGIN; k <= t + CHECK_LAG; k++)
+      if (reset_history[k % HISTORY]) begin
+        clear_underrun_state();
+        return;
+      end
+    high_checked++;
+    status_then = status_history[t % HISTORY];
+    status_next = status_history[(t + 1) % HISTORY];
+    waiting_before = int'(status_then[12:8]);
+    waiting = int'(status_next[12:8]);
+    last_word = read_history[(t - 1) % HISTORY];
+    read_word = read_history[t % HISTORY];
+    leave = last_word >= 0 && last_word % BAND_WORDS == BAND_WORDS - 1;
+    ready_seen = ready_history[t % HISTORY];
+    lock_seen = status_then[14];
+
+    // band count
+    step = waiting - waiting_before + int'(leave);
+    if (step < 0 || step > 1)
+      high_fail($sformatf("band count went from %0d to %0d in cycle %0d with %0d band leaving", waiting_before,
+                          waiting, t, leave));
+    if (step == 1)
+      joins_seen++;
+    while (behind_edge.size() > 0 && behind_edge[0] - 2 <= t) begin
+      if (behind_edge[0] - 2 == t && joins_seen < behind_bands[0])
+        high_fail($sformatf("word taken at edge %0d behind a held packet with %0d of the %0d bands before it joined",
+                            behind_edge[0], joins_seen, behind_bands[0]));
+      void'(behind_edge.pop_front());
+      void'(behind_bands.pop_front());
+    end
+    if (waiting > BAND_SLOTS)
+      high_fail($sformatf("band count %0d in cycle %0d", waiting, t));
+    if (waiting > most_waiting)
+      most_waiting = waiting;
+    if (read_word >= 0 && (waiting == 0 || !ready_seen || !lock_seen))
+      high_fail($sformatf("word %0d read in cycle %0d with band count %0d, registered ready %b, lock %b", read_word,
+                          t, waiting, ready_seen, lock_seen));
+    if (read_word < 0 && waiting > 0 && ready_seen && lock_seen)
+      high_fail($sformatf("no word read in cycle %0d with band count %0d and ready and lock high", t, waiting));
+
+    // stripe in flight from the cycle after its first read to the cycle of its last
+    if (last_word >= 0) begin
+      if (stripe_first(last_word))
+        flight = 1'b1;
+      if (stripe_last(last_word))
+        flight = 1'b0;
+    end
+
+    // underrun
+    set = flight && waiting == 0 && ready_seen && lock_seen;
+    if (flight && waiting == 0 && !underrun_expected) begin
+      if (ready_seen && !lock_seen)
+        lock_blocked++;
+      if (!ready_seen && lock_seen)
+        ready_blocked++;
+    end
+    was_set = underrun_expected;
+    check_underrun(t + 1, set, status_then, status_next);
+    if (underrun_expected && !was_set)
+      underrun_rises++;
+  endfunction
+
+  always @(negedge clk) begin
+    if (phy_edges != longint'(cycle))
+      high_fail($sformatf("testbench: the PHY model counts %0d edges, the testbench %0d", phy_edges, cycle));
+    status_history[cycle % HISTORY] = status;
+    ready_history[cycle % HISTORY] = ready_sampled;
+    reset_history[cycle % HISTORY] = !rst_n || in_reset_window() || case_name == "" || status_known == 1'b0;
+    read_history[cycle % HISTORY] = -1;
+    if (cycle > CHECK_LAG + RESET_MARGIN)
+      check_status_high(cycle - CHECK_LAG);
   end
 
   // reset at the specified minimum length, at a random phase, with the next case's first word
@@ -477,6 +780,26 @@ module rasterizer_tb;
     stripe_end_next = 0;
     stripe_end_cycle = -1000;
     done_clear_cycle = -1000;
+    config_edge = -1000;
+    config_packets = 0;
+    busy_checked = 0;
+    busy_high = 0;
+    busy_wrong = 0;
+    hold_at = first_hold;
+    clear_from.delete();
+    clear_deadline.delete();
+    clear_bits.delete();
+    held_waiting = 1'b0;
+    behind_edge.delete();
+    behind_bands.delete();
+    high_checked = 0;
+    joins_seen = 0;
+    most_waiting = 0;
+    underrun_rises = 0;
+    lock_blocked = 0;
+    ready_blocked = 0;
+    clear_drops = 0;
+    clear_collisions = 0;
     clear_counters();
     words_base = words_taken;
     @(posedge clk);
@@ -515,9 +838,12 @@ module rasterizer_tb;
     if (status[14] !== lock_level)
       fail($sformatf("status lock reads %b with the pin at %b", status[14], lock_level));
     expected = meta_status | extra_status;
-    known = ~meta_unknown & 'hff;
-    if ((int'(status[7:0]) & known) != (expected & known))
-      fail($sformatf("status[7:0] reads %02h, expected %02h (bits %02h known)", status[7:0], expected & known, known));
+    known = ~meta_unknown & 'h3fff;
+    if ((int'(status[13:0]) & known) != (expected & known))
+      fail($sformatf("status[13:0] reads %04h, expected %04h (bits %04h known)", status[13:0], expected & known,
+                     known));
+    if (clear_from.size() > 0 && clear_started && underrun_expected && !clear_set_seen)
+      fail("a status clear of underrun never took effect");
     if (mask_tracked != meta_mask)
       fail($sformatf("testbench: mask %02h from the stream, meta gives %02h", mask_tracked, meta_mask));
     if (irq !== |(expected & known & meta_mask) && (meta_unknown & meta_mask) == 0)
@@ -533,7 +859,13 @@ module rasterizer_tb;
     $display("case %s: %0d stream words, %0d of %0d PHY words matched, status %04h, irq %b, ready fell %0d times (at most %0d words after), cycle %0d",
              case_name, stream_next, phy_count - mismatches, phy_count, status, irq, ready_falls,
              most_words_after_fall, cycle);
+    report_status_high();
   endtask
+
+  function automatic void report_status_high();
+    $display("case %s: status 13:8 checked in %0d cycles, %0d bands joined, at most %0d waiting, underrun rose %0d times, %0d clears dropped it, %0d met a new underrun",
+             case_name, high_checked, joins_seen, most_waiting, underrun_rises, clear_drops, clear_collisions);
+  endfunction
 
   // A case that the next case's reset cuts. Its stream words fill a few entries of the 512-entry edge bucket,
   // and a held stripe start waits only for the drain, which is immediate after reset, so every word must be
@@ -619,6 +951,118 @@ module rasterizer_tb;
       fail($sformatf("ready fell at only %0d of %0d band offsets", count, BAND_WORDS));
   endtask
 
+  // underrun: three status clears held back until chosen moments of the slow bands, the first while lock is
+  // low in a gap, the second in a gap, where a new underrun keeps the bit, and the third while a band is
+  // read, whose last read then meets a registered ready held low by a drain stall
+  localparam longint PHASE_LIMIT = 3000;
+  localparam int LOCK_LOW_CYCLES = 30;
+  localparam int STALL_CYCLES = 24;
+  localparam int CLEAR_LIMIT = 10;
+
+  function automatic bit in_gap();
+    return status[12:8] == 5'd0 && status[14] === 1'b1 && phy_index > 0 && stripe_ends.size() > 0
+           && phy_index < stripe_ends[0] && cycle - last_taken_edge > 6;
+  endfunction
+
+  task automatic wait_underrun(bit level, longint limit, string message);
+    longint start;
+    start = cycle;
+    while (status[13] !== level && cycle - start < limit)
+      @(negedge clk);
+    if (status[13] !== level)
+      fail(message);
+  endtask
+
+  task automatic wait_gap(string message);
+    longint start;
+    start = cycle;
+    while (!in_gap() && cycle - start < PHASE_LIMIT)
+      @(negedge clk);
+    if (!in_gap())
+      fail(message);
+  endtask
+
+  // the clears' word indices, kept outside the task because Icarus cannot size a queue of an automatic scope
+  int clears[$];
+
+  task automatic underrun_run();
+    longint start;
+    longint last_read;
+    clears.delete();
+    for (int i = 0; i < stream_count; i++)
+      if (stream_words[i][63:59] == 5'b10110 && stream_words[i][13])
+        clears.push_back(i);
+    if (clears.size() != 4) begin
+      fail($sformatf("underrun case holds %0d status clears of underrun, not 4", clears.size()));
+      return;
+    end
+    hold_at = clears[0];
+    wait_underrun(1'b1, PHASE_LIMIT, "underrun never set by the slow bands");
+
+    // lock low in a gap
+    wait_gap("no gap for the lock phase");
+    lock_level = 1'b0;
+    start = cycle;
+    while (status[14] !== 1'b0 && cycle - start < 10)
+      @(negedge clk);
+    @(negedge clk);
+    hold_at = clears[1];
+    wait_underrun(1'b0, CLEAR_LIMIT, "underrun not cleared in a gap with lock low");
+    for (int i = 0; i < LOCK_LOW_CYCLES; i++) begin
+      @(negedge clk);
+      if (status[13] !== 1'b0)
+        fail("underrun set with lock low");
+    end
+    lock_level = 1'b1;
+    wait_underrun(1'b1, PHASE_LIMIT, "underrun not set again after lock rose");
+
+    // clear in a gap
+    wait_gap("no gap for the clear that meets a new underrun");
+    hold_at = clears[2];
+    for (int i = 0; i < CLEAR_LIMIT; i++) begin
+      @(negedge clk);
+      if (status[13] !== 1'b1)
+        fail("underrun cleared in a gap, where a new underrun keeps it set");
+    end
+
+    // clear while a band is read, then ready low at its last read
+    start = cycle;
+    while (!(phy_index % BAND_WORDS >= 1 && phy_index % BAND_WORDS <= 8 && phy_index / BAND_WORDS <= 10
+             && status[13] === 1'b1) && cycle - start < PHASE_LIMIT)
+      @(negedge clk);
+    hold_at = clears[3];
+    last_read = band_first_edge - READ_LATENCY + BAND_WORDS_LONG - 1;
+    wait_underrun(1'b0, CLEAR_LIMIT, "underrun not cleared while a band is read");
+
+    // the drain stops so that the FIFO reaches the stop level at the edge of the band's last read
+    while (longint'(fifo_words) + last_read - cycle > longint'(FIFO_DEPTH - SPACE_LOW) && cycle < last_read)
+      @(negedge clk);
+    stall = 1'b1;
+    repeat (STALL_CYCLES) @(negedge clk);
+    stall = 1'b0;
+    wait_underrun(1'b1, PHASE_LIMIT, "underrun not set again after the drain stall");
+    hold_at = STREAM_LIMIT;
+  endtask
+
+  // the reset clears the count, the stripe in flight and underrun, which the next case then checks
+  task automatic underrun_cut();
+    longint start;
+    start = cycle;
+    while (!(status[13] === 1'b1 && status[12:8] != 5'd0) && cycle - start < PHASE_LIMIT)
+      @(negedge clk);
+    if (status[13] !== 1'b1 || status[12:8] == 5'd0)
+      fail("no cycle with underrun set and a band waiting before the reset");
+    repeat ($urandom_range(0, 3)) @(negedge clk);
+    $display("case %s cut by reset with status %04h", case_name, status);
+  endtask
+
+  task automatic report_underrun();
+    $display("underrun: rose %0d times, %0d gap cycles with lock low and %0d with registered ready low while clear, %0d clears dropped it, %0d met a new underrun",
+             underrun_rises, lock_blocked, ready_blocked, clear_drops, clear_collisions);
+    if (underrun_rises < 3 || lock_blocked == 0 || ready_blocked == 0 || clear_drops < 3 || clear_collisions == 0)
+      fail("underrun run did not reach every rule");
+  endtask
+
   // lock loss in mid-band: reads stop, words already read still leave
   task automatic lock_drops(int drops);
     longint taken_at_fall;
@@ -648,6 +1092,26 @@ module rasterizer_tb;
       if (status[14] !== 1'b1)
         fail("status lock still low 6 cycles after lock rose");
     end
+  endtask
+
+  // one word at a time with no stripe, IDLE_GAP cycles apart
+  task automatic idle_run();
+    longint start;
+    for (int next = 2; next <= stream_count; next++) begin
+      repeat (IDLE_GAP) @(negedge clk);
+      hold_at = next;
+      start = cycle;
+      while (stream_next < next && cycle - start < TAKE_LIMIT)
+        @(negedge clk);
+      if (stream_next < next)
+        fail($sformatf("idle: word %0d not taken in %0d cycles", next - 1, TAKE_LIMIT));
+    end
+    repeat (IDLE_GAP) @(negedge clk);
+    hold_at = STREAM_LIMIT;
+    $display("idle: busy checked in %0d cycles, high in %0d after %0d dose or threshold packets", busy_checked,
+             busy_high, config_packets);
+    if (config_packets == 0 || busy_checked < longint'(IDLE_GAP * stream_count))
+      fail("idle: no dose or threshold packet, or too few cycles checked");
   endtask
 
   // random drain stalls
@@ -740,17 +1204,20 @@ module rasterizer_tb;
 
     case (test_name)
       "random": names = '{"random", "random"};
-      "packets": names = '{"packets"};
+      "packets": names = '{"idle", "packets"};
       "bands": names = '{"bands", "full"};
       "wide": names = '{"wide"};
       "marker": names = '{"far", "marker"};
       "ready": names = '{"bands"};
-      "vertical": names = '{"vertical"};
-      "overflow": names = '{"overflow", "saturation"};
+      "vertical": names = '{"vertical", "survivors"};
+      "overflow": names = '{"overflow", "saturation", "bucket"};
       "lock": names = '{"random"};
       "reset": names = '{"random", "survivors", "vertical", "wide", "saturation"};
       "survivors": names = '{"survivors"};
       "workload": names = '{"workload"};
+      "underrun": names = '{"underrun", "underrun"};
+      "bucket": names = '{"bucket"};
+      "idle": names = '{"idle"};
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -769,6 +1236,7 @@ module rasterizer_tb;
       stall = 1'b0;
       random_stalls = 1'b0;
       lock_level = 1'b1;
+      first_hold = names[i] == "idle" ? 1 : STREAM_LIMIT;
       start_case(names[i], test_name == "reset" && i == 4);
       case (test_name)
         "random": begin
@@ -825,7 +1293,18 @@ module rasterizer_tb;
           report_workload();
           check_band_switches();
         end
+        "underrun": begin
+          if (i == 0) begin
+            underrun_cut();
+          end else begin
+            underrun_run();
+            finish_case(1 << 6);
+            report_underrun();
+          end
+        end
         default: begin
+          if (case_name == "idle")
+            idle_run();
           if (meta_cut > 0)
             cut_case();
           else

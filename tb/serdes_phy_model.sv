@@ -29,6 +29,8 @@ module serdes_phy (
 
   // the real part clocks its registers 0.9 ns after the pin; the model samples at the edge
   always @(posedge clk) begin
+    phy_edges++;
+    ready_sampled = ready;
 
     // drain
     if (!stall && fifo.size() > 0) begin
@@ -51,6 +53,7 @@ module serdes_phy (
       end
       received.push_back(data);
       received_time.push_back($realtime);
+      received_edge.push_back(phy_edges);
       words_taken++;
       if (ready == 1'b0) begin
         words_after_fall++;

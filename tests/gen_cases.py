@@ -270,7 +270,7 @@ def case_marker():
     for band in range(262, 266):
         late += random_figure(rng, band * 64 + rng.randint(0, 20), 40, 0)
     words += record_words(late, last_band=262)
-    words.append(model.band_marker(100))
+    words.append(model.band_marker(20))
     words += record_words(rectangle(290 * 64 + 6, 30, 30 * X_PIXEL, 40 * X_PIXEL), last_band=265)
     words.append(model.stripe_end())
     return words
@@ -330,6 +330,9 @@ def case_overflow():
             edges += figure(20, 100, x, x + 32, x + 48, x + 80, 1)
         edges += rectangle(64 + 30, 40, 5 * X_PIXEL, 6 * X_PIXEL, 1)
         words += stripe(3, edges)
+
+    # a clear of another bit behind a held dose entry, once table_overflow is set
+    words += doses({1: 4}) + [model.status_clear_packet(1 << model.STATUS_UNDERRUN)]
     return words
 
 
@@ -434,6 +437,84 @@ def case_full_buffer():
     return words
 
 
+def case_underrun():
+    """A stripe whose middle bands take longer on the bus than the PHY takes to drain a band, and status clears."""
+    rng = random.Random(13)
+    lanes = model.LANES
+    words = linear_thresholds(16) + doses({1: 4})
+    words.append(model.encode_packet(7))
+    words.append(model.band_marker(3))
+    edges = []
+    for band in range(16):
+        if not 3 <= band < 13:
+            edges += random_figure(rng, band * 64 + rng.randint(0, 40), rng.randint(4, 23), 1,
+                                   max_width=6 * X_PIXEL, max_shift=2 * X_PIXEL)
+            continue
+
+        # shallow figures inside one row, about 300 passes a band
+        passes = 0
+        while passes < 300:
+            row = rng.randint(0, 3)
+            offset = rng.randint(0, 8)
+            left0 = rng.randint(0, 20) * X_PIXEL
+            left1 = rng.randint(80, 100) * X_PIXEL
+            if rng.randint(0, 1):
+                left0, left1 = left1, left0
+            pair = figure(band * 64 + row * 16 + offset, 16 - offset, left0, left1, left0 + 24 * X_PIXEL,
+                          left1 + 24 * X_PIXEL, 1)
+            edges += pair
+            passes += sum(model.pass_count(model.record_entry(model.decode_record(item.word())), lanes)
+                          for item in pair)
+
+    # a band marker for the current band behind the first record of band 15, which waits a cycle for its
+    # bucket marker, so the band marker is held in the second word of the port
+    records = record_words(edges)
+    first = next(index for index, word in enumerate(records) if model.decode_record(word).y_start >> 6 == 15)
+    words += [model.stripe_start(16)] + records[:first + 1] + [model.band_marker(15)] + records[first + 1:]
+    words.append(model.stripe_end())
+
+    # three clears of underrun, which the testbench sends at chosen moments while the stripe is sent, and a
+    # last one behind the held start of a one-band stripe, together with bad_packet
+    words += [model.status_clear_packet(1 << model.STATUS_UNDERRUN)] * 3
+    words.append(model.stripe_start(1))
+    words.append(model.status_clear_packet(1 << model.STATUS_UNDERRUN | 1 << model.STATUS_BAD_PACKET))
+    words += record_words(rectangle(10, 30, 50 * X_PIXEL, 60 * X_PIXEL, 1))
+    words.append(model.stripe_end())
+    return words
+
+
+def case_bucket():
+    """A stripe of 560 two-pass figures, one sixteenth tall, that fills the edge bucket faster than the table
+    drains it, with a run of 16-pass figures that stalls the drain as the stripe end arrives, then a one-band
+    stripe."""
+    words = linear_thresholds(16) + doses({1: 1})
+    edges = []
+    for index in range(560):
+        x = (index * 7 % 110) * X_PIXEL
+        if 280 <= index < 330:
+            edges += figure(index, 1, 0, 127 * X_PIXEL, X_PIXEL, 128 * X_PIXEL, 1)
+        else:
+            edges += figure(index, 1, x, x + 12 * X_PIXEL, x + X_PIXEL, x + 13 * X_PIXEL, 1)
+    words += stripe(9, edges)
+    words += stripe(1, rectangle(10, 30, 50 * X_PIXEL, 60 * X_PIXEL, 1))
+    return words
+
+
+def case_idle():
+    """Every packet kind with no stripe open, which the testbench sends one at a time."""
+    words = [model.status_clear_packet(0xFF)]
+    words.append(model.stripe_end())
+    words.append(model.band_marker(3))
+    words.append(model.encode_record(0, 16, 20 * X_PIXEL, 0, 0, 1))
+    words.append(model.status_clear_packet(1 << model.STATUS_NO_STRIPE))
+    words += [model.encode_packet(kind, 0x155) for kind in range(7, 16)]
+    words.append(model.irq_mask_packet(0x6F))
+    words.append(model.dose_packet(1, 9))
+    words.append(model.threshold_packet(5, 300))
+    words.append(model.irq_mask_packet(0x7F))
+    return words
+
+
 def one_pass(item, lanes):
     entry = model.record_entry(model.decode_record(item.word()))
     while True:
@@ -476,6 +557,9 @@ CASES = {
     "saturation": case_saturation,
     "workload": case_workload,
     "full": case_full_buffer,
+    "underrun": case_underrun,
+    "bucket": case_bucket,
+    "idle": case_idle,
 }
 
 
@@ -523,8 +607,8 @@ def write_case(directory, name, words, lanes):
         "phy_words": len(phy_words),
         "stripes": len(result.stripes),
         "bands": len(bands),
-        "status": "0x%02x" % result.status,
-        "status_unknown": "0x%02x" % result.status_unknown,
+        "status": "0x%04x" % result.status,
+        "status_unknown": "0x%04x" % result.status_unknown,
         "mask": "0x%02x" % result.mask,
         "irq": "x" if irq is None else str(irq),
         "edge_issues": sum(b.edge_issues for b in bands),

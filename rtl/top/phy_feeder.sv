@@ -23,14 +23,15 @@ module phy_feeder
   output logic        lock,
   output logic        lock_lost,
   output logic        stripe_done,
-  output logic        busy
+  output logic        busy,
+  output logic [4:0]  bands_ready,
+  output logic        underrun
 );
 
   localparam logic [8:0] LAST_BASE = 9'(BAND_SLOTS * ROW_WORDS - ROW_WORDS);
 
   logic              ready_seen;
   logic              lock_before;
-  logic [4:0]        bands_ready;
   logic [4:0]        slot;
   logic [1:0]        row;
   logic [4:0]        word;
@@ -40,6 +41,7 @@ module phy_feeder
   logic [BAND_SLOTS-1:0] stripe_last;
   logic [1:0]        word_sent;
   logic [1:0]        stripe_last_word;
+  logic              in_flight;
 
   // stop request registered next to the PHY
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,6 +126,18 @@ module phy_feeder
 
   assign stripe_done = stripe_last_word[1];
   assign busy = (bands_ready != 5'd0) || (word_sent != 2'd0);
+
+  // stripe in flight from the read after its first word to its last read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_flight <= 1'b0;
+    end else if (read_enable) begin
+      in_flight <= !(band_last_word && stripe_last[slot]);
+    end
+  end
+
+  // ready and locked in mid-stripe with no band to read
+  assign underrun = in_flight && (bands_ready == 5'd0) && ready_seen && lock;
 
   // PHY data and valid change only at a clock edge, so these flops have no reset.
   // valid is loaded low from word_sent, which the synchronized reset clears.

@@ -40,7 +40,7 @@ module rasterizer
 
   logic         mask_write;
   logic         status_clear;
-  logic [7:0]   packet_bits;
+  logic [13:0]  packet_bits;
   logic         late;
   logic         config_dropped;
   logic         bad_packet;
@@ -81,6 +81,8 @@ module rasterizer
   logic         lock_lost;
   logic         stripe_done;
   logic         feeder_busy;
+  logic [4:0]   bands_ready;
+  logic         underrun;
   logic [7:0]   events;
 
   always_comb begin
@@ -283,7 +285,9 @@ module rasterizer
     .lock(lock),
     .lock_lost(lock_lost),
     .stripe_done(stripe_done),
-    .busy(feeder_busy)
+    .busy(feeder_busy),
+    .bands_ready(bands_ready),
+    .underrun(underrun)
   );
 
   serdes_phy u_phy (
@@ -302,6 +306,8 @@ module rasterizer
     .events(events),
     .lock(lock),
     .busy(stripe_open || band_open || !drained || bands_pending || table_busy || feeder_busy),
+    .bands_waiting(bands_ready),
+    .underrun_event(underrun),
     .mask_write(mask_write),
     .status_clear(status_clear),
     .packet_bits(packet_bits),

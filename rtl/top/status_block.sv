@@ -5,10 +5,12 @@ module status_block (
   input  logic [7:0]  events,
   input  logic        lock,
   input  logic        busy,
+  input  logic [4:0]  bands_waiting,
+  input  logic        underrun_event,
 
   input  logic        mask_write,
   input  logic        status_clear,
-  input  logic [7:0]  packet_bits,
+  input  logic [13:0] packet_bits,
 
   output logic [15:0] status,
   output logic        irq
@@ -18,9 +20,17 @@ module status_block (
   logic [7:0] mask;
   logic [7:0] cleared;
   logic       busy_seen;
+  logic [4:0] waiting;
+  logic       underrun;
+  logic       underrun_cleared;
+  logic [4:0] unused_packet_bits;
 
   // a new event wins over a clear in the same cycle
-  assign cleared = status_clear ? (sticky & ~packet_bits) : sticky;
+  assign cleared = status_clear ? (sticky & ~packet_bits[7:0]) : sticky;
+  assign underrun_cleared = status_clear ? (underrun && !packet_bits[13]) : underrun;
+
+  // bits 12:8 are live and have nothing to clear
+  assign unused_packet_bits = packet_bits[12:8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -31,13 +41,24 @@ module status_block (
     end else begin
       sticky <= cleared | events;
       if (mask_write) begin
-        mask <= packet_bits;
+        mask <= packet_bits[7:0];
       end
       busy_seen <= busy;
       irq <= |(sticky & mask);
     end
   end
 
-  assign status = {busy_seen, lock, 6'd0, sticky};
+  // band count and underrun
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= '0;
+      underrun <= 1'b0;
+    end else begin
+      waiting <= bands_waiting;
+      underrun <= underrun_cleared || underrun_event;
+    end
+  end
+
+  assign status = {busy_seen, lock, underrun, waiting, sticky};
 
 endmodule

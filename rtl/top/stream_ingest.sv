@@ -22,7 +22,7 @@ module stream_ingest
 
   output logic        mask_write,
   output logic        status_clear,
-  output logic [7:0]  packet_bits,
+  output logic [13:0] packet_bits,
   output logic        late,
   output logic        config_dropped,
   output logic        bad_packet,
@@ -171,7 +171,7 @@ module stream_ingest
     end
   end
 
-  assign packet_bits = head[7:0];
+  assign packet_bits = head[13:0];
   assign config_valid = forward;
   assign stripe_start = forward && config_ready && (kind == PACKET_STRIPE_START);
   assign stripe_band_count = (head[15:0] == 16'd0) ? 16'd1 : head[15:0];
