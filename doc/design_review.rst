@@ -177,7 +177,7 @@ Findings on release 1.1
 =======================
 
 The status patch (interface document, Band count and underrun; specification,
-Release 1.1 patch) was reviewed after it was built, by working concrete cases
+Late changes) was reviewed after it was built, by working concrete cases
 through the documents, the RTL patch, the ECO script and its sign-off
 configuration, with the p7 layout. Finding E5 comes from the analysis of the
 patched bench's surviving mutants.
@@ -210,7 +210,7 @@ patched bench's surviving mutants.
      - low
      - The specification and the goal's reason say so; the timing checks
        guard those wires.
-     - sign-off clocks and slack, ``make eco-flat-clock``
+     - sign-off clocks and slack, ``make flat-clock`` (release 1.1 on p7)
    * - E3
      - A cone net that feeds a numbered 1.0 register (``u_stream_ingest``'s
        ``_2412_`` in the patched netlist is ``_2420_`` in 1.0) would be
@@ -238,4 +238,4 @@ patched bench's surviving mutants.
        checks ``busy`` in every cycle and the ``bucket`` case makes a stripe
        end wait for the full bucket. A third survivor is covered by a
        k-induction proof under an assumption checked in simulation.
-     - bench ``packets`` and ``overflow``, ``make eco-formal``
+     - bench ``packets`` and ``overflow``, ``make formal``

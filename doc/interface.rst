@@ -230,7 +230,8 @@ high after edges t + 2 to t + 6. Interrupt mask, status clear and discarded
 packets leave ``busy`` low.
 
 Release 1.0 reads ``status[13:8]`` as 0. Bits 13:8 were added in release 1.1
-as an ECO on the routed layout.
+as an ECO on the routed layout, and from release 1.2 they are built from the
+RTL.
 
 Band count and underrun
 ~~~~~~~~~~~~~~~~~~~~~~~

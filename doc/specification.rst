@@ -663,8 +663,8 @@ for example behind the next held packet. ``stripe_done`` and ``underrun``
 follow the PHY and are never ordered against the stream.
 
 Status bits 12:8 are a registered copy of the feeder's band count, and bit 13
-is ``underrun``. Both were added in release 1.1 as an ECO on the routed top,
-and release 1.0 reads bits 13:8 as 0. The ingest passes bits 13:0 of a status
+is ``underrun``. Both were added in release 1.1 as an ECO on the routed top
+and are part of the RTL from release 1.2. Release 1.0 reads bits 13:8 as 0. The ingest passes bits 13:0 of a status
 clear or interrupt mask packet to the status block, which uses bits 7:0 for
 the sticky bits and the mask and bit 13 for ``underrun``. ``underrun`` has no
 mask bit and never raises ``irq``. Every 1.0 register keeps its name and its
@@ -792,8 +792,14 @@ reset synchronizer's first stage feeds only its second. The partition's RTL
 has not changed since commit 7945c68. On the frozen netlists the starting
 utilization gives the partition an outline of 1187.905 x 595.955 um
 (0.708 mm2) at 50.39% and the top a die of 4263.60 x 2842.40 um
-(12.119 mm2) at 44.04% over all instances. A later change to the function is
-made as an ECO on the frozen databases, with its RTL as a patch in ``eco/``.
+(12.119 mm2) at 44.04% over all instances.
+
+The RTL changed once after the freeze, for release 1.1, whose status bits
+13:8 were first made as an ECO on the routed 1.0 top (Late changes). Release
+1.2 takes that change into the RTL of the top (the feeder, the status block,
+the ingest and the top module) and its testbench change into the testbench,
+and builds both levels again with the flow, constraints and floorplan of
+release 1.1. The partition's RTL is unchanged.
 
 Clocks and power
 ================
@@ -931,61 +937,67 @@ four chains of its own on bits 11:8. No chain is longer than 3,500 flops, so
 a load takes at most 175 us at 20 MHz, and no chain ends on the first stage
 of a synchronizer.
 
-Release 1.1 patch
-=================
+Late changes
+============
 
-Release 1.1 adds status bits 13:8 as an ECO on the routed 1.0 top. The 1.0
-RTL, constraints and flow stay as they are, so ``make`` still builds the 1.0
-databases. The RTL change (``eco/rtl.patch``) and the verification change
-(``eco/bench.patch``) apply to a copy of the sources in ``build/eco/src``,
-which is synthesized with the top's own settings. The patch
-(``flow/eco/status_patch.tcl``) then runs as the only edit of one round of
-the common routed-database ECO, in a work folder of its own whose routed
-database is the 1.0 top's final one. Its steps carry these labels in the
-script.
+A change to the function after the freeze is made first as an ECO on the
+routed database of the release it changes, so that every cell and wire of
+that release keeps its place and the change can be signed off without a new
+layout. Release 1.1 was made this way, and the scripts and patches stand at
+its release commit (1e2c29b). The next release takes the change into the RTL
+and builds the layout again, as release 1.2 did.
 
-1. Register match. Each register of the patched netlist is matched to a 1.0
-   register by its name where synthesis took the name from the RTL, and
-   otherwise by the name of its output net, because synthesis numbers
+The RTL change and the testbench change are kept as patches in ``eco/`` and
+applied to a copy of the sources, so the frozen sources and ``make`` still
+build the released databases. The patched copy is synthesized with the top's
+own settings. The patch script then runs as the only edit of one round of
+the common routed-database ECO (``flow/common/eco.tcl``), in a work folder of
+its own whose routed database is the released top's final one, with a
+sign-off configuration of its own that carries the same limits and a
+``[frozen]`` table against the released database. Release 1.1's script took
+these steps.
+
+1. Register match. Each register of the patched netlist is matched to a
+   released register by its name where synthesis took the name from the RTL,
+   and otherwise by the name of its output net, because synthesis numbers
    unnamed registers afresh on every run and names a register after a port
-   that it drives. A 1.0 register without a counterpart, or one matched
+   that it drives. A released register without a counterpart, or one matched
    twice, stops the patch. The registers left over are the new ones.
 2. Cones. Each new register's inputs are traced back through the patched
-   netlist to a 1.0 register, a port or a macro pin. A net that also feeds a
-   pin of a 1.0 register (of the register that it matches) is that pin's net
-   in the layout, which the flow has only buffered, so the feeder's read
-   enable, which is also the input of one of its registers, is read where it
-   already runs. Every gate on the way is copied.
-3. Ports. Each output listed as changed (``status[13:8]``) gets a
-   ``buf_4`` at its pin, as the flow gives every port, and the tie cell that
-   held it low is removed with any gate left without a load.
-4. Places. A new register sits at the centroid of its module's 1.0
-   registers, so that the leaf clocking them is close. A copied gate sits at
-   the mean of the cells on its nets.
+   netlist to a released register, a port or a macro pin. A net that also
+   feeds a pin of a released register (of the register that it matches) is
+   that pin's net in the layout, which the flow has only buffered, so it is
+   read where it already runs. Every gate on the way is copied.
+3. Ports. Each output listed as changed gets a ``buf_4`` at its pin, as the
+   flow gives every port, and the tie cell that held it is removed with any
+   gate left without a load.
+4. Places. A new register sits at the centroid of its module's registers, so
+   that the leaf clocking them is close. A copied gate sits at the mean of
+   the cells on its nets.
 5. Clock, reset and scan enable. A new register is clocked from the leaf of
    the existing tree with the least slew at ss among those that clock a flop
-   within 100 um of it, because the nearest leaf of p4 and p5 went over the
-   clock-pin slew limit at tt. The slews are read once from the 1.0
-   extraction, so registers placed together share a leaf (the six of the
-   status block took one from 6 to 12 sinks). Its reset comes from the
-   nearest 1.0 register on the same reset net, and its scan enable is the
+   within 100 um of it, because the nearest leaf went over the clock-pin slew
+   limit at tt in release 1.1's first attempts. Its reset comes from the
+   nearest register on the same reset net, and its scan enable is the
    nearest net of the scan enable's buffer tree.
 6. Scan. The new registers join the end of the top chain whose end lies
-   nearest to them, nearest first, and a buffer of their own drives the
-   chain's port buffer.
-7. Taps. A new gate more than 50 um from the nearest pin of a 1.0 net that
-   it reads gets a buffer beside that pin, so that the long wire is a new net.
-8. Legalization. Every 1.0 cell is locked while the new cells are placed.
-9. Repair. With every 1.0 cell and net held (dont_touch), the resizer
+   nearest to them, and a buffer of their own drives the chain's port buffer.
+7. Taps. A new gate more than 50 um from the nearest pin of a released net
+   that it reads gets a buffer beside that pin, so that the long wire is a
+   new net.
+8. Legalization. Every released cell is locked while the new cells are
+   placed.
+9. Repair. With every released cell and net held (dont_touch), the resizer
    repairs slew, capacitance, setup and hold on the new nets at the flow's
    margins (50% on slew, 30% on capacitance).
 
 The common ECO round then takes the wires off every net whose pins changed
 and routes them again, repairs antennas and fills, and extracts both corners.
-The detailed router also takes up and lays again 1.0 nets beside the patch
-where it needs their tracks (about 100 in p7, two clock leaves among them), so
-the timing checks, not ``[frozen]``, guard those wires. A second round runs
-only when the extraction shows a violation.
+The detailed router also takes up and lays again released nets beside the
+patch where it needs their tracks (about 100 in release 1.1), so the timing
+checks, not ``[frozen]``, guard those wires. A second round runs only when
+the extraction shows a violation. Release 1.1's patch added 128 cells,
+removed 6 and moved none.
 
 Reference model
 ===============
@@ -1156,7 +1168,7 @@ A fifth mutant of the draw, bit 14 of the band of the last marker that the
 ingest wrote into the bucket stuck at 0, stops the stream at the first record
 from band 16,384 on, and the ``far`` case of the ``marker`` run catches it.
 
-Release 1.1 changes the runs as follows. The ``survivors`` case runs inside
+Release 1.1 changed the runs as follows, and release 1.2 keeps them. The ``survivors`` case runs inside
 ``vertical`` and ``reset``, and the ``underrun`` run takes its place. Every
 run compares ``status[13:8]`` with the interface document's rules in every
 cycle. The ``packets`` run starts with the ``idle`` case, which sends each
@@ -1164,12 +1176,12 @@ packet kind alone outside a stripe and checks ``busy`` in every cycle, and
 the ``overflow`` run ends with the ``bucket`` case, which fills the edge
 bucket so that a stripe end must wait for a free entry.
 
-In release 1.1 a mutant that lets the ingest take a held dose or threshold
-packet once the stripe has drained, without ``config_ready``, survives every
-run. A k-induction proof on the patched ingest, table, band sequencer and
-feeder (``make eco-formal``) shows that such a packet never finds the stripe
+A mutant of release 1.1's draw that lets the ingest take a held dose or
+threshold packet once the stripe has drained, without ``config_ready``,
+survives every run. A k-induction proof on the ingest, table, band sequencer
+and feeder (``make formal``) shows that such a packet never finds the stripe
 drained while the table is not ready, and the same property fails on a copy
 of the band sequencer whose ``drained`` ignores the unwritten bands. The proof
 assumes that ``band_written`` comes only after the table has sent that band's
 end, which is not proved and is checked in simulation instead by the
-assertion ``written_after_end`` in every run of ``make eco-bench-assert``.
+assertion ``written_after_end`` in every run of ``make bench-assert``.

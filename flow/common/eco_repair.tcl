@@ -23,10 +23,19 @@ proc buffer_register_outputs {registers} {
 buffer_register_outputs $registers
 
 repair_design -slew_margin 10 -cap_margin 10
+set cells_before_setup [lsort [lmap inst [$block getInsts] {list [$inst getName] [[$inst getMaster] getName]}]]
 repair_timing -setup -setup_margin 0.1
 
 # a second pass for drivers whose loads setup repair made larger
-repair_design -slew_margin 10 -cap_margin 10
+# Where setup repair changed no cell, the pass has no new work, and a stop on a stale global route (RSZ-0074) is
+# only reported. The top's third round of release 1.2 stopped so on a three-pin net that the first pass had taken.
+if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
+  set cells_after_setup [lsort [lmap inst [$block getInsts] {list [$inst getName] [[$inst getMaster] getName]}]]
+  if {![string match *RSZ-0074* $message] || $cells_after_setup ne $cells_before_setup} {
+    error $message
+  }
+  utl::warn FLW 9414 "eco: second design repair stopped on a stale global route after a setup repair that changed nothing"
+}
 repair_timing -hold -hold_margin 0.05
 
 # registers and clock gates go back to their routed size, because a new master on one would reroute its clock,

@@ -448,7 +448,9 @@ proc clock_limit_repair {} {
         north { set y [expr {[$macro yMax] + $gap}] }
       }
       set moved $loads
-      set new_master sky130_fd_sc_hd__clkbuf_4
+      # the largest clock buffer, since a clkbuf_4 left the PHY's lock net at 1.13 ns of slew on its 1.2 mm of wire
+      # and 44 antenna diodes (release 1.2)
+      set new_master sky130_fd_sc_hd__clkbuf_16
       set input_net $net
     } elseif {[string match *clkbuf* [$master getName]] && [$net getSigType] eq "CLOCK" && $net in $slow_nets
         && [clock_leaf_split $net $driver_inst]} {
