@@ -550,6 +550,38 @@ if {$::eco_round == 1 && [clock_limit_repair] > 0} {
   clock_derates 0.95 1.05
 }
 
+# macro outputs near their capacitance limit
+# The resizer leaves a macro's output net alone, and sign-off read an SRAM data net at 27.72 fF against the view's
+# 27.56 fF where the flow's own check passed it (release 1.2). A net of ECO_MACRO_OUTPUT_MASTERS over
+# ECO_MACRO_OUTPUT_CAP (pF) at any corner gets a buffer beside its pin.
+if {[info exists ::env(ECO_MACRO_OUTPUT_MASTERS)] && $::env(ECO_MACRO_OUTPUT_MASTERS) ne ""} {
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(ECO_MACRO_OUTPUT_MASTERS)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set db_net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set net [$pin net]
+      set load [tcl::mathfunc::max {*}[lmap scene [sta::scenes] {$net capacitance [sta::find_scene $scene] max}]]
+      if {$load <= $::env(ECO_MACRO_OUTPUT_CAP) * 1e-12} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lassign [eco_outside_macros [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+      insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_macro -net_name eco_macro_net
+      utl::info FLW 9515 [format "eco: buffer beside %s, whose net carries %.2f fF" [get_full_name $pin] [expr {$load * 1e15}]]
+      incr buffered
+    }
+  }
+  utl::info FLW 9516 "eco: $buffered macro output nets buffered beside their pins"
+}
+
 source $::env(COMMON_FLOW)/eco_repair.tcl
 
 # pins of ECO_HOLD_PINS under ECO_HOLD_MARGIN of hold slack get a delay cell beside them, because the routed

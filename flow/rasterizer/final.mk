@@ -23,3 +23,6 @@ export CLOCK_LATEST_NS = 5.71
 # than 0.15 ns
 export ECO_HOLD_PINS = u_phy/data* u_phy/valid
 export ECO_HOLD_MARGIN = 0.15
+# SRAM outputs over 90% of the view's 27.56 fF
+export ECO_MACRO_OUTPUT_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8
+export ECO_MACRO_OUTPUT_CAP = 0.0248
