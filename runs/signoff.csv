@@ -15,16 +15,16 @@ edge_unit,timed_endpoints,36720
 edge_unit,wire_length_um,1.47303e+06
 rasterizer,bench_cycles,7352
 rasterizer,bench_issue_rate_pct,99.4
-rasterizer,cell_area_um2,178542
+rasterizer,cell_area_um2,179420
 rasterizer,core_area_um2,1.19681e+07
 rasterizer,die_area_um2,1.21189e+07
 rasterizer,excepted_endpoints,8
 rasterizer,exceptions,10
-rasterizer,hold_slack_ns,0.068144
+rasterizer,hold_slack_ns,0.045486
 rasterizer,max_delays_ns,5
 rasterizer,period_ns,13.333
-rasterizer,power_mw,295.408
-rasterizer,setup_slack_ns,1.04088
-rasterizer,synth_cells,12278
-rasterizer,timed_endpoints,13383
-rasterizer,wire_length_um,1.46651e+06
+rasterizer,power_mw,295.458
+rasterizer,setup_slack_ns,1.1494
+rasterizer,synth_cells,12279
+rasterizer,timed_endpoints,13437
+rasterizer,wire_length_um,1.46614e+06
