@@ -239,3 +239,86 @@ patched bench's surviving mutants.
        end wait for the full bucket. A third survivor is covered by a
        k-induction proof under an assumption checked in simulation.
      - bench ``packets`` and ``overflow``, ``make formal``
+
+Findings on release 2.0's clock and power plan
+==============================================
+
+The power budget, the clock gating plan and the new partition and top trees
+(specification, Power budget) were reviewed before any layout run, against
+the requirements, the architecture and those sections with the figures of
+release 1.2 that they start from. The cases worked were the gate enable
+timing at ss, a band switch with the pipeline idle, scan shift and capture
+through the new gates, skew with OCV on the new depth, hold at ff and IR in
+both modes. The band switch, scan, boundary hold and IR cases showed no
+fault. The row buffer's gates, whose enable comes from the partitions'
+``gray_valid``, have more than 5 ns of setup slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate's clock pin is the gate and its leaf above its flops, 0.61 to
+       0.83 ns at ss, and a large gate's is 1.05 to 1.41 ns, not the leaf's
+       0.3 to 0.5 ns that the plan gave. Stage 8's gate takes the next value
+       of stage 8's valid, a compare of the pass window, which then needs
+       about 1.0 to 1.6 ns more slack than the valid flop itself, while the
+       partition's worst setup slack at ss is +0.415 ns.
+     - high
+     - A gate's enable is a flop output or one gate of flop outputs. Stages
+       9 to 11 take the previous stage's valid flop. Stage 8 takes a pass
+       window bit registered one stage earlier, or else stage 7's valid. The
+       plan states the lead of each kind of gate.
+     - sign-off slack (gating checks at ss), the partition's clock tree run
+       record with the setup at every new gate's enable
+   * - P2
+     - The top's groups arrive 4.36 to 5.33 ns after the port without the
+       balance cells and the SRAM pins 4.52 to 5.20 ns, later than the
+       partitions' new mean of about 4.93 ns. The balance only adds delay,
+       so with the SRAM pins at 5.20 ns the skew is 0.713 ns and with the
+       latest group 0.850 ns.
+     - high
+     - The rebuilt ribs are measured at the clock tree stage on release
+       1.2's placement before the layout run. Every top group and SRAM pin
+       must arrive at least 0.05 ns before the partitions' mean, and the
+       SRAM pin buffers hang on the rebuilt ribs. Failing that, the target
+       is the latest sink and the 5.5 ns goal is listed as missed.
+     - flat clock check on the clock tree database, then on the routed top
+   * - P3
+     - The PHY branch kept as in release 1.2 reaches the pin at 4.47 ns,
+       so the PHY's registers clock at 5.37 ns against a 4.93 ns target: a
+       skew of 0.847 ns, and at ff the PHY's registers 0.72 ns after the
+       flops' mean, which takes the +0.186 ns of PHY hold to about 0.
+     - medium
+     - The PHY branch is built to reach its pin 0.9 ns before the
+       partitions' mean, about 4.0 ns. At ff it then clocks 0.55 ns after
+       the mean, as in release 1.2.
+     - flat clock check, ``make phy-window``
+   * - P4
+     - The partition tree's stage list, insertion, spread and power were
+       measured with release 1.1's 303 gates and all 2,227 free flops on
+       free leaves. Release 2.0 moves about 1,450 of them behind new gates,
+       at least four of which hold more flops than one leaf can drive.
+     - medium
+     - The stage list and the tree's power are measured again on the gated
+       netlist before the goals and savings are fixed.
+     - the partition's clock tree run record with the gated netlist
+   * - P5
+     - The budget's partition rows added to 33.69 mW against 31.77 mW and
+       the top's to 28.30 against 27.80 mW, because each flop row also held
+       its share of the leaf buffers. The gates' savings counted the release
+       1.1 leaf share that the tree's saving also removes (up to 0.33 mW).
+       The top's 4.3 mW rested on figures that, against the new target,
+       show groups 0.46 ns late, and the repair buffers' savings rested on
+       worst slacks alone.
+     - medium
+     - The rows hold each cell once and add to the totals. The gates' saving
+       is the flops' clock pins over their idle fraction. The top's balance
+       saving is taken from P2's clock tree run, and the buffers' from the
+       recovery's own report.
+     - sign-off ``power`` on the release 2.0 workload, grouped as the budget

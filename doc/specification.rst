@@ -937,6 +937,371 @@ four chains of its own on bits 11:8. No chain is longer than 3,500 flops, so
 a load takes at most 175 us at 20 MHz, and no chain ends on the first stage
 of a synchronizer.
 
+Power budget
+============
+
+Release 2.0 keeps the function, the targets and the limits of release 1.2 and
+draws less power in the clock network and the registers of both levels. The
+budget starts from release 1.1's sign-off ``power`` check (workload run of the
+testbench, tt, 13.333 ns), grouped by cell and module from its per-instance
+table. The partition's activity in that check is that of row 0
+(``u_edge_unit0``). Release 1.2 builds the same partition as release 1.1, so
+its partition figures are the same.
+
+The sign-off ``power`` and ``ir`` checks add the limits' ``[power]`` figure
+of each macro to the power that the macro's own view gives. They therefore
+count the PHY at 43.2 mW (21.6 mW of leakage in its view and 21.6 mW from
+the limits) and each SRAM at about 12.2 mW (4.2 mW from its view and 8 mW).
+The project's own IR check takes the requirements' figures, 21.6 mW for the
+PHY and 8.0 mW for each SRAM. The goals below are for the standard cells,
+which neither way of counting changes.
+
+Partition
+---------
+
+The partition drew 31.77 mW. Its flops clocked in every cycle are 37% of
+its 6,007 flops and take 96% of the flop power: an ungated flop draws about
+4.5 uW, of which 3.5 uW charges its clock pin, and its leaf buffer about
+1.8 uW more, against 0.1 uW for a gated flop. The goal of release 2.0 is
+28.6 mW, 10% below release 1.1. Each cell is counted in one row.
+
+.. list-table:: Partition power, release 1.1, and the plan for release 2.0
+   :header-rows: 1
+   :widths: 28 9 33 11 19
+
+   * - Group
+     - mW
+     - Plan
+     - Saving, mW
+     - Figure it rests on
+   * - 757 flops of the pin registers, setup stages 1 to 7 and the
+       reciprocal, on the free clock
+     - 3.44
+     - unchanged, because they hold a valid edge in most cycles
+     - 0
+     - stage valid 0.930 to 0.944
+   * - 1,021 flops of setup stages 8 to 11 and the area and level stages of
+       ``edge_unit`` and the lanes, on the free clock
+     - 4.75
+     - clock gates on each stage's valid
+     - 1.0
+     - clock pins 3.62 mW, valid 0.703
+   * - 208 flops of the accumulator's slot data, on the free clock
+     - 0.90
+     - a clock gate on each slot's load
+     - 0.65
+     - clock pins 0.74 mW, slot load 0.116
+   * - 222 flops of the row finish pipeline, on the free clock
+     - 0.90
+     - clock gates on the finish's busy and valid bits
+     - 0.4
+     - clock pins 0.79 mW, busy 0.453
+   * - 19 other flops on the free clock, 3,780 gated flops
+     - 0.47
+     - unchanged
+     - 0
+     -
+   * - clock tree above the leaves, with 175 delay cells and 558 dummy
+       loads
+     - 4.24
+     - five cells from pin to flop, no delay cells, no dummy loads (Partition
+       tree for release 2.0)
+     - 1.5
+     - the tree's estimate on release 1.1's gates, 7.75 against 9.26 mW
+   * - 171 leaf buffers of the free flops
+     - 4.08
+     - fewer, fuller leaves, and about 1,450 flops behind gates
+     - in the row above
+     -
+   * - 303 clock gates and their leaf buffers
+     - 0.75
+     - about 50 more gates
+     - -0.15
+     - about 3 uW a gate
+   * - 3,200 repair and wire buffers
+     - 3.87
+     - buffers that timing does not need removed or made smaller, with
+       every corner still met
+     - not estimated
+     - the recovery's own report
+   * - other logic
+     - 8.38
+     - unchanged
+     - 0
+     -
+
+The gates' savings are the gated flops' clock-pin power over their idle
+fraction, less the new gates. Their leaf buffers also toggle only while the
+gate is enabled, which the tree's estimate does not yet count, because it
+was measured with release 1.1's gates (design review P4). The planned
+savings add up to about 3.4 mW, or 28.4 mW.
+
+Top
+---
+
+The top's own cells drew 27.80 mW (``power_mw`` less ``macro_power_mw``).
+Its clock network drew 13.66 mW, and only 1.22 mW of that charges the clock
+pins of its flops, gates, SRAMs, partitions and PHY (5.03 pF at tt), which no
+change of the tree removes. The goal of release 2.0 is 23.0 mW.
+
+.. list-table:: Top power, release 1.1, and the plan for release 2.0
+   :header-rows: 1
+   :widths: 28 9 33 11 19
+
+   * - Group
+     - mW
+     - Plan
+     - Saving, mW
+     - Figure it rests on
+   * - 526 balance copies and delay cells (``clock_pad``) and the 138 rib
+       leaves that drive only a balance chain
+     - 8.23
+     - the partitions reached about 0.55 ns earlier, the ribs built with
+       fewer levels and fuller leaves, and the rest of the balance made once
+       at each rib's root
+     - 1.7 to 4.3
+     - the rebuilt ribs' arrivals at the clock tree stage (design review P2)
+   * - 218 dummy loads of the tree builder
+     - 0.94
+     - the ribs built without dummy loads
+     - 0.9
+     - cell power
+   * - 16 clock cells that clock nothing
+     - 0.32
+     - removed by the balance
+     - 0.3
+     - cell power
+   * - trunk, rib roots and branches, gated branches, gate taps, SRAM pin
+       buffers and the leaves that drive sinks
+     - 4.17
+     - unchanged in kind
+     - 0
+     -
+   * - 128 flops of the row buffer's input word, on the free clock
+     - 0.49
+     - a clock gate on each row's ``gray_valid``
+     - 0.4
+     - clock pins 0.45 mW, input valid 0.141
+   * - other 1,865 flops
+     - 7.04
+     - unchanged
+     - 0
+     - enables of the queue entries are frequent
+   * - 3,806 repair and wire buffers
+     - 5.13
+     - buffers that timing does not need removed or made smaller
+     - not estimated
+     - the recovery's own report
+   * - other logic
+     - 1.48
+     - unchanged
+     - 0
+     -
+
+The top's own tree is nearly as late as the partitions: without the balance
+cells its flop groups arrive 4.36 to 5.33 ns after the port at ss, its SRAM
+pins 4.52 to 5.20 ns and the partitions' flops 5.42 ns on average. With only
+the partitions earlier, every top group later than the new target would
+still need its chain, and the saving would be about 0.1 mW. A delay at each
+rib's root alone, with release 1.2's ribs, saves about 1.7 mW. The ribs are
+therefore rebuilt as well, with leaves of 20 to 30 flops and one branch level
+between a rib's root and its leaves, in place of groups of about 8 flops four
+levels below the root. The goal of 23.0 mW needs 4.8 mW, so it holds only if
+the rebuilt ribs bring every top group before the partitions (design review
+P2), which saves up to 4.3 mW.
+
+Clock gating
+------------
+
+Each new gate is a ``clock_gate`` with the register group's own load
+condition as its enable, ORed with the reset as the existing gates are, and
+``scan_en`` as its test enable, so every gate passes the clock in shift and
+``scan_mode`` works as before. A register may go behind a gate only where
+its value is never read while the gate holds it: a data register whose
+stage valid stays on the free clock and falls to 0, or a register that
+already holds its value under an enable, whose multiplexer the gate then
+replaces. Valid, band-end and control bits stay on the free clock. No gate
+sits behind another, and every gated net drives only flops, as the
+partition's tree requires.
+
+.. list-table:: Gates planned for release 2.0
+   :header-rows: 1
+   :widths: 30 34 16 20
+
+   * - Registers
+     - Enable
+     - Duty
+     - Flops
+   * - setup stage 8 data
+     - a pass window bit registered in stage 7 with stage 7's valid
+     - 0.703
+     - about 130
+   * - setup stages 9, 10 and 11 data, one gate each
+     - the previous stage's valid
+     - 0.703
+     - about 240, 160 and 140
+   * - area and level fields in ``edge_unit``, one gate each
+     - the setup output's and the area stage's valid
+     - 0.703
+     - 32 and 27
+   * - ``area_q`` and ``level`` of each lane, one gate each
+     - the lane's load condition
+     - at most 0.703
+     - 22 and 9 a lane
+   * - each accumulator slot's delta and group
+     - the slot's load (the next value of its enable)
+     - 0.116
+     - 13 a slot
+   * - row finish stages, one gate for each distinct valid
+     - ``start`` or busy, each stage's incoming valid, the word's completion
+     - 0.453 and less
+     - 7 to 36 a gate
+   * - row buffer input word, one gate for each row
+     - ``gray_valid`` of that row
+     - 0.141
+     - 32 a row
+
+The enable reaches the gate's latch, which is transparent while the clock is
+low, and is timed at the gate's clock pin as a clock gating check. A gate's
+clock pin leads its flops by the gate and its leaf, 0.61 to 0.83 ns at ss,
+and a gate that drives several leaves through a branch buffer leads them by
+1.05 to 1.41 ns, so an enable has that much less than the period. Every
+enable is therefore a flop output or one gate of flop outputs, never the
+next value of a valid that a compare decides in the same cycle (design
+review P1). Stage 8's pass window check moves into stage 7, where it is
+registered beside stage 7's valid, so stage 8's gate keeps the 0.703 duty.
+The row buffer's gates take ``gray_valid`` from the partitions' pins, with
+more than 5 ns of setup slack.
+
+Every gated module is proved equal at its ports, cycle by cycle after reset
+with ``scan_en`` low, to its release 1.2 form (``make formal``) where the
+proof closes. A mutant that survives in a changed module is covered by such
+a proof or listed in ``tb/pending`` with the reason.
+
+Partition tree for release 2.0
+------------------------------
+
+The tree keeps release 1.2's approach, built by the flow so that every flop
+sits the same number of cells below the ``clk`` pin, but with five cells
+instead of seven, no delay cell ahead of a leaf and no dummy load. The stage
+list below was measured on release 1.1's placement at ss with placement
+parasitics, each stage's delay from its driver's output.
+
+.. list-table:: Partition tree stages for release 2.0
+   :header-rows: 1
+   :widths: 8 24 30 10 18
+
+   * - Depth
+     - Stage
+     - Cells
+     - Count
+     - Delay at ss (ns)
+   * - 1
+     - pin buffer, beside the ``clk`` pin
+     - clkbuf_16
+     - 1
+     - 0.589
+   * - 2
+     - quadrant drivers
+     - clkbuf_16
+     - 4
+     - 0.714 to 0.796
+   * - 3
+     - branch drivers, each with at most 0.15 pF of pins and wire
+     - clkbuf_16 or clkbuf_8
+     - 44
+     - 0.464 to 0.542
+   * - 4
+     - clock gates, or free buffers that stand in for a gate's delay and
+       each drive three or four free leaves
+     - sdlclkp_4 or sdlclkp_2; clkbuf_16, clkbuf_8 or clkbuf_4
+     - 303; 36
+     - 0.358 to 0.469; 0.332 to 0.484
+   * - 5
+     - leaves: one after each gate, and free leaves of up to 18 flops within
+       200 um
+     - clkbuf_16 or clkbuf_8 (a few clkbuf_4)
+     - 303; 142
+     - 0.253 to 0.364; 0.307 to 0.380
+
+The insertion from the pin is 2.52 to 2.64 ns, against 3.11 to 3.21 ns for
+release 1.2's tree on the same placement, and the flops spread 0.120 ns at
+placement and 0.175 ns at global routing, inside the 0.2 ns share with
+0.025 ns to spare at global routing. Without dummy loads the balance works
+on the sizes of the branch drivers, gates, free buffers and leaves, and on
+the place of a gate or free buffer between its driver and its leaf. A gate
+moved towards its driver lengthens its gated wire, which adds up to 0.29 ns
+and costs almost no power, since that wire toggles only while the gate is
+enabled. Each cell to be trimmed is timed over its choices, with the cells of
+the other kind held in place, and the branch drivers are set last so that
+every group's mean meets one target. The estimate of the tree's power at tt
+on the workload is 7.75 mW at placement, against 9.26 mW for release 1.2's
+tree by the same method (9.07 mW in sign-off).
+
+The gates of the clock gating plan above hold up to about 240 flops, more
+than one leaf can drive within the slew limit. Such a gate drives several
+leaves of at most 18 flops, and sits one level higher than a small gate, at
+the quadrant drivers' outputs with a branch buffer below it, so that its
+flops keep the same five cells to the pin. This form was not yet measured,
+and the stage list, the spread and the tree's power are measured again on
+the gated netlist before the goals and savings are fixed (design review
+P4).
+Free leaves routed 0.11 ns earlier than at placement and gated leaves
+0.07 ns, so the branch drivers of the two kinds are timed against their own
+targets.
+
+Top tree for release 2.0
+------------------------
+
+The trunk and the partition branches stay as in release 1.2. The PHY
+branch is built to reach the PHY's pin 0.9 ns before the partitions' mean,
+about 4.0 ns after the port at ss instead of 4.47 ns, so that the PHY's
+registers meet the new target and clock about 0.55 ns after the flops' mean
+at ff, as in release 1.2 (design review P3). Three more things change.
+
+1. The ribs are built by the tree builder with sink clusters of up to 25
+   flops within 150 um and without dummy loads, in place of about 8 flops a
+   leaf four levels below each rib's root. Release 1.1's flops need 66 to
+   100 such leaves, about 53 to 79 in the west rib and 14 to 21 in the east
+   rib, with one branch level between a rib's root and its leaves. The SRAM
+   pin buffers hang on the rebuilt ribs. The rebuilt ribs are measured at
+   the clock tree stage on release 1.2's placement before a layout run:
+   every top group and SRAM pin must arrive at least 0.05 ns before the
+   partitions' mean (design review P2). If they do not, the target is the
+   latest sink and the 5.5 ns goal is listed as missed.
+2. The partition's tree becomes about 0.55 ns shorter (Partition tree for
+   release 2.0), so the partitions' flops, the latest sinks, arrive about
+   4.9 ns after the port at ss instead of 5.4 ns. The new target is the
+   partitions' mean as routed, as before.
+3. A delay is placed once at the root of each rib, sized at the clock tree
+   stage from the placement estimate of the rib's insertion and the
+   partitions' planned arrival, so that the rib's groups arrive within
+   about 0.2 ns before the target. The routed balance then pads each group
+   by at most that much, with one cell or a resize, in place of a copy of
+   the group's driver with a chain of up to four delay cells ahead of it.
+
+Release 1.1's routed balance added 0.47 to 1.11 ns to the west rib's 193
+groups with 418 cells and 0 to 0.96 ns to the east rib's 61 groups with 104
+cells. A delay of 0.50 ns at the west rib's root alone would have left 0 to
+0.56 ns for its groups and saved about 250 cells. The balance also removes
+the clock cells that clock no sink once it has moved the sinks (16 cells in
+release 1.1: six repeaters on a net without a load, nine copies and a leaf
+that drove only dummy loads).
+
+Clock goals
+-----------
+
+Release 2.0 also aims at a flat insertion of at most 5.5 ns and a skew of at
+most 0.62 ns with on-chip variation, as goals of the flat clock check beside
+its limits of 6.0 and 0.7 ns, which stay. Both follow from a partition tree
+about 0.55 ns shorter: the latest partition flop then arrives about 5.0 ns
+after the port without derates (5.3 ns with the 1.05 derate). The derates
+on the unshared paths below the hub, which is about 1.5 ns after the port,
+add 0.39 ns to release 1.2's skew (0.625 ns with them, 0.234 ns without)
+and about 0.34 ns on the shorter paths, which with release 1.2's spread
+gives about 0.58 ns. Both goals hold only with the top's groups and the PHY
+brought before the new target (design review P2 and P3).
+
 Late changes
 ============
 

@@ -300,6 +300,26 @@ abstract are estimates.
      - 180,603
      - *rasterizer p1 to p7, the status patch on the routed 1.0 top*;
        release run in *Release 1.1 run*
+   * - ``rasterizer``
+     - r10a, 1.2 RTL on the 1.1 flow
+     - routed ECO round 3 (RSZ-0074)
+     - +1.159
+     - 0
+     - +0.029
+     - 0
+     - not run
+     - not measured
+     - *rasterizer r10, the 1.2 top from RTL*
+   * - ``rasterizer``
+     - r10b, lock net on a clkbuf_16, second repair past RSZ-0074, sign-off
+     - GDS
+     - +1.151
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 179,264
+     - *rasterizer r10, the 1.2 top from RTL* (electrical fails)
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The
