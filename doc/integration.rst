@@ -16,14 +16,14 @@ The ports and their behaviour are specified in the interface document
 (Rasterizer interface), and the constraints and budgets in the constraints
 document (Rasterizer constraints). Figures that the layout sets are
 taken from the layouts named in each table cell. The current layouts are
-the partition's r4 and, for release 1.1, the top's p7: release 1.0's top r9c
-with the status patch, an ECO that adds 128 cells and moves none (run record
-*rasterizer p1 to p7*). r9c shares r8's placement and routing and differs
-from it only in the final stage's clock ECO and repair, so the outline, macro
-and pin tables that name r8 hold for r9c and p7. A figure that names
-r3 or r7 was measured on the earlier layouts and has not been measured
-again. Figures that rest on the SRAM's typical-only view
-or on the partition's abstract are marked as estimates.
+the partition's r4 and, for release 1.2, the top's r10c, which is built from
+the RTL with release 1.1's status change in it, on the flow, constraints and
+floorplan of release 1.1 (run record *rasterizer r10, the 1.2 top from
+RTL*). Release 1.1 made the same change as an ECO on release 1.0's routed
+top r9c, and its layout p7 is named here only for comparison. The outline,
+the macros and the supply straps of r10c are those of p7, while many signal
+pins lie elsewhere (see Pins). Figures that rest on the SRAM's typical-only
+view or on the partition's abstract are marked as estimates.
 
 Outline and macros
 ==================
@@ -45,7 +45,7 @@ of the die.
      - (10.12, 10.88) to (4253.16, 2831.52)
      - met1 to met5
      - met4, met5
-     - r8
+     - r10c
    * - ``edge_unit``
      - 1187.905 x 595.955 (0.708 mm2)
      - (2.30, 2.72) to (1185.88, 592.96)
@@ -53,12 +53,14 @@ of the die.
      - met4
      - r4
 
-The outlines follow from the frozen netlists at the starting utilization
-(50% for the partition, 44% for the top, counted over all instances). The
-four partitions are stacked in one column, all in orientation R0, with
-39.925 um channels between them.
+The outlines follow from the synthesized netlists at the starting
+utilization (50% for the partition, 44% for the top, counted over all
+instances). The release 1.2 top's netlist gives the same outline as release
+1.0's, at 44.00% (r10c), and the partition is at 50.39% (r4), both measured
+by ``make utilization``. The four partitions are stacked in one column, all
+in orientation R0, with 39.925 um channels between them.
 
-.. list-table:: Hard macros in the top (r8)
+.. list-table:: Hard macros in the top (r10c)
    :header-rows: 1
 
    * - Instance
@@ -83,9 +85,10 @@ four partitions are stacked in one column, all in orientation R0, with
      - x 2651.125, y 205.26 to 2116.56
      - R0
 
-The PHY's east side lies on the core's east edge, 10.44 um inside the die.
-Its 25 um keep-out is free of cells, and the PHY obstructs met1 to met4 over
-its area, so only met5 crosses it.
+Every origin and orientation is the same as in p7, and the die and core are
+the same to the last digit. The PHY's east side lies on the core's east
+edge, 10.44 um inside the die. Its 25 um keep-out is free of cells in r10c,
+and the PHY obstructs met1 to met4 over its area, so only met5 crosses it.
 
 Pins
 ====
@@ -94,10 +97,10 @@ Every signal pin is on met3 (on the west and east edges, 0.30 um wide and
 0.80 um deep) or on met2 (on the north and south edges, 0.14 um wide and
 0.485 um deep). The bits of a bus are not in bit order, because the pin
 placer put each bit where its wires are shortest, so the LEF gives the
-position of each bit. Spans below are pin centers along the edge, in the r8
-and r4 layouts.
+position of each bit. Spans below are pin centers along the edge, in the
+r10c and r4 layouts.
 
-.. list-table:: Top, west edge (r8)
+.. list-table:: Top, west edge (r10c)
    :header-rows: 1
 
    * - Pins
@@ -114,31 +117,31 @@ and r4 layouts.
      - asynchronous
    * - ``s_data[63:0]``, ``s_valid``, ``s_ready``
      - met3
-     - 1372.58 to 1460.98
+     - 1386.18 to 1500.42
      - stream from the fracture engine, 66 pins 1.36 um apart or more
 
-.. list-table:: Top, north edge (r8)
+.. list-table:: Top, north edge (r10c)
    :header-rows: 1
 
    * - Pins
      - Layer
      - Span (x)
      - Notes
-   * - ``status[13:8]``
-     - met2
-     - 151.11 to 155.71
-     - band count (12:8) and ``underrun`` (13), driven from release 1.1;
-       constant 0 in release 1.0
    * - ``status[7:0]``, ``status[15]``, ``irq``
      - met2
-     - 1133.67 to 1224.75
+     - 1167.71 to 1233.95
      - to chip control
+   * - ``status[13:8]``
+     - met2
+     - 3003.11 to 3107.07
+     - band count (12:8) and ``underrun`` (13), driven from release 1.1;
+       constant 0 in release 1.0
    * - ``status[14]``
      - met2
-     - 3341.67
+     - 3122.71
      - live ``lock``
 
-.. list-table:: Top, east edge (r8)
+.. list-table:: Top, east edge (r10c)
    :header-rows: 1
 
    * - Pin
@@ -174,7 +177,7 @@ south end. The two pins of each lane pair are adjacent, and the pairs are in
 lane order from the south. The lanes are analog and have no timing at the
 block's edge.
 
-.. list-table:: Top, south edge (r8)
+.. list-table:: Top, south edge (r10c)
    :header-rows: 1
 
    * - Pins
@@ -182,16 +185,78 @@ block's edge.
      - Span (x)
    * - ``scan_en``
      - met2
-     - 930.35
+     - 931.27
    * - ``scan_in[11:0]``
      - met2
-     - 951.51 to 2176.03
+     - 934.03 to 2176.03
    * - ``scan_out[11:0]``
      - met2
      - 554.07 to 3682.07
    * - ``scan_mode``
      - met2
+     - 3031.63
+
+Every pin keeps its edge and layer from release 1.1, but 90 of the 119
+signal pins of r10c lie elsewhere than in p7, whose pins were r8's. The
+table compares the pin centers of both layouts. A move is positive to the
+north on the west edge and to the east on the north and south edges.
+``clk``, ``rst_n``, the lanes, ``s_data[29]``, ``scan_in[7:0]``,
+``scan_out[7:0]``, ``scan_out[9]`` and ``scan_out[11]`` have not moved.
+
+.. list-table:: Pins moved against release 1.1 (p7 to r10c)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - p7
+     - r10c
+     - Moved
+   * - ``s_data[63:0]``, ``s_valid``, ``s_ready``
+     - west
+     - 1372.58 to 1460.98
+     - 1386.18 to 1500.42
+     - 65 of 66 pins, -17.68 to +65.28 um
+   * - ``status[7:0]``, ``status[15]``, ``irq``
+     - north
+     - 1133.67 to 1224.75
+     - 1167.71 to 1233.95
+     - 10 of 10 pins, -0.92 to +34.04 um
+   * - ``status[13:8]``
+     - north
+     - 151.11 to 155.71
+     - 3003.11 to 3107.07
+     - 6 of 6 pins, +2849.24 to +2952.28 um
+   * - ``status[14]``
+     - north
+     - 3341.67
+     - 3122.71
+     - -218.96 um
+   * - ``scan_en``
+     - south
+     - 930.35
+     - 931.27
+     - +0.92 um
+   * - ``scan_in[11:8]``
+     - south
+     - 951.51 to 1379.31
+     - 934.03 to 1375.63
+     - 4 of 4 pins, -17.48 to +4.60 um
+   * - ``scan_out[8]``, ``scan_out[10]``
+     - south
+     - 1021.43, 1366.43
+     - 1027.87, 1371.95
+     - +6.44 um, +5.52 um
+   * - ``scan_mode``
+     - south
      - 3001.27
+     - 3031.63
+     - +30.36 um
+
+The largest move is that of ``status[13:8]``. Release 1.1's patch drove them
+at the pins where release 1.0 tied them to 0, at the west end of the north
+edge, while in r10c they lie at its east end beside ``status[14]``, about
+2.9 mm further east. The chip's wiring from chip control to these pins must
+follow them.
 
 The partition's pins are reached only by the top's own routing. They are
 listed for a chip that reuses the partition or checks the top's views.
@@ -277,6 +342,9 @@ block's supply pins.
      - 43 ``vccd1``, 44 ``vssd1``
      - north and south edges
 
+The top's straps in r10c are those of p7 shape for shape (all 660 met4 and
+met5 shapes of both nets compared).
+
 The met5 pitch is a whole fraction (one twelfth) of the partition stack step
 of 635.88 um, so every partition meets the straps at the same offsets. The
 top's met5 straps cross each partition and join its met4 straps, which are
@@ -308,10 +376,11 @@ Clock
 ``clk`` enters on the west edge at y = 38.42 um, at the southwest corner
 where the chip's clock buffer sits. The constraints assume a
 ``sky130_fd_sc_hd__buf_4`` driving every input, the clock included, and the
-top's clock pin is 29.5 fF in its slow view (p7). One trunk of ``clkbuf_16``
-stages runs from the corner along the south channel to a hub west of the
-partition column, from where it branches to the four partition pins, the
-register ribs on each side of the column, the SRAMs and the PHY.
+top's clock pin is 39.4 fF in its slow view (r10c, against 29.5 fF in
+p7). One trunk of ``clkbuf_16`` stages runs from the corner along the south
+channel to a hub west of the partition column, from where it branches to the
+four partition pins, the register ribs on each side of the column, the SRAMs
+and the PHY.
 
 The port budgets of both levels count from the mean clock arrival at the
 block's registers, so the chip must clock its own registers that talk to the
@@ -321,40 +390,40 @@ block's ports at the arrival at the ``clk`` pin plus that mean.
    :header-rows: 1
 
    * - Corner
-     - Mean arrival at the top's port registers (sign-off, p7)
-     - Clock tree path in the top's view, min and max (p7)
-     - Top's sinks in flat timing, earliest and latest (p7)
+     - Mean arrival at the top's port registers (sign-off, r10c)
+     - Clock tree path in the top's view, min and max (r10c)
+     - Top's sinks in flat timing, earliest and latest (r10c)
    * - ss_100C_1v60
-     - 5.431 ns
-     - 5.160 ns, 5.433 ns
-     - 5.268 ns, 5.536 ns
+     - 5.404 ns
+     - 5.157 ns, 5.372 ns
+     - 5.290 ns, 5.506 ns
    * - tt_025C_1v80
-     - see the view
-     - 2.868 ns, 3.408 ns
-     - 2.932 ns, 3.471 ns
+     - 3.031 ns
+     - 2.859 ns, 3.353 ns
+     - 2.939 ns, 3.433 ns
    * - ff_n40C_1v95
-     - see the view
-     - 1.875 ns, 2.562 ns
-     - 1.921 ns, 2.607 ns
+     - 2.003 ns
+     - 1.869 ns, 2.527 ns
+     - 1.926 ns, 2.584 ns
 
 The top's views (``make rasterizer-abstract``, one corner per session) are
 written from each corner's own extraction, without the constraints' port
 drivers, whose delay the chip counts itself, and with the slews that those
-drivers give (0.145 ns at ``clk`` at ss). Their clock tree paths are the
-whole latency of the earliest and latest sink, the partitions' flops and the
-PHY's registers counted with their internal insertion. The view session
-reads partition views written the same way, because the partition's views
-of the flow have no slew on their clock pin and would put its flops 0.024 ns
-early. Timed through the view with a ``buf_4`` driving ``clk`` (0.108 ns at
-ss, 0.064 ns at tt, 0.046 ns at ff), the paths match the flat sinks within
-0.005 ns at every corner (``make top-views``), and setup, hold and
-clock-to-output arcs of the stream and status ports within 0.010 ns. Release
-1.0's views gave a minimum above the maximum (4.994 ns and 2.247 ns at ss),
-because the writer took only the network latency to the latest sink's pin.
-The chip balances its registers that talk to the block's ports to the mean
-arrival, which is what the port budgets count from.
+drivers give (0.186 ns at ``clk`` at ss in r10c). Their clock tree paths
+are the whole latency of the earliest and latest sink, the partitions' flops
+and the PHY's registers counted with their internal insertion. The view
+session reads partition views written the same way, because the partition's
+views of the flow have no slew on their clock pin and would put its flops
+0.024 ns early (p7). Timed through the view with a ``buf_4`` driving ``clk``
+(0.138 ns at ss, 0.081 ns at tt, 0.058 ns at ff), the paths of r10c match
+the flat sinks within 0.005 ns at every corner (``make top-views``), and
+setup, hold and clock-to-output arcs of the stream and status ports within
+0.003 ns. Release 1.0's views gave a minimum above the maximum (4.994 ns and
+2.247 ns at ss), because the writer took only the network latency to the
+latest sink's pin. The chip balances its registers that talk to the block's
+ports to the mean arrival, which is what the port budgets count from.
 
-.. list-table:: Clock tree across both levels (``make eco-flat-clock``, ss with OCV)
+.. list-table:: Clock tree across both levels (``make flat-clock``, ss with OCV)
    :header-rows: 1
 
    * - Figure
@@ -363,43 +432,42 @@ arrival, which is what the port budgets count from.
      - Run
    * - largest insertion, port to any flop or the PHY's ``clk`` pin
      - 6.0 ns
-     - 5.813 ns (5.536 ns without derates)
-     - p7, r4
+     - 5.781 ns (5.506 ns without derates)
+     - r10c, r4
    * - skew over all sinks, the PHY at its pin plus 0.9 ns, common path
        removed
      - 0.7 ns
-     - 0.654 ns (0.268 ns without derates)
-     - p7, r4
+     - 0.606 ns (0.216 ns without derates)
+     - r10c, r4
    * - spread inside a partition, without derates
      - 0.2 ns share
      - 0.182 ns
-     - p7, r4
+     - r10c, r4
    * - spread of the top's flops, without derates
      - 0.25 ns share
-     - 0.236 ns (release 1.0, r9c: 0.252 ns)
-     - p7
+     - 0.185 ns (release 1.1, p7: 0.236 ns)
+     - r10c
    * - PHY's ``clk`` pin against the mean of the top's flops, without
        derates
      -
-     - 0.91 ns early
-     - p7
+     - 0.93 ns early
+     - r10c
    * - PHY's registers (pin plus 0.9 ns) against the same mean
      -
-     - 0.01 ns early
-     - p7
+     - 0.03 ns early
+     - r10c
    * - clock-pin slew at tt (sign-off)
      - 150 ps
-     - 104.32 ps
-     - p7
+     - 106.29 ps
+     - r10c
 
-The insertion, skew and spread limits are met. The patch's seven registers
-are sinks of leaves that already clocked flops near them. Without derates
-the top's flops arrive from 5.268 ns to 5.504 ns, against 5.240 ns to
-5.492 ns in release 1.0's r9c, whose spread missed its share by 2 ps. The
-earliest came 0.028 ns later, which was not traced to a single net; the
-detailed router laid about 100 1.0 nets beside the patch again, two clock
-leaves among them. The chip's own insertion up to the ``clk`` pin comes on
-top of these figures.
+The insertion, skew and spread limits are met. Without derates the top's
+flops arrive from 5.314 ns to 5.499 ns, against 5.268 ns to 5.504 ns in
+release 1.1's p7 and 5.240 ns to 5.492 ns in release 1.0's r9c, whose spread
+missed its share by 2 ps. The skew is set by a flop of ``u_edge_unit0`` and
+one of ``u_edge_unit3``, whose clock pins the tree reaches 0.034 ns apart
+(2.363 ns and 2.329 ns without derates). The chip's own insertion up to the
+``clk`` pin comes on top of these figures.
 
 Reset
 =====
@@ -426,8 +494,8 @@ flop's reset directly, as an ordinary input with the scan budget.
 Scan
 ====
 
-Every flop is a scan flop, 26,021 in all (26,014 in release 1.0), on twelve
-chains. ``scan_mode`` is
+Every flop is a scan flop, 26,021 in all in r10c and r4 as in release 1.1
+(26,014 in release 1.0), on twelve chains. ``scan_mode`` is
 static: high for the whole test, low in operation. ``scan_en`` is high while
 shifting and is also the test enable of every clock gate. Both are held low
 by case analysis in ``func`` and high in ``shift``. No capture mode is
@@ -435,7 +503,7 @@ constrained. A tester that captures with ``scan_mode`` high and ``scan_en``
 low uses the paths that ``func`` times, except the reset, which then comes
 from ``rst_n`` directly as in ``shift``.
 
-.. list-table:: Chains (``make eco-scan-shift``, p7 and r4)
+.. list-table:: Chains (``make scan-shift``, r10c and r4)
    :header-rows: 1
 
    * - Chains
@@ -449,8 +517,8 @@ from ``rst_n`` directly as in ``shift``.
    * - 8 to 11
      - ``scan_in[11:8]``, ``scan_out[11:8]``
      - top
-     - 497, 497, 504 and 495; chain 10 ends on the seven registers that
-       release 1.1 adds (495 to 497 each in release 1.0)
+     - 499, 499, 499 and 496 (497, 497, 504 and 495 in release 1.1's p7,
+       whose chain 10 ended on the seven registers that the patch added)
 
 Shift runs at 20 MHz (50 ns). The longest chain takes 3,004 cycles, 150.2 us
 a load. In ``shift`` the top's scan ports, ``rst_n``, ``scan_en`` and
@@ -474,7 +542,7 @@ The flat timing links both levels as logic on parasitics extracted from both
 layouts, so its figures rest on no abstract. The last column names the make
 target that measures each figure.
 
-.. list-table:: PHY pin timing and IR drop (``make eco-checks`` in the working build, layouts p7 and r4)
+.. list-table:: PHY pin timing and IR drop (``make checks`` in the working build, layouts r10c and r4)
    :header-rows: 1
    :widths: 30 8 8 10 22 10 12
 
@@ -489,120 +557,120 @@ target that measures each figure.
      - ``func``
      - ss
      - 0
-     - +6.379 ns
-     - p7, r4
+     - +6.426 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``func``
      - ss
      - 0
-     - +2.868 ns
-     - p7, r4
+     - +3.180 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``func``
      - ff
      - 0
-     - +10.609 ns
-     - p7, r4
+     - +10.598 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``func``
      - ff
      - 0
-     - +0.186 ns
-     - p7, r4
+     - +0.201 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``shift``
      - ss
      - 0
-     - +43.046 ns
-     - p7, r4
+     - +43.093 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``shift``
      - ss
      - 0
-     - +2.868 ns
-     - p7, r4
+     - +3.180 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` setup slack
      - ``shift``
      - ff
      - 0
-     - +47.276 ns
-     - p7, r4
+     - +47.265 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` hold slack
      - ``shift``
      - ff
      - 0
-     - +0.186 ns
-     - p7, r4
+     - +0.201 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` stable window after the clock edge at the PHY pin, earliest and latest change
      - both
      - ss
      - 1.25 ns to 12.833 ns (``func``), 49.5 ns (``shift``)
-     - 4.118 ns to 6.454 ns
-     - p7, r4
+     - 4.430 ns to 6.407 ns
+     - r10c, r4
      - ``phy-window``
    * - ``data``, ``valid`` stable window after the clock edge at the PHY pin, earliest and latest change
      - both
      - ff
      - as at ss
-     - 1.436 ns to 2.224 ns
-     - p7, r4
+     - 1.451 ns to 2.235 ns
+     - r10c, r4
      - ``phy-window``
    * - ``ready`` into the feeder's register, setup / hold slack
      - ``func``
      - ss, ff
      - 0
-     - +8.235 / +2.904 ns (ss), +8.803 / +3.033 ns (ff)
-     - p7, r4
+     - +8.285 / +2.839 ns (ss), +8.800 / +3.011 ns (ff)
+     - r10c, r4
      - ``phy-window``
    * - ``ready`` into the feeder's register, setup / hold slack
      - ``shift``
      - ss, ff
      - 0
-     - +44.902 / +2.904 ns (ss), +45.470 / +3.033 ns (ff)
-     - p7, r4
+     - +44.952 / +2.839 ns (ss), +45.467 / +3.011 ns (ff)
+     - r10c, r4
      - ``phy-window``
    * - IR drop at the PHY's supply pins, ``vccd1`` / ``vssd1``
      - ``func``
      - tt
      - 2%
      - 0.090% / 0.118%
-     - p7
+     - r10c
      - ``func-ir``
    * - IR drop at the PHY's supply pins, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 2%
      - 0.082% / 0.107%
-     - p7
+     - r10c
      - ``shift-ir``
    * - IR drop, top, ``vccd1`` / ``vssd1``
      - ``func``
      - tt
      - 2.0%
-     - 0.606% (10.90 mV) / 0.594% (10.70 mV)
-     - p7
+     - 0.617% (11.10 mV) / 0.594% (10.70 mV)
+     - r10c
      - ``func-ir``
    * - IR drop, top, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 2.0%
-     - 0.412% / 0.403%
-     - p7, r4
+     - 0.410% / 0.403%
+     - r10c, r4
      - ``shift-ir``
    * - IR drop, partition, ``vccd1`` / ``vssd1``, worst instance
      - ``func``
      - tt
      - 1.0%
      - 0.085% (1.53 mV) / 0.082% (1.47 mV)
-     - r4 in p7
+     - r4 in r10c
      - ``func-ir``
    * - IR drop, partition, ``vccd1`` / ``vssd1``
      - ``shift``
@@ -615,25 +683,25 @@ target that measures each figure.
      - ``func``
      - tt
      - 3%
-     - 0.692% / 0.674%
-     - p7, r4
+     - 0.690% / 0.675%
+     - r10c, r4
      - ``func-ir``
    * - IR drop, both levels added, ``vccd1`` / ``vssd1``
      - ``shift``
      - tt
      - 3%
-     - 0.453% / 0.442%
-     - p7, r4
+     - 0.452% / 0.442%
+     - r10c, r4
      - ``shift-ir``
 
 ``make ir`` runs both IR targets. The ``func`` runs take their activity from
 the gate-level workload simulation at 75 MHz, each partition instance at its
-own activity (32.85 to 32.96 mW); the ``shift`` runs take theirs from the
-gate-level scan shift simulation at 20 MHz, the top with each partition at
-the power of the partition's own shift run (20.955 mW). The partition's
-drop is counted from its own straps and the top's up to them, and the two are
-added at each partition for the 3% limit. The PHY's
-views are written from the mixed-signal team's figures and are not a
+own activity (32.85 to 32.96 mW in r10c). The ``shift`` runs take theirs
+from the gate-level scan shift simulation at 20 MHz, the top with each
+partition at the power of the partition's own shift run (20.955 mW). The
+partition's drop is counted from its own straps and the top's up to them,
+and the two are added at each partition for the 3% limit. The PHY's views
+are written from the mixed-signal team's figures and are not a
 characterization, so every PHY figure holds only as far as those figures do.
 
 Port budgets
@@ -739,13 +807,20 @@ levels in both modes and at every corner, with the release bars, and every
 check of the project's own, in one ``make signoff`` run in a clean clone (the
 README gives how that run was made).
 
-Release 1.1 (partition r4, top p7) has been signed off in the working build,
-not yet in one clean ``make signoff`` run; the working build's partition
-database is an r4 whose final stage ran before the last change to the common
-ECO script. The top's timing figures in
-sign-off are estimates, because the partitions are timed by their abstract
-and the SRAMs by a typical-only view; the flat runs time both levels from
-their layouts and pass as well.
+Release 1.1 (partition r4, top p7, release 1.0's r9c with the status ECO)
+passed the sign-off command at both levels with ``--record`` and
+``--release``, and every check of the project's own, in one ``make signoff``
+run in a clean clone of its release commit 1e2c29b (run record *Release 1.1
+run*).
+
+Release 1.2 (partition r4, top r10c) passed the sign-off command at both
+levels with ``--record`` and ``--release``, and every check of the project's
+own, in one ``make signoff`` run in a clean clone of commit c37cdec; its
+record is commit a291f98, at which the release runs and the hand-off were
+made (run record *Release 1.2 run*). The top's timing figures in sign-off
+are estimates, because the partitions are timed by their abstract and the
+SRAMs by a typical-only view. The flat runs time both levels from their
+layouts and pass as well.
 
 .. list-table::
    :header-rows: 1
@@ -754,41 +829,45 @@ their layouts and pass as well.
      - Result
      - Layout
    * - ``edge_unit``
-     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 28 checks with ``--record``, 30 with ``--release``; setup
+       +0.415 ns (ss), hold +0.082 ns (ff)
      - r4
-   * - ``rasterizer_eco``
-     - SIGNOFF PASS, 33 checks (``--release``, the faults and the record
-       among them)
-     - p7
-   * - both levels flat, clock (``make eco-flat-clock``)
-     - pass: insertion 5.813 ns, skew 0.654 ns, the top's flops spread
-       0.236 ns
-     - p7, r4
-   * - both levels flat, timing (``make eco-flat-timing``)
+   * - ``rasterizer``
+     - SIGNOFF PASS, 30 checks with ``--record``, 32 with ``--release``; setup
+       +1.149 ns (ss), hold +0.045 ns (ff), clock-pin slew 106.29 ps (tt),
+       port register skew at most 0.077 ns (``func``, ss)
+     - r10c
+   * - both levels flat, clock (``make flat-clock``)
+     - pass: insertion 5.781 ns, skew 0.606 ns, the top's flops spread
+       0.185 ns
+     - r10c, r4
+   * - both levels flat, timing (``make flat-timing``)
      - pass in both modes at both corners, setup +0.415 ns (``func``, ss),
-       hold +0.068 ns (ff), no unconstrained endpoint
-     - p7, r4
+       hold +0.045 ns (ff), no unconstrained endpoint
+     - r10c, r4
    * - PHY window, IR, scan shift, four-state reset, workload, utilization,
-       views against flat timing (``make eco-checks``)
+       views against flat timing (``make checks``)
      - pass
-     - p7, r4
+     - r10c, r4
 
-The RTL of both levels is frozen at commit 1c3f0c4, and release 1.1's change
-is ``eco/rtl.patch`` on it. Not checked, or not checked inside: metal
-density at both levels, the PHY's layout (a black box with no transistors
-drawn in the GDS), and the SRAMs inside (the kit's own macros). The first
-line of the hand-off's ``MANIFEST`` gives the commit from which the hand-off
-was built, and whether the working tree differed from it.
+The RTL of both levels was frozen at commit 1c3f0c4. Release 1.2 takes
+release 1.1's status change into the top's RTL, and the partition's RTL is
+unchanged (specification, RTL freeze). Not checked, or not checked inside:
+metal density at both levels, the PHY's layout (a black box with no
+transistors drawn in the GDS), and the SRAMs inside (the kit's own macros).
+The first line of the hand-off's ``MANIFEST`` gives the commit from which
+the hand-off was built, and whether the working tree differed from it.
 
 Hand-off files
 ==============
 
-``make handoff`` builds both layouts and release 1.1's patch if they are out
-of date, writes the top's views from the patched layout, extracts the
-parasitics, runs the flat timing and collects the files below under
-``build/handoff`` with a ``MANIFEST`` of their sizes and sha256 sums
-(``make handoff-1.0`` collects release 1.0's). Slow, typical and fast are ss_100C_1v60 with maximum RC, tt_025C_1v80
-with nominal RC and ff_n40C_1v95 with minimum RC.
+``make handoff`` builds both layouts if they are out of date, writes the
+top's views, extracts the parasitics, runs the flat timing and collects the
+files below under ``build/handoff`` with a ``MANIFEST`` of their sizes and
+sha256 sums. The hand-offs of releases 1.0 and 1.1 are built by ``make
+handoff`` at their release commits, 1b498ec and 1e2c29b. Slow, typical and
+fast are ss_100C_1v60 with maximum RC, tt_025C_1v80 with nominal RC and
+ff_n40C_1v95 with minimum RC.
 
 .. list-table::
    :header-rows: 1
@@ -798,10 +877,10 @@ with nominal RC and ff_n40C_1v95 with minimum RC.
      - Built by
    * - ``rasterizer/rasterizer.gds``
      - the top with the partitions and SRAMs merged, ``serdes_phy`` empty
-     - ``make eco-layout``
+     - ``make rasterizer-final``
    * - ``rasterizer/rasterizer.lef``, ``rasterizer_{slow,typical,fast}.lib``
      - the top's abstract and timing views
-     - ``make eco-rasterizer-abstract``
+     - ``make rasterizer-abstract``
    * - ``rasterizer/rasterizer.v``, ``rasterizer_{slow,fast}.spef``
      - netlist written from the final database with its physical cells (the
        antenna diodes that the SPEF's nets pass through, taps and fill), and

@@ -320,6 +320,17 @@ abstract are estimates.
      - 0
      - 179,264
      - *rasterizer r10, the 1.2 top from RTL* (electrical fails)
+   * - ``rasterizer``
+     - r10c, SRAM output net buffered, clean clone, sign-off
+     - GDS
+     - +1.149
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 179,420
+     - *rasterizer r10, the 1.2 top from RTL*; release run in *Release 1.2
+       run*
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The
