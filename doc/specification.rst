@@ -1124,42 +1124,55 @@ replaces. Valid, band-end and control bits stay on the free clock. No gate
 sits behind another, and every gated net drives only flops, as the
 partition's tree requires.
 
-.. list-table:: Gates planned for release 2.0
+.. list-table:: Gates of release 2.0
    :header-rows: 1
-   :widths: 30 34 16 20
+   :widths: 34 34 12 20
 
    * - Registers
      - Enable
      - Duty
      - Flops
-   * - setup stage 8 data
-     - a pass window bit registered in stage 7 with stage 7's valid
-     - 0.703
-     - about 130
+   * - setup stage 8 data (``u_setup/u_s8_gate``)
+     - stage 7's valid
+     - 0.930
+     - 127
    * - setup stages 9, 10 and 11 data, one gate each
      - the previous stage's valid
      - 0.703
-     - about 240, 160 and 140
+     - 241, 161 and 156
    * - area and level fields in ``edge_unit``, one gate each
      - the setup output's and the area stage's valid
      - 0.703
      - 32 and 27
    * - ``area_q`` and ``level`` of each lane, one gate each
-     - the lane's load condition
-     - at most 0.703
-     - 22 and 9 a lane
-   * - each accumulator slot's delta and group
+     - the same two valids
+     - 0.703
+     - 22 and 9 a lane, 9 lanes
+   * - each accumulator slot's delta and group, 16 gates
      - the slot's load (the next value of its enable)
      - 0.116
      - 13 a slot
-   * - row finish stages, one gate for each distinct valid
-     - ``start`` or busy, each stage's incoming valid, the word's completion
-     - 0.453 and less
-     - 7 to 36 a gate
+   * - row finish read sequence
+     - ``start`` or busy
+     - 0.453
+     - 7
+   * - row finish pixel pair, coverage, compare, level and packing stages,
+       one gate each
+     - each stage's incoming valid
+     - 0.453
+     - 27, 26, 62, 10 and 36
+   * - row finish output word
+     - the word's completion (the next value of ``gray_valid``)
+     - 0.141
+     - 32
    * - row buffer input word, one gate for each row
      - ``gray_valid`` of that row
      - 0.141
      - 32 a row
+
+The partition has 47 new gates over 1,431 flops, 350 gates in all, and
+5,211 gated and 798 free flops (3,780 and 2,242 in release 1.2). It
+synthesizes to 47,163 cells (47,067).
 
 The enable reaches the gate's latch, which is transparent while the clock is
 low, and is timed at the gate's clock pin as a clock gating check. A gate's
@@ -1168,15 +1181,77 @@ and a gate that drives several leaves through a branch buffer leads them by
 1.05 to 1.41 ns, so an enable has that much less than the period. Every
 enable is therefore a flop output or one gate of flop outputs, never the
 next value of a valid that a compare decides in the same cycle (design
-review P1). Stage 8's pass window check moves into stage 7, where it is
-registered beside stage 7's valid, so stage 8's gate keeps the 0.703 duty.
+review P1). Stage 8's gate therefore takes stage 7's valid flop rather than
+the pass window check that stage 8's valid loads, at a duty of 0.930
+instead of 0.703, which gives up about 0.1 mW. The slot loads and the
+finish's word completion are shallow functions of flops.
 The row buffer's gates take ``gray_valid`` from the partitions' pins, with
 more than 5 ns of setup slack.
 
-Every gated module is proved equal at its ports, cycle by cycle after reset
-with ``scan_en`` low, to its release 1.2 form (``make formal``) where the
-proof closes. A mutant that survives in a changed module is covered by such
-a proof or listed in ``tb/pending`` with the reason.
+Each gated module is proved equal to its release 1.2 form by k-induction
+(``make formal-gating``, in ``make test``), with ``scan_en`` low and the run
+starting in reset. The release 1.2 forms are kept beside the proofs under
+their own module names.
+
+.. list-table:: Gating proofs
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Proof
+     - What is compared
+     - Broken copy that must fail
+   * - ``finish_gating``
+     - every port in every cycle
+     - word gate on the level stage's valid
+   * - ``buffer_gating``
+     - every port and every SRAM pin; the SRAM read data of both copies is
+       tied together, since the model has no contents
+     - input gate one cycle late
+   * - ``accumulator_gating``
+     - every port in every cycle after a reset
+     - slot gate one cycle late
+   * - ``lane_gating``
+     - all nine lanes' level, delta and remainder while the level stage holds
+       an edge
+     - level gate one cycle early
+   * - ``setup_gating``
+     - ``edge_write`` and ``band_end`` in every cycle, every other output
+       while ``edge_write`` is set
+     - stage 10's gate one cycle late
+
+The setup proof assumes that the product registers of stage 2, and of stages
+8 and 9 while their edge bit is set, match in both copies, because without
+that cut the induction ran for over 40 minutes without a result. Both copies
+compute them with the same expressions from operands that the proof shows
+equal, and ``make formal-gating`` checks that those lines equal release 1.2's
+before it runs. ``edge_unit`` itself has no proof, because two copies would
+hold about 12,000 flops. Its own gates load the area and level fields, which
+the lane proof and the bench cover.
+
+The sign-off draws on the gated RTL leave these survivors in changed
+modules. Each fails the proof named when it is applied to a copy of the
+source.
+
+.. list-table:: Surviving mutants in gated modules
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Mutant
+     - Covered by
+   * - ``coverage_lane``, area bit 21 stuck at 0
+     - ``lane_gating`` (``same_level``, 1 s)
+   * - ``row_buffer``, bit 4 of the word counter stuck at 1
+     - ``buffer_gating`` (``same_band_written`` at step 42)
+   * - ``edge_setup``, bit 3 of the stage 8 dose-height product inverted
+     - ``setup_gating`` without the cut, and the check of the product lines
+   * - ``edge_setup``, dose gate 15 with ``command_data[19]`` stuck at 0
+     - ``setup_gating`` (the invariant ``doses_match``)
+   * - ``edge_setup``, bit 16 of the stage 10 product stuck at 0
+     - ``setup_gating`` (``same_fields``)
+   * - ``edge_setup``, ``command_kind == KIND_EDGE`` stuck at 1
+     - ``setup_gating`` (``same_edge_write``)
+   * - ``row_finish``, ``range_odd`` with ``coverage_valid`` inverted
+     - ``finish_gating`` (``same_saturated``)
 
 Partition tree for release 2.0
 ------------------------------

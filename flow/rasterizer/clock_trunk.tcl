@@ -280,6 +280,47 @@ proc trunk_arrivals {} {
   return $result
 }
 
+# rib roots drive the branches
+# the tree builder puts a root buffer of its own beside each rib root; it is taken out where the rib's flops
+# then arrive earlier, which holds where the rib root can drive the first branch net itself
+proc input_pins {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+foreach side {west east} {
+  set rib_net [$block findNet clk_rib_$side]
+  set loads [input_pins $rib_net]
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match clkbuf_0_* [$root getName]]} {
+    continue
+  }
+  set before [dict get [trunk_arrivals] $side]
+  set root_net [[$root findITerm X] getNet]
+  set branches [input_pins $root_net]
+  foreach iterm $branches {
+    $iterm disconnect
+    $iterm connect $rib_net
+  }
+  [$root findITerm A] disconnect
+  set after [dict get [trunk_arrivals] $side]
+  if {$after < $before - 0.02} {
+    [$root findITerm X] disconnect
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+  } else {
+    foreach iterm $branches {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    [$root findITerm A] connect $rib_net
+  }
+  utl::info FLW 9250 [format "clock: %s rib flops %.3f ns with the tree builder's root buffer, %.3f ns without, %s" \
+    $side $before $after [expr {$after < $before - 0.02 ? "taken out" : "kept"}]]
+}
+
+global_connect
+detailed_placement
+
 # clock gates onto taps of the trunk
 # the tree builder hangs each gate on a leaf like a flop, so the flops behind a gate are clocked a gate and a
 # subtree later than the free ones; a late gate is moved onto a buffer of its own beside it, fed from the net
@@ -372,6 +413,45 @@ proc lift_clock_gates {} {
 
 set ::delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4}
 lift_clock_gates
+
+# PHY branch delay
+# the PHY's registers clock its internal insertion after its pin, so delay cells ahead of the PHY head bring them to
+# the partitions' mean; the branch as built reached the pin about 0.65 ns early
+proc delay_phy_branch {} {
+  set block [ord::get_db_block]
+  lassign [$::phy_head getLocation] head_x head_y
+  set head_input [$::phy_head findITerm A]
+  set added 0
+  foreach master $::delay_cells {
+    while {1} {
+      set arrivals [trunk_arrivals]
+      if {[dict get $arrivals phy] > [dict get $arrivals partition] - 0.05} {
+        break
+      }
+      set input_net [$head_input getNet]
+      set delay_net [trunk_stage $master $input_net [expr {$head_x - int(8 * [$block getDbUnitsPerMicron])}] $head_y clock_phy_delay]
+      $head_input disconnect
+      $head_input connect $delay_net
+      incr added
+      set arrivals [trunk_arrivals]
+      if {[dict get $arrivals phy] > [dict get $arrivals partition] + 0.05} {
+        set delay_inst [$block findInst "clock_phy_delay_$::trunk_count"]
+        $head_input disconnect
+        $head_input connect $input_net
+        odb::dbInst_destroy $delay_inst
+        odb::dbNet_destroy $delay_net
+        incr added -1
+        break
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  set arrivals [trunk_arrivals]
+  utl::info FLW 9249 [format "clock: %d delay cells ahead of the PHY head, PHY registers %.3f ns, partition flops %.3f ns" \
+    $added [dict get $arrivals phy] [dict get $arrivals partition]]
+}
+delay_phy_branch
 
 proc arrival_summary {label} {
   set arrivals [trunk_arrivals]
