@@ -1006,8 +1006,8 @@ its 6,007 flops and take 96% of the flop power: an ungated flop draws about
      - 4.24
      - five cells from pin to flop, no delay cells, no dummy loads (Partition
        tree for release 2.0)
-     - 1.5
-     - the tree's estimate on release 1.1's gates, 7.75 against 9.26 mW
+     - 2.3
+     - the tree's estimate on the gated netlist, 6.93 against 9.26 mW
    * - 171 leaf buffers of the free flops
      - 4.08
      - fewer, fuller leaves, and about 1,450 flops behind gates
@@ -1031,10 +1031,9 @@ its 6,007 flops and take 96% of the flop power: an ungated flop draws about
      -
 
 The gates' savings are the gated flops' clock-pin power over their idle
-fraction, less the new gates. Their leaf buffers also toggle only while the
-gate is enabled, which the tree's estimate does not yet count, because it
-was measured with release 1.1's gates (design review P4). The planned
-savings add up to about 3.4 mW, or 28.4 mW.
+fraction, less the new gates. The tree's estimate on the gated netlist
+already counts the gated leaves at their gates' duties. The planned savings
+add up to about 4.2 mW, or 27.6 mW.
 
 Top
 ---
@@ -1258,13 +1257,17 @@ Partition tree for release 2.0
 
 The tree keeps release 1.2's approach, built by the flow so that every flop
 sits the same number of cells below the ``clk`` pin, but with five cells
-instead of seven, no delay cell ahead of a leaf and no dummy load. The stage
-list below was measured on release 1.1's placement at ss with placement
-parasitics, each stage's delay from its driver's output.
+instead of seven, no delay cell ahead of a leaf and no dummy load. A gate
+that holds more flops than one leaf drives within the slew limit (about 18
+at ``clkbuf_16`` within 0.20 ns at ss) drives its leaves itself where it has
+two, and otherwise sits one level higher, on a quadrant driver, with split
+buffers below it, so that its flops keep five cells to the pin. The stage
+list below was measured on a placement of release 2.0's gated netlist at ss
+with placement parasitics, each stage's delay from its driver's output.
 
 .. list-table:: Partition tree stages for release 2.0
    :header-rows: 1
-   :widths: 8 24 30 10 18
+   :widths: 8 30 28 10 16
 
    * - Depth
      - Stage
@@ -1275,55 +1278,55 @@ parasitics, each stage's delay from its driver's output.
      - pin buffer, beside the ``clk`` pin
      - clkbuf_16
      - 1
-     - 0.589
+     - 0.603
    * - 2
      - quadrant drivers
      - clkbuf_16
      - 4
-     - 0.714 to 0.796
+     - 0.713 to 0.799
    * - 3
-     - branch drivers, each with at most 0.15 pF of pins and wire
-     - clkbuf_16 or clkbuf_8
-     - 44
-     - 0.464 to 0.542
+     - branch drivers, each with at most 0.15 pF of pins and wire; gates
+       of four leaves or more (setup stages 8 to 11, the finish's compare)
+     - clkbuf_8 or clkbuf_16; sdlclkp_4
+     - 41; 5
+     - 0.466 to 0.609; 0.570 to 0.662
    * - 4
-     - clock gates, or free buffers that stand in for a gate's delay and
-       each drive three or four free leaves
-     - sdlclkp_4 or sdlclkp_2; clkbuf_16, clkbuf_8 or clkbuf_4
-     - 303; 36
-     - 0.358 to 0.469; 0.332 to 0.484
+     - clock gates; free buffers that stand in for a gate's delay; split
+       buffers below the large gates
+     - sdlclkp_4 or sdlclkp_2; clkbuf_4 to 16; clkbuf_8 or clkbuf_16
+     - 345; 15; 15
+     - 0.401 to 0.505; 0.401 to 0.499; 0.370 to 0.444
    * - 5
-     - leaves: one after each gate, and free leaves of up to 18 flops within
-       200 um
-     - clkbuf_16 or clkbuf_8 (a few clkbuf_4)
-     - 303; 142
-     - 0.253 to 0.364; 0.307 to 0.380
+     - leaves of up to 18 flops
+     - clkbuf_16 (a few clkbuf_8 and clkbuf_4)
+     - 475
+     - 0.257 to 0.393
 
-The insertion from the pin is 2.52 to 2.64 ns, against 3.11 to 3.21 ns for
-release 1.2's tree on the same placement, and the flops spread 0.120 ns at
-placement and 0.175 ns at global routing, inside the 0.2 ns share with
-0.025 ns to spare at global routing. Without dummy loads the balance works
-on the sizes of the branch drivers, gates, free buffers and leaves, and on
-the place of a gate or free buffer between its driver and its leaf. A gate
-moved towards its driver lengthens its gated wire, which adds up to 0.29 ns
-and costs almost no power, since that wire toggles only while the gate is
-enabled. Each cell to be trimmed is timed over its choices, with the cells of
-the other kind held in place, and the branch drivers are set last so that
-every group's mean meets one target. The estimate of the tree's power at tt
-on the workload is 7.75 mW at placement, against 9.26 mW for release 1.2's
-tree by the same method (9.07 mW in sign-off).
+The insertion from the pin is 2.60 to 2.83 ns (mean 2.70 ns), against 3.09
+to 4.21 ns for release 1.2's scripts on the same gated placement, which give
+each gate one leaf and so drive 241 flops from one leaf. The tree's power
+estimate at tt on the workload is 6.93 mW, with the new gates' enables at
+the tool's default activity because the workload has not been simulated on
+the gated netlist, against 8.49 mW for release
+1.2's scripts on the gated netlist and 9.26 mW for release 1.2's tree on
+its own netlist by the same method (9.07 mW in sign-off). Without dummy
+loads the balance works on the sizes of the branch drivers, gates, free and
+split buffers and leaves, and on the place of a gate or buffer between its
+driver and its leaves. Each cell to be trimmed is timed over its choices,
+with the cells of the other kind held in place, and the branch drivers are
+set last so that every group's mean meets one target.
 
-The gates of the clock gating plan above hold up to about 240 flops, more
-than one leaf can drive within the slew limit. Such a gate drives several
-leaves of at most 18 flops, and sits one level higher than a small gate, at
-the quadrant drivers' outputs with a branch buffer below it, so that its
-flops keep the same five cells to the pin. This form was not yet measured,
-and the stage list, the spread and the tree's power are measured again on
-the gated netlist before the goals and savings are fixed (design review
-P4).
-Free leaves routed 0.11 ns earlier than at placement and gated leaves
-0.07 ns, so the branch drivers of the two kinds are timed against their own
-targets.
+The flops spread 0.228 ns at placement and 0.252 ns at global routing,
+over the 0.2 ns share (design review P4). The same trim on release 1.2's
+netlist reached 0.120 and 0.175 ns. The latest flops sit under two-leaf
+gates that are already at their fastest size, and the large gates' split
+groups differ by up to 0.09 ns, while free leaves again route earlier than
+gated ones. The next steps are to move far-apart two-leaf gates up a level,
+to group a large gate's split buffers by load, and to give free and gated
+leaves their own branch targets. Every new gate's enable has at least
++0.363 ns of setup slack at ss on this tree, and those launched by flops at
+least +5.6 ns, because the worst enable path is the reset that each enable
+takes in.
 
 Top tree for release 2.0
 ------------------------
