@@ -274,8 +274,8 @@ fault. The row buffer's gates, whose enable comes from the partitions'
        9 to 11 take the previous stage's valid flop. Stage 8 takes a pass
        window bit registered one stage earlier, or else stage 7's valid. The
        plan states the lead of each kind of gate.
-     - sign-off slack (gating checks at ss), the partition's clock tree run
-       record with the setup at every new gate's enable
+     - sign-off slack (gating checks at ss); the setup at every new gate's
+       enable in run record *edge_unit clock tree for release 2.0*
    * - P2
      - The top's groups arrive 4.36 to 5.33 ns after the port without the
        balance cells and the SRAM pins 4.52 to 5.20 ns, later than the
@@ -288,7 +288,8 @@ fault. The row buffer's gates, whose enable comes from the partitions'
        must arrive at least 0.05 ns before the partitions' mean, and the
        SRAM pin buffers hang on the rebuilt ribs. Failing that, the target
        is the latest sink and the 5.5 ns goal is listed as missed.
-     - flat clock check on the clock tree database, then on the routed top
+     - run record *rasterizer ribs for release 2.0* (clock tree stage), then
+       the flat clock check on the routed top
    * - P3
      - The PHY branch kept as in release 1.2 reaches the pin at 4.47 ns,
        so the PHY's registers clock at 5.37 ns against a 4.93 ns target: a
@@ -307,7 +308,8 @@ fault. The row buffer's gates, whose enable comes from the partitions'
      - medium
      - The stage list and the tree's power are measured again on the gated
        netlist before the goals and savings are fixed.
-     - the partition's clock tree run record with the gated netlist
+     - run record *edge_unit clock tree for release 2.0* (the gated
+       netlist)
    * - P5
      - The budget's partition rows added to 33.69 mW against 31.77 mW and
        the top's to 28.30 against 27.80 mW, because each flop row also held

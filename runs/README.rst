@@ -148,6 +148,26 @@ abstract are estimates.
      - 0
      - 424,272
      - *edge_unit r4, flow-built clock tree, to GDS and sign-off*
+   * - ``edge_unit``
+     - V7, release 2.0's tree on release 1.1's placement
+     - clock tree
+     - +0.330
+     - 0
+     - +0.102
+     - not routed
+     - not routed
+     - not measured
+     - *edge_unit clock tree for release 2.0*
+   * - ``edge_unit``
+     - G3, release 2.0's tree on the gated netlist
+     - clock tree
+     - +0.205
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - not measured
+     - *edge_unit clock tree for release 2.0*
    * - ``rasterizer``
      - r1, first partition abstract
      - placement
@@ -331,6 +351,16 @@ abstract are estimates.
      - 179,420
      - *rasterizer r10, the 1.2 top from RTL*; release run in *Release 1.2
        run*
+   * - ``rasterizer``
+     - V5, release 2.0's ribs on r10's placement
+     - clock tree
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - not measured
+     - *rasterizer ribs for release 2.0*
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -28,7 +28,9 @@ cases are what the generator writes, runs `signoff run
 signoff/rasterizer.toml --only lock,design,bench,mutants,coverage`, the
 testbench with its assertions bound into the RTL (`make bench-assert`) and
 the `config_ready` proof with its cover task and a broken copy that must
-fail (`make formal`). Continuous integration (`.ci/run`) adds `make
+fail (`make formal`), and the proofs that each clock-gated module equals its
+release 1.2 form, each with a cover task and a broken copy (`make
+formal-gating`). Continuous integration (`.ci/run`) adds `make
 ci-flow`: the partition's flow through global placement with its constraint
 and supply checks, early sign-off of both levels, and the floorplan and scan
 target check.
@@ -75,7 +77,9 @@ fails there, while their other checks do not change. Release 1.1's hand-off
 
 ## Status
 
-Release 1.2 is the current release and is signed off. One `make signoff
+Release 1.2 is the current release and is signed off. This commit carries
+release 2.0's work in progress (below), so `make signoff` here builds
+release 2.0, and release 1.2 is built from its commit. One `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of c37cdec built both levels and
 passed every level and every own check in 2 h 3 min on 8 threads
 (`runs/rasterizer/release_1_2.rst`). Its record was committed there as
@@ -132,3 +136,42 @@ shapes are not streamed into the GDS, so fill is left to the chip. The
 surviving mutants are covered by the assertions and proofs listed in the
 specification's Test plan, one of them under an assumption on
 `band_written` that is checked in simulation only.
+
+## Release 2.0, in progress
+
+This commit carries release 2.0's work, which is to draw less clock and
+register power with the same function and targets. `make signoff` here
+builds release 2.0, which is not built to GDS or signed off yet, and its
+open items are listed in `tb/pending`. The specification's Power budget
+gives the budget by group with the figure that each saving rests on, written
+and reviewed before any layout run (design review, findings P1 to P5).
+
+Done so far, and what it was checked by:
+
+- 47 clock gates in the partition over 1,431 flops and four on the row
+  buffer's input words, one for each enable, each cited by its duty in the
+  workload. The bench passes (13 of 13), mutants are 26 of 30 and 20 of 20 at
+  the top and 27 of 30 and 18 of 20 in the partition, coverage is 100%, and
+  each gated module is proved equal to its
+  release 1.2 form by k-induction (`make formal-gating`, in `make test`),
+  which also covers the surviving mutants of the changed modules. The
+  partition synthesizes to 47,163 cells with 350 gates.
+- The partition's tree with five cells from pin to flop, no delay cells and
+  no dummy loads, and the top's ribs with leaves of up to 25 flops, no dummy
+  loads and the PHY branch aimed at the partitions' new arrival. Both were
+  measured at the clock tree stage only, on placements made for the purpose.
+- The power goals in both sign-off configurations, and goal lines beside the
+  limits in the flat clock check.
+
+| Figure | Goal | Release 1.1 | Release 1.2 | Release 2.0 so far |
+|---|---|---|---|---|
+| Partition `power_mw` | at most 28.6 mW | 31.77 mW | 31.77 mW | not built; the clock network's estimate at the clock tree stage is 6.93 mW against 9.26 mW for release 1.2's tree |
+| Top's own cells (`power_mw - macro_power_mw`) | at most 23.0 mW | 27.80 mW | 27.79 mW | not built; the ribs' clock cells at the clock tree stage 233 against 570 |
+| Flat clock insertion, ss with OCV | at most 5.5 ns (limit 6.0) | 5.813 ns | 5.781 ns | not built; partition tree 2.60 to 2.83 ns against 3.11 to 3.21 ns |
+| Flat clock skew, ss with OCV | at most 0.62 ns (limit 0.7) | 0.654 ns | 0.606 ns | not built |
+| Partition spread without derates | 0.2 ns share | 0.182 ns | 0.182 ns | 0.252 ns at global routing at the clock tree stage, over the share |
+
+Open in release 2.0: the partition tree's spread on the gated netlist, the
+top's balance as one delay at each rib's root, the removal of the clock
+cells that clock nothing, the recovery of repair buffers that timing does
+not need, and the layout runs and sign-off of both levels.
