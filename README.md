@@ -69,11 +69,13 @@ gate-sim-faults` (the own gate-level checks on bad netlists).
 | 1.1 | 1e2c29b | release 1.0 with status bits 13:8 as an ECO on the routed top (p7) | `git checkout 1e2c29b && make signoff` (`make signoff-1.0` there builds release 1.0 as well) |
 | 1.2 | a291f98 | release 1.1's status change in the RTL, both levels built from it (r4, r10c) | `git checkout a291f98 && make signoff` |
 
-Releases 1.0 and 1.1 still build from their release commits with the same
-flow steps and results. Their `lock` check now compares their testbench with
-the locked one, which is release 1.1's testbench with its patch applied, and
-fails there, while their other checks do not change. Release 1.1's hand-off
-(the MANIFEST at 1e2c29b) stays valid for that release.
+Releases 1.0 and 1.1 are built from their release commits, whose sources,
+flow and sign-off configurations are as they were released (they were not
+built again for release 1.2). Their `lock` check compares their testbench
+with the locked one, which is now release 1.1's testbench with its patch
+applied, so it fails there, while their other checks do not depend on the
+lock. Release 1.1's hand-off (the MANIFEST at 1e2c29b) stays valid for that
+release.
 
 ## Status
 
@@ -92,7 +94,7 @@ run.
 |---|---|---|---|
 | Testbench on RTL and netlists | every run passes | 12 of 12 on RTL, gate-level runs pass at both levels | sign-off bench, gatesim |
 | Issue rate (`bench_issue_rate_pct`) | at least 95 | 99.4 | sign-off goals |
-| Mutants | 85% of all, 70% in control | top 27 of 30, 20 of 20; partition 26 of 30, 19 of 20 (release 1.0's draw) | sign-off mutants |
+| Mutants | 85% of all, 70% in control | top 27 of 30, 20 of 20; partition 26 of 30, 19 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | 100%, 100% | sign-off coverage |
 | Partition setup and hold, ss and ff, both modes | 0 or better | setup +0.415 ns, hold +0.082 ns | sign-off, r4 |
 | Top setup and hold, ss and ff, both modes (estimates: partition abstract, typical-only SRAM view) | 0 or better | setup +1.149 ns, hold +0.045 ns | sign-off, r10c |
