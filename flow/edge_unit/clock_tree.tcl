@@ -103,12 +103,26 @@ proc split_wide {items span} {
   return [concat {*}[lmap half [split_items $items 2] {split_wide $half $span}]]
 }
 
+# distance between the centroids of two clusters in um
+proc cluster_distance {first second} {
+  set centres {}
+  foreach cluster [list $first $second] {
+    set xs [lmap item $cluster {lindex $item 1}]
+    set ys [lmap item $cluster {lindex $item 2}]
+    lappend centres [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$xs]] / [llength $xs]}] \
+      [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$ys]] / [llength $ys]}]
+  }
+  lassign $centres x0 y0 x1 y1
+  return [ord::dbu_to_microns [expr {int(abs($x0 - $x1) + abs($y0 - $y1))}]]
+}
+
 # clock gates at the centroid of their flops
 # an sdlclkp_4 reaches 0.15 ns of slew at tt with about 50 fF, less than a gate's dozen flops and their wire,
 # so each gate drives a leaf buffer beside it and the buffer drives the flops
 # A gate with more flops than two leaves take sits one level higher, on a quadrant driver, and drives split
 # buffers of up to four leaves each, so its flops stay five cells below the pin. Its enable comes from a flop,
 # so the earlier gate clock leaves it enough time.
+set pair_span 60.0
 set leaf_master [find_clock_master sky130_fd_sc_hd__clkbuf_16]
 set split_group_size 4
 set split_reach 0.25
@@ -153,8 +167,10 @@ foreach gate $gates {
     lappend sinks [list [$gate findITerm CLK] $x $y]
     continue
   }
-  # a gate of two leaves drives them itself and stays on a level 2 driver
-  if {[llength $clusters] == 2} {
+  # a gate of two close leaves drives them itself and stays on a level 2 driver
+  # Two leaves further apart than pair_span put a long wire on the gate, which came out 0.09 ns later than the
+  # other units of its driver and could not be sped up, so such a gate is handled as a large one below.
+  if {[llength $clusters] == 2 && [cluster_distance {*}$clusters] <= $pair_span} {
     set name clock_gated_[llength $sinks]
     lassign [drive_group [lindex $clusters 0] $leaf_master $name] first_input x0 y0
     lassign [drive_group [lindex $clusters 1] $leaf_master ${name}_1] second_input x1 y1

@@ -21,6 +21,7 @@ set ::inner_slew_limit 0.50
 
 # choices within this of the best error count as equal, and the one with the smaller cells is taken
 set ::tolerance 0.004
+set ::trim_parasitics placement
 
 proc mean_arrival {pins} {
   set sum 0.0
@@ -183,7 +184,7 @@ proc measure_table {units_name {phases 2}} {
           apply_choice $unit [dict get $unit current]
         }
       }
-      estimate_parasitics -placement
+      estimate_parasitics -$::trim_parasitics
       set index 0
       foreach unit $units unit_phase $unit_phases {
         if {$unit_phase == $phase && $round < [llength [dict get $unit choices]]} {
@@ -200,7 +201,7 @@ proc measure_table {units_name {phases 2}} {
     incr index
   }
   apply_all units
-  estimate_parasitics -placement
+  estimate_parasitics -$::trim_parasitics
   relax_limits units
 }
 
@@ -309,7 +310,7 @@ proc step_units {units_name errors {dead_band 0.0} {keep_distance 0}} {
     }
     incr index
   }
-  estimate_parasitics -placement
+  estimate_parasitics -$::trim_parasitics
 }
 
 proc absolute_errors {units target} {
@@ -419,7 +420,7 @@ set branches [lmap unit $branches {
   }
   set unit
 }]
-estimate_parasitics -placement
+estimate_parasitics -$::trim_parasitics
 
 # free leaves to one delay, so the leaves of a free buffer match
 measure_table leaves
@@ -467,13 +468,58 @@ utl::info FLW 9345 [format "clock tree: free buffers and leaves timed again, %s"
 foreach dead_band {0.010 0.010 0.010} keep_distance {0 1 1} {
   detailed_placement
   optimize_mirroring
-  estimate_parasitics -placement
+  estimate_parasitics -$::trim_parasitics
   trim_below $dead_band $keep_distance
   utl::info FLW 9346 [format "clock tree: legalized, trimmed again, %s" [spread_note [concat $gates $leaves]]]
 }
 detailed_placement
 optimize_mirroring
-estimate_parasitics -placement
+estimate_parasitics -$::trim_parasitics
 utl::info FLW 9335 [format "clock tree: legalized, %s" [spread_note [concat $gates $leaves]]]
+
+# last trim by size on global-route parasitics
+# After a global route the free leaves came out about 0.04 ns earlier than the gated ones, which placement
+# parasitics showed level, and a step on the placement tables overshot, so each unit's sizes at its present place
+# are timed again on the routed estimate and the units step on those tables.
+proc sizes_here {unit} {
+  set distance [lindex [dict get $unit choices] [dict get $unit current] end]
+  set choices {}
+  set costs {}
+  set current 0
+  foreach choice [dict get $unit choices] cost [dict get $unit costs] {
+    if {[lindex $choice end] != $distance} {
+      continue
+    }
+    if {$choice eq [lindex [dict get $unit choices] [dict get $unit current]]} {
+      set current [llength $choices]
+    }
+    lappend choices $choice
+    lappend costs $cost
+  }
+  return [dict replace $unit choices $choices costs $costs current $current table {}]
+}
+source $::env(EDGE_UNIT_FLOW)/grt_layers.tcl
+global_route -allow_congestion
+set ::trim_parasitics global_routing
+estimate_parasitics -global_routing
+utl::info FLW 9337 [format "clock tree: global route, %s" [spread_note [concat $gates $leaves]]]
+foreach kind {branches gates frees leaves} {
+  set $kind [lmap unit [set $kind] {sizes_here $unit}]
+  measure_table $kind
+}
+set units [concat $gates $frees $leaves]
+set target [best_target [lmap unit $units {
+  reachable $unit [expr {[mean_arrival [dict get $unit flops]] - [lindex [dict get $unit table] [dict get $unit current] 0]}]
+}]]
+utl::info FLW 9337 [format "clock tree: target on global route %.3f ns" $target]
+foreach dead_band {0.005 0.010} {
+  trim_below $dead_band
+  detailed_placement
+  optimize_mirroring
+  estimate_parasitics -global_routing
+  utl::info FLW 9337 [format "clock tree: trimmed on global route and legalized, %s" [spread_note [concat $gates $leaves]]]
+}
+set ::trim_parasitics placement
+estimate_parasitics -placement
 
 source $::env(COMMON_FLOW)/cts_repair.tcl

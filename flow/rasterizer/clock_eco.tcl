@@ -493,6 +493,36 @@ proc clock_limit_repair {} {
   return $changed
 }
 
+# clock cells that clock nothing
+# a clock buffer whose net has no load is taken out with its net, and so on up the chain
+proc remove_idle_clock_cells {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match sky130_fd_sc_hd__clk* [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+        continue
+      }
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set found 1
+    }
+  }
+  utl::info FLW 9517 "clock eco: $removed clock cells without a load removed"
+  return $removed
+}
+if {[remove_idle_clock_cells] > 0} {
+  set ::eco_again 1
+}
+
 # clock nets are mended in the first round, the clock is balanced once, in the first round with no mended net,
 # and later rounds only repair
 if {$::eco_round == 1 && [clock_limit_repair] > 0} {

@@ -18,7 +18,9 @@ export SETUP_SLACK_MARGIN = 0.2
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_antennas.tcl
+# power recovery on every path with positive slack, then antenna repair
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_recover.tcl
+export GRT_RECOVER_POWER_PERCENT = 100
 # the diodes on long top-level nets broke the slew limit with the stock margin, and the routed load on the
 # SRAMs' read data broke their own capacitance limit
 export SLEW_MARGIN = 50

@@ -102,7 +102,7 @@ of the gated netlist took 6.6 minutes.
      - +0.182, +0.098
      - +0.205, +0.100
 
-G3 is in the flow and misses the 0.2 ns share. Its latest flops sit under two
+G3 misses the 0.2 ns share. Its latest flops sit under two
 gates of two leaves that are already at their fastest size, the split groups
 of one large gate differ by up to 0.09 ns, and free leaves route earlier than
 gated ones. The power figures of the gated netlist take the new gates'
@@ -110,3 +110,56 @@ enables at the tool's default activity, because the workload has not been
 simulated on that netlist. Every new gate's enable had at least +0.363 ns of
 setup slack at ss on G3, the worst path being the reset that each enable
 takes in, and those launched by flops at least +5.6 ns.
+
+G4 to G6
+========
+
+The third attempt took G3's two causes one at a time, on the same placement
+and 4 threads. G4 moved each gate whose two leaves lie more than 60 um apart
+(eight gates, among them ``u_pair_gate`` and ``u_coverage_gate``) up to a
+quadrant driver with one split buffer, as the large gates are, because a
+late unit can only be slowed and not sped up, and added a last trim on
+global-route parasitics: a global route inside the clock tree stage and one
+more step by size. That step reused the placement tables and the placement
+target (2.717 ns) while every unit read about 0.12 ns earlier on the routed
+estimate, so it spread the unit means from 0.243 to 0.273 ns. G5 took the
+target from the routed estimate (2.650 ns): 0.230 ns of unit means, but a
+free buffer that stepped from ``clkbuf_16`` to ``clkbuf_4`` on its placement
+table overshot by 0.1 ns and became the latest group. G6 times every unit's
+sizes again on the routed estimate before it steps, and steps twice with
+legalization between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G3
+     - G6
+   * - Clock cells, gates included
+     - 901
+     - 911
+   * - Spread at ss, placement / global route (ns)
+     - 0.228 / 0.252
+     - 0.245 / 0.228
+   * - 1st to 99th percentile at ss, global route (ns)
+     - 0.175
+     - 0.167
+   * - Spread at tt, global route (ns)
+     - 0.125
+     - 0.145
+   * - Flop clock-pin slew at ss, global route (ns)
+     - 0.186
+     - 0.185
+   * - Clock power at tt, global route (mW)
+     - 6.989
+     - 6.921
+   * - Setup at ss, hold at ff after the tree's repair (ns)
+     - +0.205, +0.100
+     - +0.288, +0.100
+
+G6 is in the flow. Its latest flops are again one large gate's split group
+(``u_s9_gate``, 2.726 to 2.732 ns) and the leaves of one free buffer left at
+``clkbuf_4`` (2.729 to 2.746 ns), and its earliest a free leaf of two flops
+(2.519 ns), so the spread stays over the 0.2 ns share at ss. It is the third
+attempt on the partition's spread and is listed as open with its routed
+figure.
