@@ -1260,10 +1260,11 @@ sits the same number of cells below the ``clk`` pin, but with five cells
 instead of seven, no delay cell ahead of a leaf and no dummy load. A gate
 that holds more flops than one leaf drives within the slew limit (about 18
 at ``clkbuf_16`` within 0.20 ns at ss) drives its leaves itself where it has
-two, and otherwise sits one level higher, on a quadrant driver, with split
-buffers below it, so that its flops keep five cells to the pin. The stage
-list below was measured on a placement of release 2.0's gated netlist at ss
-with placement parasitics, each stage's delay from its driver's output.
+two within 60 um of each other, and otherwise sits one level higher, on a
+quadrant driver, with split buffers below it, so that its flops keep five
+cells to the pin. The stage list below was measured on a placement of
+release 2.0's gated netlist at ss with placement parasitics, each stage's
+delay from its driver's output.
 
 .. list-table:: Partition tree stages for release 2.0
    :header-rows: 1
@@ -1278,55 +1279,57 @@ with placement parasitics, each stage's delay from its driver's output.
      - pin buffer, beside the ``clk`` pin
      - clkbuf_16
      - 1
-     - 0.603
+     - 0.620
    * - 2
      - quadrant drivers
      - clkbuf_16
      - 4
-     - 0.713 to 0.799
+     - 0.790 to 0.891
    * - 3
      - branch drivers, each with at most 0.15 pF of pins and wire; gates
        of four leaves or more (setup stages 8 to 11, the finish's compare)
-     - clkbuf_8 or clkbuf_16; sdlclkp_4
-     - 41; 5
-     - 0.466 to 0.609; 0.570 to 0.662
+       and of two leaves more than 60 um apart
+     - clkbuf_8 or clkbuf_16; sdlclkp_2 or sdlclkp_4
+     - 42; 13
+     - 0.409 to 0.637; 0.459 to 0.682
    * - 4
      - clock gates; free buffers that stand in for a gate's delay; split
-       buffers below the large gates
-     - sdlclkp_4 or sdlclkp_2; clkbuf_4 to 16; clkbuf_8 or clkbuf_16
-     - 345; 15; 15
-     - 0.401 to 0.505; 0.401 to 0.499; 0.370 to 0.444
+       buffers below the gates of depth 3
+     - sdlclkp_4 or sdlclkp_2; clkbuf_4 to 16; clkbuf_4 to 16
+     - 337; 15; 23
+     - 0.337 to 0.538; 0.387 to 0.528; 0.382 to 0.472
    * - 5
      - leaves of up to 18 flops
      - clkbuf_16 (a few clkbuf_8 and clkbuf_4)
      - 475
-     - 0.257 to 0.393
+     - 0.235 to 0.442
 
-The insertion from the pin is 2.60 to 2.83 ns (mean 2.70 ns), against 3.09
-to 4.21 ns for release 1.2's scripts on the same gated placement, which give
-each gate one leaf and so drive 241 flops from one leaf. The tree's power
-estimate at tt on the workload is 6.93 mW, with the new gates' enables at
-the tool's default activity because the workload has not been simulated on
-the gated netlist, against 8.49 mW for release
-1.2's scripts on the gated netlist and 9.26 mW for release 1.2's tree on
-its own netlist by the same method (9.07 mW in sign-off). Without dummy
-loads the balance works on the sizes of the branch drivers, gates, free and
-split buffers and leaves, and on the place of a gate or buffer between its
-driver and its leaves. Each cell to be trimmed is timed over its choices,
-with the cells of the other kind held in place, and the branch drivers are
-set last so that every group's mean meets one target.
+The insertion from the pin is 2.66 to 2.91 ns at placement and 2.52 to
+2.75 ns after a global route (mean 2.63 ns), against 3.09 to 4.21 ns for
+release 1.2's scripts on the same gated placement, which give each gate one
+leaf and so drive 241 flops from one leaf. The tree's power estimate at tt
+on the workload is 6.92 mW after a global route, with the new gates'
+enables at the tool's default activity because the workload had not been
+simulated on the gated netlist, against 8.67 mW for release 1.2's scripts
+on the gated netlist and 9.26 mW for release 1.2's tree on its own netlist
+by the same method (9.07 mW in sign-off). Without dummy loads the balance
+works on the sizes of the branch drivers, gates, free and split buffers and
+leaves, and on the place of a gate or buffer between its driver and its
+leaves. Each cell to be trimmed is timed over its choices, with the cells of
+the other kind held in place, and the branch drivers are set so that every
+group's mean meets one target. A global route inside the clock tree stage
+then times every cell's sizes again on the routed estimate, and the cells
+step once more, because free leaves routed about 0.04 ns earlier than gated
+ones that placement parasitics showed level.
 
-The flops spread 0.228 ns at placement and 0.252 ns at global routing,
-over the 0.2 ns share (design review P4). The same trim on release 1.2's
-netlist reached 0.120 and 0.175 ns. The latest flops sit under two-leaf
-gates that are already at their fastest size, and the large gates' split
-groups differ by up to 0.09 ns, while free leaves again route earlier than
-gated ones. The next steps are to move far-apart two-leaf gates up a level,
-to group a large gate's split buffers by load, and to give free and gated
-leaves their own branch targets. Every new gate's enable has at least
-+0.363 ns of setup slack at ss on this tree, and those launched by flops at
-least +5.6 ns, because the worst enable path is the reset that each enable
-takes in.
+The flops spread 0.245 ns at placement and 0.228 ns after the global route,
+over the 0.2 ns share (design review P4); the 1st to 99th percentile spans
+0.167 ns. The same trim on release 1.2's netlist reached 0.120 and 0.175 ns.
+The latest flops sit under one large gate's split buffer and one free
+buffer, and the earliest under a free leaf of two flops. Every new gate's
+enable had at least +0.363 ns of setup slack at ss on the first form of this
+tree, and those launched by flops at least +5.6 ns, because the worst enable
+path is the reset that each enable takes in.
 
 Top tree for release 2.0
 ------------------------

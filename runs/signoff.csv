@@ -1,18 +1,18 @@
 name,figure,value
 edge_unit,bench_cycles,7352
 edge_unit,bench_issue_rate_pct,99.4
-edge_unit,cell_area_um2,424272
-edge_unit,core_area_um2,698596
-edge_unit,die_area_um2,707938
+edge_unit,cell_area_um2,421788
+edge_unit,core_area_um2,698868
+edge_unit,die_area_um2,708488
 edge_unit,excepted_endpoints,0
 edge_unit,exceptions,2
-edge_unit,hold_slack_ns,0.081912
+edge_unit,hold_slack_ns,0.096565
 edge_unit,period_ns,13.333
-edge_unit,power_mw,31.7711
-edge_unit,setup_slack_ns,0.415367
-edge_unit,synth_cells,47067
-edge_unit,timed_endpoints,36720
-edge_unit,wire_length_um,1.47303e+06
+edge_unit,power_mw,24.1923
+edge_unit,setup_slack_ns,0.212169
+edge_unit,synth_cells,47164
+edge_unit,timed_endpoints,36736
+edge_unit,wire_length_um,1.49534e+06
 rasterizer,bench_cycles,7352
 rasterizer,bench_issue_rate_pct,99.4
 rasterizer,cell_area_um2,179420

@@ -7,37 +7,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
-# repair buffers on clk
-# The placement's repair buffered the port's net towards the macro clock pins, and once those pins were detached
-# below the chain of six buf_16 drove no load and still loaded the port (release 1.2). Their loads go back to clk
-# before the tree is built.
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output_net [[$inst findITerm X] getNet]
-    if {$output_net ne "NULL"} {
-      foreach load [$output_net getITerms] {
-        if {[$load getInst] ne $inst} {
-          $load disconnect
-          $load connect $clock_net
-        }
-      }
-      odb::dbNet_destroy $output_net
-    }
-    odb::dbInst_destroy $inst
-    incr removed
-    set found 1
-    break
-  }
-}
-utl::info FLW 9236 "clock: $removed repair buffers taken off clk"
-
 set ::trunk_sinks {}
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {

@@ -493,15 +493,18 @@ proc clock_limit_repair {} {
   return $changed
 }
 
-# clock cells that clock nothing
-# a clock buffer whose net has no load is taken out with its net, and so on up the chain
-proc remove_idle_clock_cells {} {
+# buffers that drive nothing
+# a clock or repair buffer whose net has no load is taken out with its net, and so on up the chain (release 1.2
+# kept a chain of six buf_16 from the clk port that ended on a net without a load)
+proc remove_idle_buffers {} {
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match sky130_fd_sc_hd__clk* [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+      set master [[$inst getMaster] getName]
+      if {!([string match sky130_fd_sc_hd__clk* $master] || [string match sky130_fd_sc_hd__buf_* $master])
+          || [$inst findITerm X] eq "NULL"} {
         continue
       }
       set net [[$inst findITerm X] getNet]
@@ -516,10 +519,10 @@ proc remove_idle_clock_cells {} {
       set found 1
     }
   }
-  utl::info FLW 9517 "clock eco: $removed clock cells without a load removed"
+  utl::info FLW 9517 "clock eco: $removed buffers without a load removed"
   return $removed
 }
-if {[remove_idle_clock_cells] > 0} {
+if {[remove_idle_buffers] > 0} {
   set ::eco_again 1
 }
 

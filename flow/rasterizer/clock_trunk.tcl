@@ -453,6 +453,78 @@ proc delay_phy_branch {} {
 }
 delay_phy_branch
 
+# rib root delay
+# The ribs clock the top's flops up to about a nanosecond before the partitions' flops, and release 1.2's routed
+# balance padded 257 of 261 groups with a copy of the group's driver and delay cells (685 cells). The part that
+# a rib's sinks share goes into delay cells ahead of the trunk buffer that drives the rib's input net, which
+# also feeds its gate taps, so that the rib's latest sink arrives rib_margin before the partitions' mean. The
+# margin leaves room for routing, which made the ribs 0.06 to 0.35 ns later in release 1.2, and the routed
+# balance pads each group by what is left.
+set ::rib_margin 0.35
+proc side_sinks {side} {
+  set middle [expr {($::column_x0 + $::column_x1) / 2}]
+  set pins [dict get $::side_flops $side]
+  foreach name $::macro_pins {
+    set x [lindex [[[ord::get_db_block] findInst [file dirname $name]] getLocation] 0]
+    if {($x < $middle) == ($side eq "west")} {
+      lappend pins $name
+    }
+  }
+  return [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]
+}
+
+proc delay_rib {side} {
+  set block [ord::get_db_block]
+  set rib [$block findInst clock_rib_$side]
+  set rib_net [[$rib findITerm A] getNet]
+  lassign [$rib getLocation] rib_x rib_y
+  set partition [dict get [trunk_arrivals] partition]
+  set latest [tcl::mathfunc::max {*}[side_sinks $side]]
+  set earliest [tcl::mathfunc::min {*}[side_sinks $side]]
+  set need [expr {$partition - $::rib_margin - $latest}]
+  if {$need < 0.1} {
+    utl::info FLW 9252 [format "clock: %s rib sinks %.3f to %.3f ns, partitions %.3f ns, no rib delay" $side $earliest $latest $partition]
+    return
+  }
+
+  # delay cells go one at a time ahead of the trunk buffer that drives the rib's input net
+  set driver_input [[[net_driver $rib_net] getInst] findITerm A]
+  lassign [[$driver_input getInst] getLocation] driver_x driver_y
+  set added 0
+  foreach master $::delay_cells {
+    while {1} {
+      trunk_arrivals
+      if {[tcl::mathfunc::max {*}[side_sinks $side]] > $partition - $::rib_margin - 0.05} {
+        break
+      }
+      set input_net [$driver_input getNet]
+      set delay_net [trunk_stage $master $input_net [expr {$driver_x - int(8 * [$block getDbUnitsPerMicron])}] $driver_y clock_rib_delay]
+      $driver_input disconnect
+      $driver_input connect $delay_net
+      incr added
+      trunk_arrivals
+      if {[tcl::mathfunc::max {*}[side_sinks $side]] > $partition - $::rib_margin + 0.05} {
+        set delay_inst [$block findInst "clock_rib_delay_$::trunk_count"]
+        $driver_input disconnect
+        $driver_input connect $input_net
+        odb::dbInst_destroy $delay_inst
+        odb::dbNet_destroy $delay_net
+        incr added -1
+        break
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  trunk_arrivals
+  set sinks [side_sinks $side]
+  utl::info FLW 9252 [format "clock: %s rib, %d delay cells ahead of its input's buffer, sinks %.3f to %.3f ns (before %.3f to %.3f), partitions %.3f ns" \
+    $side $added [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks] $earliest $latest $partition]
+}
+foreach side {west east} {
+  delay_rib $side
+}
+
 proc arrival_summary {label} {
   set arrivals [trunk_arrivals]
   utl::info FLW 9244 [format "clock: %s, west flops %.3f, east flops %.3f (%.3f to %.3f), partition flops %.3f (%s), PHY registers %.3f, SRAM pins %.3f to %.3f ns" \
