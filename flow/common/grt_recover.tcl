@@ -6,6 +6,10 @@ estimate_parasitics -global_routing
 set power_before [sta::design_power [sta::find_scene slow]]
 global_route -start_incremental
 repair_timing -recover_power $::env(GRT_RECOVER_POWER_PERCENT) -verbose
+# the smaller drivers left long top-level nets over the 1.0 ns slew limit (59 pins at sign-off, up to 1.197 ns),
+# so the design repair runs again on the new sizes
+repair_design_helper
+detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
 estimate_parasitics -global_routing
 set power_after [sta::design_power [sta::find_scene slow]]

@@ -212,8 +212,9 @@ proc group_stages {group} {
 }
 
 # one stage of the group resized, to the master that brings its mean nearest the target; the group's driver keeps
-# its sinks within 0.16 ns of slew at ss and a chain stage its load within 0.60 ns (r9b: 0.20 ns as estimated gave
-# 0.242 ns at ss and 154 ps at tt once the resized driver's net was routed again)
+# its sinks within 0.13 ns of slew at ss and a chain stage its load within 0.60 ns (r9b: 0.20 ns as estimated gave
+# 0.242 ns at ss and 154 ps at tt once the resized driver's net was routed again; release 2.0's first layout:
+# a leaf of 16 flops sized to clkbuf_8 within 0.16 ns came out at 0.246 ns at ss and 154 ps at tt)
 # (r9a: groups under a copy's delay left up to 0.16 ns early; the delay chains as routed up to 0.25 ns later than the
 # estimate that set them, since their new nets had no wire)
 proc trim_group {group target} {
@@ -240,7 +241,7 @@ proc trim_group {group target} {
       set error [expr {abs($target - [group_mean $group])}]
       if {$inst eq $driver} {
         set slew [tcl::mathfunc::max {*}[lmap pin [dict get $group sinks] {get_property $pin slew_max}]]
-        set limit 0.16
+        set limit 0.13
       } else {
         set slew [get_property [get_pins [$inst getName]/X] slew_max]
         set limit 0.60

@@ -458,9 +458,10 @@ delay_phy_branch
 # balance padded 257 of 261 groups with a copy of the group's driver and delay cells (685 cells). The part that
 # a rib's sinks share goes into delay cells ahead of the trunk buffer that drives the rib's input net, which
 # also feeds its gate taps, so that the rib's latest sink arrives rib_margin before the partitions' mean. The
-# margin leaves room for routing, which made the ribs 0.06 to 0.35 ns later in release 1.2, and the routed
-# balance pads each group by what is left.
-set ::rib_margin 0.35
+# margin leaves room for routing, which made the west rib's latest group 0.53 ns later than this estimate
+# (release 2.0's first layout, a 0.35 ns margin, 4.591 to 5.120 ns against partitions at 4.89 ns, so that the
+# balance padded every group to a west group), and the routed balance pads each group by what is left.
+set ::rib_margin 0.65
 proc side_sinks {side} {
   set middle [expr {($::column_x0 + $::column_x1) / 2}]
   set pins [dict get $::side_flops $side]
