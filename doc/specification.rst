@@ -1354,12 +1354,14 @@ at ff, as in release 1.2 (design review P3). Three more things change.
    release 2.0), so the partitions' flops, the latest sinks, arrive about
    4.9 ns after the port at ss instead of 5.4 ns. The new target is the
    partitions' mean as routed, as before.
-3. A delay is placed once at the root of each rib, sized at the clock tree
-   stage from the placement estimate of the rib's insertion and the
-   partitions' planned arrival, so that the rib's groups arrive within
-   about 0.2 ns before the target. The routed balance then pads each group
-   by at most that much, with one cell or a resize, in place of a copy of
-   the group's driver with a chain of up to four delay cells ahead of it.
+3. Delay cells go ahead of the trunk buffer that feeds each rib's input net,
+   which also feeds the rib's gate taps, at the clock tree stage and on the
+   placement estimate, until the rib's latest sink arrives 0.65 ns before
+   the partitions' mean. In release 2.0's first layout a margin of 0.35 ns
+   let routing move a west group 0.53 ns later than the estimate, past the
+   partitions, so that the balance padded every group to it. The routed
+   balance then pads each group by what is left, with a copy of its driver
+   and delay cells, or with one resize.
 
 Release 1.1's routed balance added 0.47 to 1.11 ns to the west rib's 193
 groups with 418 cells and 0 to 0.96 ns to the east rib's 61 groups with 104
