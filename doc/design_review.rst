@@ -289,7 +289,8 @@ fault. The row buffer's gates, whose enable comes from the partitions'
        SRAM pin buffers hang on the rebuilt ribs. Failing that, the target
        is the latest sink and the 5.5 ns goal is listed as missed.
      - run record *rasterizer ribs for release 2.0* (clock tree stage), then
-       the flat clock check on the routed top
+       the flat clock check on the routed top (run record *rasterizer r11,
+       release 2.0 layouts*)
    * - P3
      - The PHY branch kept as in release 1.2 reaches the pin at 4.47 ns,
        so the PHY's registers clock at 5.37 ns against a 4.93 ns target: a
@@ -299,7 +300,8 @@ fault. The row buffer's gates, whose enable comes from the partitions'
      - The PHY branch is built to reach its pin 0.9 ns before the
        partitions' mean, about 4.0 ns. At ff it then clocks 0.55 ns after
        the mean, as in release 1.2.
-     - flat clock check, ``make phy-window``
+     - flat clock check, ``make phy-window`` (run record *rasterizer r11,
+       release 2.0 layouts*)
    * - P4
      - The partition tree's stage list, insertion, spread and power were
        measured with release 1.1's 303 gates and all 2,227 free flops on
@@ -309,7 +311,8 @@ fault. The row buffer's gates, whose enable comes from the partitions'
      - The stage list and the tree's power are measured again on the gated
        netlist before the goals and savings are fixed.
      - run record *edge_unit clock tree for release 2.0* (the gated
-       netlist)
+       netlist), and the routed spread in *edge_unit r5, release 2.0
+       layout*
    * - P5
      - The budget's partition rows added to 33.69 mW against 31.77 mW and
        the top's to 28.30 against 27.80 mW, because each flop row also held
@@ -323,4 +326,6 @@ fault. The row buffer's gates, whose enable comes from the partitions'
        is the flops' clock pins over their idle fraction. The top's balance
        saving is taken from P2's clock tree run, and the buffers' from the
        recovery's own report.
-     - sign-off ``power`` on the release 2.0 workload, grouped as the budget
+     - sign-off ``power`` on the release 2.0 workload, grouped by cell class
+       (run records *edge_unit r5, release 2.0 layout* and *rasterizer r11,
+       release 2.0 layouts*)
