@@ -858,6 +858,138 @@ transistors drawn in the GDS), and the SRAMs inside (the kit's own macros).
 The first line of the hand-off's ``MANIFEST`` gives the commit from which
 the hand-off was built, and whether the working tree differed from it.
 
+Release 2.0 layouts
+===================
+
+Release 2.0 (the partition r5a and the top r11b, run record *Release 2.0
+run*) is built and passes sign-off at both levels, but it misses its flat
+skew goal and is not released, so the sections above describe release 1.2.
+This section gives what a chip that takes release 2.0 must change from
+them. Every figure is from that run.
+
+The partition's outline is 1188.37 x 596.185 um (0.708 mm2, core (2.30,
+2.72) to (1186.34, 592.96)), 0.465 um wider and 0.230 um taller than r4, at
+a starting utilization of 50.41%. The top's die, core, straps and SRAM and
+PHY origins are those of r10c, and the partitions' origins are (1403.22,
+2025.26), (1403.22, 1389.14), (1403.22, 753.02) and (1403.22, 116.90), with
+39.94 um channels, at 44.02%.
+
+.. list-table:: Pins moved against release 1.2 (r10c to r11b, r4 to r5a)
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Release 2.0
+     - Moved
+   * - ``s_data[63:0]``, ``s_valid``, ``s_ready``
+     - top, west
+     - 1376.66 to 1473.22
+     - 66 of 66 pins, -31.28 to +8.16 um
+   * - ``status[7:0]``, ``status[15]``, ``irq``
+     - top, north
+     - 1181.51 to 1234.87
+     - 7 of 10 pins, -1.84 to +13.80 um
+   * - ``status[13:8]``, ``status[14]``
+     - top, north
+     - 3009.55 to 3131.91, 3146.63
+     - 7 of 7 pins, +6.44 to +33.12 um
+   * - ``scan_en``, ``scan_mode``
+     - top, south
+     - 934.03, 3006.79
+     - +2.76 um, -24.84 um
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - top, south
+     - 955.19 to 2189.83, 554.07 to 3682.07
+     - 21 of 24 pins, -8.28 to +21.16 um
+   * - ``bc_data[63:0]``, ``bc_pass[4:0]``, ``bc_valid``, ``bc_kind[1:0]``
+     - partition, west
+     - 325.38 to 594.66
+     - 72 of 72 pins, -259.76 to +155.04 um
+   * - ``rst_n``, ``clk``, ``row[1:0]``
+     - partition, west
+     - 587.86, 583.78, 519.86 and 526.66
+     - +39.44, +32.64, -38.08 and -32.64 um
+   * - ``gray_data[31:0]``, ``gray_valid``, ``saturated``
+     - partition, east
+     - 545.70 to 591.94
+     - 32 of 34 pins, -36.72 to +40.80 um
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - partition, south
+     - 11.27, 784.99; 769.35, 1173.23
+     - -2.76 to +13.80 um
+
+``clk``, ``rst_n`` and the lanes of the top have not moved. The top's clock
+pin is 11.9 fF in its slow view (39.4 fF in r10c), because the chain of
+repair buffers on ``clk`` is gone.
+
+.. list-table:: Latency to balance, ``func``, release 2.0
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the top's port registers (sign-off)
+     - Clock tree path in the top's view, min and max
+     - Top's sinks in flat timing, earliest and latest
+   * - ss_100C_1v60
+     - 5.040 ns
+     - 4.805 ns, 5.116 ns
+     - 4.863 ns, 5.165 ns
+   * - tt_025C_1v80
+     - 2.804 ns
+     - 2.672 ns, 3.232 ns
+     - 2.705 ns, 3.260 ns
+   * - ff_n40C_1v95
+     - 1.843 ns
+     - 1.752 ns, 2.446 ns
+     - 1.774 ns, 2.466 ns
+
+The partition's views give its clock tree path from its pin as 2.559 to
+2.836 ns at ss, 1.398 to 1.556 ns at tt and 0.908 to 1.016 ns at ff, about
+0.55 ns shorter at ss than r4's. Each view was written in a session with its
+one corner loaded (``make edge_unit-abstract``, ``make rasterizer-abstract``),
+and the top's views match flat timing at all three corners (``make
+top-views``).
+
+.. list-table:: Release 2.0 against its limits and goals
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Release 2.0
+   * - flat insertion, ss with OCV
+     - 6.0 ns limit, 5.5 ns goal
+     - 5.424 ns
+   * - flat skew, ss with OCV
+     - 0.7 ns limit, 0.62 ns goal
+     - 0.660 ns (0.303 ns without derates), goal missed
+   * - spread without derates, partition and top
+     - 0.2 and 0.25 ns shares
+     - 0.278 and 0.283 ns, both over
+   * - PHY hold at ff, both modes
+     - 0 or better
+     - +0.224 ns
+   * - clock-pin slew at tt (sign-off)
+     - 150 ps
+     - 135.16 ps
+   * - chains
+     - at most 3,500 flops
+     - partition 2,997 and 2,997 (25,969 scan flops in all); top 499, 499,
+       499 and 496
+   * - power (sign-off, tt, workload)
+     -
+     - partition 24.18 mW; top 259.93 mW with its macros at their views,
+       its own cells 22.62 mW
+   * - IR, ``func`` (own check)
+     - 1.0% partition, 2.0% top and PHY pins, 3% summed
+     - top 0.515%, PHY pins 0.111%, partition 0.085%, summed 0.599% (worst rail)
+   * - IR, ``shift`` (own check)
+     - as ``func``
+     - top 0.402%, PHY pins 0.106%, partition 0.040%, summed 0.442%
+
+The sign-off ``power`` and ``ir`` figures add the limits' ``[power]``
+figures to each macro's own view, so they count the PHY at 43.2 mW and each
+SRAM at about 12.2 mW, while the project's IR check takes the
+specification's 21.6 mW and 8.0 mW.
+
 Hand-off files
 ==============
 

@@ -1326,7 +1326,10 @@ The flops spread 0.245 ns at placement and 0.228 ns after the global route,
 over the 0.2 ns share (design review P4); the 1st to 99th percentile spans
 0.167 ns. The same trim on release 1.2's netlist reached 0.120 and 0.175 ns.
 The latest flops sit under one large gate's split buffer and one free
-buffer, and the earliest under a free leaf of two flops. Every new gate's
+buffer, and the earliest under a free leaf of two flops. As routed in
+release 2.0's layout the flops spread 0.278 ns without derates, with the
+latest under the accumulator's slot gates and some pixel gates, so the
+routed spread misses the share as well. Every new gate's
 enable had at least +0.363 ns of setup slack at ss on the first form of this
 tree, and those launched by flops at least +5.6 ns, because the worst enable
 path is the reset that each enable takes in.

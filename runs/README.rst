@@ -361,6 +361,66 @@ abstract are estimates.
      - not routed
      - not measured
      - *rasterizer ribs for release 2.0*
+   * - ``edge_unit``
+     - G4 to G6, release 2.0's tree on the gated placement
+     - clock tree
+     - +0.288 (G6)
+     - 0
+     - +0.100
+     - not routed
+     - not routed
+     - not measured
+     - *edge_unit clock tree for release 2.0*
+   * - ``edge_unit``
+     - r5, G6 tree and power recovery, sign-off
+     - GDS
+     - +0.212
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 421,788
+     - *edge_unit r5, release 2.0 layout*
+   * - ``edge_unit``
+     - r5a, design repair after the recovery, clean clone, sign-off
+     - GDS
+     - +0.172
+     - 0
+     - +0.101
+     - 0
+     - 0
+     - 420,854
+     - *edge_unit r5, release 2.0 layout*; *Release 2.0 run*
+   * - ``rasterizer``
+     - r11, release 2.0's ribs on r5, stopped in the clock ECO
+     - routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not measured
+     - *rasterizer r11, release 2.0 layouts*
+   * - ``rasterizer``
+     - r11a, delay at the west rib's feed, 0.35 ns margin, sign-off
+     - GDS
+     - +0.854
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 173,470
+     - *rasterizer r11, release 2.0 layouts* (electrical and clocks fail)
+   * - ``rasterizer``
+     - r11b, 0.65 ns margin, clean clone, sign-off
+     - GDS
+     - +1.233
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 177,698
+     - *rasterizer r11, release 2.0 layouts*; *Release 2.0 run*
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -145,3 +145,52 @@ against 1,236), 120 of the routed ECO's and 79 more slew buffers.
 Fixes for r11b (commit 6fcb4aa): a rib margin of 0.65 ns, the trim's driver
 slew bound lowered to 0.13 ns at ss, and the design repair run again after
 the power recovery.
+
+r11b: a 0.65 ns margin
+======================
+
+r11b is the clean build of release 2.0 (run record *Release 2.0 run*) on the
+partition r5a. One ``clkbuf_1`` ahead of the west rib's feed moved its
+sinks from 3.331 to 3.995 ns to 3.588 to 4.252 ns on the estimate, against
+partitions at 4.912 ns. As routed::
+
+    [INFO FLW-9502] clock eco as routed: flops 4.008 to 5.070 ns, flop groups 4.008 to 5.068, SRAM pins 4.203 to 4.988, partitions 4.959 4.960 4.946 4.945, PHY registers 4.732, groups 4.008 to 5.068
+    [INFO FLW-9503] clock eco: 196 of 206 groups padded towards 5.068 ns with 328 cells, expected 4.926 to 5.118 ns
+
+The latest groups are again west leaves, now those of the tree builder with
+22 to 25 flops and no ECO split (``clkbuf_leaf_16_clk_rib_west``, 25 flops,
+5.060 ns), about 0.8 ns later than the rib's latest sink on the estimate,
+so the margin alone does not hold them back. The routed ECO ended with no
+slew, capacitance, setup or hold miss, and sign-off passed at 30 checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r11a
+     - r11b
+   * - ``power_mw``, ``own_power_mw`` (mW)
+     - 260.10, 22.74
+     - 259.93, 22.62
+   * - Setup, hold in sign-off (ns)
+     - +0.854, +0.062
+     - +1.233, +0.081
+   * - Clock-pin slew at tt, sign-off (ps)
+     - 154.19 (fails)
+     - 135.16
+   * - Pins over the 1.0 ns slew limit
+     - 59
+     - 0
+   * - Flat insertion, skew with OCV (ns)
+     - 5.571, 0.693
+     - 5.424, 0.660
+   * - Skew without derates; top's and partition's spread (ns)
+     - 0.317; 0.255, 0.284
+     - 0.303; 0.283, 0.278
+
+The insertion goal is met and the skew goal is missed. A balance that pads
+every group up to its latest one cannot bring a late group back: the next
+attempt splits or resizes late leaves in the routed balance before it sets
+its target. The picture ``runs/rasterizer/r11b.png`` shows r11b, drawn by
+the scripts of ``make rasterizer-final-image``.
+

@@ -141,39 +141,71 @@ specification's Test plan, one of them under an assumption on
 
 ## Release 2.0, in progress
 
-This commit carries release 2.0's work, which is to draw less clock and
-register power with the same function and targets. `make signoff` here
-builds release 2.0, which is not built to GDS or signed off yet, and its
-open items are listed in `tb/pending`. The specification's Power budget
-gives the budget by group with the figure that each saving rests on, written
-and reviewed before any layout run (design review, findings P1 to P5).
+This commit carries release 2.0, which draws less clock and register power
+with the same function and targets. `make signoff` here builds release 2.0,
+and its open items are listed in `tb/pending`. The specification's Power
+budget gives the budget by group with the figure that each saving rests on,
+written and reviewed before any layout run (design review, findings P1 to
+P5). One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 6fcb4aa
+(moved to 6850fbf, which changes only `tb/pending` and documents, before any
+sign-off step) built both levels (the partition r5a and the top r11b) in
+1 h 58 min 32 s on 8 threads (run record *Release 2.0 run*). It ended with
+SIGNOFF PASS at both levels (edge_unit 28 checks, rasterizer 30) and every
+own check passed, but the flat clock skew misses its goal, so release 2.0 is
+not signed off and release 1.2 stays the signed-off release. The figures
+below come from that run.
 
-Done so far, and what it was checked by:
+| Figure | Goal or limit | Release 1.1 (r4, p7) | Release 1.2 (r4, r10c) | Release 2.0 (r5a, r11b) |
+|---|---|---|---|---|
+| Partition `power_mw`, tt, workload | at most 28.6 mW (goal) | 31.77 mW | 31.77 mW | 24.18 mW |
+| Partition clock network, flops (`clock_power_mw`, `sequential_power_mw`) | | 9.07, 10.46 mW | 9.07, 10.46 mW | 6.66, 7.81 mW |
+| Top `power_mw` (macros at their views) | | 295.48 mW | 295.46 mW | 259.93 mW |
+| Top's own cells (`own_power_mw`) | at most 23.0 mW (goal) | 27.80 mW | 27.79 mW | 22.62 mW |
+| Top clock network, flops | | 13.65, 7.53 mW | 13.88, 7.51 mW | 8.72, 6.95 mW |
+| Flat clock insertion, ss with OCV | at most 5.5 ns (goal), 6.0 ns (limit) | 5.813 ns | 5.781 ns | 5.424 ns |
+| Flat clock skew, ss with OCV | at most 0.62 ns (goal), 0.7 ns (limit) | 0.654 ns | 0.606 ns | 0.660 ns (goal missed) |
+| Spread without derates: partition, top | 0.2 ns, 0.25 ns shares | 0.182, 0.236 ns | 0.182, 0.185 ns | 0.278, 0.283 ns (both over) |
+| Partition setup, hold in sign-off | 0 or better | +0.415, +0.082 ns | +0.415, +0.082 ns | +0.172, +0.101 ns |
+| Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | 0 or better | +1.009, +0.068 ns | +1.149, +0.045 ns | +1.233, +0.081 ns |
+| Flat timing setup, hold | 0 or better | +0.415, +0.068 ns | +0.415, +0.045 ns | +0.172, +0.081 ns |
+| PHY hold at ff | 0 or better | +0.186 ns | +0.201 ns | +0.224 ns |
+| Own IR, `func`, summed top and partition | 3% | 0.692% | 0.690% | 0.599% |
+| Partition cell area, synthesized cells | | 424,272 um2, 47,067 | 424,272 um2, 47,067 | 420,854 um2, 47,164 |
+| Top cell area, synthesized cells | | 180,603 um2, 12,279 | 179,420 um2, 12,279 | 177,698 um2, 12,310 |
+
+The sign-off `power` check counts each macro at its own view plus the
+limits' `[power]` figure, so the PHY counts 43.2 mW and each SRAM about
+12.2 mW in `power_mw`; the project's own IR check takes 21.6 mW and 8.0 mW
+(specification, Power budget).
+
+What changed, and what each change gave (run records *edge_unit clock tree
+for release 2.0*, *edge_unit r5, release 2.0 layout*, *rasterizer ribs for
+release 2.0* and *rasterizer r11, release 2.0 layouts*):
 
 - 47 clock gates in the partition over 1,431 flops and four on the row
-  buffer's input words, one for each enable, each cited by its duty in the
-  workload. The bench passes (13 of 13), mutants are 26 of 30 and 20 of 20 at
-  the top and 27 of 30 and 18 of 20 in the partition, coverage is 100%, and
-  each gated module is proved equal to its
-  release 1.2 form by k-induction (`make formal-gating`, in `make test`),
-  which also covers the surviving mutants of the changed modules. The
-  partition synthesizes to 47,163 cells with 350 gates.
+  buffer's input words, each cited by its duty in the workload and proved
+  equal to its release 1.2 form (`make formal-gating`). The partition's
+  flops draw 2.65 mW less in sign-off and the top's 0.56 mW less.
 - The partition's tree with five cells from pin to flop, no delay cells and
-  no dummy loads, and the top's ribs with leaves of up to 25 flops, no dummy
-  loads and the PHY branch aimed at the partitions' new arrival. Both were
-  measured at the clock tree stage only, on placements made for the purpose.
-- The power goals in both sign-off configurations, and goal lines beside the
-  limits in the flat clock check.
+  no dummy loads: its clock network draws 6.66 mW in sign-off against
+  9.07 mW.
+- The top's ribs with leaves of up to 25 flops and no dummy loads, a delay
+  ahead of the west rib's feed, and a routed balance that pads fewer groups
+  (328 cells against 685): the top's clock network draws 8.72 mW in
+  sign-off against 13.88 mW.
+- Power recovery at global route at both levels, followed by the design
+  repair.
 
-| Figure | Goal | Release 1.1 | Release 1.2 | Release 2.0 so far |
-|---|---|---|---|---|
-| Partition `power_mw` | at most 28.6 mW | 31.77 mW | 31.77 mW | not built; the clock network's estimate at the clock tree stage is 6.93 mW against 9.26 mW for release 1.2's tree |
-| Top's own cells (`power_mw - macro_power_mw`) | at most 23.0 mW | 27.80 mW | 27.79 mW | not built; the ribs' clock cells at the clock tree stage 233 against 570 |
-| Flat clock insertion, ss with OCV | at most 5.5 ns (limit 6.0) | 5.813 ns | 5.781 ns | not built; partition tree 2.60 to 2.83 ns against 3.11 to 3.21 ns |
-| Flat clock skew, ss with OCV | at most 0.62 ns (limit 0.7) | 0.654 ns | 0.606 ns | not built |
-| Partition spread without derates | 0.2 ns share | 0.182 ns | 0.182 ns | 0.252 ns at global routing at the clock tree stage, over the share |
-
-Open in release 2.0: the partition tree's spread on the gated netlist, the
-top's balance as one delay at each rib's root, the removal of the clock
-cells that clock nothing, the recovery of repair buffers that timing does
-not need, and the layout runs and sign-off of both levels.
+Open in release 2.0, and why it is not signed off: the flat clock skew is
+0.660 ns against the goal of 0.62 ns (the 0.7 ns limit is met), after the
+top's layouts r11a (0.693 ns) and r11b. Without derates it is 0.303 ns,
+because both spreads are over their shares. The partition's flops spread
+0.278 ns as routed against 0.228 ns at global route, after three tree
+designs, with the latest under the accumulator's new slot gates. The top's
+spread is 0.283 ns, because the balance pads every group up to its latest
+one, a west leaf of 25 flops that routing made later than the estimate
+that set the rib delay. Both stand in `tb/pending` with these figures. The
+next steps are a trim of the partition's tree on its routed extraction and
+a routed balance that splits late leaves before it sets its target. `make
+handoff` was not run for release 2.0, and metal density fill is left to the
+chip as in release 1.2.
