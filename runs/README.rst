@@ -391,6 +391,16 @@ abstract are estimates.
      - 0
      - 420,854
      - *edge_unit r5, release 2.0 layout*; *Release 2.0 run*
+   * - ``edge_unit``
+     - r5b, routed balance of r5a's tree, stopped in its second round
+     - routed
+     - +0.295
+     - 0
+     - +0.100
+     - 0
+     - not recorded
+     - not measured
+     - *edge_unit r5, release 2.0 layout* (spread 0.273 ns)
    * - ``rasterizer``
      - r11, release 2.0's ribs on r5, stopped in the clock ECO
      - routed
@@ -421,6 +431,36 @@ abstract are estimates.
      - 0
      - 177,698
      - *rasterizer r11, release 2.0 layouts*; *Release 2.0 run*
+   * - ``rasterizer``
+     - r11c, r11b's routing balanced to the partitions' mean, rib delay resized
+     - GDS
+     - +1.617
+     - 0
+     - +0.064
+     - 0
+     - 223
+     - 173,290
+     - *rasterizer r11c and r12, third top clock attempt* (flat skew 0.826 ns)
+   * - ``rasterizer``
+     - r12, first run: one partition feed, stopped by GRT-0703 in the ECO
+     - routed
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not measured
+     - *rasterizer r11c and r12, third top clock attempt*
+   * - ``rasterizer``
+     - r12, one partition feed, east rib margin 0.15 ns, two balances
+     - GDS
+     - +1.623
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 172,628
+     - *rasterizer r11c and r12, third top clock attempt* (flat skew 0.737 ns)
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

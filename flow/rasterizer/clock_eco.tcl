@@ -527,38 +527,47 @@ if {[remove_idle_buffers] > 0} {
   set ::eco_again 1
 }
 
-# clock nets are mended in the first round, the clock is balanced once, in the first round with no mended net,
-# and later rounds only repair
-if {$::eco_round == 1 && [clock_limit_repair] > 0} {
-  set ::eco_again 1
-} elseif {[info exists ::clock_balanced] && $::eco_round == $::clock_balanced + 1} {
-  # each group that the balance left off its target as routed gets one stage resized
-  clock_derates 1.0 1.0
-  set groups [clock_groups]
-  clock_summary $groups "as balanced"
-  set trimmed 0
-  set report [open $::env(REPORTS_DIR)/6_clock_eco_round$::eco_round.rpt w]
-  puts $report "group kind sinks mean_ns added_ns cells first_sink"
-  dict for {key group} $groups {
-    set mean [group_mean $group]
-    lassign [trim_group $group $::clock_target] count added
-    incr trimmed $count
-    puts $report [format "%s %s %d %.3f %.3f %d %s" $key [dict get $group kind] [llength [dict get $group sinks]] $mean $added $count \
-      [get_full_name [lindex [dict get $group sinks] 0]]]
+# the balance's new cells legalized, with every cell that the round found unchanged held in place, and the new
+# nets estimated from their placement while every other net keeps its extracted parasitics (release 2.0's clean
+# build: groups padded through a delay cell came out 0.046 ns late on average and up to 0.204 ns, since the chain's
+# new nets had no wire when it was set)
+proc balance_legalize {masters_before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      lappend held $inst
+      $inst setPlacementStatus LOCKED
+    }
   }
-  close $report
-  clock_summary $groups "trimmed"
-  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed towards %.3f ns" $trimmed [dict size $groups] $::clock_target]
-  clock_derates 0.95 1.05
-} elseif {![info exists ::clock_balanced]} {
-  set ::clock_balanced $::eco_round
-  # the round after trims what the routing shows
-  set ::eco_again 1
-  # balance at the slow corner without derates, on the extracted parasitics as routed
-  clock_derates 1.0 1.0
-  set groups [clock_groups]
-  set target [clock_summary $groups "as routed"]
-  set ::clock_target $target
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  eco_repair_parasitics
+}
+
+# one balance of every group to the target: late groups get one stage resized, every group is padded, the new
+# cells are legalized and estimated, and each group off the target gets one stage resized
+proc balance_groups {groups target} {
+  set masters_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # groups still past the target get one stage resized
+  # The rib delay cells stay as the clock tree stage set them: resized here, one took the hub's net through a new
+  # route that clocked partitions 0 and 1 0.17 ns after 2 and 3 (r11c, r11b's routing balanced again).
+  set sped 0
+  dict for {key group} $groups {
+    if {[group_mean $group] > $target + $::balance_tolerance} {
+      incr sped [lindex [trim_group $group $target] 0]
+    }
+  }
+  clock_summary $groups "after the late groups"
+  utl::info FLW 9519 [format "clock eco: %d late groups resized towards %.3f ns" $sped $target]
+
   set padded 0
   set cells 0
   set expected {}
@@ -581,6 +590,70 @@ if {$::eco_round == 1 && [clock_limit_repair] > 0} {
   if {$target > $::env(CLOCK_LATEST_NS)} {
     utl::warn FLW 9504 [format "clock eco: target %.3f ns is past the %.2f ns planned for the latest sink" $target $::env(CLOCK_LATEST_NS)]
   }
+
+  # the padded groups measured again on their legal places, and one stage of each group off the target resized
+  balance_legalize $masters_before
+  clock_derates 1.0 1.0
+  set groups [clock_groups]
+  clock_summary $groups "padded and legalized"
+  set trimmed 0
+  dict for {key group} $groups {
+    incr trimmed [lindex [trim_group $group $target] 0]
+  }
+  clock_summary $groups "padded and trimmed"
+  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed towards %.3f ns" $trimmed [dict size $groups] $target]
+}
+
+# clock nets are mended in the first round, the clock is balanced in the first round with no mended net and again
+# in the next one, the round after that trims, and later rounds only repair
+if {$::eco_round == 1 && [clock_limit_repair] > 0} {
+  set ::eco_again 1
+} elseif {[info exists ::clock_balanced] && $::eco_round == $::clock_balanced + 1} {
+  # the balance once more on the routed padding, which came out up to 0.21 ns off its estimate (r11c: groups of
+  # 4.738 to 5.065 ns against 4.952 ns, and one stage resized in each left 4.765 to 5.030 ns)
+  set ::eco_again 1
+  clock_derates 1.0 1.0
+  set groups [clock_groups]
+  clock_summary $groups "as balanced"
+  balance_groups $groups $::clock_target
+  clock_derates 0.95 1.05
+} elseif {[info exists ::clock_balanced] && $::eco_round == $::clock_balanced + 2} {
+  # each group that the balance left off its target as routed gets one stage resized
+  clock_derates 1.0 1.0
+  set groups [clock_groups]
+  clock_summary $groups "as balanced"
+  set trimmed 0
+  set report [open $::env(REPORTS_DIR)/6_clock_eco_round$::eco_round.rpt w]
+  puts $report "group kind sinks mean_ns added_ns cells first_sink"
+  dict for {key group} $groups {
+    set mean [group_mean $group]
+    lassign [trim_group $group $::clock_target] count added
+    incr trimmed $count
+    puts $report [format "%s %s %d %.3f %.3f %d %s" $key [dict get $group kind] [llength [dict get $group sinks]] $mean $added $count \
+      [get_full_name [lindex [dict get $group sinks] 0]]]
+  }
+  close $report
+  clock_summary $groups "trimmed"
+  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed towards %.3f ns" $trimmed [dict size $groups] $::clock_target]
+  clock_derates 0.95 1.05
+} elseif {![info exists ::clock_balanced]} {
+  set ::clock_balanced $::eco_round
+  set ::eco_again 1
+
+  # balance at the slow corner without derates, on the extracted parasitics as routed, to the partitions' mean,
+  # since no group of the top can be made later than its delay cells allow and the partitions' own trees are fixed
+  clock_derates 1.0 1.0
+  set groups [clock_groups]
+  clock_summary $groups "as routed"
+  set partition_means {}
+  dict for {key group} $groups {
+    if {[dict get $group kind] eq "partition"} {
+      lappend partition_means [group_mean $group]
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$partition_means] / double([llength $partition_means])}]
+  set ::clock_target $target
+  balance_groups $groups $target
   clock_derates 0.95 1.05
 }
 

@@ -204,15 +204,14 @@ proc branch_head {hub_net x y name} {
 }
 
 # partitions
-# the hub drives a half buffer between partitions 0 and 1 and one between 2 and 3, and each pin has a buffer
-# of its own beside it, so the pin sees the sharp edge with which the partition's timing view was written
-foreach {first second} {0 1 2 3} {
-  set half_y [expr {([lindex $::partitions $first 0] + [lindex $::partitions $second 0]) / 2}]
-  set half_net [trunk_stage $::trunk_buffer $hub_net $branch_x $half_y clock_partition]
-  foreach index [list $first $second] {
-    lassign [lindex $::partitions $index] pin_y pin_x iterm
-    $iterm connect [trunk_stage $::trunk_buffer $half_net [expr {$pin_x - int(12 * $dbu)}] $pin_y clock_partition_pin]
-  }
+# the hub drives one buffer for all four partitions, and each pin has a buffer of its own beside it, so the pin
+# sees the sharp edge with which the partition's timing view was written; with a half buffer for partitions 0 and 1
+# and one for 2 and 3, flops of partitions 1 and 2 parted at the hub, and the derates on the half buffers added
+# to their skew (release 2.0's clean build: 0.647 ns between partitions with OCV, 0.290 ns without)
+set partition_net [trunk_stage $::trunk_buffer $hub_net $branch_x $hub_y clock_partition]
+foreach entry $::partitions {
+  lassign $entry pin_y pin_x iterm
+  $iterm connect [trunk_stage $::trunk_buffer $partition_net [expr {$pin_x - int(12 * $dbu)}] $pin_y clock_partition_pin]
 }
 
 # west rib
@@ -457,11 +456,11 @@ delay_phy_branch
 # The ribs clock the top's flops up to about a nanosecond before the partitions' flops, and release 1.2's routed
 # balance padded 257 of 261 groups with a copy of the group's driver and delay cells (685 cells). The part that
 # a rib's sinks share goes into delay cells ahead of the trunk buffer that drives the rib's input net, which
-# also feeds its gate taps, so that the rib's latest sink arrives rib_margin before the partitions' mean. The
-# margin leaves room for routing, which made the west rib's latest group 0.53 ns later than this estimate
-# (release 2.0's first layout, a 0.35 ns margin, 4.591 to 5.120 ns against partitions at 4.89 ns, so that the
-# balance padded every group to a west group), and the routed balance pads each group by what is left.
-set ::rib_margin 0.65
+# also feeds its gate taps, so that the rib's latest sink arrives a margin before the partitions' mean. Each
+# rib's margin leaves room for what routing added to its latest group in release 2.0's clean build (r11b): 0.81 ns
+# in the west rib, whose leaves of up to 25 flops routed over the slew limit, and 0.07 ns in the east rib. The
+# routed balance pads each group by what is left.
+set ::rib_margin [dict create west 0.65 east 0.15]
 proc side_sinks {side} {
   set middle [expr {($::column_x0 + $::column_x1) / 2}]
   set pins [dict get $::side_flops $side]
@@ -482,7 +481,7 @@ proc delay_rib {side} {
   set partition [dict get [trunk_arrivals] partition]
   set latest [tcl::mathfunc::max {*}[side_sinks $side]]
   set earliest [tcl::mathfunc::min {*}[side_sinks $side]]
-  set need [expr {$partition - $::rib_margin - $latest}]
+  set need [expr {$partition - [dict get $::rib_margin $side] - $latest}]
   if {$need < 0.1} {
     utl::info FLW 9252 [format "clock: %s rib sinks %.3f to %.3f ns, partitions %.3f ns, no rib delay" $side $earliest $latest $partition]
     return
@@ -495,7 +494,7 @@ proc delay_rib {side} {
   foreach master $::delay_cells {
     while {1} {
       trunk_arrivals
-      if {[tcl::mathfunc::max {*}[side_sinks $side]] > $partition - $::rib_margin - 0.05} {
+      if {[tcl::mathfunc::max {*}[side_sinks $side]] > $partition - [dict get $::rib_margin $side] - 0.05} {
         break
       }
       set input_net [$driver_input getNet]
@@ -504,7 +503,7 @@ proc delay_rib {side} {
       $driver_input connect $delay_net
       incr added
       trunk_arrivals
-      if {[tcl::mathfunc::max {*}[side_sinks $side]] > $partition - $::rib_margin + 0.05} {
+      if {[tcl::mathfunc::max {*}[side_sinks $side]] > $partition - [dict get $::rib_margin $side] + 0.05} {
         set delay_inst [$block findInst "clock_rib_delay_$::trunk_count"]
         $driver_input disconnect
         $driver_input connect $input_net

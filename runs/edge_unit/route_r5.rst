@@ -131,3 +131,35 @@ without derates, a spread of 0.284 ns, against 0.228 ns after the global
 route of the clock tree stage and the 0.2 ns share. The latest flops lie
 under the accumulator's pixel gates (``u_accumulator/g_bank[0].g_pixel[39]``).
 The spread is open (``partition_clock_spread``).
+
+r5b: a routed balance of the partition
+======================================
+
+r5b ran the top's routed balance (pad each group of flops to the flops'
+mean with a copy of its driver and delay cells, or resize one stage of its
+own) on r5a's routed database as the partition's ECO, with a script that is
+in no commit. Its first round read the clock nets without wire::
+
+    [INFO FLW-9408] eco: 560 nets renamed apart from instances of the same name
+    [INFO FLW-9522] clock eco as routed: flops 1.237 to 1.697 ns, mean 1.508 ns, groups 1.237 to 1.697 ns
+
+The ECO renames a net that has an instance's name before its first
+extraction, but that extraction runs in a session of its own on the routed
+database as written, where the names still collide, so the SPEF reader drops
+those nets' wire (``STA-1652`` on their pins, 2,002 warnings in r5a's log).
+The partition's root net read 0.033 pF there against 0.370 pF in the views'
+extraction. Later rounds extract the renamed database and read it right, so
+only the first round's repair of r5a ran on those
+figures. With the first extraction taken from a renamed copy, the balance
+read::
+
+    [INFO FLW-9522] clock eco as routed: flops 2.597 to 2.875 ns, mean 2.751 ns, groups 2.598 to 2.873 ns
+    [INFO FLW-9519] clock eco: 0 late groups resized towards 2.751 ns
+    [INFO FLW-9503] clock eco: 3 of 475 groups padded towards 2.751 ns with 3 cells, expected 2.609 to 2.873 ns
+    [INFO FLW-9522] clock eco as balanced: flops 2.612 to 2.885 ns, mean 2.752 ns, groups 2.613 to 2.884 ns
+
+The late groups hang on gates and split buffers that they share with other
+groups, and their own leaves are already ``clkbuf_16``; the early groups need
+less than a driver copy's delay. The spread went from 0.278 to 0.273 ns,
+and the run was stopped. The first extraction's names stay as they are in
+the flow (an open item of the README).
