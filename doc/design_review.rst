@@ -243,8 +243,10 @@ patched bench's surviving mutants.
 Findings on release 2.0's clock and power plan
 ==============================================
 
-The power budget, the clock gating plan and the new partition and top trees
-(specification, Power budget) were reviewed before any layout run, against
+Release 2.0 stands at 2a043eb and was not signed off, so the runs and proofs
+named here are those of that commit. The power budget, the clock gating plan
+and the new partition and top trees (specification, Power budget) were
+reviewed before any layout run, against
 the requirements, the architecture and those sections with the figures of
 release 1.2 that they start from. The cases worked were the gate enable
 timing at ss, a band switch with the pipeline idle, scan shift and capture

@@ -862,8 +862,9 @@ Release 2.0 layouts
 ===================
 
 Release 2.0 (the partition r5a and the top r11b, run record *Release 2.0
-run*) is built and passes sign-off at both levels, but it misses its flat
-skew goal and is not released, so the sections above describe release 1.2.
+run*) is built at 2a043eb and passes sign-off at both levels, but it misses
+its flat skew goal and is not released, so the sources here and the sections
+above are release 1.2.
 This section gives what a chip that takes release 2.0 must change from
 them. Every figure is from that run.
 

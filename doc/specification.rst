@@ -940,6 +940,10 @@ of a synchronizer.
 Power budget
 ============
 
+Release 2.0 was not signed off, because its flat clock skew missed the goal
+of Clock goals, and the sources here build release 1.2. This section and
+the three after it describe release 2.0 as its commit (2a043eb) builds it.
+
 Release 2.0 keeps the function, the targets and the limits of release 1.2 and
 draws less power in the clock network and the registers of both levels. The
 budget starts from release 1.1's sign-off ``power`` check (workload run of the

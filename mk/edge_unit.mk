@@ -68,7 +68,7 @@ EDGE_UNIT_ROUTE_CONFIG := $(CURDIR)/flow/edge_unit/route.mk
 EDGE_UNIT_CTS_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl \
 	flow/edge_unit/clock_tree.tcl flow/edge_unit/cts_post.tcl flow/common/cts_repair.tcl
 EDGE_UNIT_GRT_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl \
-	flow/common/grt_recover.tcl flow/common/grt_antennas.tcl
+	flow/common/grt_antennas.tcl
 
 .PHONY: edge_unit-cts edge_unit-grt
 

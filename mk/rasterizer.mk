@@ -120,7 +120,7 @@ RASTERIZER_CTS_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG) \
 	$(addprefix flow/common/,tie_padding.tcl cts_repair.tcl)
 RASTERIZER_GRT_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG) flow/common/tie_padding.tcl \
 	flow/rasterizer/grt_setup.tcl \
-	flow/common/grt_recover.tcl flow/common/grt_antennas.tcl
+	flow/common/grt_antennas.tcl
 RASTERIZER_LATE_SETTINGS := $(RASTERIZER_ROUTE_CONFIG) $(RASTERIZER_CONFIG)
 RASTERIZER_FINAL_CONFIG := $(CURDIR)/flow/rasterizer/final.mk
 RASTERIZER_ECO_SETTINGS := $(addprefix flow/common/,eco.mk eco.tcl eco_repair.tcl tie_padding.tcl) flow/rasterizer/clock_eco.tcl \

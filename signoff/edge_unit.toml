@@ -104,8 +104,3 @@ command = "openroad -python -exit scripts/check_floorplan.py --odb build/edge_un
 says = "FAIL flow setting MAX_ROUTING_LAYER = met3, target met4"
 needs = ["build/edge_unit/results/sky130hd/edge_unit/base/3_place.odb", "build/edge_unit/results/sky130hd/edge_unit/base/1_synth.odb"]
 release = true
-
-# release 2.0: 10% below release 1.2's 31.77 mW on the workload (specification, Power budget)
-[[goal]]
-figure = "power_mw"
-max = 28.6

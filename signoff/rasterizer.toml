@@ -114,13 +114,6 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 6.7]
 
-# release 2.0: the top's own cells about 17% below release 1.1's 27.80 mW on the workload (specification, Power
-# budget); the macros' figures are the limits' [power] figures on top of their views' own
-[[goal]]
-figure = "own_power_mw"
-value = "power_mw - macro_power_mw"
-max = 23.0
-
 # own checks seen to fail on a planted fault, with the routed databases
 [[fault]]
 name = "status_reset_tied_off"

@@ -16,9 +16,7 @@ export SETUP_SLACK_MARGIN = 0.3
 export PRE_GLOBAL_ROUTE_TCL = $(EDGE_UNIT_FLOW)/grt_layers.tcl
 # antennas are repaired with a margin in the hook instead of the stock pass without one
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# power recovery on every path with positive slack, then antenna repair
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_recover.tcl
-export GRT_RECOVER_POWER_PERCENT = 100
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_antennas.tcl
 
 # detailed route
 export DETAILED_ROUTE_END_ITERATION = 64

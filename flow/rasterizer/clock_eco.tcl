@@ -212,9 +212,8 @@ proc group_stages {group} {
 }
 
 # one stage of the group resized, to the master that brings its mean nearest the target; the group's driver keeps
-# its sinks within 0.13 ns of slew at ss and a chain stage its load within 0.60 ns (r9b: 0.20 ns as estimated gave
-# 0.242 ns at ss and 154 ps at tt once the resized driver's net was routed again; release 2.0's first layout:
-# a leaf of 16 flops sized to clkbuf_8 within 0.16 ns came out at 0.246 ns at ss and 154 ps at tt)
+# its sinks within 0.16 ns of slew at ss and a chain stage its load within 0.60 ns (r9b: 0.20 ns as estimated gave
+# 0.242 ns at ss and 154 ps at tt once the resized driver's net was routed again)
 # (r9a: groups under a copy's delay left up to 0.16 ns early; the delay chains as routed up to 0.25 ns later than the
 # estimate that set them, since their new nets had no wire)
 proc trim_group {group target} {
@@ -241,7 +240,7 @@ proc trim_group {group target} {
       set error [expr {abs($target - [group_mean $group])}]
       if {$inst eq $driver} {
         set slew [tcl::mathfunc::max {*}[lmap pin [dict get $group sinks] {get_property $pin slew_max}]]
-        set limit 0.13
+        set limit 0.16
       } else {
         set slew [get_property [get_pins [$inst getName]/X] slew_max]
         set limit 0.60
@@ -494,80 +493,38 @@ proc clock_limit_repair {} {
   return $changed
 }
 
-# buffers that drive nothing
-# a clock or repair buffer whose net has no load is taken out with its net, and so on up the chain (release 1.2
-# kept a chain of six buf_16 from the clk port that ended on a net without a load)
-proc remove_idle_buffers {} {
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      set master [[$inst getMaster] getName]
-      if {!([string match sky130_fd_sc_hd__clk* $master] || [string match sky130_fd_sc_hd__buf_* $master])
-          || [$inst findITerm X] eq "NULL"} {
-        continue
-      }
-      set net [[$inst findITerm X] getNet]
-      if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
-        continue
-      }
-      if {$net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-      odb::dbInst_destroy $inst
-      incr removed
-      set found 1
-    }
-  }
-  utl::info FLW 9517 "clock eco: $removed buffers without a load removed"
-  return $removed
-}
-if {[remove_idle_buffers] > 0} {
+# clock nets are mended in the first round, the clock is balanced once, in the first round with no mended net,
+# and later rounds only repair
+if {$::eco_round == 1 && [clock_limit_repair] > 0} {
   set ::eco_again 1
-}
-
-# the balance's new cells legalized, with every cell that the round found unchanged held in place, and the new
-# nets estimated from their placement while every other net keeps its extracted parasitics (release 2.0's clean
-# build: groups padded through a delay cell came out 0.046 ns late on average and up to 0.204 ns, since the chain's
-# new nets had no wire when it was set)
-proc balance_legalize {masters_before} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-        && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-      lappend held $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  eco_repair_parasitics
-}
-
-# one balance of every group to the target: late groups get one stage resized, every group is padded, the new
-# cells are legalized and estimated, and each group off the target gets one stage resized
-proc balance_groups {groups target} {
-  set masters_before [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # groups still past the target get one stage resized
-  # The rib delay cells stay as the clock tree stage set them: resized here, one took the hub's net through a new
-  # route that clocked partitions 0 and 1 0.17 ns after 2 and 3 (r11c, r11b's routing balanced again).
-  set sped 0
+} elseif {[info exists ::clock_balanced] && $::eco_round == $::clock_balanced + 1} {
+  # each group that the balance left off its target as routed gets one stage resized
+  clock_derates 1.0 1.0
+  set groups [clock_groups]
+  clock_summary $groups "as balanced"
+  set trimmed 0
+  set report [open $::env(REPORTS_DIR)/6_clock_eco_round$::eco_round.rpt w]
+  puts $report "group kind sinks mean_ns added_ns cells first_sink"
   dict for {key group} $groups {
-    if {[group_mean $group] > $target + $::balance_tolerance} {
-      incr sped [lindex [trim_group $group $target] 0]
-    }
+    set mean [group_mean $group]
+    lassign [trim_group $group $::clock_target] count added
+    incr trimmed $count
+    puts $report [format "%s %s %d %.3f %.3f %d %s" $key [dict get $group kind] [llength [dict get $group sinks]] $mean $added $count \
+      [get_full_name [lindex [dict get $group sinks] 0]]]
   }
-  clock_summary $groups "after the late groups"
-  utl::info FLW 9519 [format "clock eco: %d late groups resized towards %.3f ns" $sped $target]
-
+  close $report
+  clock_summary $groups "trimmed"
+  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed towards %.3f ns" $trimmed [dict size $groups] $::clock_target]
+  clock_derates 0.95 1.05
+} elseif {![info exists ::clock_balanced]} {
+  set ::clock_balanced $::eco_round
+  # the round after trims what the routing shows
+  set ::eco_again 1
+  # balance at the slow corner without derates, on the extracted parasitics as routed
+  clock_derates 1.0 1.0
+  set groups [clock_groups]
+  set target [clock_summary $groups "as routed"]
+  set ::clock_target $target
   set padded 0
   set cells 0
   set expected {}
@@ -590,70 +547,6 @@ proc balance_groups {groups target} {
   if {$target > $::env(CLOCK_LATEST_NS)} {
     utl::warn FLW 9504 [format "clock eco: target %.3f ns is past the %.2f ns planned for the latest sink" $target $::env(CLOCK_LATEST_NS)]
   }
-
-  # the padded groups measured again on their legal places, and one stage of each group off the target resized
-  balance_legalize $masters_before
-  clock_derates 1.0 1.0
-  set groups [clock_groups]
-  clock_summary $groups "padded and legalized"
-  set trimmed 0
-  dict for {key group} $groups {
-    incr trimmed [lindex [trim_group $group $target] 0]
-  }
-  clock_summary $groups "padded and trimmed"
-  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed towards %.3f ns" $trimmed [dict size $groups] $target]
-}
-
-# clock nets are mended in the first round, the clock is balanced in the first round with no mended net and again
-# in the next one, the round after that trims, and later rounds only repair
-if {$::eco_round == 1 && [clock_limit_repair] > 0} {
-  set ::eco_again 1
-} elseif {[info exists ::clock_balanced] && $::eco_round == $::clock_balanced + 1} {
-  # the balance once more on the routed padding, which came out up to 0.21 ns off its estimate (r11c: groups of
-  # 4.738 to 5.065 ns against 4.952 ns, and one stage resized in each left 4.765 to 5.030 ns)
-  set ::eco_again 1
-  clock_derates 1.0 1.0
-  set groups [clock_groups]
-  clock_summary $groups "as balanced"
-  balance_groups $groups $::clock_target
-  clock_derates 0.95 1.05
-} elseif {[info exists ::clock_balanced] && $::eco_round == $::clock_balanced + 2} {
-  # each group that the balance left off its target as routed gets one stage resized
-  clock_derates 1.0 1.0
-  set groups [clock_groups]
-  clock_summary $groups "as balanced"
-  set trimmed 0
-  set report [open $::env(REPORTS_DIR)/6_clock_eco_round$::eco_round.rpt w]
-  puts $report "group kind sinks mean_ns added_ns cells first_sink"
-  dict for {key group} $groups {
-    set mean [group_mean $group]
-    lassign [trim_group $group $::clock_target] count added
-    incr trimmed $count
-    puts $report [format "%s %s %d %.3f %.3f %d %s" $key [dict get $group kind] [llength [dict get $group sinks]] $mean $added $count \
-      [get_full_name [lindex [dict get $group sinks] 0]]]
-  }
-  close $report
-  clock_summary $groups "trimmed"
-  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed towards %.3f ns" $trimmed [dict size $groups] $::clock_target]
-  clock_derates 0.95 1.05
-} elseif {![info exists ::clock_balanced]} {
-  set ::clock_balanced $::eco_round
-  set ::eco_again 1
-
-  # balance at the slow corner without derates, on the extracted parasitics as routed, to the partitions' mean,
-  # since no group of the top can be made later than its delay cells allow and the partitions' own trees are fixed
-  clock_derates 1.0 1.0
-  set groups [clock_groups]
-  clock_summary $groups "as routed"
-  set partition_means {}
-  dict for {key group} $groups {
-    if {[dict get $group kind] eq "partition"} {
-      lappend partition_means [group_mean $group]
-    }
-  }
-  set target [expr {[tcl::mathop::+ {*}$partition_means] / double([llength $partition_means])}]
-  set ::clock_target $target
-  balance_groups $groups $target
   clock_derates 0.95 1.05
 }
 

@@ -204,14 +204,15 @@ proc branch_head {hub_net x y name} {
 }
 
 # partitions
-# the hub drives one buffer for all four partitions, and each pin has a buffer of its own beside it, so the pin
-# sees the sharp edge with which the partition's timing view was written; with a half buffer for partitions 0 and 1
-# and one for 2 and 3, flops of partitions 1 and 2 parted at the hub, and the derates on the half buffers added
-# to their skew (release 2.0's clean build: 0.647 ns between partitions with OCV, 0.290 ns without)
-set partition_net [trunk_stage $::trunk_buffer $hub_net $branch_x $hub_y clock_partition]
-foreach entry $::partitions {
-  lassign $entry pin_y pin_x iterm
-  $iterm connect [trunk_stage $::trunk_buffer $partition_net [expr {$pin_x - int(12 * $dbu)}] $pin_y clock_partition_pin]
+# the hub drives a half buffer between partitions 0 and 1 and one between 2 and 3, and each pin has a buffer
+# of its own beside it, so the pin sees the sharp edge with which the partition's timing view was written
+foreach {first second} {0 1 2 3} {
+  set half_y [expr {([lindex $::partitions $first 0] + [lindex $::partitions $second 0]) / 2}]
+  set half_net [trunk_stage $::trunk_buffer $hub_net $branch_x $half_y clock_partition]
+  foreach index [list $first $second] {
+    lassign [lindex $::partitions $index] pin_y pin_x iterm
+    $iterm connect [trunk_stage $::trunk_buffer $half_net [expr {$pin_x - int(12 * $dbu)}] $pin_y clock_partition_pin]
+  }
 }
 
 # west rib
@@ -278,47 +279,6 @@ proc trunk_arrivals {} {
   dict set result sram [lmap name $::macro_pins {get_property [get_pins $name] arrival_max_rise}]
   return $result
 }
-
-# rib roots drive the branches
-# the tree builder puts a root buffer of its own beside each rib root; it is taken out where the rib's flops
-# then arrive earlier, which holds where the rib root can drive the first branch net itself
-proc input_pins {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-foreach side {west east} {
-  set rib_net [$block findNet clk_rib_$side]
-  set loads [input_pins $rib_net]
-  set root [[lindex $loads 0] getInst]
-  if {[llength $loads] != 1 || ![string match clkbuf_0_* [$root getName]]} {
-    continue
-  }
-  set before [dict get [trunk_arrivals] $side]
-  set root_net [[$root findITerm X] getNet]
-  set branches [input_pins $root_net]
-  foreach iterm $branches {
-    $iterm disconnect
-    $iterm connect $rib_net
-  }
-  [$root findITerm A] disconnect
-  set after [dict get [trunk_arrivals] $side]
-  if {$after < $before - 0.02} {
-    [$root findITerm X] disconnect
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $root_net
-  } else {
-    foreach iterm $branches {
-      $iterm disconnect
-      $iterm connect $root_net
-    }
-    [$root findITerm A] connect $rib_net
-  }
-  utl::info FLW 9250 [format "clock: %s rib flops %.3f ns with the tree builder's root buffer, %.3f ns without, %s" \
-    $side $before $after [expr {$after < $before - 0.02 ? "taken out" : "kept"}]]
-}
-
-global_connect
-detailed_placement
 
 # clock gates onto taps of the trunk
 # the tree builder hangs each gate on a leaf like a flop, so the flops behind a gate are clocked a gate and a
@@ -412,118 +372,6 @@ proc lift_clock_gates {} {
 
 set ::delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_4}
 lift_clock_gates
-
-# PHY branch delay
-# the PHY's registers clock its internal insertion after its pin, so delay cells ahead of the PHY head bring them to
-# the partitions' mean; the branch as built reached the pin about 0.65 ns early
-proc delay_phy_branch {} {
-  set block [ord::get_db_block]
-  lassign [$::phy_head getLocation] head_x head_y
-  set head_input [$::phy_head findITerm A]
-  set added 0
-  foreach master $::delay_cells {
-    while {1} {
-      set arrivals [trunk_arrivals]
-      if {[dict get $arrivals phy] > [dict get $arrivals partition] - 0.05} {
-        break
-      }
-      set input_net [$head_input getNet]
-      set delay_net [trunk_stage $master $input_net [expr {$head_x - int(8 * [$block getDbUnitsPerMicron])}] $head_y clock_phy_delay]
-      $head_input disconnect
-      $head_input connect $delay_net
-      incr added
-      set arrivals [trunk_arrivals]
-      if {[dict get $arrivals phy] > [dict get $arrivals partition] + 0.05} {
-        set delay_inst [$block findInst "clock_phy_delay_$::trunk_count"]
-        $head_input disconnect
-        $head_input connect $input_net
-        odb::dbInst_destroy $delay_inst
-        odb::dbNet_destroy $delay_net
-        incr added -1
-        break
-      }
-    }
-  }
-  global_connect
-  detailed_placement
-  set arrivals [trunk_arrivals]
-  utl::info FLW 9249 [format "clock: %d delay cells ahead of the PHY head, PHY registers %.3f ns, partition flops %.3f ns" \
-    $added [dict get $arrivals phy] [dict get $arrivals partition]]
-}
-delay_phy_branch
-
-# rib root delay
-# The ribs clock the top's flops up to about a nanosecond before the partitions' flops, and release 1.2's routed
-# balance padded 257 of 261 groups with a copy of the group's driver and delay cells (685 cells). The part that
-# a rib's sinks share goes into delay cells ahead of the trunk buffer that drives the rib's input net, which
-# also feeds its gate taps, so that the rib's latest sink arrives a margin before the partitions' mean. Each
-# rib's margin leaves room for what routing added to its latest group in release 2.0's clean build (r11b): 0.81 ns
-# in the west rib, whose leaves of up to 25 flops routed over the slew limit, and 0.07 ns in the east rib. The
-# routed balance pads each group by what is left.
-set ::rib_margin [dict create west 0.65 east 0.15]
-proc side_sinks {side} {
-  set middle [expr {($::column_x0 + $::column_x1) / 2}]
-  set pins [dict get $::side_flops $side]
-  foreach name $::macro_pins {
-    set x [lindex [[[ord::get_db_block] findInst [file dirname $name]] getLocation] 0]
-    if {($x < $middle) == ($side eq "west")} {
-      lappend pins $name
-    }
-  }
-  return [lmap name $pins {get_property [get_pins $name] arrival_max_rise}]
-}
-
-proc delay_rib {side} {
-  set block [ord::get_db_block]
-  set rib [$block findInst clock_rib_$side]
-  set rib_net [[$rib findITerm A] getNet]
-  lassign [$rib getLocation] rib_x rib_y
-  set partition [dict get [trunk_arrivals] partition]
-  set latest [tcl::mathfunc::max {*}[side_sinks $side]]
-  set earliest [tcl::mathfunc::min {*}[side_sinks $side]]
-  set need [expr {$partition - [dict get $::rib_margin $side] - $latest}]
-  if {$need < 0.1} {
-    utl::info FLW 9252 [format "clock: %s rib sinks %.3f to %.3f ns, partitions %.3f ns, no rib delay" $side $earliest $latest $partition]
-    return
-  }
-
-  # delay cells go one at a time ahead of the trunk buffer that drives the rib's input net
-  set driver_input [[[net_driver $rib_net] getInst] findITerm A]
-  lassign [[$driver_input getInst] getLocation] driver_x driver_y
-  set added 0
-  foreach master $::delay_cells {
-    while {1} {
-      trunk_arrivals
-      if {[tcl::mathfunc::max {*}[side_sinks $side]] > $partition - [dict get $::rib_margin $side] - 0.05} {
-        break
-      }
-      set input_net [$driver_input getNet]
-      set delay_net [trunk_stage $master $input_net [expr {$driver_x - int(8 * [$block getDbUnitsPerMicron])}] $driver_y clock_rib_delay]
-      $driver_input disconnect
-      $driver_input connect $delay_net
-      incr added
-      trunk_arrivals
-      if {[tcl::mathfunc::max {*}[side_sinks $side]] > $partition - [dict get $::rib_margin $side] + 0.05} {
-        set delay_inst [$block findInst "clock_rib_delay_$::trunk_count"]
-        $driver_input disconnect
-        $driver_input connect $input_net
-        odb::dbInst_destroy $delay_inst
-        odb::dbNet_destroy $delay_net
-        incr added -1
-        break
-      }
-    }
-  }
-  global_connect
-  detailed_placement
-  trunk_arrivals
-  set sinks [side_sinks $side]
-  utl::info FLW 9252 [format "clock: %s rib, %d delay cells ahead of its input's buffer, sinks %.3f to %.3f ns (before %.3f to %.3f), partitions %.3f ns" \
-    $side $added [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks] $earliest $latest $partition]
-}
-foreach side {west east} {
-  delay_rib $side
-}
 
 proc arrival_summary {label} {
   set arrivals [trunk_arrivals]

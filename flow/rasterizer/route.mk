@@ -7,9 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Liberty views (the partition's measured tree, the PHY's 0.9 ns); clock_detach.tcl adds the ribs and the gated
 # nets to CTS_ARGS as -clk_nets
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_detach.tcl
-# leaves of up to 25 flops within 150 um, without dummy loads, so that the ribs' flops arrive before the partitions'
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 25 -sink_clustering_max_diameter 150 -dont_use_dummy_load \
-                  -repair_clock_nets -no_insertion_delay -buf_list sky130_fd_sc_hd__clkbuf_16
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -buf_list sky130_fd_sc_hd__clkbuf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export REPAIR_SDC_FILE = $(SDC_FILE)
@@ -18,9 +16,7 @@ export SETUP_SLACK_MARGIN = 0.2
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-# power recovery on every path with positive slack, then antenna repair
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_recover.tcl
-export GRT_RECOVER_POWER_PERCENT = 100
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/grt_antennas.tcl
 # the diodes on long top-level nets broke the slew limit with the stock margin, and the routed load on the
 # SRAMs' read data broke their own capacitance limit
 export SLEW_MARGIN = 50

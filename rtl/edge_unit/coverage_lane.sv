@@ -4,9 +4,6 @@ module coverage_lane #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              scan_en,
-  input  logic              area_load,
-  input  logic              level_load,
   input  logic              first_pass,
   input  logic signed [9:0] reach,
   input  logic [4:0]        height,
@@ -66,18 +63,9 @@ module coverage_lane #(
     end
   end
 
-  // both registers load only with an edge, and their values reach the accumulator only then
   logic [25:0] area_q;
-  logic        area_clock;
 
-  clock_gate u_area_gate (
-    .clk(clk),
-    .enable(area_load || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(area_clock)
-  );
-
-  always_ff @(posedge area_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       area_q <= '0;
     end else begin
@@ -91,16 +79,7 @@ module coverage_lane #(
 
   assign weighted = 22'(area_q * {21'd0, dose}) + 22'd4096;
 
-  logic level_clock;
-
-  clock_gate u_level_gate (
-    .clk(clk),
-    .enable(level_load || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(level_clock)
-  );
-
-  always_ff @(posedge level_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= '0;
     end else begin

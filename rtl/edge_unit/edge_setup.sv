@@ -311,7 +311,6 @@ module edge_setup #(
   logic [8:0]         window_full;
   logic signed [9:0]  reach_full;
   logic signed [21:0] anchor;
-  logic               s8_load;
 
   assign last_span = span[CARRY-1];
   assign width_first = 13'd4096 - {1'b0, last_span.left_fraction};
@@ -320,7 +319,6 @@ module edge_setup #(
   assign window_full = {1'b0, last_span.pixel_first} + lane_offset;
   assign reach_full = $signed({2'b00, last_span.pixel_last}) - $signed({1'b0, window_full});
   assign anchor = $signed({1'b0, lane_offset, 12'h800}) - $signed({10'd0, last_span.left_fraction});
-  assign s8_load = last_span.edge_pass && last_span.crossed && reach_full >= 10'sd0 && window_full < 9'(PIXELS);
 
   logic               s8_edge;
   logic               s8_band_end;
@@ -337,31 +335,11 @@ module edge_setup #(
   logic [8:0]         s8_dose_height;
   logic               s8_direction;
   logic [4:0]         s8_exponent;
-  logic               s8_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s8_edge <= 1'b0;
       s8_band_end <= 1'b0;
-    end else begin
-      s8_edge <= s8_load;
-      s8_band_end <= last_span.band_end;
-    end
-  end
-
-  // from stage 8 on, the data registers load only with an edge, and what they hold in other cycles is
-  // never used, because the stage's edge bit is low and the lanes then write nothing
-  // stage 8's gate takes stage 7's valid flop rather than the window check, a compare in the same cycle,
-  // because the gate's clock leads its flops by up to 1.4 ns at ss
-  clock_gate u_s8_gate (
-    .clk(clk),
-    .enable(last_span.edge_pass || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(s8_clock)
-  );
-
-  always_ff @(posedge s8_clock or negedge rst_n) begin
-    if (!rst_n) begin
       s8_single <= 1'b0;
       s8_first_pass <= 1'b0;
       s8_reach <= '0;
@@ -376,6 +354,8 @@ module edge_setup #(
       s8_direction <= 1'b0;
       s8_exponent <= '0;
     end else begin
+      s8_edge <= last_span.edge_pass && last_span.crossed && reach_full >= 10'sd0 && window_full < 9'(PIXELS);
+      s8_band_end <= last_span.band_end;
       s8_single <= last_span.pixel_first == last_span.pixel_last;
       s8_first_pass <= last_span.pass == '0;
       s8_reach <= reach_full;
@@ -419,27 +399,11 @@ module edge_setup #(
   logic [8:0]         s9_dose_height;
   logic               s9_direction;
   logic [4:0]         s9_exponent;
-  logic               s9_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s9_edge <= 1'b0;
       s9_band_end <= 1'b0;
-    end else begin
-      s9_edge <= s8_edge;
-      s9_band_end <= s8_band_end;
-    end
-  end
-
-  clock_gate u_s9_gate (
-    .clk(clk),
-    .enable(s8_edge || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(s9_clock)
-  );
-
-  always_ff @(posedge s9_clock or negedge rst_n) begin
-    if (!rst_n) begin
       s9_single <= 1'b0;
       s9_first_pass <= 1'b0;
       s9_reach <= '0;
@@ -458,6 +422,8 @@ module edge_setup #(
       s9_direction <= 1'b0;
       s9_exponent <= '0;
     end else begin
+      s9_edge <= s8_edge;
+      s9_band_end <= s8_band_end;
       s9_single <= s8_single;
       s9_first_pass <= s8_first_pass;
       s9_reach <= s8_reach;
@@ -495,27 +461,11 @@ module edge_setup #(
   logic [8:0]         s10_dose_height;
   logic               s10_direction;
   logic [4:0]         s10_exponent;
-  logic               s10_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s10_edge <= 1'b0;
       s10_band_end <= 1'b0;
-    end else begin
-      s10_edge <= s9_edge;
-      s10_band_end <= s9_band_end;
-    end
-  end
-
-  clock_gate u_s10_gate (
-    .clk(clk),
-    .enable(s9_edge || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(s10_clock)
-  );
-
-  always_ff @(posedge s10_clock or negedge rst_n) begin
-    if (!rst_n) begin
       s10_single <= 1'b0;
       s10_first_pass <= 1'b0;
       s10_reach <= '0;
@@ -531,6 +481,8 @@ module edge_setup #(
       s10_direction <= 1'b0;
       s10_exponent <= '0;
     end else begin
+      s10_edge <= s9_edge;
+      s10_band_end <= s9_band_end;
       s10_single <= s9_single;
       s10_first_pass <= s9_first_pass;
       s10_reach <= s9_reach;
@@ -554,7 +506,6 @@ module edge_setup #(
   logic signed [43:0] interior_fraction;
   logic signed [43:0] interior_shifted;
   logic [33:0]        step_shifted;
-  logic               s11_clock;
 
   assign first_scaled = s10_product_first[37:13] >> s10_exponent;
   assign last_scaled = s10_product_last[36:13] >> s10_exponent;
@@ -569,21 +520,6 @@ module edge_setup #(
     if (!rst_n) begin
       edge_write <= 1'b0;
       band_end <= 1'b0;
-    end else begin
-      edge_write <= s10_edge;
-      band_end <= s10_band_end;
-    end
-  end
-
-  clock_gate u_s11_gate (
-    .clk(clk),
-    .enable(s10_edge || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(s11_clock)
-  );
-
-  always_ff @(posedge s11_clock or negedge rst_n) begin
-    if (!rst_n) begin
       first_pass <= 1'b0;
       reach <= '0;
       window <= '0;
@@ -596,6 +532,8 @@ module edge_setup #(
       interior_base <= '0;
       interior_step <= '0;
     end else begin
+      edge_write <= s10_edge;
+      band_end <= s10_band_end;
       first_pass <= s10_first_pass;
       reach <= s10_reach;
       window <= s10_window;

@@ -99,57 +99,27 @@ module edge_unit #(
     if (!rst_n) begin
       area_write <= 1'b0;
       area_band_end <= 1'b0;
-      level_write <= 1'b0;
-      level_band_end <= 1'b0;
-    end else begin
-      area_write <= setup_write;
-      area_band_end <= setup_band_end;
-      level_write <= area_write;
-      level_band_end <= area_band_end;
-    end
-  end
-
-  // the fields load only with an edge, as the lane registers beside them
-  logic area_clock;
-  logic level_clock;
-
-  clock_gate u_area_gate (
-    .clk(clk),
-    .enable(setup_write || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(area_clock)
-  );
-
-  clock_gate u_level_gate (
-    .clk(clk),
-    .enable(area_write || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(level_clock)
-  );
-
-  always_ff @(posedge area_clock or negedge rst_n) begin
-    if (!rst_n) begin
       area_reach <= '0;
       area_window <= '0;
       area_dose <= '0;
       area_dose_height <= '0;
       area_direction <= 1'b0;
-    end else begin
-      area_reach <= setup_reach;
-      area_window <= setup_window;
-      area_dose <= setup_dose;
-      area_dose_height <= setup_dose_height;
-      area_direction <= setup_direction;
-    end
-  end
-
-  always_ff @(posedge level_clock or negedge rst_n) begin
-    if (!rst_n) begin
+      level_write <= 1'b0;
+      level_band_end <= 1'b0;
       level_reach <= '0;
       level_window <= '0;
       level_dose_height <= '0;
       level_direction <= 1'b0;
     end else begin
+      area_write <= setup_write;
+      area_band_end <= setup_band_end;
+      area_reach <= setup_reach;
+      area_window <= setup_window;
+      area_dose <= setup_dose;
+      area_dose_height <= setup_dose_height;
+      area_direction <= setup_direction;
+      level_write <= area_write;
+      level_band_end <= area_band_end;
       level_reach <= area_reach;
       level_window <= area_window;
       level_dose_height <= area_dose_height;
@@ -171,9 +141,6 @@ module edge_unit #(
     ) u_lane (
       .clk(clk),
       .rst_n(rst_n),
-      .scan_en(scan_en),
-      .area_load(setup_write),
-      .level_load(area_write),
       .first_pass(first_pass),
       .reach(setup_reach),
       .height(height),

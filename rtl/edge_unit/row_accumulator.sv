@@ -61,50 +61,23 @@ module row_accumulator #(
     end
   end
 
-  logic [SLOTS-1:0]       slot_load;
   logic [SLOTS-1:0][9:0]  slot_delta;
   logic [SLOTS-1:0]       slot_enable;
   logic [SLOTS-1:0][2:0]  slot_group;
   logic                   slot_band_end;
 
-  assign slot_load = rotated_enable & in_row;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot_delta <= '0;
       slot_enable <= '0;
+      slot_group <= '0;
       slot_band_end <= 1'b0;
     end else begin
-      slot_enable <= slot_load;
+      slot_delta <= rotated_delta;
+      slot_enable <= rotated_enable & in_row;
+      slot_group <= group;
       slot_band_end <= band_end;
     end
-  end
-
-  // a slot's delta and group are read only while its enable is set, so they load only then
-  for (genvar i = 0; i < SLOTS; i++) begin : g_slot_data
-    logic slot_clock;
-
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(slot_load[i] || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(slot_clock)
-    );
-
-    logic [9:0] delta_value;
-    logic [2:0] group_value;
-
-    always_ff @(posedge slot_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        delta_value <= '0;
-        group_value <= '0;
-      end else begin
-        delta_value <= rotated_delta[i];
-        group_value <= group[i];
-      end
-    end
-
-    assign slot_delta[i] = delta_value;
-    assign slot_group[i] = group_value;
   end
 
   // bank roles swap at band end

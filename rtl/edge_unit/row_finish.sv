@@ -47,16 +47,8 @@ module row_finish (
 
   // read sequence, two pixels a cycle
   logic busy;
-  logic read_clock;
 
-  clock_gate u_read_gate (
-    .clk(clk),
-    .enable(start || busy || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(read_clock)
-  );
-
-  always_ff @(posedge read_clock or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       read_address <= '0;
@@ -76,35 +68,19 @@ module row_finish (
   finish_overrun: assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n, 2)) !(start && busy));
 
   // pixel pair
-  // from here on a stage's data registers load only while the stage before it is valid, and they are
-  // read only while their own stage is valid
   logic        pair_valid;
   logic        pair_first;
   logic [12:0] pixel_even;
   logic [12:0] pixel_odd;
-  logic        pair_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid <= 1'b0;
-    end else begin
-      pair_valid <= busy;
-    end
-  end
-
-  clock_gate u_pair_gate (
-    .clk(clk),
-    .enable(busy || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(pair_clock)
-  );
-
-  always_ff @(posedge pair_clock or negedge rst_n) begin
-    if (!rst_n) begin
       pair_first <= 1'b0;
       pixel_even <= '0;
       pixel_odd <= '0;
     end else begin
+      pair_valid <= busy;
       pair_first <= read_address == '0;
       pixel_even <= read_data[0];
       pixel_odd <= read_data[1];
@@ -118,33 +94,21 @@ module row_finish (
   logic        coverage_valid;
   logic [12:0] coverage_even;
   logic [12:0] coverage_odd;
-  logic        coverage_clock;
 
   assign sum_even = (pair_first ? '0 : running) + pixel_even;
   assign sum_odd = sum_even + pixel_odd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coverage_valid <= 1'b0;
-    end else begin
-      coverage_valid <= pair_valid;
-    end
-  end
-
-  clock_gate u_coverage_gate (
-    .clk(clk),
-    .enable(pair_valid || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(coverage_clock)
-  );
-
-  always_ff @(posedge coverage_clock or negedge rst_n) begin
-    if (!rst_n) begin
       running <= '0;
+      coverage_valid <= 1'b0;
       coverage_even <= '0;
       coverage_odd <= '0;
     end else begin
-      running <= sum_odd;
+      coverage_valid <= pair_valid;
+      if (pair_valid) begin
+        running <= sum_odd;
+      end
       coverage_even <= sum_even;
       coverage_odd <= sum_odd;
     end
@@ -156,36 +120,22 @@ module row_finish (
   logic [31:1] above_odd;
   logic        range_even;
   logic        range_odd;
-  logic        compare_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_valid <= 1'b0;
+      above_even <= '0;
+      above_odd <= '0;
       range_even <= 1'b0;
       range_odd <= 1'b0;
     end else begin
       compare_valid <= coverage_valid;
-      range_even <= coverage_valid && (coverage_even[12] || coverage_even[11:0] > 12'(COVERAGE_MAX));
-      range_odd <= coverage_valid && (coverage_odd[12] || coverage_odd[11:0] > 12'(COVERAGE_MAX));
-    end
-  end
-
-  clock_gate u_compare_gate (
-    .clk(clk),
-    .enable(coverage_valid || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(compare_clock)
-  );
-
-  always_ff @(posedge compare_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      above_even <= '0;
-      above_odd <= '0;
-    end else begin
       for (int k = 1; k < 32; k++) begin
         above_even[k] <= !coverage_even[12] && coverage_even[11:0] >= threshold[k];
         above_odd[k] <= !coverage_odd[12] && coverage_odd[11:0] >= threshold[k];
       end
+      range_even <= coverage_valid && (coverage_even[12] || coverage_even[11:0] > 12'(COVERAGE_MAX));
+      range_odd <= coverage_valid && (coverage_odd[12] || coverage_odd[11:0] > 12'(COVERAGE_MAX));
     end
   end
 
@@ -205,30 +155,16 @@ module row_finish (
   logic       level_valid;
   logic [9:0] level_pair;
   logic       level_range;
-  logic       level_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level_valid <= 1'b0;
+      level_pair <= '0;
       level_range <= 1'b0;
     end else begin
       level_valid <= compare_valid;
-      level_range <= range_even || range_odd;
-    end
-  end
-
-  clock_gate u_level_gate (
-    .clk(clk),
-    .enable(compare_valid || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(level_clock)
-  );
-
-  always_ff @(posedge level_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      level_pair <= '0;
-    end else begin
       level_pair <= {count_odd, count_even};
+      level_range <= range_even || range_odd;
     end
   end
 
@@ -237,56 +173,30 @@ module row_finish (
   logic [31:0] pending;
   logic [41:0] packed_bits;
   logic [5:0]  filled;
-  logic        word_done;
-  logic        pack_clock;
-  logic        word_clock;
 
   assign packed_bits = {10'd0, pending} | ({32'd0, level_pair} << fill);
   assign filled = {1'b0, fill} + 6'd10;
-  assign word_done = level_valid && filled >= 6'd32;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gray_valid <= 1'b0;
-      saturated <= 1'b0;
-    end else begin
-      gray_valid <= word_done;
-      saturated <= level_range;
-    end
-  end
-
-  clock_gate u_pack_gate (
-    .clk(clk),
-    .enable(level_valid || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(pack_clock)
-  );
-
-  clock_gate u_word_gate (
-    .clk(clk),
-    .enable(word_done || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(word_clock)
-  );
-
-  always_ff @(posedge pack_clock or negedge rst_n) begin
-    if (!rst_n) begin
       fill <= '0;
       pending <= '0;
-    end else if (filled >= 6'd32) begin
-      pending <= {22'd0, packed_bits[41:32]};
-      fill <= 5'(filled - 6'd32);
-    end else begin
-      pending <= packed_bits[31:0];
-      fill <= filled[4:0];
-    end
-  end
-
-  always_ff @(posedge word_clock or negedge rst_n) begin
-    if (!rst_n) begin
+      gray_valid <= 1'b0;
       gray_data <= '0;
+      saturated <= 1'b0;
     end else begin
-      gray_data <= packed_bits[31:0];
+      gray_valid <= level_valid && filled >= 6'd32;
+      saturated <= level_range;
+      if (level_valid) begin
+        if (filled >= 6'd32) begin
+          gray_data <= packed_bits[31:0];
+          pending <= {22'd0, packed_bits[41:32]};
+          fill <= 5'(filled - 6'd32);
+        end else begin
+          pending <= packed_bits[31:0];
+          fill <= filled[4:0];
+        end
+      end
     end
   end
 

@@ -40,33 +40,15 @@ module row_buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= '0;
+      for (int r = 0; r < 4; r++) begin
+        input_data[r] <= '0;
+      end
     end else begin
       input_valid <= gray_valid;
-    end
-  end
-
-  // a row's data is written only with its valid, so it loads only then
-  for (genvar r = 0; r < 4; r++) begin : g_input
-    logic input_clock;
-
-    clock_gate u_input_gate (
-      .clk(clk),
-      .enable(gray_valid[r] || !rst_n),
-      .test_enable(scan_en),
-      .gated_clk(input_clock)
-    );
-
-    logic [31:0] data;
-
-    always_ff @(posedge input_clock or negedge rst_n) begin
-      if (!rst_n) begin
-        data <= '0;
-      end else begin
-        data <= gray_data[32 * r +: 32];
+      for (int r = 0; r < 4; r++) begin
+        input_data[r] <= gray_data[32 * r +: 32];
       end
     end
-
-    assign input_data[r] = data;
   end
 
   // slot * 20 + word, kept as a running address

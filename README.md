@@ -15,9 +15,10 @@ and table SRAMs on the west, the four partitions stacked in the middle, their
 row buffer SRAMs east of them, and the PHY on the east edge.
 
 The design is described in `doc/`: the specification (formats, arithmetic,
-sequencing, floorplan, clocking and the power budget of the next release),
-the interface (ports, registers and the outcome of every collision), the
-constraints, the integration notes and the design review table.
+sequencing, floorplan, clocking, and the power budget and clock trees of
+release 2.0, which was not signed off), the interface (ports, registers and
+the outcome of every collision), the constraints, the integration notes and
+the design review table.
 
 ## Test command
 
@@ -28,9 +29,7 @@ cases are what the generator writes, runs `signoff run
 signoff/rasterizer.toml --only lock,design,bench,mutants,coverage`, the
 testbench with its assertions bound into the RTL (`make bench-assert`) and
 the `config_ready` proof with its cover task and a broken copy that must
-fail (`make formal`), and the proofs that each clock-gated module equals its
-release 1.2 form, each with a cover task and a broken copy (`make
-formal-gating`). Continuous integration (`.ci/run`) adds `make
+fail (`make formal`). Continuous integration (`.ci/run`) adds `make
 ci-flow`: the partition's flow through global placement with its constraint
 and supply checks, early sign-off of both levels, and the floorplan and scan
 target check.
@@ -68,6 +67,7 @@ gate-sim-faults` (the own gate-level checks on bad netlists).
 | 1.0 | 1b498ec | the frozen RTL, partition r4, top r9c | `git checkout 1b498ec && make signoff` |
 | 1.1 | 1e2c29b | release 1.0 with status bits 13:8 as an ECO on the routed top (p7) | `git checkout 1e2c29b && make signoff` (`make signoff-1.0` there builds release 1.0 as well) |
 | 1.2 | a291f98 | release 1.1's status change in the RTL, both levels built from it (r4, r10c) | `git checkout a291f98 && make signoff` |
+| 2.0, not signed off | 2a043eb | release 1.2 with clock gating and leaner clock trees at both levels (r5a, r11b) | `git checkout 2a043eb && make signoff` |
 
 Releases 1.0 and 1.1 are built from their release commits, whose sources,
 flow and sign-off configurations are as they were released (they were not
@@ -79,16 +79,20 @@ release.
 
 ## Status
 
-Release 1.2 is the current release and is signed off. This commit carries
-release 2.0's work in progress (below), so `make signoff` here builds
-release 2.0, and release 1.2 is built from its commit. One `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of c37cdec built both levels and
-passed every level and every own check in 2 h 3 min on 8 threads
-(`runs/rasterizer/release_1_2.rst`). Its record was committed there as
-a291f98, where `signoff run --release` passed at both levels and `make
-handoff` wrote the hand-off. The top's layout is the working build's r10c
-byte for byte, and the partition is r4. The figures below come from that
-run.
+Release 1.2 is the current release and is signed off, and this commit
+builds it. Its sources, flow, constraints and sign-off configurations are
+those of a291f98 file for file. Only documents, run records, `tb/pending` and
+`scripts/power_groups.py` (which groups a sign-off power table by cell class
+for the records) differ. Release 2.0 missed its skew goal after three
+attempts and is not signed off (below), so this commit builds release 1.2
+again. One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of c37cdec
+built both levels and passed every level and every own check in 2 h 3 min
+on 8 threads (`runs/rasterizer/release_1_2.rst`). Its record was committed
+there as a291f98, where `signoff run --release` passed at both levels and
+`make handoff` wrote the hand-off, and `runs/signoff.csv` here is that
+record. The top's layout is the working build's r10c byte for byte, and the
+partition is r4. The figures below come from that run, not from a build of
+this commit.
 
 | Target | Limit | Release 1.2 | Run |
 |---|---|---|---|
@@ -137,23 +141,28 @@ density fill is not done and density was not checked, because the flow's fill
 shapes are not streamed into the GDS, so fill is left to the chip. The
 surviving mutants are covered by the assertions and proofs listed in the
 specification's Test plan, one of them under an assumption on
-`band_written` that is checked in simulation only.
+`band_written` that is checked in simulation only. The routed ECO's first
+extraction reads the clock nets that it renames apart from instances (730
+of them in the partition) without wire, so the partition's first ECO round
+repairs on those figures; its later rounds and sign-off read them right
+(run record *edge_unit r5, release 2.0 layout*, r5b).
 
-## Release 2.0, in progress
+## Release 2.0, not signed off
 
-This commit carries release 2.0, which draws less clock and register power
-with the same function and targets. `make signoff` here builds release 2.0,
-and its open items are listed in `tb/pending`. The specification's Power
-budget gives the budget by group with the figure that each saving rests on,
-written and reviewed before any layout run (design review, findings P1 to
-P5). One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 6fcb4aa
+Release 2.0 draws less clock and register power with the same function and
+targets, and stands at 2a043eb, which builds it. The specification's Power
+budget, Partition tree for release 2.0, Top tree for release 2.0 and Clock
+goals describe it, with the design review's findings P1 to P5 on its plan.
+One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 6fcb4aa
 (moved to 6850fbf, which changes only `tb/pending` and documents, before any
 sign-off step) built both levels (the partition r5a and the top r11b) in
 1 h 58 min 32 s on 8 threads (run record *Release 2.0 run*). It ended with
 SIGNOFF PASS at both levels (edge_unit 28 checks, rasterizer 30) and every
-own check passed, but the flat clock skew misses its goal, so release 2.0 is
-not signed off and release 1.2 stays the signed-off release. The figures
-below come from that run.
+own check passed, and both power goals and the insertion goal were met. The
+flat clock skew missed its goal of 0.62 ns in three attempts at the top's
+tree, so release 2.0 is not signed off, `make handoff` and `signoff run
+--release` were not run for it, and release 1.2 stays the signed-off
+release. The figures below come from that run.
 
 | Figure | Goal or limit | Release 1.1 (r4, p7) | Release 1.2 (r4, r10c) | Release 2.0 (r5a, r11b) |
 |---|---|---|---|---|
@@ -184,7 +193,7 @@ release 2.0* and *rasterizer r11, release 2.0 layouts*):
 
 - 47 clock gates in the partition over 1,431 flops and four on the row
   buffer's input words, each cited by its duty in the workload and proved
-  equal to its release 1.2 form (`make formal-gating`). The partition's
+  equal to its release 1.2 form (`make formal-gating` at 2a043eb). The partition's
   flops draw 2.65 mW less in sign-off and the top's 0.56 mW less.
 - The partition's tree with five cells from pin to flop, no delay cells and
   no dummy loads: its clock network draws 6.66 mW in sign-off against
@@ -197,15 +206,14 @@ release 2.0* and *rasterizer r11, release 2.0 layouts*):
   repair.
 
 Open in release 2.0, and why it is not signed off: the flat clock skew is
-0.660 ns against the goal of 0.62 ns (the 0.7 ns limit is met), after the
-top's layouts r11a (0.693 ns) and r11b. Without derates it is 0.303 ns,
-because both spreads are over their shares. The partition's flops spread
-0.278 ns as routed against 0.228 ns at global route, after three tree
-designs, with the latest under the accumulator's new slot gates. The top's
-spread is 0.283 ns, because the balance pads every group up to its latest
-one, a west leaf of 25 flops that routing made later than the estimate
-that set the rib delay. Both stand in `tb/pending` with these figures. The
-next steps are a trim of the partition's tree on its routed extraction and
-a routed balance that splits late leaves before it sets its target. `make
-handoff` was not run for release 2.0, and metal density fill is left to the
-chip as in release 1.2.
+0.660 ns in r11b against the goal of 0.62 ns (the 0.7 ns limit is met),
+0.303 ns without derates, after r11a (0.693 ns) and before the third attempt
+r12 (0.737 ns, scripts at 0cca1c7). Every worst pair parts at the hub, below
+which the derates add 0.32 to 0.36 ns. The partition's flops spread 0.278 ns
+as routed after three tree designs and a routed balance (0.273 ns), and the
+top's routed balance left its flops spread 0.26 to 0.28 ns in all three
+attempts, so the goal needs both centred within about 0.02 ns (run records
+*rasterizer r11, release 2.0 layouts* and *rasterizer r11c and r12, third
+top clock attempt*). Release 1.2 meets the figure (0.606 ns) with the dummy
+loads and delay cells that release 2.0's power removes. Both misses stand in
+`tb/pending`.
