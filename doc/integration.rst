@@ -862,9 +862,10 @@ Release 2.0 layouts
 ===================
 
 Release 2.0 (the partition r5a and the top r11b, run record *Release 2.0
-run*) is built at 2a043eb and passes sign-off at both levels, but it misses
-its flat skew goal and is not released, so the sources here and the sections
-above are release 1.2.
+run*) is built at 2a043eb and passes sign-off at both levels, with
+``--release`` as well, but it misses its flat skew goal and is not signed
+off, so the sources here and the sections above are release 1.2. Its
+hand-off, from the same layouts, is ``make handoff`` at 2a043eb.
 This section gives what a chip that takes release 2.0 must change from
 them. Every figure is from that run.
 
@@ -998,7 +999,8 @@ Hand-off files
 top's views, extracts the parasitics, runs the flat timing and collects the
 files below under ``build/handoff`` with a ``MANIFEST`` of their sizes and
 sha256 sums. The hand-offs of releases 1.0 and 1.1 are built by ``make
-handoff`` at their release commits, 1b498ec and 1e2c29b. Slow, typical and
+handoff`` at their release commits, 1b498ec and 1e2c29b, and release 2.0's
+at 2a043eb. Slow, typical and
 fast are ss_100C_1v60 with maximum RC, tt_025C_1v80 with nominal RC and
 ff_n40C_1v95 with minimum RC.
 

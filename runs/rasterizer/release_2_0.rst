@@ -164,10 +164,45 @@ in partition 2 (4.863 ns) to the active-edge table's ``write_address[1]``
 reasons in its run record, and the top's because the balance pads every
 group up to its latest one, a west leaf of 25 flops at 5.060 ns as routed,
 about 0.1 ns after the partitions' flops. Release 2.0 is therefore
-not signed off, and ``--release`` was not run.
+not signed off.
+
+Release runs
+============
+
+The release bars and the hand-off were run later on the same build, with
+the clone at 2a043eb, which changes only documents, run records and
+``tb/pending`` from 6850fbf, so no stage reran (every stamp's sums matched
+first). The partition's run came first and the top's once it had passed::
+
+    make signoff-edge_unit SIGNOFF_FLAGS=--release SIGNOFF_FULL_J=4
+    PASS  faults       2 of 2 items passed, 119 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS edge_unit: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    (8 min 8 s)
+
+    make signoff-rasterizer SIGNOFF_FLAGS=--release SIGNOFF_FULL_J=8
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 738 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rasterizer: 32 passed; not applicable: frozen, rebuilt
+    (28 min 57 s)
+
+The figures are those of the record run (``power_mw`` 24.181 and 259.93,
+``own_power_mw`` 22.624, top setup +1.233 ns and hold +0.081 ns). The sign-off
+command does not read the flat clock check, so its passing bars leave the
+skew goal missed.
+
+``make handoff`` in the same clone took 2 min 17 s and wrote 46 files with
+the MANIFEST, whose first line names 2a043eb with a clean tree::
+
+    commit 2a043ebdedb8641d961d4abd91485ae982a3b581
+    4182f140f339c401c05e574125aaa380157d997a1a242cc5c1f39f6161544d96    174344710 rasterizer/rasterizer.gds
+    02388a1db860ad44e488d6fb54c25f33d3a4d8775a6e046094e7984da2b431d9     56603470 edge_unit/edge_unit.gds
+
+This hand-off is release 2.0's best routed layouts (r5a, r11b), not a
+signed-off release.
 
 Not run here
 ============
 
-Metal density fill is left to the chip, as in release 1.2. ``make handoff``
-was not run for release 2.0.
+Metal density fill is left to the chip, as in release 1.2.
