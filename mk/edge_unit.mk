@@ -67,7 +67,7 @@ $(EDGE_UNIT_STAMPS)/place.done: $(EDGE_UNIT_STAMPS)/place.sum
 # clock tree and global route read route.mk, which adds their settings to config.mk
 EDGE_UNIT_ROUTE_CONFIG := $(CURDIR)/flow/edge_unit/route.mk
 EDGE_UNIT_CTS_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl \
-	flow/edge_unit/clock_tree.tcl flow/edge_unit/cts_post.tcl flow/common/cts_repair.tcl
+	flow/edge_unit/clock_tree.tcl flow/edge_unit/cts_post.tcl flow/edge_unit/clock_trim.tcl flow/common/cts_repair.tcl
 EDGE_UNIT_GRT_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) flow/common/tie_padding.tcl \
 	flow/common/grt_antennas.tcl
 
@@ -111,7 +111,7 @@ EDGE_UNIT_LIB_slow := $(EDGE_UNIT_LIBERTY)/sky130_fd_sc_hd__ss_100C_1v60.lib
 EDGE_UNIT_LIB_typical := $(EDGE_UNIT_LIBERTY)/sky130_fd_sc_hd__tt_025C_1v80.lib
 EDGE_UNIT_LIB_fast := $(EDGE_UNIT_LIBERTY)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 EDGE_UNIT_VIEW_INPUTS := $(EDGE_UNIT_RESULTS)/$(EDGE_UNIT_VIEW_STAGE).odb $(EDGE_UNIT_SDC) flow/common/write_views.tcl \
-	scripts/flat_extract.tcl
+	scripts/flat_extract.tcl flow/edge_unit/clock_trim.tcl flow/edge_unit/clock_trim_routed.tcl
 
 $(EDGE_UNIT_RESULTS)/3_3_place_gp.odb: $(EDGE_UNIT_STAMPS)/gpl.done ;
 $(EDGE_UNIT_RESULTS)/3_place.odb: $(EDGE_UNIT_STAMPS)/place.done ;
@@ -178,7 +178,7 @@ EDGE_UNIT_FINAL_CONFIG := $(CURDIR)/flow/edge_unit/final.mk
 EDGE_UNIT_ROUTE_SETTINGS := $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG)
 EDGE_UNIT_FINAL_SETTINGS := $(EDGE_UNIT_FINAL_CONFIG) $(EDGE_UNIT_ROUTE_CONFIG) $(EDGE_UNIT_CONFIG) \
 	$(addprefix flow/common/,eco.mk eco.tcl eco_procs.tcl eco_repair.tcl) flow/edge_unit/grt_layers.tcl flow/common/tie_padding.tcl \
-	scripts/flat_extract.tcl
+	scripts/flat_extract.tcl flow/edge_unit/clock_trim.tcl flow/edge_unit/clock_trim_routed.tcl
 
 .PHONY: edge_unit-route edge_unit-final
 

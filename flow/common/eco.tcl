@@ -20,8 +20,10 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
     }
     eco_report "before round 1"
   }
-  # the level's edit script sets eco_again when its edits need a round of their own after this one
+  # the level's edit script sets eco_again when its edits need a round of their own after this one, and
+  # eco_reroute_all when every net is to be routed again
   set ::eco_again 0
+  set ::eco_reroute_all 0
   set routed_pins [eco_net_pins $block]
   set routed_cells [dict create]
   foreach inst [$block getInsts] {
@@ -93,6 +95,28 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
   close $stream
   utl::info FLW 9404 "eco: [llength $rerouted] nets routed again"
   global_route -end_incremental
+  # after an edit script that resized many clock cells, every net but the clock nets whose pins stayed is routed
+  # again from a new global route, because routing only the changed nets after the partition's clock trim left 1,931
+  # shorts that the detailed router did not clear (r14a, the rerouted leaf nets against the flops' pins and wires
+  # that stayed), and the clock nets keep their timing where their wires stay
+  if {$::eco_reroute_all} {
+    set destroyed 0
+    set changed [dict create]
+    foreach name $rerouted {
+      dict set changed $name 1
+    }
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} {
+        continue
+      }
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::info FLW 9418 "eco: every net but the unchanged clock nets routed again ($destroyed wires removed)"
+    global_route -congestion_iterations 30
+  }
   eco_detailed_route
 
   # antennas on the new wires

@@ -1,6 +1,15 @@
 # repair at both corners
 set_dont_use $::env(DONT_USE_CELLS)
 
+# the partition's clock tree trimmed on the extracted parasitics in the first round, ahead of repair, so that
+# repair times the new arrivals; every net is then routed again, and the next round's extraction measures the trim
+# A second trim on the rerouted layout resized 489 cells again (r14a), so the trim runs once.
+set ::eco_clock_trimmed {}
+if {$::eco_round == 1 && [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+  set ::eco_reroute_all [expr {[llength $::eco_clock_trimmed] > 0}]
+}
+
 # drivers of pins over the slew limit as extracted
 # Design repair reads placement estimates for the nets it changes and saw nothing to do on an o221ai_1 whose two
 # loads read 1.092 ns at ss as extracted, through three rounds (release 1.3), so before it each driver of a pin
@@ -8,7 +17,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set registers [all_registers -cells]
 set sized {}
 foreach pin [get_pins -hierarchical -filter "direction == input" *] {
-  if {[get_property $pin slew_max] <= 0.95} {
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.95} {
     continue
   }
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
@@ -25,7 +35,7 @@ foreach pin [get_pins -hierarchical -filter "direction == input" *] {
     if {$larger > $size && [llength $master] && ![get_property [lindex $master 0] dont_use]} {
       replace_cell $cell [lindex $master 0]
       lappend sized $name
-      utl::info FLW 9417 "eco: [get_full_name $pin] at [format %.3f [get_property $pin slew_max]] ns, $name up to $base$larger"
+      utl::info FLW 9417 "eco: [get_full_name $pin] at [format %.3f $slew] ns, $name up to $base$larger"
       break
     }
   }
@@ -68,11 +78,11 @@ if {[catch {repair_design -slew_margin 10 -cap_margin 10} message]} {
 repair_timing -hold -hold_margin 0.05
 
 # registers and clock gates go back to their routed size, because a new master on one would reroute its clock,
-# reset and scan enable nets as well
+# reset and scan enable nets as well; the clock trim's gates keep their new size
 set restored 0
 foreach cell $registers {
   set name [get_full_name $cell]
-  if {[dict exists $routed_cells $name] && [get_property $cell ref_name] ne [dict get $routed_cells $name]} {
+  if {$name ni $::eco_clock_trimmed && [dict exists $routed_cells $name] && [get_property $cell ref_name] ne [dict get $routed_cells $name]} {
     replace_cell $cell [lindex [get_lib_cells */[dict get $routed_cells $name]] 0]
     incr restored
   }

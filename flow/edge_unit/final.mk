@@ -9,6 +9,11 @@ include $(COMMON_FLOW)/eco.mk
 # after two, the second's design repair having stopped on a stale global route (RSZ-0074)
 export ECO_ROUNDS = 3
 export ECO_EDIT_TCL = $(COMMON_FLOW)/eco_repair.tcl
+# the clock tree trimmed again as extracted, in the first round ahead of repair; the last level aims at the 97th percentile
+# of its units' earliest means, which on release 1.3's routed partition left the flops' means 0.078 ns apart as
+# timed on the extracted wires (0.322 ns before), against 0.132 ns when aiming at the latest
+export ECO_CLOCK_TCL = $(EDGE_UNIT_FLOW)/clock_trim_routed.tcl
+export CLOCK_TRIM_QUANTILE = 0.97
 export ECO_GRT_TCL = $(EDGE_UNIT_FLOW)/grt_layers.tcl
 # pins whose nets are routed again, because the router in a new session finds no access point (DRT-1231)
 export ECO_REROUTE_PINS = {u_accumulator/g_bank\[0\].g_pixel\[3\].value\[2\]$$_DFF_PN0_/RESET_B} \
