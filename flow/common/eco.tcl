@@ -97,7 +97,7 @@ for {set ::eco_round 1} {$::eco_round <= $::env(ECO_ROUNDS)} {incr ::eco_round} 
   global_route -end_incremental
   # after an edit script that resized many clock cells, every net but the clock nets whose pins stayed is routed
   # again from a new global route, because routing only the changed nets after the partition's clock trim left 1,931
-  # shorts that the detailed router did not clear (r14a, the rerouted leaf nets against the flops' pins and wires
+  # shorts that the detailed router did not clear (r7a, the rerouted leaf nets against the flops' pins and wires
   # that stayed), and the clock nets keep their timing where their wires stay
   if {$::eco_reroute_all} {
     set destroyed 0

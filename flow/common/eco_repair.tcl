@@ -3,7 +3,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # the partition's clock tree trimmed on the extracted parasitics in the first round, ahead of repair, so that
 # repair times the new arrivals; every net is then routed again, and the next round's extraction measures the trim
-# A second trim on the rerouted layout resized 489 cells again (r14a), so the trim runs once.
+# A second trim on the rerouted layout resized 489 cells again (r7a), so the trim runs once.
 set ::eco_clock_trimmed {}
 if {$::eco_round == 1 && [info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)

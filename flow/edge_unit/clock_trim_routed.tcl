@@ -7,7 +7,7 @@
 # the ECO round routes every net again but the clock nets whose pins stayed, and the next round's extraction
 # measures the result. The upper levels keep their sizes and wires: on release 1.3's routed partition, a trim of
 # every level followed by a new route of every net moved the leaves' means from their timed values by 0.034 ns (sd),
-# 0.031 ns of it ahead of the leaf buffers, and left them 0.250 ns apart (r14b).
+# 0.031 ns of it ahead of the leaf buffers, and left them 0.250 ns apart (r7b).
 source $::env(EDGE_UNIT_FLOW)/clock_trim.tcl
 set ::clock_trim_estimate 0
 

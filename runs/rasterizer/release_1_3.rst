@@ -270,6 +270,77 @@ the leaves instead of the latest one, and keeps ``sdlclkp_1`` out of the
 trim. This is the first attempt at the skew with spares; it stands in
 ``tb/pending``.
 
+Partition tree trimmed as routed
+================================
+
+The skew miss was taken apart on r6's routed partition, alone, with its own
+extraction at ss, the SDC's 5% derates and an ideal clock at the pin
+(scratch scripts, not committed; the same measure gives 0.191 ns on release
+1.2's r4 and 0.325 ns on r6). Set against the placement estimate of the tree
+stage's last database, the routed arrivals moved by about the same amount
+everywhere, but unevenly from leaf to leaf (0.061 ns sd on r6, 0.047 ns on
+r4), almost all of it ahead of the leaf buffers, in the upper levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spread of the outputs as routed (ns)
+     - release 1.2 (r4)
+     - release 1.3 (r6)
+   * - level 1 (4 drivers)
+     - 0.007
+     - 0.061
+   * - level 2 (16)
+     - 0.031
+     - 0.127
+   * - level 3 (64)
+     - 0.091
+     - 0.174
+   * - leaf means (488)
+     - 0.189
+     - 0.322
+
+The leaves were trimmed against level arrivals that routing moved, so a cap
+on the trim's target or other gate sizes at the tree stage would not reach
+the cause. The partition's ECO now trims the tree again on the extracted
+parasitics (``flow/edge_unit/clock_trim_routed.tcl``), with the tree stage's
+table method (``clock_trim.tcl``): each leaf's gate or delay cell, leaf
+buffer and dummy load step to the sizes whose timed delay brings its flops'
+mean to the target, the 97th percentile of the leaves' earliest means.
+Timed on r6's extraction, that left the leaf means 0.078 ns apart (0.132 ns
+aiming at the latest). Three trials on a copy of r6's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Trim
+     - Routing after it
+     - Result
+   * - r7a
+     - every level, then the leaves, in every round (673 cells resized)
+     - the changed nets only (1,047)
+     - 1,931 shorts left by the detailed router (the rerouted leaf nets
+       against flop pins and wires that stayed); round 2's router crashed
+       writing its report
+   * - r7b
+     - r7a's first round
+     - every signal net again from a new global route (scratch session)
+     - 0 violations; leaf means 3.216 to 3.466 ns (0.250), 0.034 ns (sd)
+       from their timed values, 0.031 ns of it ahead of the leaf buffers
+   * - r7c
+     - the leaves only, in the first round (621 cells resized)
+     - every net but the unchanged clock nets, so the upper levels keep
+       their wires
+     - 0 violations, a second round for 10 slew misses, then none; flops
+       3.244 to 3.430 ns (0.186 ns), setup +0.478 ns, hold +0.140 / +0.068 ns
+
+r7c is the flow now (377adba). Its sign-off, on the copy, passed every
+check but ``record`` (power 32.741 mW against release 1.2's recorded
+31.771 mW): setup +0.462 ns, hold +0.071 ns. The upper levels are no better
+balanced as routed (level 3 spreads 0.184 ns on r7c); the leaves make up
+for them.
+
 Release 1.4 in scratch
 ======================
 

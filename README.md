@@ -37,16 +37,21 @@ ci-flow`: the partition's flow through global placement with its constraint
 and supply checks, early sign-off of both levels, and the floorplan and scan
 target check.
 
-`make signoff` builds both levels from a clean checkout and signs them off
-(`signoff/edge_unit.toml`, `signoff/rasterizer.toml`), then runs every own
-check on the top's layout (`make checks`): `scan-shift` and `reset-xcheck`
+`make signoff` builds release 1.4 from a clean checkout: both levels of
+release 1.3 and the metal-only ECO on its routed top (`make eco-layout`),
+signs off the partition and the ECO's top (`signoff/edge_unit.toml`,
+`signoff/rasterizer_eco.toml`) and runs every own check on the ECO's layout
+(`make eco-checks`). `make signoff-1.3` is release 1.3's run, which signs
+off both levels (`signoff/edge_unit.toml`, `signoff/rasterizer.toml`) and
+runs every own check on the top's layout (`make checks`): `scan-shift` and `reset-xcheck`
 (gate-level scan shift through every chain and the four-state reset run in
 Icarus), `workload-sim`, `flat-timing` and `flat-clock` (both levels flat
 with extracted parasitics), `phy-window`, `utilization`, `ir`, and the top's
 timing views with their check against flat timing (`top-views`), then the
 design review runs. The partition's sign-off runs beside the top's flow and
 the top's beside the own checks. `make handoff` collects GDS, LEF, Liberty,
-netlist, SPEF and SDC of both levels under `build/handoff`. Each stage of a
+netlist, SPEF and SDC of both levels under `build/handoff`, with the ECO's
+top for release 1.4 (`make handoff-1.3` takes release 1.3's top). Each stage of a
 level's flow reruns only when the content of its inputs changes.
 
 Other targets: `make bench` (the testbench runs with Verilator), `make
@@ -71,8 +76,8 @@ gate-sim-faults` (the own gate-level checks on bad netlists).
 | 1.1 | 1e2c29b | release 1.0 with status bits 13:8 as an ECO on the routed top (p7) | `git checkout 1e2c29b && make signoff` (`make signoff-1.0` there builds release 1.0 as well) |
 | 1.2 | a291f98 | release 1.1's status change in the RTL, both levels built from it (r4, r10c) | `git checkout a291f98 && make signoff` |
 | 2.0, not signed off | 2a043eb | release 1.2 with clock gating and leaner clock trees at both levels (r5a, r11b); misses its flat skew goal | `git checkout 2a043eb && make signoff`, then `make handoff` |
-| 1.3, not yet signed off | this commit | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port and the ECO's first extraction on renamed nets | `make signoff` |
-| 1.4, not yet built | this commit | release 1.3 with mask bit 13 as a metal-only ECO on its routed top (patches in `eco/`, `flow/eco/`) | `make eco-test` for its function; its layout targets are in `mk/rasterizer_eco.mk` |
+| 1.3, not yet signed off | 377adba | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port, the ECO's first extraction on renamed nets and the partition tree trimmed as routed | `git checkout 377adba && make signoff` (its record run was under way at this commit); `make signoff-1.3` here |
+| 1.4, not yet signed off | this commit | release 1.3 with mask bit 13 as a metal-only ECO on its routed top (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`) | `make signoff` |
 
 Releases 1.0 and 1.1 are built from their release commits, whose sources,
 flow and sign-off configurations are as they were released (they were not
