@@ -366,7 +366,8 @@ clock port's chain. They showed no fault beyond the three below.
        used spare needs only its D and its functional loads wired.
      - ``make scan-shift`` and the floorplan check on the release 1.3
        layouts of both levels, with the chain lengths in the integration
-       notes
+       notes; in release 1.3's record run (r7, r14) every chain shifted
+       (3,036 and 3,035; 509, 509, 509, 508 flops) and no flop was off a chain
    * - Q2
      - At the top a fixed share of 1 to 2% gives 8 to 16 groups, while the
        logic, the port buffers and the trunk lie near every edge and need
@@ -381,7 +382,10 @@ clock port's chain. They showed no fault beyond the three below.
        stage checks its latest sink against the 5.85 ns goal and each
        rib's arrival against the partitions. The skew goal is 0.66 ns.
      - flat clock check on the release 1.3 top, and the rib arrivals and
-       planned latest sink in its run record
+       planned latest sink in its run record; in release 1.3's record run
+       (r14) the tree stage planned 5.531 ns with the late derate, and the
+       flat check read insertion 5.739 ns and skew 0.604 ns with 42 spare
+       flops on the top's tree
    * - Q3
      - The interrupt mask packet's bits 13:8 are ignored, so a controller
        that writes the mask from its status word (0x20FF) would see

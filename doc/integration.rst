@@ -396,7 +396,7 @@ where the chip's clock buffer sits. The constraints assume a
 top's clock pin is 39.4 fF in its slow view (r10c, against 29.5 fF in
 p7). From release 1.3 the port drives the trunk's first stage alone, since
 the tree builder's long-wire repair buffers are taken off the port net before
-the stem is built, and the pin is 11.3 fF in the slow view (r13). One trunk of ``clkbuf_16`` stages runs from the corner along the south
+the stem is built, and the pin is 11.3 fF in the slow view (r13, and r14 of the record run). One trunk of ``clkbuf_16`` stages runs from the corner along the south
 channel to a hub west of the partition column, from where it branches to the
 four partition pins, the register ribs on each side of the column, the SRAMs
 and the PHY.
@@ -561,12 +561,12 @@ Both levels hold groups of spare cells for a metal-only change
 spare's inputs to its nets, which takes them off the tie net, and connects
 its output. A spare flop is already on a scan chain, on ``scan_en``, the
 synchronized reset and its tree's leaf, so it needs only its D and its
-functional loads. ``runs/edge_unit/spares_r6.csv`` and
-``runs/rasterizer/spares_r13.csv`` (written by ``make spare-tables`` with
+functional loads. ``runs/edge_unit/spares_r7.csv`` and
+``runs/rasterizer/spares_r14.csv`` (written by ``make spare-tables`` with
 ``scripts/spare_table.tcl`` from the final databases) list every group with its centre, its cells, its
 flops and the unit of the logic around it.
 
-.. list-table:: Spare groups (r6 and r13)
+.. list-table:: Spare groups (r7 and r14)
    :header-rows: 1
 
    * - Level
@@ -582,22 +582,62 @@ flops and the unit of the logic around it.
      - 4,284.1 um2
      - 148.0 um
    * - ``rasterizer``
-     - 21 (6 in the ingest strip, 11 in the merge, 4 at the row buffer and
-       feeder)
-     - 116 (along the bucket and table SRAMs, the merge channel, the
+     - 21 (6 in the ingest strip, 11 in the merge and beside the bucket, 4 at
+       the row buffer and feeder)
+     - 110 (along the bucket and table SRAMs, the merge channel, the
        partition column's inputs and outputs, the row buffer, the feeder and
        the port buffers of every edge)
-     - 1,960, 42 of them flops
-     - 11,094.4 um2
-     - 145.0 um
+     - 1,876, 42 of them flops
+     - 10,666.5 um2
+     - 155.0 um (one cell; 15,031 of 15,032 within 150 um)
 
-The figures are those of release 1.3's second clean build at 354ab26, as
+The figures are those of release 1.3's record run at 377adba, as
 placed (the farthest logic cell after placement repair, by Manhattan distance
 between cell centres). The unit of a group is the one with most cells among
 the 30 logic cells nearest it, so a group in the merge channel beside the
 status block counts as the merge's. Repair had sized four of the top's 42
 spare flops up (two ``sdfrtp_2`` and two ``sdfrtp_4``), which a change can use
 as they are.
+
+Release 1.4: mask bit 13
+========================
+
+Release 1.4 gives the interrupt mask a bit 13, so that ``underrun``
+(``status[13]``) can raise ``irq`` (interface document, Underrun interrupt).
+The mask packet's bit 13 writes it, it resets to 0, and a controller that
+leaves bit 13 clear sees release 1.3's ``irq``; bits 12:8 stay reserved.
+The ports, pins, outline and constraints are release 1.3's, and the
+timing views are written again from the ECO's layout.
+
+The change is a metal-only ECO on release 1.3's routed top r14: no cell is
+added, removed, moved or resized, and the base layers are unchanged, so the
+chip can take it on the metal masks alone. The mask register is a spare
+flop, so it already sits on a scan chain (its chain's length is unchanged)
+and on the clock tree.
+
+.. list-table:: Spare cells of the mask bit 13 change (release 1.4's record run)
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+     - Where
+   * - mask register and its hold mux
+     - ``spare_003_flop_0``, ``spare_003_mux2_0``
+     - ingest strip, 87.2 um from the register of the packet's bit 13
+       (``config_data[13]``), ``mask_write`` on the mux's select
+   * - mask bit 13 carried east
+     - inverter pairs ``inv_0`` and ``inv_1`` of ``spare_003``,
+       ``spare_051``, ``spare_069`` and ``spare_012``
+     - 1,342 um from the mask register to the and2
+   * - ``underrun & mask[13]`` and the OR into ``irq``'s next state
+     - ``spare_023_and2_0``, ``spare_023_or2_0``
+     - 62.0 um from the ``irq`` register
+   * - antennas on the new nets
+     - the diodes of ``spare_012``, ``spare_023``, ``spare_021``,
+       ``spare_094``, ``spare_082`` and ``spare_016``
+     - on the last pair's net to the and2 (five) and the third pair's (one)
+
+The wire of each new net is in the release 1.4 run record.
 
 PHY window
 ==========

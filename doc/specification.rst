@@ -907,6 +907,19 @@ towards the latest arrival that the fastest sizes allow, with a slew limit of
 0.20 ns at ss, which keeps every clock pin under 0.15 ns at tt. The tree
 builder is still called, on the pin's net alone, and finds no sink to build.
 
+From release 1.3 the routed layout's first ECO round trims the leaves again,
+on the parasitics extracted from the routed layout: each leaf's gate or
+delay cell, dummy load and buffer step to the sizes whose delay brings its
+flops' mean to the 97th percentile of the leaves' earliest means, so that
+the leaves make up the spread that routing gives the upper levels (0.174 ns
+at the third level in release 1.3's second clean build, where placement
+estimates had trimmed the leaves to other figures). The round then routes
+every net again but the clock nets whose pins stayed, and the next round's
+extraction measures the result (run record *Release 1.3 run*, Partition
+tree trimmed as routed). Release 1.3's partition r7 spreads its flops
+0.177 ns without derates in the flat clock check, against 0.309 ns before
+the routed trim.
+
 The partition's timing view gives its flops' shortest and longest tree paths
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin. The
 slow view is written from parasitics extracted with the maximum-RC rules, as

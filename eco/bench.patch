@@ -57,7 +57,7 @@ index bf35b8d..20b7640 100644
    .clk(clk),
    .rst_n(rst_n),
 diff --git a/tb/rasterizer_tb.sv b/tb/rasterizer_tb.sv
-index 13ee252..79cdcf7 100644
+index 13ee252..cf6b6dd 100644
 --- a/tb/rasterizer_tb.sv
 +++ b/tb/rasterizer_tb.sv
 @@ -268,7 +268,6 @@ module rasterizer_tb;
@@ -68,7 +68,7 @@ index 13ee252..79cdcf7 100644
    bit stripe_open = 1'b0;
    int stripe_bands = 1;
    int last_band = 0;
-@@ -280,6 +279,57 @@ module rasterizer_tb;
+@@ -280,6 +279,60 @@ module rasterizer_tb;
    int stripe_words = 0;
    longint done_clear_cycle = -1000;
  
@@ -95,13 +95,16 @@ index 13ee252..79cdcf7 100644
 +  longint collision_edge = -1;
 +  bit collision_bit = 1'b0;
 +
++  // the queue's entry is copied first, since Icarus takes no bit select of a queue element
 +  function automatic void note_timed_mask(int index, longint edge_number);
 +    int earlier;
++    int written;
 +    masks_timed++;
 +    earlier = index == 0 ? mask_effective : mask_pending[index - 1];
-+    if (mask_pending[index][13] != earlier[13]) begin
++    written = mask_pending[index];
++    if (written[13] != earlier[13]) begin
 +      collision_edge = edge_number;
-+      collision_bit = mask_pending[index][13];
++      collision_bit = written[13];
 +    end
 +  endfunction
 +
@@ -126,7 +129,7 @@ index 13ee252..79cdcf7 100644
    function automatic int record_band(logic [63:0] word);
      int band;
      band = last_band + (((int'(word[62:49]) >> 6) - last_band) & 32'hff);
-@@ -352,12 +402,28 @@ module rasterizer_tb;
+@@ -352,12 +405,28 @@ module rasterizer_tb;
          4'd1: stripe_open = 1'b0;
          4'd2: if (stripe_open && int'(word[15:0]) >= last_band) last_band = int'(word[15:0]);
          4'd5: begin
@@ -157,7 +160,7 @@ index 13ee252..79cdcf7 100644
            if (word[13]) begin
              clear_from.push_back(cycle + 1);
              clear_deadline.push_back(-1);
-@@ -479,8 +545,115 @@ module rasterizer_tb;
+@@ -479,8 +548,115 @@ module rasterizer_tb;
    endfunction
  
    // outputs in and after reset, and the interrupt against status and mask
@@ -273,7 +276,7 @@ index 13ee252..79cdcf7 100644
  
    always @(negedge clk) begin
      if (in_reset_window()) begin
-@@ -491,10 +664,14 @@ module rasterizer_tb;
+@@ -491,10 +667,14 @@ module rasterizer_tb;
        if (status[13:0] !== 14'd0 || status[15] !== 1'b0)
          fail($sformatf("status %04h during reset", status));
        mask_tracked = 'h7f;
@@ -290,7 +293,7 @@ index 13ee252..79cdcf7 100644
        status_before = status;
        status_known = 1'b1;
      end
-@@ -800,6 +977,14 @@ module rasterizer_tb;
+@@ -800,6 +980,14 @@ module rasterizer_tb;
      ready_blocked = 0;
      clear_drops = 0;
      clear_collisions = 0;
@@ -305,7 +308,7 @@ index 13ee252..79cdcf7 100644
      clear_counters();
      words_base = words_taken;
      @(posedge clk);
-@@ -860,6 +1045,7 @@ module rasterizer_tb;
+@@ -860,6 +1048,7 @@ module rasterizer_tb;
               case_name, stream_next, phy_count - mismatches, phy_count, status, irq, ready_falls,
               most_words_after_fall, cycle);
      report_status_high();
@@ -313,7 +316,7 @@ index 13ee252..79cdcf7 100644
    endtask
  
    function automatic void report_status_high();
-@@ -867,6 +1053,12 @@ module rasterizer_tb;
+@@ -867,6 +1056,12 @@ module rasterizer_tb;
               case_name, high_checked, joins_seen, most_waiting, underrun_rises, clear_drops, clear_collisions);
    endfunction
  
@@ -326,7 +329,7 @@ index 13ee252..79cdcf7 100644
    // A case that the next case's reset cuts. Its stream words fill a few entries of the 512-entry edge bucket,
    // and a held stripe start waits only for the drain, which is immediate after reset, so every word must be
    // taken within TAKE_LIMIT cycles. The PHY words of all but the last of its bands are compared first.
-@@ -1063,6 +1255,160 @@ module rasterizer_tb;
+@@ -1063,6 +1258,160 @@ module rasterizer_tb;
        fail("underrun run did not reach every rule");
    endtask
  
@@ -487,7 +490,7 @@ index 13ee252..79cdcf7 100644
    // lock loss in mid-band: reads stop, words already read still leave
    task automatic lock_drops(int drops);
      longint taken_at_fall;
-@@ -1204,7 +1550,7 @@ module rasterizer_tb;
+@@ -1204,7 +1553,7 @@ module rasterizer_tb;
  
      case (test_name)
        "random": names = '{"random", "random"};
@@ -496,7 +499,7 @@ index 13ee252..79cdcf7 100644
        "bands": names = '{"bands", "full"};
        "wide": names = '{"wide"};
        "marker": names = '{"far", "marker"};
-@@ -1215,7 +1561,9 @@ module rasterizer_tb;
+@@ -1215,7 +1564,9 @@ module rasterizer_tb;
        "reset": names = '{"random", "survivors", "vertical", "wide", "saturation"};
        "survivors": names = '{"survivors"};
        "workload": names = '{"workload"};
@@ -507,7 +510,7 @@ index 13ee252..79cdcf7 100644
        "bucket": names = '{"bucket"};
        "idle": names = '{"idle"};
        default: begin
-@@ -1293,19 +1641,27 @@ module rasterizer_tb;
+@@ -1293,19 +1644,27 @@ module rasterizer_tb;
            report_workload();
            check_band_switches();
          end

@@ -224,7 +224,7 @@ rasterizer-abstract: $(RASTERIZER_VIEW_ODB) $(SRAM_LIB_COPY)
 	$(call rasterizer_view,fast)
 
 # spare groups of both levels' final layouts for the run records and the integration notes
-SPARE_RUNS ?= r6 r13
+SPARE_RUNS ?= r7 r14
 .PHONY: spare-tables
 spare-tables:
 	SPARE_ODB=$(EDGE_UNIT_RESULTS)/6_final.odb SPARE_TABLE=runs/edge_unit/spares_$(word 1,$(SPARE_RUNS)).csv \

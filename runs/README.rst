@@ -491,6 +491,46 @@ abstract are estimates.
      - 0
      - 190,610
      - *Release 1.3 run* (flat skew 0.727 ns, limit missed)
+   * - ``edge_unit``
+     - r7a, r6's routed database, tree trimmed as extracted, changed nets routed again
+     - detailed route
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 1,931
+     - not measured
+     - *Release 1.3 run* (shorts the router did not clear)
+   * - ``edge_unit``
+     - r7c, r6's routed database, leaves trimmed as extracted, every net but the unchanged clock nets routed again
+     - sign-off
+     - +0.462
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 431,518
+     - *Release 1.3 run* (flops spread 0.186 ns; every check but record passed)
+   * - ``edge_unit``
+     - r7, release 1.3, record run at 377adba
+     - sign-off
+     - +0.462
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 431,518
+     - *Release 1.3 run*, Release runs
+   * - ``rasterizer``
+     - r14, release 1.3, record run at 377adba
+     - sign-off
+     - +1.661
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 190,898
+     - *Release 1.3 run*, Release runs (flat skew 0.604 ns)
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -341,6 +341,51 @@ check but ``record`` (power 32.741 mW against release 1.2's recorded
 balanced as routed (level 3 spreads 0.184 ns on r7c); the leaves make up
 for them.
 
+Release runs
+============
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 377adba
+(the routed partition trim, r7c's flow), held at that commit, with ``build``
+a fresh folder and every flow step on 8 threads, ran from 18:30:45 UTC to
+its end in 2 h 8 min 17 s (``real 128m16.653s``) and printed::
+
+    SIGNOFF PASS edge_unit: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS rasterizer: 30 passed; not applicable: frozen, rebuilt, faults, record
+    checks: every own check passed
+    signoff: every level and every own check passed
+
+The partition r7 is r7c to the figure (its ECO read setup +0.478 ns and
+hold +0.140 / +0.068 ns after round 2, as r7c did). The top r14's tree
+stage planned its latest sink at 5.267 ns, 5.531 ns with the late derate
+(goal 5.85 ns), and its clock ECO ended its second round at setup
++1.710 ns and hold +0.039 ns at ff with no violation. The flat clock check::
+
+    group              sinks  early_ns   late_ns spread_ns   mean_ns     (without derates)
+    top                 2035     5.237     5.466     0.229     5.358
+    sram                  16     5.286     5.380     0.094     5.334
+    u_edge_unit0        6071     5.270     5.447     0.177     5.346
+    largest insertion (flops and PHY pin) 5.739 ns with OCV
+    skew over all sinks, PHY at its pin plus 0.90 ns, common path removed: 0.604 ns with OCV
+      parting at clock_stem_18/X
+
+The record was committed in that clone as 372d690 (``runs/signoff.csv``,
+and ``tb/pending`` without the flat clock row). There ``signoff run
+--release`` passed both levels, the top's after the partition's, since the
+top's ``levels`` check reads the partition's report::
+
+    SIGNOFF PASS edge_unit: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS rasterizer: 32 passed; not applicable: frozen, rebuilt
+
+.. image:: r14.png
+
+r14 with its 131 spare groups in red (``flow/rasterizer/layout_shapes.tcl``
+and ``layout_picture.py`` with the spare cells as the highlighted list).
+``runs/edge_unit/spares_r7.csv`` and ``runs/rasterizer/spares_r14.csv``
+list the groups (``scripts/spare_table.tcl`` on the record run's final
+databases); the partition's are r6's, and the top has 110 groups without
+flops against r13's 116, since its placement moved with the new partition
+views.
+
 Release 1.4 in scratch
 ======================
 

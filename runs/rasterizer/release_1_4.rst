@@ -49,3 +49,61 @@ ECO's sign-off configuration (``signoff/rasterizer_eco.toml``).
 The gate-level underrun run of the patched bench found e2's wrong bit
 (``irq 0 in cycle 5055, expected 1 from status e000 and mask 202f``), as did
 both equivalence checks.
+
+Record run at e34aed7
+=====================
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of e34aed7,
+held there, with every flow step on 8 threads (beside the last hour of
+release 1.3's record run and its release runs, at a lower priority), took
+2 h 16 min 7 s. It built release 1.3's layouts again: the top's routed
+database is byte for byte the one of release 1.3's record run. The ECO took
+513 s and mapped::
+
+    [INFO FLW-9705] underrun eco: mask register in spare_003, 87.2 um from u_stream_ingest/_2468_; and2 and or2 in spare_023, 62.0 um from u_status_block/irq$_DFF_PN0_
+    [INFO FLW-9715] underrun eco: 4 inverter pairs over 1342.2 um from the mask register to the and2 (spare_003, spare_051, spare_069, spare_012)
+    [INFO FLW-9716] underrun eco: mux select from mask_write, driven by u_stream_ingest/_1554_
+
+    function,spare,output_net,wire_um
+    underrun_mask hold mux,spare_003_mux2_0,eco_underrun_mask_next,11.5
+    underrun_mask register,spare_003_flop_0,spare_003_flop_0_scan_q,20.1
+    underrun_mask repeater,spare_003_inv_0,eco_underrun_mask_repeat_0,0.9
+    underrun_mask repeater,spare_003_inv_1,eco_underrun_mask_repeat_1,375.9
+    underrun_mask repeater,spare_051_inv_0,eco_underrun_mask_repeat_2,0.9
+    underrun_mask repeater,spare_051_inv_1,eco_underrun_mask_repeat_3,162.0
+    underrun_mask repeater,spare_069_inv_0,eco_underrun_mask_repeat_4,1.4
+    underrun_mask repeater,spare_069_inv_1,eco_underrun_mask_repeat_5,591.3
+    underrun_mask repeater,spare_012_inv_0,eco_underrun_mask_repeat_6,0.9
+    underrun_mask repeater,spare_012_inv_1,eco_underrun_mask_repeat_7,674.0
+    underrun & underrun_mask,spare_023_and2_0,eco_underrun_masked,0.5
+    irq next state OR,spare_023_or2_0,eco_irq_next,55.0
+
+``mask_write``'s tree on r14 has no ``buf_*`` load, so the mux's select is on
+the net at its driver (no slew miss). The last pair's net, 674 um to the
+and2, broke the antenna rule until five spare diodes were on it, the
+farthest 237.5 um from the and2's pin, and the third pair's took one. The
+pairs' groups lie off the straight line between the ends, so the stretches
+are uneven (162 to 674 um). After the patch: setup +1.699 ns, hold +0.049 ns
+at ff, no slew, capacitance, setup or hold miss in the flow's extraction.
+
+Sign-off::
+
+    SIGNOFF PASS edge_unit: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS rasterizer_eco: 31 passed; not applicable: rebuilt, faults, record
+
+with ``frozen`` (6 of 6), ``equiv`` (6 of 6) and ``goals`` (6 of 6: 0 cells
+added, removed, moved and resized; 28 nets rerouted), setup +1.661 ns, hold
++0.059 ns, ``power_mw`` 300.45 mW. Every own check on the ECO's layout
+passed (flat timing +0.999 / +0.059 ns, flat clock insertion 5.739 ns and
+skew 0.604 ns, PHY hold +0.183 ns at ff, scan shift, reset, utilization,
+the top's views) but two::
+
+    eco-checks: failed: eco-workload-sim eco-ir
+    build/eco/gate_sim/rasterizer_tb_icarus.sv:437: error: A reference to a net or variable (`index') is not allowed in a constant expression.
+
+The patched testbench takes a bit of a queue element (``mask_pending[index][13]``),
+which Verilator and sign-off's simulator accept and Icarus, the own
+gate-level run's simulator, does not; the own IR check reads that run's
+activity and failed for want of it. So the run ended ``signoff: failed:
+eco-checks``, and release 1.4 is not signed off. The bench patch now copies
+the element first.

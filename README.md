@@ -8,11 +8,12 @@ to a serializer PHY at 32 bits a cycle. The block is built for sky130
 (`rasterizer`) with eight SRAMs and the PHY black box, and one hardened
 partition (`edge_unit`) placed four times, one for each row of a four-row band.
 
-![Routed top level](runs/rasterizer/final.png)
+![Routed top level](runs/rasterizer/r14.png)
 
-The picture shows the routed top of release 1.2 (layout r10c): the bucket
+The picture shows the routed top of release 1.3 (layout r14): the bucket
 and table SRAMs on the west, the four partitions stacked in the middle, their
-row buffer SRAMs east of them, and the PHY on the east edge.
+row buffer SRAMs east of them, the PHY on the east edge, and the 131 spare
+cell groups in red.
 
 The design is described in `doc/`: the specification (formats, arithmetic,
 sequencing, floorplan, clocking, and the power budget and clock trees of
@@ -76,8 +77,8 @@ gate-sim-faults` (the own gate-level checks on bad netlists).
 | 1.1 | 1e2c29b | release 1.0 with status bits 13:8 as an ECO on the routed top (p7) | `git checkout 1e2c29b && make signoff` (`make signoff-1.0` there builds release 1.0 as well) |
 | 1.2 | a291f98 | release 1.1's status change in the RTL, both levels built from it (r4, r10c) | `git checkout a291f98 && make signoff` |
 | 2.0, not signed off | 2a043eb | release 1.2 with clock gating and leaner clock trees at both levels (r5a, r11b); misses its flat skew goal | `git checkout 2a043eb && make signoff`, then `make handoff` |
-| 1.3, not yet signed off | 377adba | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port, the ECO's first extraction on renamed nets and the partition tree trimmed as routed | `git checkout 377adba && make signoff` (its record run was under way at this commit); `make signoff-1.3` here |
-| 1.4, not yet signed off | this commit | release 1.3 with mask bit 13 as a metal-only ECO on its routed top (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`) | `make signoff` |
+| 1.3 | 372d690 | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port, the ECO's first extraction on renamed nets and the partition tree trimmed as routed (r7, r14); flow at 377adba | `git checkout 372d690 && make signoff`, then `make handoff`; `make signoff-1.3` and `make handoff-1.3` here |
+| 1.4, not yet signed off | this commit | release 1.3 with mask bit 13 as a metal-only ECO on its routed top r14 (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`) | `make signoff`, then `make handoff` |
 
 Releases 1.0 and 1.1 are built from their release commits, whose sources,
 flow and sign-off configurations are as they were released (they were not
@@ -89,19 +90,22 @@ release.
 
 ## Status
 
-Release 1.2 is the current signed-off release, built from a291f98. This
-commit builds release 1.3, which is not yet signed off (Release 1.3, below):
-its second clean build missed the flat clock skew limit (0.727 ns against
-0.7 ns) and failed the partition's slew check, which is fixed since. Release
-2.0 missed its skew goal after three attempts and is not signed off (below).
-For release 1.2, one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of c37cdec
-built both levels and passed every level and every own check in 2 h 3 min
-on 8 threads (`runs/rasterizer/release_1_2.rst`). Its record was committed
-there as a291f98, where `signoff run --release` passed at both levels and
-`make handoff` wrote the hand-off, and `runs/signoff.csv` here is that
-record. The top's layout is the working build's r10c byte for byte, and the
-partition is r4. The figures below come from that run at a291f98, not from a
-build of this commit.
+Release 1.3 is the current signed-off release, built from 377adba with its
+record committed as 372d690 (Release 1.3, below): one clean `make signoff
+SIGNOFF_FLAGS=--record` passed both levels and every own check, `signoff
+run --release` passed at both levels there, and `make handoff` wrote its
+hand-off. Release 1.4 is not yet signed off (Release 1.4, below): its clean
+record run at e34aed7 passed the partition's and the ECO's sign-off
+(SIGNOFF PASS rasterizer_eco, with `frozen` and `equiv`), but the own
+gate-level workload run could not compile the patched testbench in Icarus,
+and the own IR check, which reads that run's activity, failed with it; the
+bench patch is fixed at this commit and wants its clean run. Release 2.0
+missed its skew goal after three attempts and is not signed off (below).
+
+Release 1.2's figures, from its record run at a291f98 (one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of c37cdec, 2 h 3 min on 8 threads,
+`runs/rasterizer/release_1_2.rst`), stand below for comparison; release
+1.3's are in its own section.
 
 | Target | Limit | Release 1.2 | Run |
 |---|---|---|---|
@@ -156,7 +160,7 @@ of them in the partition) without wire, so the partition's first ECO round
 repairs on those figures; its later rounds and sign-off read them right
 (run record *edge_unit r5, release 2.0 layout*, r5b).
 
-## Release 1.3, not yet signed off
+## Release 1.3
 
 Release 1.3 keeps release 1.2's RTL, function, constraints and targets and
 prepares the base layers for metal-only changes: the top's signal pins at
@@ -164,62 +168,91 @@ committed positions from a plan, each bus in bit order on its edge
 (integration notes, Pins); the partition's pins held at release 1.2's by a
 pin file; groups of spare cells at both levels, the spare flops on the scan
 chains and clock trees (specification, Spare cells); the `clk` port free of
-the repair buffers that ended on a net without a load; and an ECO whose first
-extraction reads the nets it renames with their wire. The flat clock check
-carries release 1.2's margins as goal lines (insertion 5.85 ns, skew
+the repair buffers that ended on a net without a load; an ECO whose first
+extraction reads the nets it renames with their wire; and the partition's
+clock tree trimmed again on its extracted parasitics in the ECO, which
+brought the partition's routed spread back to release 1.2's. The flat clock
+check carries release 1.2's margins as goal lines (insertion 5.85 ns, skew
 0.66 ns), and the top's tree stage checks its planned latest sink against
 5.85 ns.
 
-Two clean `make signoff SIGNOFF_FLAGS=--record` builds were made (run record
-*Release 1.3 run*). The first, at 86e8d88, failed the partition's electrical
-check and was stopped for a flow change. The second, at 354ab26, gave the
-figures below. Its partition failed the electrical check again (five pins of
-one net at 1.092 ns of slew at ss, limit 1 ns), which the ECO's repair now
-mends (2e60fd5: on a copy of that routed partition, r6a, sign-off passed
-every check but the record comparison). The own IR check failed on its own
-coverage guard, which counted the spare cells' open outputs as drivers
-without parasitics, and passes on r13 since that was fixed (a6a51b9). The
-flat clock skew missed its limit, and that is the open item that keeps
-release 1.3 from its record run.
+One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 377adba, held
+there for the whole run, built both levels (the partition r7 and the top
+r14) and passed both (edge_unit 28 checks, rasterizer 30, SIGNOFF PASS) and
+every own check in 2 h 8 min 17 s on 8 threads (run record *Release 1.3
+run*, Release runs). Its record was committed there as 372d690, which is
+release 1.3. Two clean builds before it missed (86e8d88 and 354ab26: the
+partition's electrical check, then the flat clock skew at 0.727 ns), and
+the three attempts at the skew were the second clean build's tree, the
+trimmed partition tree with only its changed nets routed again (r7a, 1,931
+shorts) and the trim as it stands (r7c).
 
-| Figure | Limit or goal | Release 1.2 (r4, r10c) | Release 1.3, second clean build (r6, r13) |
+| Figure | Limit or goal | Release 1.2 (r4, r10c) | Release 1.3 (r7, r14) |
 |---|---|---|---|
 | Top pins | fixed by the plan | placed by the pin placer, `status[13:8]` 2.9 mm from release 1.1's | every signal pin at its plan position |
 | `clk` pin load, top's slow view | | 39.4 fF (six repair buffers on the port) | 11.3 fF (the trunk's first stage alone) |
-| Spare groups, partition | about 20 to 35, within about 150 um | none | 32 with flops, 512 cells, 4,284.1 um2, farthest cell 148.0 um |
-| Spare groups, top | with flops in register clusters, within about 150 um | none | 21 with flops and 116 without, 1,960 cells, 11,094.4 um2, farthest cell 145.0 um |
+| Spare groups, partition | about 20 to 35, within about 150 um | none | 32 with flops, 512 cells, 4,284.1 um2, farthest logic cell 148.0 um |
+| Spare groups, top | with flops in register clusters, within about 150 um | none | 21 with flops and 110 without, 1,876 cells, 10,666.5 um2; 15,031 of 15,032 logic cells within 150 um, the farthest 155.0 um |
 | Scan chains | every chain shifts | 3,004 and 3,003; 499, 499, 499, 496 | 3,036 and 3,035; 509, 509, 509, 508 |
-| Flat clock insertion, ss with OCV | 6.0 ns (limit), 5.85 ns (goal) | 5.781 ns | 5.854 ns (goal missed by 0.004 ns) |
-| Flat clock skew, ss with OCV | 0.7 ns (limit), 0.66 ns (goal) | 0.606 ns | 0.727 ns (limit missed) |
-| Spread without derates: partition, top | 0.2 ns, 0.25 ns shares | 0.182, 0.185 ns | 0.309, 0.253 ns (partition over) |
-| Flat timing setup (`func`, ss), hold (ff) | 0 or better | +0.415, +0.045 ns | +0.899, +0.026 ns |
-| PHY hold at ff | 0 or better | +0.201 ns | +0.112 ns |
-| Partition sign-off | SIGNOFF PASS | pass | electrical failed (r6); every check but record passed after the ECO fix (r6a) |
-| Top sign-off (estimates: partition abstract, typical-only SRAM view) | SIGNOFF PASS | pass, setup +1.149, hold +0.045 ns | 29 checks passed, `levels` failed on the partition's report; setup +1.825, hold +0.040 ns |
-| `power_mw`, tt, workload: partition, top | | 31.77, 295.46 mW | 32.62 (r6a), 300.13 mW |
-| Top cell area | | 179,420 um2 | 190,610 um2 |
-| Own IR, `func`, summed top and partition | 3% | 0.690% | 0.707% (run again with the fixed guard) |
+| Flat clock insertion, ss with OCV | 6.0 ns (limit), 5.85 ns (goal) | 5.781 ns | 5.739 ns |
+| Flat clock skew, ss with OCV | 0.7 ns (limit), 0.66 ns (goal) | 0.606 ns | 0.604 ns (0.229 ns without derates) |
+| Spread without derates: partition, top | 0.2 ns, 0.25 ns shares | 0.182, 0.185 ns | 0.177, 0.229 ns |
+| Partition setup, hold in sign-off | 0 or better | +0.415, +0.082 ns | +0.462, +0.071 ns |
+| Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | 0 or better | +1.149, +0.045 ns | +1.661, +0.059 ns |
+| Flat timing setup (`func`, ss), hold (ff) | 0 or better | +0.415, +0.045 ns | +0.999, +0.059 ns |
+| PHY hold at ff | 0 or better | +0.201 ns | +0.183 ns |
+| `power_mw`, tt, workload: partition, top | | 31.77, 295.46 mW | 32.74, 300.46 mW |
+| Partition, top cell area | | 424,272, 179,420 um2 | 431,518, 190,898 um2 |
+| Own IR, `func`: top, partition, summed | 2%, 1%, 3% | 0.617%, 0.084%, 0.690% | 0.617%, 0.088%, 0.707% |
+| Starting utilization | 50%, 44% | 50.39%, 44.00% | 50.39%, 44.00% |
 
-Open in release 1.3: the flat clock skew, 0.727 ns against the 0.7 ns limit,
-in one attempt. The partition's flops spread 0.309 ns as routed against
-0.182 ns in release 1.2, and the worst pair lies inside the partitions. By
-leaf, the gated leaves end late (to 5.574 ns) and the free leaves early (from
-5.267 ns): the partition tree's trim aimed at a later target than in release
-1.2 and chose weaker gates and slow delay cells (167 `sdlclkp_1` against 93,
-115 `clkdlybuf4s15` against 26), which the routed wire moves further than the
-placement estimate that trimmed them (run record *Release 1.3 run*). The
-top's tree stage planned its latest sink at 5.536 ns with the late derate
-against the 5.85 ns goal. `tb/pending` lists the miss.
+The partition's power and area rise with its 512 spare cells and the
+trim's cells; the top's with its 1,876 spare cells and 42 more clock sinks.
+The farthest logic cell from a top group lies 155.0 um away, over the
+specification's "about 150 um" by 5 um, and no group was added for it.
 
-Release 1.4 stands as patches and scripts at this commit: the RTL, model,
-testbench and case patches in `eco/` with their make targets (`make
-eco-test` passes every run on the patched copy, and the patched bench fails
-on release 1.3's RTL where it must), the ECO's function sign-off
-configuration, and the metal-only ECO script `flow/eco/underrun_eco.tcl`,
-which was run only in scratch on a release 1.2-based top (it mapped the
-change onto one spare group but left 18 slew and 2 capacitance misses on the
-long nets to the ingest and the feeder). It waits for release 1.3's routed
-top.
+Open in release 1.3: none of the mission targets. Metal density fill is
+still left to the chip, as in release 1.2.
+
+## Release 1.4, not yet signed off
+
+Release 1.4 lets `underrun` (status bit 13) raise `irq` under a new mask bit
+13 (interface document, Underrun interrupt; integration notes, Release 1.4:
+mask bit 13), as a metal-only ECO on release 1.3's routed top. The RTL,
+model, testbench and case changes are patches in `eco/` that `make eco-src`
+applies to a copy, so `rtl/` and `tb/` stay release 1.3's. The ECO
+(`flow/eco/underrun_eco.tcl`, `make eco-layout`) synthesizes the patched
+RTL, maps the new register, its hold mux, the and2 and the or2 onto spare
+cells, carries the mask bit 1.3 mm east through four spare inverter pairs,
+routes the touched nets and mends their antennas with spare diodes. Its
+sign-off configuration (`signoff/rasterizer_eco.toml`) includes the top's
+limits, freezes the 1.3 top's base layers, placement, pins, pin order,
+outline and clock tree, proves the layout against the patched RTL's
+synthesis (`equiv`) and sets goals of 0 on added, removed, moved and resized
+cells.
+
+One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of e34aed7 built
+release 1.3's layouts again, identical to the record run's (the top's routed
+database byte for byte), ran the ECO in 513 s and signed off:
+
+    SIGNOFF PASS edge_unit: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS rasterizer_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Of the own checks on the ECO's layout, `eco-workload-sim` failed: Icarus
+could not elaborate the patched testbench (a bit select of a queue element),
+and `eco-ir`, which reads that run's activity, failed for want of it. The
+other own checks passed on the ECO's layout (run record *Release 1.4 run*).
+The bench patch is fixed at this commit (the element is copied first), and
+`make eco-test` passes with it; release 1.4 waits for a clean `make signoff`
+of this commit, its `--release` runs and `make handoff`.
+
+| Figure (sign-off, record run at e34aed7) | Release 1.3 (r14) | Release 1.4 (ECO on r14) |
+|---|---|---|
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 (goals of 0 met) |
+| Nets rerouted (`nets_rerouted`) | | 28 |
+| Spare cells used | | a flop and a mux2, 8 inverters of four groups, an and2 and an or2, 6 diodes |
+| Top setup, hold | +1.661, +0.059 ns | +1.661, +0.059 ns |
+| `power_mw`, top; cell area | 300.46 mW; 190,898 um2 | 300.45 mW; 190,898 um2 |
 
 ## Release 2.0, not signed off
 
