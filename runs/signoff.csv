@@ -1,30 +1,30 @@
 name,figure,value
 edge_unit,bench_cycles,7352
 edge_unit,bench_issue_rate_pct,99.4
-edge_unit,cell_area_um2,424272
+edge_unit,cell_area_um2,431518
 edge_unit,core_area_um2,698596
 edge_unit,die_area_um2,707938
 edge_unit,excepted_endpoints,0
 edge_unit,exceptions,2
-edge_unit,hold_slack_ns,0.081912
+edge_unit,hold_slack_ns,0.070695
 edge_unit,period_ns,13.333
-edge_unit,power_mw,31.7711
-edge_unit,setup_slack_ns,0.415367
+edge_unit,power_mw,32.7411
+edge_unit,setup_slack_ns,0.462292
 edge_unit,synth_cells,47067
-edge_unit,timed_endpoints,36720
-edge_unit,wire_length_um,1.47303e+06
+edge_unit,timed_endpoints,36976
+edge_unit,wire_length_um,1.4751e+06
 rasterizer,bench_cycles,7352
 rasterizer,bench_issue_rate_pct,99.4
-rasterizer,cell_area_um2,179420
+rasterizer,cell_area_um2,190898
 rasterizer,core_area_um2,1.19681e+07
 rasterizer,die_area_um2,1.21189e+07
 rasterizer,excepted_endpoints,8
 rasterizer,exceptions,10
-rasterizer,hold_slack_ns,0.045486
+rasterizer,hold_slack_ns,0.058632
 rasterizer,max_delays_ns,5
 rasterizer,period_ns,13.333
-rasterizer,power_mw,295.458
-rasterizer,setup_slack_ns,1.1494
+rasterizer,power_mw,300.455
+rasterizer,setup_slack_ns,1.66089
 rasterizer,synth_cells,12279
-rasterizer,timed_endpoints,13437
-rasterizer,wire_length_um,1.46614e+06
+rasterizer,timed_endpoints,13605
+rasterizer,wire_length_um,1.47794e+06
