@@ -376,6 +376,11 @@ top's ``levels`` check reads the partition's report::
     SIGNOFF PASS edge_unit: 30 passed; not applicable: frozen, macros, rebuilt, levels
     SIGNOFF PASS rasterizer: 32 passed; not applicable: frozen, rebuilt
 
+``make handoff`` there then wrote release 1.3's hand-off, 46 files under
+``build/handoff`` with a MANIFEST whose first line is ``commit
+372d690bd7ffe31a44cf7464c12e5561944125e3`` (no modified file); its flat
+timing passed at every mode and corner.
+
 .. image:: r14.png
 
 r14 with its 131 spare groups in red (``flow/rasterizer/layout_shapes.tcl``

@@ -107,3 +107,13 @@ gate-level run's simulator, does not; the own IR check reads that run's
 activity and failed for want of it. So the run ended ``signoff: failed:
 eco-checks``, and release 1.4 is not signed off. The bench patch now copies
 the element first.
+
+With the fixed patch applied to that clone's copy (``make eco-src``; the
+patched RTL is unchanged, so the ECO's synthesis and layout stay as built),
+``make eco-workload-sim`` and ``make eco-ir`` were run again on the same ECO
+layout after the record run had ended: ``WORKLOAD SIM PASS`` (919 s), and
+every IR run passed (``func`` summed 0.707%, ``shift`` passed at both
+levels). These are not a release run: release 1.4 waits for a clean
+``make signoff SIGNOFF_FLAGS=--record`` of the fixed commit, its
+``--release`` runs at the partition and the ECO's top, and ``make
+handoff``.
