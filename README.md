@@ -211,8 +211,8 @@ trim's cells; the top's with its 1,876 spare cells and 42 more clock sinks.
 The farthest logic cell from a top group lies 155.0 um away, over the
 specification's "about 150 um" by 5 um, and no group was added for it.
 
-Open in release 1.3: none of the mission targets. Metal density fill is
-still left to the chip, as in release 1.2.
+Open in release 1.3: every mission target is met. Metal density fill is
+still left to the chip and density was not checked, as in release 1.2.
 
 ## Release 1.4, not yet signed off
 
@@ -242,8 +242,9 @@ Of the own checks on the ECO's layout, `eco-workload-sim` failed: Icarus
 could not elaborate the patched testbench (a bit select of a queue element),
 and `eco-ir`, which reads that run's activity, failed for want of it. The
 other own checks passed on the ECO's layout (run record *Release 1.4 run*).
-The bench patch is fixed at this commit (the element is copied first), and
-`make eco-test` passes with it; release 1.4 waits for a clean `make signoff`
+The bench patch is fixed at this commit (the element is copied first):
+`make eco-test` passes with it, and on the same ECO layout the gate-level
+workload run and every IR run passed with it, outside a release run; release 1.4 waits for a clean `make signoff`
 of this commit, its `--release` runs and `make handoff`.
 
 | Figure (sign-off, record run at e34aed7) | Release 1.3 (r14) | Release 1.4 (ECO on r14) |
