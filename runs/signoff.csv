@@ -28,3 +28,18 @@ rasterizer,setup_slack_ns,1.66089
 rasterizer,synth_cells,12279
 rasterizer,timed_endpoints,13605
 rasterizer,wire_length_um,1.47794e+06
+rasterizer_eco,bench_cycles,7352
+rasterizer_eco,bench_issue_rate_pct,99.4
+rasterizer_eco,cell_area_um2,190898
+rasterizer_eco,core_area_um2,1.19681e+07
+rasterizer_eco,die_area_um2,1.21189e+07
+rasterizer_eco,excepted_endpoints,8
+rasterizer_eco,exceptions,10
+rasterizer_eco,hold_slack_ns,0.059274
+rasterizer_eco,max_delays_ns,5
+rasterizer_eco,period_ns,13.333
+rasterizer_eco,power_mw,300.455
+rasterizer_eco,setup_slack_ns,1.66061
+rasterizer_eco,synth_cells,12205
+rasterizer_eco,timed_endpoints,13607
+rasterizer_eco,wire_length_um,1.48013e+06
