@@ -396,4 +396,7 @@ clock port's chain. They showed no fault beyond the three below.
      - release 1.4's testbench: the ``irq_compatible`` case of the
        ``packets`` run, whose mask packets leave bit 13 clear, on release
        1.3's RTL as well (``make eco-bench-compatible``), and the
-       ``irq_underrun`` case of the ``underrun`` run, which sets it
+       ``irq_underrun`` case of the ``underrun`` run, which sets it; both
+       runs passed on RTL, on the patched synthesis and on the ECO's layout
+       in release 1.4's record run at 1de8682 (sign-off ``bench`` and
+       ``gatesim``)

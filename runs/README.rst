@@ -531,6 +531,26 @@ abstract are estimates.
      - 0
      - 190,898
      - *Release 1.3 run*, Release runs (flat skew 0.604 ns)
+   * - ``rasterizer``
+     - ECO on r14, mask bit 13, record run at e34aed7
+     - sign-off
+     - +1.661
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 190,898
+     - *Release 1.4 run* (sign-off passed; the own workload run failed to compile the patched bench)
+   * - ``rasterizer``
+     - ECO on r14, release 1.4, record run at 1de8682
+     - sign-off
+     - +1.661
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 190,898
+     - *Release 1.4 run*, Release runs
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -113,7 +113,64 @@ patched RTL is unchanged, so the ECO's synthesis and layout stay as built),
 ``make eco-workload-sim`` and ``make eco-ir`` were run again on the same ECO
 layout after the record run had ended: ``WORKLOAD SIM PASS`` (919 s), and
 every IR run passed (``func`` summed 0.707%, ``shift`` passed at both
-levels). These are not a release run: release 1.4 waits for a clean
-``make signoff SIGNOFF_FLAGS=--record`` of the fixed commit, its
-``--release`` runs at the partition and the ECO's top, and ``make
-handoff``.
+levels). These were not a release run.
+
+Release runs
+============
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 1de8682
+(the fixed bench patch), held at that commit, with ``build`` a fresh folder
+and every flow step on 8 threads, ran from 22:30:33 UTC to its end in
+2 h 33 min 53 s (``real 153m53.050s``) and printed::
+
+    SIGNOFF PASS edge_unit: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS rasterizer_eco: 31 passed; not applicable: rebuilt, faults, record
+    eco-checks: every own check passed on the ECO's layout
+    signoff: every level and every own check passed
+
+The flow is deterministic at a fixed thread count: the top's
+``6_final.odb`` and the partition's ``6_final.def`` are byte for byte those
+of release 1.3's record run, and the ECO's ``6_1_fill.odb`` has the
+checksum of e34aed7's (``0e41e022e50c``), with the same mapping and the same
+six spare diodes. The ECO took 536 s of wall time this run (513 s at e34aed7).
+``frozen`` passed 6 of 6 (0 changes to base layers, placement, pins, pin
+order, outline and clock tree), ``equiv`` 6 of 6, ``gatesim`` 24 of 24, and
+``goals`` 6 of 6 (0 cells added, removed, moved and resized; 28 nets
+rerouted). The own checks on the ECO's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-shift``, ``reset-xcheck``
+     - every chain shifts its traced length at both levels; no control
+       output unknown after reset
+   * - ``workload-sim`` (patched bench, gate level, Icarus)
+     - ``WORKLOAD SIM PASS``, issue rate 99.4%, 7,351 cycles, 790 s
+   * - ``flat-timing``
+     - setup +0.999 ns (``func``, ss), hold +0.059 ns (ff), no unconstrained
+       endpoint, both modes
+   * - ``flat-clock``
+     - insertion 5.739 ns, skew 0.604 ns (0.229 ns without derates)
+   * - ``phy-window``
+     - hold +0.183 ns (ff), setup +6.294 ns (``func``, ss)
+   * - ``ir``
+     - ``func`` summed 0.707% (vccd1), 0.698% (vssd1); ``shift`` summed
+       0.457%; PHY pins at most 0.119%
+   * - ``utilization``, ``top-views``
+     - pass
+
+The record was committed in that clone as 7133f36 (``runs/signoff.csv``
+with the ``rasterizer_eco`` rows, and ``tb/pending`` without the release
+1.4 row). There ``signoff run --release`` passed the partition (into a
+folder of its own) and the ECO's top::
+
+    SIGNOFF PASS edge_unit: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS rasterizer_eco: 32 passed; not applicable: rebuilt, faults
+
+``make handoff`` there then wrote release 1.4's hand-off in 3 min 22 s, 46
+files under ``build/handoff`` with the ECO's top (its GDS is the ECO's
+``6_final.gds``, sha256 ``94eb7244edd4``) and a MANIFEST whose first line is
+``commit 7133f3668554bac304160cf8894bbfa552dd6dce`` (no modified file); its
+flat timing passed at every mode and corner.

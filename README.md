@@ -78,7 +78,7 @@ gate-sim-faults` (the own gate-level checks on bad netlists).
 | 1.2 | a291f98 | release 1.1's status change in the RTL, both levels built from it (r4, r10c) | `git checkout a291f98 && make signoff` |
 | 2.0, not signed off | 2a043eb | release 1.2 with clock gating and leaner clock trees at both levels (r5a, r11b); misses its flat skew goal | `git checkout 2a043eb && make signoff`, then `make handoff` |
 | 1.3 | 372d690 | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port, the ECO's first extraction on renamed nets and the partition tree trimmed as routed (r7, r14); flow at 377adba | `git checkout 372d690 && make signoff`, then `make handoff`; `make signoff-1.3` and `make handoff-1.3` here |
-| 1.4, not yet signed off | this commit | release 1.3 with mask bit 13 as a metal-only ECO on its routed top r14 (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`) | `make signoff`, then `make handoff` |
+| 1.4 | 7133f36 | release 1.3 with mask bit 13 as a metal-only ECO on its routed top r14 (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`); flow at 1de8682 | `git checkout 7133f36 && make signoff`, then `make handoff`; the same here |
 
 Releases 1.0 and 1.1 are built from their release commits, whose sources,
 flow and sign-off configurations are as they were released (they were not
@@ -90,16 +90,13 @@ release.
 
 ## Status
 
-Release 1.3 is the current signed-off release, built from 377adba with its
-record committed as 372d690 (Release 1.3, below): one clean `make signoff
-SIGNOFF_FLAGS=--record` passed both levels and every own check, `signoff
-run --release` passed at both levels there, and `make handoff` wrote its
-hand-off. Release 1.4 is not yet signed off (Release 1.4, below): its clean
-record run at e34aed7 passed the partition's and the ECO's sign-off
-(SIGNOFF PASS rasterizer_eco, with `frozen` and `equiv`), but the own
-gate-level workload run could not compile the patched testbench in Icarus,
-and the own IR check, which reads that run's activity, failed with it; the
-bench patch is fixed at this commit and wants its clean run. Release 2.0
+Release 1.4 is the current signed-off release, built from 1de8682 with its
+record committed as 7133f36 (Release 1.4, below): one clean `make signoff
+SIGNOFF_FLAGS=--record` passed the partition and the ECO's top, with
+`frozen` showing the base layers unchanged, and every own check on the ECO's
+layout; `signoff run --release` passed at the partition and the ECO's top
+there, and `make handoff` wrote its hand-off. Release 1.3 (372d690) is
+signed off the same way at both levels (Release 1.3, below). Release 2.0
 missed its skew goal after three attempts and is not signed off (below).
 
 Release 1.2's figures, from its record run at a291f98 (one `make signoff
@@ -214,7 +211,7 @@ specification's "about 150 um" by 5 um, and no group was added for it.
 Open in release 1.3: every mission target is met. Metal density fill is
 still left to the chip and density was not checked, as in release 1.2.
 
-## Release 1.4, not yet signed off
+## Release 1.4
 
 Release 1.4 lets `underrun` (status bit 13) raise `irq` under a new mask bit
 13 (interface document, Underrun interrupt; integration notes, Release 1.4:
@@ -231,29 +228,49 @@ outline and clock tree, proves the layout against the patched RTL's
 synthesis (`equiv`) and sets goals of 0 on added, removed, moved and resized
 cells.
 
-One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of e34aed7 built
-release 1.3's layouts again, identical to the record run's (the top's routed
-database byte for byte), ran the ECO in 513 s and signed off:
+One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 1de8682, held
+there for the whole run, built release 1.3's layouts again (the top's
+`6_final.odb` and the partition's `6_final.def` byte for byte those of
+release 1.3's record run), ran the ECO in 536 s and passed the
+partition, the ECO's top and every own check on the ECO's layout in 2 h 33
+min 53 s on 8 threads (run record *Release 1.4 run*, Release runs):
 
     SIGNOFF PASS edge_unit: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
     SIGNOFF PASS rasterizer_eco: 31 passed; not applicable: rebuilt, faults, record
+    eco-checks: every own check passed on the ECO's layout
 
-Of the own checks on the ECO's layout, `eco-workload-sim` failed: Icarus
-could not elaborate the patched testbench (a bit select of a queue element),
-and `eco-ir`, which reads that run's activity, failed for want of it. The
-other own checks passed on the ECO's layout (run record *Release 1.4 run*).
-The bench patch is fixed at this commit (the element is copied first):
-`make eco-test` passes with it, and on the same ECO layout the gate-level
-workload run and every IR run passed with it, outside a release run; release 1.4 waits for a clean `make signoff`
-of this commit, its `--release` runs and `make handoff`.
+Its record was committed there as 7133f36, which is release 1.4; `signoff
+run --release` passed at both (edge_unit 30 checks, rasterizer_eco 32), and
+`make handoff` wrote its 46 files with the ECO's top and a MANIFEST naming
+7133f36, clean. The record run before it, at e34aed7, signed off both levels
+on the same layouts, but its own gate-level workload run could not compile
+the patched testbench in Icarus (a bit select of a queue element), and the
+own IR check, which reads that run's activity, failed with it; the bench
+patch copies the element first since 1de8682.
 
-| Figure (sign-off, record run at e34aed7) | Release 1.3 (r14) | Release 1.4 (ECO on r14) |
+| Figure (record run at 1de8682) | Release 1.3 (r14) | Release 1.4 (ECO on r14) |
 |---|---|---|
+| Base layers, placement, pins, pin order, outline, clock tree (`frozen`) | | 0 changes each |
 | Cells added, removed, moved, resized | | 0, 0, 0, 0 (goals of 0 met) |
 | Nets rerouted (`nets_rerouted`) | | 28 |
 | Spare cells used | | a flop and a mux2, 8 inverters of four groups, an and2 and an or2, 6 diodes |
-| Top setup, hold | +1.661, +0.059 ns | +1.661, +0.059 ns |
+| ECO run time, 8 threads | | 536 s |
+| Top setup, hold in sign-off | +1.661, +0.059 ns | +1.661, +0.059 ns |
+| Flat timing setup (`func`, ss), hold (ff) | +0.999, +0.059 ns | +0.999, +0.059 ns |
+| Flat clock insertion, skew | 5.739, 0.604 ns | 5.739, 0.604 ns |
+| PHY hold at ff | +0.183 ns | +0.183 ns |
+| Gate-level workload, issue rate | 99.4% | 99.4% (patched bench) |
+| Own IR, `func`, summed | 0.707% | 0.707% |
 | `power_mw`, top; cell area | 300.46 mW; 190,898 um2 | 300.45 mW; 190,898 um2 |
+
+The partition is release 1.3's r7, and its figures are as in release 1.3.
+The ECO's inverter pairs lie in groups off the straight line from the mask
+register to the and2, so their stretches run 162 to 674 um, and the last
+needed five spare diodes, the farthest 237.5 um from the and2's pin; sign-off
+passed it.
+
+Open in release 1.4: every mission target is met. Metal density fill is
+still left to the chip and density was not checked, as in release 1.2.
 
 ## Release 2.0, not signed off
 
