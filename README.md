@@ -248,20 +248,21 @@ the patched testbench in Icarus (a bit select of a queue element), and the
 own IR check, which reads that run's activity, failed with it; the bench
 patch copies the element first since 1de8682.
 
-| Figure (record run at 1de8682) | Release 1.3 (r14) | Release 1.4 (ECO on r14) |
-|---|---|---|
-| Base layers, placement, pins, pin order, outline, clock tree (`frozen`) | | 0 changes each |
-| Cells added, removed, moved, resized | | 0, 0, 0, 0 (goals of 0 met) |
-| Nets rerouted (`nets_rerouted`) | | 28 |
-| Spare cells used | | a flop and a mux2, 8 inverters of four groups, an and2 and an or2, 6 diodes |
-| ECO run time, 8 threads | | 536 s |
-| Top setup, hold in sign-off | +1.661, +0.059 ns | +1.661, +0.059 ns |
-| Flat timing setup (`func`, ss), hold (ff) | +0.999, +0.059 ns | +0.999, +0.059 ns |
-| Flat clock insertion, skew | 5.739, 0.604 ns | 5.739, 0.604 ns |
-| PHY hold at ff | +0.183 ns | +0.183 ns |
-| Gate-level workload, issue rate | 99.4% | 99.4% (patched bench) |
-| Own IR, `func`, summed | 0.707% | 0.707% |
-| `power_mw`, top; cell area | 300.46 mW; 190,898 um2 | 300.45 mW; 190,898 um2 |
+| Figure | Release 1.2 (r4, r10c) | Release 1.3 (r7, r14) | Release 1.4 (r7, ECO on r14; record run at 1de8682) |
+|---|---|---|---|
+| Top pins moved from the release before | `status[13:8]` by 2.9 mm | every signal pin to its plan position | none (`pins`, `pin_order` frozen) |
+| Base layers, placement, outline, clock tree (`frozen`) | | | 0 changes each |
+| Cells added, removed, moved, resized | | | 0, 0, 0, 0 (goals of 0 met) |
+| Nets rerouted (`nets_rerouted`) | | | 28 |
+| Spare cells, top | none | 1,876 in 131 groups, 10,666.5 um2 | 18 of them used: a flop and a mux2, 8 inverters of four groups, an and2 and an or2, 6 diodes |
+| ECO run time, 8 threads | | | 536 s |
+| Top setup, hold in sign-off | +1.149, +0.045 ns | +1.661, +0.059 ns | +1.661, +0.059 ns |
+| Flat timing setup (`func`, ss), hold (ff) | +0.415, +0.045 ns | +0.999, +0.059 ns | +0.999, +0.059 ns |
+| Flat clock insertion, skew | 5.781, 0.606 ns | 5.739, 0.604 ns | 5.739, 0.604 ns |
+| PHY hold at ff | +0.201 ns | +0.183 ns | +0.183 ns |
+| Gate-level workload, issue rate | 99.4% | 99.4% | 99.4% (patched bench) |
+| Own IR, `func`, summed | 0.690% | 0.707% | 0.707% |
+| `power_mw`, top; cell area | 295.46 mW; 179,420 um2 | 300.46 mW; 190,898 um2 | 300.45 mW; 190,898 um2 |
 
 The partition is release 1.3's r7, and its figures are as in release 1.3.
 The ECO's inverter pairs lie in groups off the straight line from the mask
