@@ -507,6 +507,11 @@ are lost and a band being sent to the PHY is cut short. SRAM contents are not
 cleared. The PHY is not reset by ``rst_n``. The full outcome is given in the
 specification (Area-coverage rasterizer specification, Resets).
 
+Before the block's first reset has acted, the PHY can take words of
+undefined data (specification, Resets). The chip must discard what the PHY sends before the
+block's first band, or bring up the PHY's serial link only after the block's
+first reset.
+
 With ``scan_mode`` high, ``rst_n`` bypasses ``reset_sync`` and drives every
 flop's reset directly, as an ordinary input with the scan budget.
 

@@ -102,16 +102,21 @@ word is transferred. ``s_ready`` comes from a flop and does not depend on
 which they are transferred. The formats are given in the specification
 (Formats, Stream word).
 
-The port lowers ``s_ready`` for three reasons: the edge bucket has no room,
-a held packet is waiting, or the logic behind the port is in reset. Edge
-records, stripe ends, band markers, interrupt mask and status clear packets
-are accepted at once. A stripe start, dose table entry or gray threshold that
+The port lowers ``s_ready`` when the edge bucket has no room, when a held
+packet is waiting and while the logic behind the port is in reset. It also
+lowers it for one cycle after it takes a stripe start, dose table entry or
+gray threshold inside a stripe, which is discarded at the next edge, and for
+one cycle when a word follows at once a record that needs a marker entry
+ahead of it, because that record takes two bucket writes. Edge records,
+stripe ends, band markers, interrupt mask and status clear packets are
+accepted at once. A stripe start, dose table entry or gray threshold that
 arrives outside a stripe is held. It is transferred like any word, and
 ``s_ready`` then stays low until the previous stripe has drained and the
 packet has been forwarded to the partitions, so no word behind it is taken
 earlier. A stripe has drained when the rows of its last band have left the
-row finish and are in the row buffer. Held packets therefore never wait for
-the PHY.
+row finish and are in the row buffer. A held packet therefore waits for the
+PHY only while that last band waits for a free row-buffer slot, which only
+the feeder's reads, paced by the PHY, can free.
 
 .. list-table:: Packet outcomes at the stream port
    :header-rows: 1
@@ -189,7 +194,9 @@ Status register and interrupt
    * - 7
      - ``stripe_done``
      - sticky
-     - the last word of a stripe has been sent to the PHY
+     - the last word of a stripe is valid at the PHY. The bit is set at edge
+       t + 3 for the word's read in cycle t, one edge before the PHY takes
+       the word.
    * - 12:8
      - ``bands_waiting``
      - live
@@ -209,7 +216,8 @@ Status register and interrupt
      - live
      - a stripe is open, a band of an earlier stripe has not yet been sent
        to the PHY, or a forwarded dose table entry or gray threshold is in
-       the table pipeline (see below)
+       the table pipeline (see below). Unless another term holds it, it
+       falls one edge after ``stripe_done`` is set.
 
 A status clear packet clears every sticky bit whose position holds a one in
 its bits 7:0 and 13. The interrupt mask packet writes the mask, whose reset
@@ -519,10 +527,10 @@ Gray output
 
 After each band end the partition sends exactly 20 words with ``gray_valid``
 high, word 0 first, not necessarily in consecutive cycles. The last of them
-leaves no later than 72 cycles after the band end was registered at the
-pins. ``saturated`` is high for at least one cycle when a pixel of the row
-being finished has coverage below 0 or above 3968, no later than one cycle
-after that row's last word. The top ORs the four ``saturated`` outputs into
+leaves 84 cycles after the band end was registered at the pins.
+``saturated`` is high for at least one cycle when a pixel of the row being
+finished has coverage below 0 or above 3968, no later than one cycle after
+that row's last word. The top ORs the four ``saturated`` outputs into
 status bit 1.
 
 Reset
@@ -536,14 +544,15 @@ on ``s_ready`` and ``irq`` are low and ``status`` reads 0, the live bits
 included, because ``sync_2ff`` is reset as well. ``valid`` at the PHY is low
 one edge later, because its flop has no reset and is loaded low from the
 feeder's cleared state. The word sent at the edge before is a word of the band
-that was being sent, and the PHY takes it. After the reset ``lock`` reads the
-PHY's ``lock`` two edges after it is sampled.
+that was being sent, and the PHY takes it.
 
 After ``rst_n`` rises, ``s_ready`` rises at the third rising edge of ``clk``
-and the first word can be transferred at the fourth. No word is taken at an
-earlier edge, whatever ``s_valid`` does. The state that the reset clears is
-listed in the specification (Resets). Words that were taken before the reset
-are lost, and a band that was being sent to the PHY is cut short.
+and the first word can be transferred at the fourth. ``status[14]`` first
+shows the PHY's ``lock`` at that fourth edge, the edge after ``s_ready``
+rises. No word is taken at an earlier edge, whatever ``s_valid`` does. The
+state that the reset clears is listed in the specification (Resets). Words
+that were taken before the reset are lost, and a band that was being sent to
+the PHY is cut short.
 
 ``rst_n`` of the partitions is the top's synchronized reset, so the
 partitions and the top leave reset at the same edge.

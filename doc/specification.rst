@@ -82,7 +82,7 @@ SRAM, port 0 only writes and port 1 only reads.
 
 ``LANES`` is a parameter of ``edge_unit`` whose value is set in the package
 ``raster_pkg`` and is not overridden at the instances. The accepted range is 6
-to 10.
+to 10, and the delivered value is 8.
 
 Formats
 =======
@@ -436,13 +436,14 @@ A stripe is a stripe start with its band count, its edge records and a stripe
 end. Bands are numbered from 0 within the stripe.
 
 Ingest. The stream is sorted by start row and then by x. Each record's band
-is unwrapped against the band of the previous record::
+is unwrapped against ``last_band``, the band of the previous accepted record
+or band marker::
 
     band = last_band + ((y_start >> 6) - last_band) mod 256
 
-so a record's band may be up to 255 bands after the band of the previous
-record. Before any record whose band is 256 or more bands after that of the
-previous record, the stream carries a band marker with the absolute band
+so a record's band may be up to 255 bands after ``last_band``. Before any
+record whose band is 256 or more bands after that of the previous accepted
+record or band marker, the stream carries a band marker with the absolute band
 number, which sets ``last_band``. Note that this is a distance in bands and
 not in rows, so a record 1021 rows after the previous one can already be 256
 bands further on. A stripe start sets ``last_band`` to 0, and an accepted
@@ -452,9 +453,9 @@ band count, and neither changes ``last_band``. A band marker at or above the
 band count is accepted, so the records behind it are reported. Records, band
 markers and stripe ends outside a stripe are discarded and reported
 (``no_stripe``). The stripe check comes first, so a record of height 0 is
-reported outside a stripe and discarded silently inside one. When a record's
-band differs from that of the bucket's last marker, ingest writes a marker
-entry with the new band ahead of the record. A band marker packet itself
+reported outside a stripe and discarded silently inside one, whatever its
+band. When a record's band differs from that of the bucket's last marker,
+ingest writes a marker entry with the new band ahead of the record. A band marker packet itself
 writes nothing to the bucket. The stripe end is written as a marker entry
 that closes every remaining band.
 
@@ -501,8 +502,8 @@ A band is finished only when the table knows that it has no more new edges,
 that is when the bucket holds a marker for a later band or the stripe end.
 The bands of an open stripe up to the band of its last record are therefore
 finished and sent, and the rest wait for more records or the stripe end.
-``stripe_done`` is set when the last word of a stripe has been sent to the
-PHY, and ``busy`` is high while a stripe is open or a band of an earlier
+``stripe_done`` is set one edge before the PHY takes the last word of a
+stripe, and ``busy`` is high while a stripe is open or a band of an earlier
 stripe has not yet been sent, and for five cycles while a forwarded
 configuration packet passes through the table's pipeline (interface
 document, Status register and interrupt).
@@ -539,16 +540,18 @@ being written. When every edge needs one pass and the band holds more than
 80 edges, the table and not the PHY sets the pace, and the issue rate, 100
 times the edges issued over the cycles taken, must be at least 95.
 
-The minimum band interval comes from the row finish. It finishes two pixels
-a cycle, so a row of 128 pixels takes 64 cycles, and its pipeline adds up to 8
-cycles from the band end at the partition's pins to the clear of the last
-pixel pair. A bank that was swapped out at one band end is clear 72 cycles
-later, and the band end after next, which swaps it back in, must not come
-earlier. The interval of 72 cycles is set in ``raster_pkg`` as
-``MIN_BAND_INTERVAL``, and every word of a row leaves ``gray_data`` within
-those 72 cycles. Two pixels a cycle make 10 bits a cycle, so the 20 words of
-a row need 20 of the 64 cycles and the 32-bit ``gray_data`` never falls
-behind, even with empty bands at the minimum interval.
+The minimum band interval comes from the row finish. The band end reaches the
+bank swap 16 cycles after it is registered at the partition's pins, through
+the edge setup, lane and accumulator stages. The row finish then reads and
+clears two pixels a cycle, so the last pixel pair of a row of 128 pixels is
+cleared 64 cycles after the swap, and the row's last word leaves ``gray_data``
+84 cycles after the pins. Every band end takes the same 16 cycles to the swap,
+so band ends at least 72 cycles apart at the pins are at least 72 cycles apart
+at the swap, and the bank that one band end swaps out is clear when the next
+one swaps it back in. The interval of 72 cycles is set in ``raster_pkg`` as
+``MIN_BAND_INTERVAL``. Two pixels a cycle make 10 bits a cycle, so the 20
+words of a row need 20 of the 64 cycles and the 32-bit ``gray_data`` never
+falls behind, even with empty bands at the minimum interval.
 
 The PHY takes one 32-bit word a cycle, so a band of four 640-bit rows, 80
 words, drains in 80 cycles. Bands that arrive faster than that, down to the
@@ -656,12 +659,14 @@ interrupt). The outcomes are these.
 A status clear packet clears the sticky bits at the positions of the ones in
 its bits 7:0 and 13. When a clear and a new event for the same bit meet in one
 cycle, the event wins and the bit stays set. The ingest bits (``late``,
-``config_dropped``, ``bad_packet``, ``no_stripe``) are set when the word that
-causes them is taken, so their order against a clear is the stream order. The
-table and the row finish set ``table_overflow`` and ``saturated`` while the
-stripe is processed, which can be long after its words were taken, so a
-clear of those bits is ordered against them only once the stripe has drained,
-for example behind the next held packet. ``stripe_done`` and ``underrun``
+``config_dropped``, ``bad_packet``, ``no_stripe``) are set at the rising edge
+at which a mask or clear packet in the same place of the stream would act,
+the edge after the first cycle in which the word is the oldest that the port
+holds, so their order against a clear is the stream order. The table and the
+row finish set ``table_overflow`` and ``saturated`` while the stripe is
+processed, which can be long after its words were taken, so a clear of those
+bits is ordered against them only once the stripe has drained, for example
+behind the next held packet. ``stripe_done`` and ``underrun``
 follow the PHY and are never ordered against the stream.
 
 Status bits 12:8 are a registered copy of the feeder's band count, and bit 13
@@ -726,6 +731,13 @@ edge of ``clk`` and rises at that edge, so the first word is taken at the
 fourth rising edge if ``s_valid`` is high. When ``rst_n`` changes within the
 recovery window of the first stage, everything happens one edge later. SRAM
 contents are not cleared and are never read before they are written.
+
+Before the first reset after power-up has acted, the PHY can take up to
+three words of undefined data at the first three rising edges of ``clk``,
+because the flops that drive its ``data`` and ``valid`` have no reset and the
+synchronized reset loads ``valid`` low only at the third rising edge with
+``rst_n`` low. An asynchronous reset on those flops would move ``valid`` off
+a clock edge when a reset starts, so they have none.
 
 Floorplan
 =========
