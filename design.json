@@ -26,8 +26,8 @@
   "bench": {
     "top": "rasterizer_tb",
     "files": [
-      "tb/phy_sim_pkg.sv",
-      "tb/rasterizer_tb.sv"
+      "build/bench_src/tb/phy_sim_pkg.sv",
+      "build/bench_src/tb/rasterizer_tb.sv"
     ],
     "inc": [],
     "data": [

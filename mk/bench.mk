@@ -1,12 +1,32 @@
 BENCH_BUILD := build/tb
 BENCH_JOBS ?= 3
 BENCH_PERIOD ?= 13.333
-BENCH_TESTS ?= random packets bands wide marker ready vertical overflow lock reset survivors workload underrun
+# runs by test name; TEST:CASE runs one case under a test's settings (+case=CASE)
+BENCH_TESTS ?= random packets bands wide marker ready vertical overflow lock reset survivors workload underrun \
+	irq_compatible irq_underrun
+
+# The testbench is the locked one in tb/ with the runs of mask bit 13 added by bench/irq_mask_13.patch, laid out in
+# a copy that every bench, sign-off and gate-level run reads. The copy is laid out anew whenever tb/ or the patch
+# is newer.
+BENCH_PATCH := bench/irq_mask_13.patch
+BENCH_SRC := build/bench_src
+BENCH_TB_DIR := $(BENCH_SRC)/tb
+BENCH_SRC_STAMP := $(BENCH_SRC)/laid_out
+
+$(BENCH_SRC_STAMP): $(wildcard tb/*) $(BENCH_PATCH)
+	rm -rf $(BENCH_SRC)
+	mkdir -p $(BENCH_SRC)
+	cp -r tb $(BENCH_SRC)/
+	patch -d $(BENCH_SRC) -p1 --no-backup-if-mismatch -s < $(BENCH_PATCH)
+	touch $@
+
+.PHONY: bench-src
+bench-src: $(BENCH_SRC_STAMP)
 BENCH_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 
 BENCH_RTL := rtl/common/clock_gate.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv rtl/common/sram_32x512.sv \
 	$(sort $(wildcard rtl/edge_unit/*.sv)) $(sort $(wildcard rtl/top/*.sv))
-BENCH_TB := tb/phy_sim_pkg.sv tb/serdes_phy_model.sv tb/rasterizer_tb.sv
+BENCH_TB := $(addprefix $(BENCH_TB_DIR)/,phy_sim_pkg.sv serdes_phy_model.sv rasterizer_tb.sv)
 BENCH_MODELS := $(BENCH_BUILD)/sky130_sram_2kbyte_1rw1r_32x512_8.v $(BENCH_BUILD)/sky130_fd_sc_hd__sdlclkp_4.v
 
 BENCH_VERILATOR = verilator --binary --timing -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps -j $(BENCH_JOBS) \
@@ -29,7 +49,7 @@ $(BENCH_BUILD)/sky130_fd_sc_hd__sdlclkp_4.v:
 		'  assign GCLK = CLK & enable;' \
 		'endmodule' > $@
 
-$(BENCH_BUILD)/obj/rasterizer_tb: rtl/common/raster_pkg.sv $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
+$(BENCH_BUILD)/obj/rasterizer_tb: rtl/common/raster_pkg.sv $(BENCH_RTL) $(BENCH_SRC_STAMP) $(BENCH_MODELS)
 	$(BENCH_VERILATOR) -Mdir $(@D) rtl/common/raster_pkg.sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) \
 		> $(BENCH_BUILD)/build.log 2>&1 || (tail -40 $(BENCH_BUILD)/build.log; false)
 
@@ -40,13 +60,15 @@ bench_last_line = sed -n '/^- .*Verilog \$$finish\|^- S i m u l a t i o n/q;p' $
 
 bench: bench-build
 	@failed=0; total_start=$$(date +%s.%N); \
-	for test in $(BENCH_TESTS); do \
+	for run in $(BENCH_TESTS); do \
 		start=$$(date +%s.%N); \
-		$(BENCH_BUILD)/obj/rasterizer_tb +test=$$test +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$$test.log 2>&1; \
+		args="+test=$${run%%:*}"; case $$run in *:*) args="$$args +case=$${run#*:}";; esac; \
+		log=$(BENCH_BUILD)/$$(echo $$run | tr : _).log; \
+		$(BENCH_BUILD)/obj/rasterizer_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		if [ "$$($(call bench_last_line,$(BENCH_BUILD)/$$test.log))" = "BENCH PASS" ] && ! grep -q '%Error' $(BENCH_BUILD)/$$test.log; \
+		if [ "$$($(call bench_last_line,$$log))" = "BENCH PASS" ] && ! grep -q '%Error' $$log; \
 		then verdict=pass; else verdict=FAIL; failed=1; fi; \
-		printf '%-10s %-4s %6.1f s  %s\n' $$test $$verdict $$seconds "$$(grep -m1 -h 'FIGURE issue_rate_pct' $(BENCH_BUILD)/$$test.log)"; \
+		printf '%-17s %-4s %6.1f s  %s\n' $$run $$verdict $$seconds "$$(grep -m1 -h 'FIGURE issue_rate_pct' $$log)"; \
 	done; \
 	printf 'all runs %.1f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	exit $$failed
@@ -54,7 +76,7 @@ bench: bench-build
 # full-width edge at LANES 6 and 10, against the model at the same lane count
 LANES_SIM_COUNTS := 6 10
 
-lanes-sim: $(BENCH_MODELS)
+lanes-sim: $(BENCH_MODELS) $(BENCH_SRC_STAMP)
 	@failed=0; \
 	for lanes in $(LANES_SIM_COUNTS); do \
 		folder=$(BENCH_BUILD)/lanes$$lanes; \
@@ -73,4 +95,4 @@ lanes-sim: $(BENCH_MODELS)
 
 # the testbench with its assertion file bound into the RTL, which the sign-off testbench may not reach into
 bench-assert:
-	$(MAKE) --no-print-directory bench BENCH_BUILD=build/tb_assert BENCH_TB="$(BENCH_TB) tb/rasterizer_assertions.sv"
+	$(MAKE) --no-print-directory bench BENCH_BUILD=build/tb_assert BENCH_TB="$(BENCH_TB) $(BENCH_TB_DIR)/rasterizer_assertions.sv"

@@ -156,8 +156,8 @@ reset-xcheck-faults: $(GATE_SIM_RASTERIZER_NETLIST) $(GATE_SIM_EDGE_UNIT_NETLIST
 GATE_SIM_WORKLOAD_START ?= 2000
 GATE_SIM_WORKLOAD_CYCLES ?= 1000
 GATE_SIM_WORKLOAD_TB := $(GATE_SIM_BUILD)/rasterizer_tb_icarus.sv
-# the testbench's folder and extra plusargs (the ECO's checks run the patched copy's)
-GATE_SIM_TB_DIR ?= tb
+# the testbench's folder (the laid-out copy with the mask bit 13 runs, bench.mk) and extra plusargs
+GATE_SIM_TB_DIR ?= $(BENCH_TB_DIR)
 GATE_SIM_WORKLOAD_ARGS ?=
 GATE_SIM_WORKLOAD_VCD ?= $(GATE_SIM_OUT)/rasterizer_workload.vcd
 
@@ -166,7 +166,7 @@ GATE_SIM_WORKLOAD_VCD ?= $(GATE_SIM_OUT)/rasterizer_workload.vcd
 # Icarus 13 has no string getc, calls no method on a function's result and matches no string in a case
 # statement, so the run-time copy of the testbench rewrites those lines. The PHY model and its package carry
 # no timescale of their own (Verilator sets one on its command line), so the copy declares it ahead of them.
-$(GATE_SIM_WORKLOAD_TB): $(addprefix $(GATE_SIM_TB_DIR)/,phy_sim_pkg.sv serdes_phy_model.sv rasterizer_tb.sv)
+$(GATE_SIM_WORKLOAD_TB): $(BENCH_SRC_STAMP)
 	@mkdir -p $(@D)
 	{ echo '`timescale 1ns/1ps'; cat $(GATE_SIM_TB_DIR)/phy_sim_pkg.sv $(GATE_SIM_TB_DIR)/serdes_phy_model.sv; \
 	sed -e 's/return text\.substr(2, text\.len() - 1)\.atohex();/begin string digits; digits = text.substr(2, text.len() - 1); return digits.atohex(); end/' \

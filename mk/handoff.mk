@@ -13,18 +13,12 @@ HANDOFF_PARTITION_VIEWS := $(EDGE_UNIT_ABSTRACT)/edge_unit.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(EDGE_UNIT_ABSTRACT)/edge_unit_$(corner).lib)
 HANDOFF_DOCS := doc/integration.rst doc/interface.rst doc/constraints.rst
 
-.PHONY: handoff handoff-1.3 handoff-files
+.PHONY: handoff handoff-files
 
-# release 1.4's hand-off is the ECO's top (its GDS, views, netlist, parasitics and flat timing) with the partition,
-# and handoff-1.3 is release 1.3's; the layouts are brought up to date first, in a make of their own, so that no
-# flow stage runs beside the collection
+# the layouts are brought up to date first, in a make of their own, so that no flow stage runs beside the collection
 HANDOFF_RASTERIZER_RESULTS ?= $(RASTERIZER_RESULTS)
 
 handoff: layouts
-	$(MAKE) --no-print-directory eco-layout ECO_CORES=$(THREADS)
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files $(ECO_CHECK_VARS) HANDOFF_RASTERIZER_RESULTS=$(ECO_RESULTS)
-
-handoff-1.3: layouts
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
 
 handoff-files: RASTERIZER_CORES = $(THREADS)

@@ -6,14 +6,12 @@ SIGNOFF_FULL_J ?= 8
 # thread counts for the steps that run side by side with another
 SIGNOFF_SIDE_J ?= 4
 SIGNOFF_TOP_J ?= 8
-SIGNOFF_ECO_J ?= 8
 # --record or --release, one at a time (sign-off refuses both in one run: the release compares with the record)
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 
-.PHONY: signoff signoff-1.3 layouts partition-layout signoff-edge_unit signoff-rasterizer signoff-rasterizer_eco review-runs
+.PHONY: signoff layouts partition-layout signoff-edge_unit signoff-rasterizer review-runs
 .PHONY: signoff-top-layout signoff-partition signoff-top signoff-checks checks checks-simulation checks-timing
-.PHONY: signoff-top-layouts signoff-eco signoff-eco-checks
 
 layouts:
 	$(MAKE) --no-print-directory partition-layout
@@ -26,49 +24,23 @@ partition-layout:
 signoff-edge_unit:
 	signoff run signoff/edge_unit.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/edge_unit
 
-signoff-rasterizer:
+# the top's bench reads the laid-out testbench (bench.mk)
+signoff-rasterizer: bench-src
 	signoff run signoff/rasterizer.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/rasterizer
 
-signoff-rasterizer_eco:
-	signoff run signoff/rasterizer_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_FULL_J) --out $(SIGNOFF_OUT)/rasterizer_eco
-
-# release 1.4: the partition, the 1.3 top and the ECO on it from a clean checkout, signed off at the partition and
-# at the ECO's top, with every own check on the ECO's layout; release 1.3's top sign-off is signoff-rasterizer, and
-# signoff-1.3 is release 1.3's whole run
-# The partition's sign-off runs beside the top's flow, and the ECO's sign-off beside the own checks. The partition's
-# comes before the top's, which reads its report. Each branch runs its own steps one at a time (-j1), because a flow
-# call that names several stages would otherwise run them at once on a free job slot.
+# both levels from a clean checkout, signed off, with every own check on the top's layout
+# The partition's sign-off runs beside the top's flow, and the top's beside the own checks. The partition's comes
+# before the top's, which reads its report. Each branch runs its own steps one at a time (-j1), because a flow call
+# that names several stages would otherwise run them at once on a free job slot.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory partition-layout || echo partition-layout >> $(SIGNOFF_FAILED)
-	-$(MAKE) --no-print-directory -j 2 signoff-top-layouts signoff-partition
-	-$(MAKE) --no-print-directory -j 2 signoff-eco signoff-eco-checks
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
-
-signoff-top-layouts:
-	$(MAKE) -j1 --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS) || echo rasterizer-final >> $(SIGNOFF_FAILED)
-	$(MAKE) -j1 --no-print-directory eco-layout ECO_CORES=$(THREADS) || echo eco-layout >> $(SIGNOFF_FAILED)
-
-signoff-eco:
-	$(MAKE) -j1 --no-print-directory signoff-rasterizer_eco SIGNOFF_FULL_J=$(SIGNOFF_ECO_J) \
-		|| echo signoff-rasterizer_eco >> $(SIGNOFF_FAILED)
-
-signoff-eco-checks:
-	@for target in eco-checks review-runs; do \
-		$(MAKE) -j1 --no-print-directory $$target || echo $$target >> $(SIGNOFF_FAILED); \
-	done
-
-# release 1.3: both levels from a clean checkout, signed off, with every own check on the top's layout
-signoff-1.3:
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory bench-src
 	$(MAKE) --no-print-directory partition-layout || echo partition-layout >> $(SIGNOFF_FAILED)
 	-$(MAKE) --no-print-directory -j 2 signoff-top-layout signoff-partition
 	-$(MAKE) --no-print-directory -j 2 signoff-top signoff-checks
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff-1.3: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
-	echo "signoff-1.3: every level and every own check passed"
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
 
 signoff-top-layout:
 	$(MAKE) -j1 --no-print-directory rasterizer-final RASTERIZER_CORES=$(THREADS) || echo rasterizer-final >> $(SIGNOFF_FAILED)

@@ -35,6 +35,7 @@ STATUS_UNDERRUN = 13
 
 STICKY_MASK = 0x3F
 CLEAR_MASK = 0xFF | 1 << STATUS_UNDERRUN
+IRQ_MASK_BITS = 0xFF | 1 << STATUS_UNDERRUN
 BACKEND_BITS = (STATUS_TABLE_OVERFLOW, STATUS_SATURATED)
 INGEST_BITS = (STATUS_LATE, STATUS_CONFIG_DROPPED, STATUS_BAD_PACKET, STATUS_NO_STRIPE)
 MASK_RESET = 0x7F
@@ -125,11 +126,16 @@ def threshold_packet(index, threshold):
 
 
 def irq_mask_packet(mask):
-    return encode_packet(PACKET_IRQ_MASK, mask & 0xFF)
+    return encode_packet(PACKET_IRQ_MASK, mask & IRQ_MASK_BITS)
 
 
 def status_clear_packet(bits):
     return encode_packet(PACKET_STATUS_CLEAR, bits & CLEAR_MASK)
+
+
+def irq_level(status, mask):
+    """irq one cycle after a cycle with this status and mask."""
+    return int(status & mask & IRQ_MASK_BITS != 0)
 
 
 # table entries
@@ -500,10 +506,9 @@ class Result:
 
     @property
     def irq(self):
-        known = self.status & ~self.status_unknown & self.mask
-        if known:
+        if irq_level(self.status & ~self.status_unknown, self.mask):
             return 1
-        if self.status_unknown & self.mask:
+        if irq_level(self.status_unknown, self.mask):
             return None
         return 0
 
@@ -593,7 +598,7 @@ class Rasterizer:
             self.drain_all()
             self.config.apply(word)
         elif kind == PACKET_IRQ_MASK:
-            self.mask = field_of(word, 7, 0)
+            self.mask = word & IRQ_MASK_BITS
         elif kind == PACKET_STATUS_CLEAR:
             bits = word & CLEAR_MASK
             self.ingest_status &= ~bits

@@ -279,6 +279,34 @@ class Stream(unittest.TestCase):
             self.assertEqual(result.status_unknown & underrun, unknown)
             self.assertEqual(result.status & 0x1F00, 0)
 
+    def test_irq_mask_bit13(self):
+        underrun = 1 << model.STATUS_UNDERRUN
+        self.assertEqual(model.irq_mask_packet(0x20FF) & 0xFFFF, 0x20FF)
+        self.assertEqual(model.irq_mask_packet(0x3FFF) & 0xFFFF, 0x20FF)
+        self.assertEqual(model.irq_mask_packet(0x20FF & ~0x3F00) & 0xFFFF, 0xFF)
+        self.assertEqual(model.run([]).mask & underrun, 0)
+        self.assertEqual(model.run([model.encode_packet(model.PACKET_IRQ_MASK, 0x3F3C)]).mask, 0x203C)
+        self.assertEqual(model.irq_level(underrun, 0xFF), 0)
+        self.assertEqual(model.irq_level(underrun, 0x20FF), 1)
+        self.assertEqual(model.irq_level(underrun | 0x1F00 | 0xC000, 0x1F00), 0)
+        self.assertEqual(model.irq_level(0xDF00, 0xFFFF), 0)
+        self.assertEqual(model.irq_level(0x10, 0x10), 1)
+
+    def test_irq_follows_underrun_only_under_mask_bit13(self):
+        underrun = 1 << model.STATUS_UNDERRUN
+        clear = model.status_clear_packet(0xFF)
+        drained_clear = [model.stripe_start(1), clear, model.status_clear_packet(underrun)]
+        cases = (
+            ([model.irq_mask_packet(0x203F & ~0x3F00)] + stripe_words(2, []) + [clear], 0),
+            ([model.irq_mask_packet(0x203F)] + stripe_words(2, []) + [clear], None),
+            ([model.irq_mask_packet(underrun)] + stripe_words(2, []) + drained_clear, 0),
+            ([model.irq_mask_packet(underrun)] + stripe_words(1, []), 0),
+            ([model.irq_mask_packet(underrun)] + stripe_words(1, []) + [model.irq_mask_packet(0x80)], 1),
+            (stripe_words(2, []) + [clear], 0),
+        )
+        for words, irq in cases:
+            self.assertEqual(model.run(words).irq, irq)
+
     def test_merge_order(self):
         survivors = [entry(5), entry(50)]
         new_edges = [entry(5, dir=1), entry(20)]

@@ -273,6 +273,15 @@ def case_marker():
     words.append(model.band_marker(20))
     words += record_words(rectangle(290 * 64 + 6, 30, 30 * X_PIXEL, 40 * X_PIXEL), last_band=265)
     words.append(model.stripe_end())
+
+    # a record whose band unwraps past 65535 behind a band marker at or above the band count, after a clear of
+    # late: (4 - 65530) mod 256 = 10 gives band 65540, which a 16-bit sum would take for band 4
+    words.append(model.status_clear_packet(1 << model.STATUS_LATE))
+    words.append(model.stripe_start(10))
+    words.append(edge(5, 8, 30 * X_PIXEL, 0).word())
+    words.append(model.band_marker(65530))
+    words.append(edge(4 * 64 + 5, 8, 30 * X_PIXEL, 0).word())
+    words.append(model.stripe_end())
     return words
 
 
@@ -352,6 +361,9 @@ def case_saturation():
     edges += rectangle(64 + 16, 32, 30 * X_PIXEL + 64, 40 * X_PIXEL, 1)
     edges += figure(128, 64, 60 * X_PIXEL, 70 * X_PIXEL, 80 * X_PIXEL, 90 * X_PIXEL, reverse=True)
     words += stripe(3, edges)
+
+    # a clear of another bit behind a held dose entry, once saturated is set
+    words += doses({1: 1}) + [model.status_clear_packet(1 << model.STATUS_BAD_PACKET)]
     return words
 
 
@@ -437,13 +449,9 @@ def case_full_buffer():
     return words
 
 
-def case_underrun():
-    """A stripe whose middle bands take longer on the bus than the PHY takes to drain a band, and status clears."""
-    rng = random.Random(13)
+def slow_stripe(rng):
+    """A stripe of 16 bands whose bands 3 to 12 take longer on the bus than the PHY takes to drain a band."""
     lanes = model.LANES
-    words = linear_thresholds(16) + doses({1: 4})
-    words.append(model.encode_packet(7))
-    words.append(model.band_marker(3))
     edges = []
     for band in range(16):
         if not 3 <= band < 13:
@@ -470,17 +478,92 @@ def case_underrun():
     # bucket marker, so the band marker is held in the second word of the port
     records = record_words(edges)
     first = next(index for index, word in enumerate(records) if model.decode_record(word).y_start >> 6 == 15)
-    words += [model.stripe_start(16)] + records[:first + 1] + [model.band_marker(15)] + records[first + 1:]
+    words = [model.stripe_start(16)] + records[:first + 1] + [model.band_marker(15)] + records[first + 1:]
     words.append(model.stripe_end())
+    return words
 
-    # three clears of underrun, which the testbench sends at chosen moments while the stripe is sent, and a
-    # last one behind the held start of a one-band stripe, together with bad_packet
-    words += [model.status_clear_packet(1 << model.STATUS_UNDERRUN)] * 3
-    words.append(model.stripe_start(1))
+
+def one_band_tail():
+    """A one-band stripe whose held start is followed by a status clear of underrun and bad_packet."""
+    words = [model.stripe_start(1)]
     words.append(model.status_clear_packet(1 << model.STATUS_UNDERRUN | 1 << model.STATUS_BAD_PACKET))
     words += record_words(rectangle(10, 30, 50 * X_PIXEL, 60 * X_PIXEL, 1))
     words.append(model.stripe_end())
     return words
+
+
+def case_underrun():
+    """A stripe whose middle bands take longer on the bus than the PHY takes to drain a band, and status clears."""
+    words = linear_thresholds(16) + doses({1: 4})
+    words.append(model.encode_packet(7))
+    words.append(model.band_marker(3))
+    words += slow_stripe(random.Random(13))
+
+    # three clears of underrun, which the testbench sends at chosen moments while the stripe is sent, and a
+    # last one behind the held start of a one-band stripe, together with bad_packet
+    words += [model.status_clear_packet(1 << model.STATUS_UNDERRUN)] * 3
+    return words + one_band_tail()
+
+
+def case_irq_compatible():
+    """The underrun case's stripe under interrupt masks whose bits 13:8 are clear."""
+    underrun = 1 << model.STATUS_UNDERRUN
+    words = linear_thresholds(16) + doses({1: 4})
+
+    # a controller's mask built from the status word 0x20FF, with the reserved bits cleared
+    words.append(model.irq_mask_packet(0x20FF & ~0x3F00))
+    words += slow_stripe(random.Random(13))
+
+    # the testbench holds the three clears of underrun as in the underrun case; the first also clears the
+    # lock_lost of its lock phase, and each is followed by a write of 0xFF
+    for bits in (underrun | 1 << model.STATUS_LOCK_LOST, underrun, underrun):
+        words += [model.status_clear_packet(bits), model.irq_mask_packet(0xFF)]
+
+    # The last stripe's held start is followed by a clear of underrun and a mask from the status word 0x2051,
+    # which leaves out the late, config_dropped and saturated that the stripe then sets with a dose entry, a
+    # record in band 2 and nine full-dose rectangles. A clear of saturated alone behind a held dose entry must
+    # leave late set.
+    words.append(model.stripe_start(1))
+    words.append(model.status_clear_packet(underrun | 1 << model.STATUS_BAD_PACKET))
+    words.append(model.irq_mask_packet(0x2051 & ~0x3F00))
+    words.append(model.dose_packet(1, 4))
+    words.append(model.encode_record(2 * 64, 16, 20 * X_PIXEL, 0, 0, 1))
+    edges = []
+    for _ in range(9):
+        edges += rectangle(10, 30, 50 * X_PIXEL, 60 * X_PIXEL)
+    words += record_words(edges) + [model.stripe_end()]
+    words += doses({1: 4}) + [model.status_clear_packet(1 << model.STATUS_SATURATED)]
+
+    # no_stripe, which the mask also leaves out for three words, and then a mask of stripe_done alone
+    words += [model.stripe_end(), model.band_marker(0), model.band_marker(0)]
+    words.append(model.irq_mask_packet(0x2080 & ~0x3F00))
+    return words
+
+
+def timed_mask(mask):
+    """A mask write behind a reserved packet and a clear of its bad_packet, whose fall fixes the mask's edge."""
+    words = [model.encode_packet(7), model.status_clear_packet(1 << model.STATUS_BAD_PACKET)]
+    words.append(model.irq_mask_packet(mask))
+    return words
+
+
+def case_irq_underrun():
+    """The underrun case's stripe with mask bit 13 set and cleared around underruns, in steps that the testbench
+    sends one at a time."""
+    underrun = 1 << model.STATUS_UNDERRUN
+
+    # bits 7:0 of the mask leave out bad_packet, lock_lost and stripe_done, which the run sets
+    low_bits = 0x2F
+    words = linear_thresholds(16) + doses({1: 4})
+    words += slow_stripe(random.Random(13))
+    words += timed_mask(underrun | low_bits) + timed_mask(low_bits) + timed_mask(underrun | low_bits)
+
+    # with lock low, a clear of bad_packet alone leaves underrun set, and a clear of underrun clears it
+    words += timed_mask(underrun | low_bits)
+    words.append(model.status_clear_packet(underrun))
+    words += timed_mask(low_bits) + timed_mask(underrun | low_bits)
+    words.append(model.status_clear_packet(underrun))
+    return words + one_band_tail()
 
 
 def case_bucket():
@@ -558,6 +641,8 @@ CASES = {
     "workload": case_workload,
     "full": case_full_buffer,
     "underrun": case_underrun,
+    "irq_compatible": case_irq_compatible,
+    "irq_underrun": case_irq_underrun,
     "bucket": case_bucket,
     "idle": case_idle,
 }

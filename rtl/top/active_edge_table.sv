@@ -339,7 +339,7 @@ module active_edge_table
   assign new_is_stripe_end = new_is_marker && new_head[62];
   assign new_marker_band = new_head[15:0];
   assign marker_current = new_is_marker && !new_is_stripe_end && (new_marker_band == current_band);
-  assign marker_next = new_is_marker && !new_is_stripe_end && (new_marker_band == current_band + 16'd1);
+  assign marker_next = new_is_marker && !new_is_stripe_end && ({1'b0, new_marker_band} == {1'b0, current_band} + 17'd1);
 
   assign survivor_ready = survivor_valid && (survivor_head[65] == current_half);
   assign survivor_pending = (inflight && inflight_half == current_half) || (captured_valid && captured_half == current_half)

@@ -57,7 +57,7 @@ module band_sequencer
         end else begin
           current_band <= current_band + 16'd1;
         end
-        last_band <= (current_band + 16'd2) == band_count;
+        last_band <= ({1'b0, current_band} + 17'd2) == {1'b0, band_count};
       end
     end
   end

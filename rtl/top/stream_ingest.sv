@@ -55,6 +55,7 @@ module stream_ingest
   logic [14:0] record_x;
   logic [14:0] clipped_x;
   logic [7:0]  band_step;
+  logic [16:0] record_band_sum;
   logic [15:0] record_band;
   logic        beyond_count;
   logic        need_marker;
@@ -77,8 +78,11 @@ module stream_ingest
   assign record_x = head[40:26];
   assign clipped_x = (record_x > 15'd16384) ? 15'd16384 : record_x;
   assign band_step = head[62:55] - last_band[7:0];
-  assign record_band = last_band + {8'd0, band_step};
-  assign beyond_count = record_band >= band_count;
+  // the band is summed in 17 bits, so that a band past 65535 is beyond every band count; an accepted record's band
+  // is below the band count and fits 16 bits
+  assign record_band_sum = {1'b0, last_band} + {9'd0, band_step};
+  assign record_band = record_band_sum[15:0];
+  assign beyond_count = record_band_sum >= {1'b0, band_count};
   assign need_marker = !marker_valid || (marker_band != record_band);
   assign marker_packet_band = head[15:0];
   assign output_free = !output_valid || !bucket_full;

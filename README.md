@@ -30,34 +30,33 @@ cases are what the generator writes, runs `signoff run
 signoff/rasterizer.toml --only lock,design,bench,mutants,coverage`, the
 testbench with its assertions bound into the RTL (`make bench-assert`) and
 the `config_ready` proof with its cover task and a broken copy that must
-fail (`make formal`), and release 1.4's function on a patched copy (`make
-eco-test`: the patched model's self-checks and cases, the patched testbench
-with and without its assertions, and the patched testbench on release 1.3's
-RTL with the runs that leave mask bit 13 clear). Continuous integration (`.ci/run`) adds `make
-ci-flow`: the partition's flow through global placement with its constraint
-and supply checks, early sign-off of both levels, and the floorplan and scan
-target check.
+fail (`make formal`). The testbench is the one in `tb/` with the mask bit 13
+runs that `bench/irq_mask_13.patch` adds, laid out in a copy under `build/`
+(`make bench-src`) that every bench, sign-off and gate-level run reads.
+Continuous integration (`.ci/run`) adds `make ci-flow`: the partition's flow
+through global placement with its constraint and supply checks, early
+sign-off of both levels, and the floorplan and scan target check.
 
-`make signoff` builds release 1.4 from a clean checkout: both levels of
-release 1.3 and the metal-only ECO on its routed top (`make eco-layout`),
-signs off the partition and the ECO's top (`signoff/edge_unit.toml`,
-`signoff/rasterizer_eco.toml`) and runs every own check on the ECO's layout
-(`make eco-checks`). `make signoff-1.3` is release 1.3's run, which signs
-off both levels (`signoff/edge_unit.toml`, `signoff/rasterizer.toml`) and
-runs every own check on the top's layout (`make checks`): `scan-shift` and `reset-xcheck`
+`make signoff` builds both levels from a clean checkout, signs them off
+(`signoff/edge_unit.toml`, `signoff/rasterizer.toml`) and runs every own
+check on the top's layout (`make checks`): `scan-shift` and `reset-xcheck`
 (gate-level scan shift through every chain and the four-state reset run in
 Icarus), `workload-sim`, `flat-timing` and `flat-clock` (both levels flat
 with extracted parasitics), `phy-window`, `utilization`, `ir`, and the top's
 timing views with their check against flat timing (`top-views`), then the
 design review runs. The partition's sign-off runs beside the top's flow and
 the top's beside the own checks. `make handoff` collects GDS, LEF, Liberty,
-netlist, SPEF and SDC of both levels under `build/handoff`, with the ECO's
-top for release 1.4 (`make handoff-1.3` takes release 1.3's top). Each stage of a
+netlist, SPEF and SDC of both levels under `build/handoff`. Each stage of a
 level's flow reruns only when the content of its inputs changes.
 
 Other targets: `make bench` (the testbench runs with Verilator), `make
 lanes-sim` (the full-width edge at 6 and 10 lanes), `make cases`, `make
 gate-sim-faults` (the own gate-level checks on bad netlists).
+
+Release 1.4's metal-only ECO and its checks (`eco/`, with its make files in
+`eco/mk` and sign-off configurations in `eco/signoff`, and
+`flow/eco/underrun_eco.tcl`) are outside the build and CI here. They run at
+7133f36, where `make signoff` builds release 1.4.
 
 ## Required tools
 
@@ -77,8 +76,9 @@ gate-sim-faults` (the own gate-level checks on bad netlists).
 | 1.1 | 1e2c29b | release 1.0 with status bits 13:8 as an ECO on the routed top (p7) | `git checkout 1e2c29b && make signoff` (`make signoff-1.0` there builds release 1.0 as well) |
 | 1.2 | a291f98 | release 1.1's status change in the RTL, both levels built from it (r4, r10c) | `git checkout a291f98 && make signoff` |
 | 2.0, not signed off | 2a043eb | release 1.2 with clock gating and leaner clock trees at both levels (r5a, r11b); misses its flat skew goal | `git checkout 2a043eb && make signoff`, then `make handoff` |
-| 1.3 | 372d690 | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port, the ECO's first extraction on renamed nets and the partition tree trimmed as routed (r7, r14); flow at 377adba | `git checkout 372d690 && make signoff`, then `make handoff`; `make signoff-1.3` and `make handoff-1.3` here |
-| 1.4 | 7133f36 | release 1.3 with mask bit 13 as a metal-only ECO on its routed top r14 (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`); flow at 1de8682 | `git checkout 7133f36 && make signoff`, then `make handoff`; the same here |
+| 1.3 | 372d690 | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port, the ECO's first extraction on renamed nets and the partition tree trimmed as routed (r7, r14); flow at 377adba | `git checkout 372d690 && make signoff`, then `make handoff` |
+| 1.4 | 7133f36 | release 1.3 with mask bit 13 as a metal-only ECO on its routed top r14 (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`); flow at 1de8682 | `git checkout 7133f36 && make signoff`, then `make handoff` |
+| 1.5, not signed off yet | this commit | release 1.4's function in the RTL with late records past band 65535 reported, both levels built anew | `make signoff`, then `make handoff` |
 
 Releases 1.0 and 1.1 are built from their release commits, whose sources,
 flow and sign-off configurations are as they were released (they were not
@@ -89,6 +89,10 @@ lock. Release 1.1's hand-off (the MANIFEST at 1e2c29b) stays valid for that
 release.
 
 ## Status
+
+Release 1.5 reports a record whose band unwraps past 65535 as late, and
+has mask bit 13 in its RTL. Both levels are built anew from that RTL, and it
+is not signed off yet (`tb/pending`).
 
 Release 1.4 is the current signed-off release, built from 1de8682 with its
 record committed as 7133f36 (Release 1.4, below): one clean `make signoff
