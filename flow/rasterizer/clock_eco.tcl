@@ -115,6 +115,29 @@ proc unpad_stage {inst iterm} {
   incr ::pad_count -1
 }
 
+proc shared_driver {group} {
+  set output [dict get $group output]
+  set sinks [lmap pin [dict get $group sinks] {sta::sta_to_db_pin $pin}]
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output && $iterm ni $sinks && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc sink_centroid {group} {
+  set xs {}
+  set ys {}
+  foreach pin [dict get $group sinks] {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set count [llength $xs]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}]]
+}
+
 # a copy of the group's driver takes over the group's sinks, and the delay cells go ahead of the copy
 # the nets above the driver keep their pins and so their routes and extracted wire, and the sinks keep a driver
 # of the same strength, so the delay that a chain adds is known before any routing
@@ -137,6 +160,11 @@ proc pad_group {group need} {
   incr ::pad_count
   set name clock_pad_$::pad_count
   lassign [$driver getLocation] x y
+  # a driver that also drives other clock cells keeps them, and its copy goes to the centroid of the group's
+  # sinks, since at the driver a copy can be hundreds of um from its sinks (r15: 183 ps at tt on one flop)
+  if {[shared_driver $group]} {
+    lassign [sink_centroid $group] x y
+  }
   set copy [odb::dbInst_create $block [[ord::get_db] findMaster $copy_master] $name]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
@@ -493,28 +521,41 @@ proc clock_limit_repair {} {
   return $changed
 }
 
-# clock nets are mended in the first round, the clock is balanced once, in the first round with no mended net,
-# and later rounds only repair
+# clock nets are mended in the first round, the clock is balanced in the first round with no mended net, trimmed
+# and padded again in the next, and later rounds only repair
 if {$::eco_round == 1 && [clock_limit_repair] > 0} {
   set ::eco_again 1
 } elseif {[info exists ::clock_balanced] && $::eco_round == $::clock_balanced + 1} {
-  # each group that the balance left off its target as routed gets one stage resized
+  # each group that the balance left off its target as routed gets one stage resized, and a group still early is
+  # padded again, since groups that the balance left alone move when it takes sinks off a driver that they share
+  # (r15: the east rib's leaves 0.18 ns earlier as balanced)
   clock_derates 1.0 1.0
   set groups [clock_groups]
   clock_summary $groups "as balanced"
   set trimmed 0
+  set padded 0
   set report [open $::env(REPORTS_DIR)/6_clock_eco_round$::eco_round.rpt w]
   puts $report "group kind sinks mean_ns added_ns cells first_sink"
   dict for {key group} $groups {
     set mean [group_mean $group]
     lassign [trim_group $group $::clock_target] count added
     incr trimmed $count
+    set trimmed_mean [group_mean $group]
+    if {$trimmed_mean < $::clock_target - $::balance_tolerance} {
+      lassign [pad_group $group [expr {$::clock_target - $trimmed_mean}]] pad_cells pad_added
+      if {$pad_cells > 0} {
+        incr padded
+        incr count $pad_cells
+        set added [expr {$added + $pad_added}]
+      }
+    }
     puts $report [format "%s %s %d %.3f %.3f %d %s" $key [dict get $group kind] [llength [dict get $group sinks]] $mean $added $count \
       [get_full_name [lindex [dict get $group sinks] 0]]]
   }
   close $report
   clock_summary $groups "trimmed"
-  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed towards %.3f ns" $trimmed [dict size $groups] $::clock_target]
+  utl::info FLW 9510 [format "clock eco: %d of %d groups trimmed and %d padded towards %.3f ns" $trimmed [dict size $groups] \
+    $padded $::clock_target]
   clock_derates 0.95 1.05
 } elseif {![info exists ::clock_balanced]} {
   set ::clock_balanced $::eco_round
