@@ -65,7 +65,9 @@ Findings on the plan
        or more bands after the previous one, and a marker behind the current
        band is discarded and reported.
      - ``+test=marker``, with a stripe longer than 1024 rows and a wider
-       empty stretch, and a record in band 16,384 behind a band marker
+       empty stretch, a record in band 16,384 behind a band marker, and a
+       record whose band unwraps past 65,535 behind a band marker at or
+       above the band count, which must be reported late
    * - R6
      - Words already read when ``ready`` falls reach the PHY with ``ready``
        low. Read as valid and ready they would be lost.
@@ -395,7 +397,7 @@ clock port's chain. They showed no fault beyond the three below.
      - Release 1.3's interface reserves those bits, to be written as 0.
      - release 1.4's testbench: the ``irq_compatible`` case of the
        ``packets`` run, whose mask packets leave bit 13 clear, on release
-       1.3's RTL as well (``make eco-bench-compatible``), and the
+       1.3's RTL as well (``make eco-bench-compatible`` at 7133f36), and the
        ``irq_underrun`` case of the ``underrun`` run, which sets it; both
        runs passed on RTL, on the patched synthesis and on the ECO's layout
        in release 1.4's record run at 1de8682 (sign-off ``bench`` and

@@ -521,7 +521,8 @@ Scan
 Every flop is a scan flop, 26,021 in all in r10c and r4 as in release 1.1
 (26,014 in release 1.0), on twelve chains. From release 1.3 the spare flops
 (Spare cells) are on the chains as well, 64 in each partition and 42 at the
-top, 26,319 flops in all. ``scan_mode`` is
+top, 26,319 flops in all, and from release 1.5, with 46 spare flops and the
+mask register at the top, 26,324. ``scan_mode`` is
 static: high for the whole test, low in operation. ``scan_en`` is high while
 shifting and is also the test enable of every clock gate. Both are held low
 by case analysis in ``func`` and high in ``shift``. No capture mode is
@@ -529,7 +530,7 @@ constrained. A tester that captures with ``scan_mode`` high and ``scan_en``
 low uses the paths that ``func`` times, except the reset, which then comes
 from ``rst_n`` directly as in ``shift``.
 
-.. list-table:: Chains (``make scan-shift``, r10c and r4; release 1.3 from the stitcher's log of its clean build at 354ab26)
+.. list-table:: Chains (``make scan-shift``, r10c and r4; release 1.3 from the stitcher's log of its clean build at 354ab26, release 1.5 from its first record run, r15)
    :header-rows: 1
 
    * - Chains
@@ -545,7 +546,7 @@ from ``rst_n`` directly as in ``shift``.
      - top
      - 499, 499, 499 and 496 (497, 497, 504 and 495 in release 1.1's p7,
        whose chain 10 ended on the seven registers that the patch added;
-       509, 509, 509 and 508 from release 1.3)
+       509, 509, 509 and 508 in release 1.3, 510 each from release 1.5)
 
 Shift runs at 20 MHz (50 ns). The longest chain takes 3,004 cycles, 150.2 us
 a load. In ``shift`` the top's scan ports, ``rst_n``, ``scan_en`` and
@@ -567,11 +568,11 @@ spare's inputs to its nets, which takes them off the tie net, and connects
 its output. A spare flop is already on a scan chain, on ``scan_en``, the
 synchronized reset and its tree's leaf, so it needs only its D and its
 functional loads. ``runs/edge_unit/spares_r7.csv`` and
-``runs/rasterizer/spares_r14.csv`` (written by ``make spare-tables`` with
+``runs/rasterizer/spares_r15a.csv`` (written by ``make spare-tables`` with
 ``scripts/spare_table.tcl`` from the final databases) list every group with its centre, its cells, its
 flops and the unit of the logic around it.
 
-.. list-table:: Spare groups (r7 and r14)
+.. list-table:: Spare groups (r7 and r15a)
    :header-rows: 1
 
    * - Level
@@ -587,62 +588,35 @@ flops and the unit of the logic around it.
      - 4,284.1 um2
      - 148.0 um
    * - ``rasterizer``
-     - 21 (6 in the ingest strip, 11 in the merge and beside the bucket, 4 at
+     - 23 (6 in the ingest strip, 12 in the merge and beside the bucket, 5 at
        the row buffer and feeder)
-     - 110 (along the bucket and table SRAMs, the merge channel, the
+     - 115 (along the bucket and table SRAMs, the merge channel, the
        partition column's inputs and outputs, the row buffer, the feeder and
        the port buffers of every edge)
-     - 1,876, 42 of them flops
-     - 10,666.5 um2
-     - 155.0 um (one cell; 15,031 of 15,032 within 150 um)
+     - 1,978, 46 of them flops
+     - 11,290.8 um2
+     - 151.0 um (one cell; 15,007 of 15,008 within 150 um)
 
-The figures are those of release 1.3's record run at 377adba, as
-placed (the farthest logic cell after placement repair, by Manhattan distance
-between cell centres). The unit of a group is the one with most cells among
-the 30 logic cells nearest it, so a group in the merge channel beside the
-status block counts as the merge's. Repair had sized four of the top's 42
-spare flops up (two ``sdfrtp_2`` and two ``sdfrtp_4``), which a change can use
-as they are.
+The partition's figures are those of release 1.3's record run at 377adba,
+which release 1.5 builds again unchanged, and the top's those of release
+1.5's layout, as placed (the farthest logic cell after placement repair, by
+Manhattan distance between cell centres). The unit of a group is the one with
+most cells among the 30 logic cells nearest it, so a group in the merge
+channel beside the status block counts as the merge's. Repair had sized four
+of the top's 46 spare flops up (two ``sdfrtp_2`` and two ``sdfrtp_4``), which
+a change can use as they are.
 
-Release 1.4: mask bit 13
-========================
+Mask bit 13
+===========
 
-Release 1.4 gives the interrupt mask a bit 13, so that ``underrun``
+From release 1.4 the interrupt mask has a bit 13, so that ``underrun``
 (``status[13]``) can raise ``irq`` (interface document, Underrun interrupt).
 The mask packet's bit 13 writes it, it resets to 0, and a controller that
-leaves bit 13 clear sees release 1.3's ``irq``; bits 12:8 stay reserved.
-The ports, pins, outline and constraints are release 1.3's, and the
-timing views are written again from the ECO's layout.
-
-The change is a metal-only ECO on release 1.3's routed top r14: no cell is
-added, removed, moved or resized, and the base layers are unchanged, so the
-chip can take it on the metal masks alone. The mask register is a spare
-flop, so it already sits on a scan chain (its chain's length is unchanged)
-and on the clock tree.
-
-.. list-table:: Spare cells of the mask bit 13 change (release 1.4's record run)
-   :header-rows: 1
-
-   * - Function
-     - Spare cells
-     - Where
-   * - mask register and its hold mux
-     - ``spare_003_flop_0``, ``spare_003_mux2_0``
-     - ingest strip, 87.2 um from the register of the packet's bit 13
-       (``config_data[13]``), ``mask_write`` on the mux's select
-   * - mask bit 13 carried east
-     - inverter pairs ``inv_0`` and ``inv_1`` of ``spare_003``,
-       ``spare_051``, ``spare_069`` and ``spare_012``
-     - 1,342 um from the mask register to the and2
-   * - ``underrun & mask[13]`` and the OR into ``irq``'s next state
-     - ``spare_023_and2_0``, ``spare_023_or2_0``
-     - 62.0 um from the ``irq`` register
-   * - antennas on the new nets
-     - the diodes of ``spare_012``, ``spare_023``, ``spare_021``,
-       ``spare_094``, ``spare_082`` and ``spare_016``
-     - on the last pair's net to the and2 (five) and the third pair's (one)
-
-The wire of each new net is in the release 1.4 run record.
+leaves bit 13 clear sees release 1.3's ``irq``. Bits 12:8 stay reserved.
+Release 1.4 made the change as a metal-only ECO on release 1.3's routed top
+with spare cells (run record *Release 1.4 run*). From release 1.5 the mask
+register and its gates are in the RTL and both levels are laid out from it,
+so every spare cell is free again.
 
 PHY window
 ==========

@@ -859,16 +859,16 @@ centre to the centre of a logic cell.
        and the cells placed around them; then, after placement repair,
        groups without flops by a greedy cover until every logic cell
        (port, repair and clock buffers among them) is within 150 um
-     - 137, 21 of them with flops (second clean build of release 1.3)
-     - 1,960 cells, 42 of them flops, 11,094.4 um2 (0.09% of the core)
+     - 138, 23 of them with flops (release 1.5's top)
+     - 1,978 cells, 46 of them flops, 11,290.8 um2 (0.09% of the core)
 
-The partition's count is fixed by its grid. The top's follows from its
-layout, since its logic reaches every edge: the ingest at the west edge, the
-merge, the partition column's inputs and outputs, the row buffer, the feeder
-and the port buffers. Only register clusters get flops, so that no remote
-spare flop becomes the top's latest clock sink. With the spare flops on them,
-the partition's chains hold 3,036 and 3,035 flops and the top's 509, 509, 509
-and 508. The integration notes list where the groups lie.
+The partition's count is fixed by its grid. The top's follows from its layout,
+since its logic reaches every edge: the ingest at the west edge, the merge,
+the partition column's inputs and outputs, the row buffer, the feeder and the
+port buffers. Only register clusters get flops, so that no remote spare flop
+becomes the top's latest clock sink. With the spare flops on them, the
+partition's chains hold 3,036 and 3,035 flops and the top's 510 each. The
+integration notes list where the groups lie.
 
 Clocks and power
 ================
@@ -1490,9 +1490,11 @@ Late changes
 A change to the function after the freeze is made first as an ECO on the
 routed database of the release it changes, so that every cell and wire of
 that release keeps its place and the change can be signed off without a new
-layout. Release 1.1 was made this way, and the scripts and patches stand at
-its release commit (1e2c29b). The next release takes the change into the RTL
-and builds the layout again, as release 1.2 did.
+layout. Releases 1.1 and 1.4 were made this way, and their scripts and
+patches stand at their release commits (1e2c29b and 7133f36). The next
+release takes the change into the RTL and builds the layout again, as
+releases 1.2 and 1.5 did. Release 1.5 keeps release 1.4's patches and ECO
+script in ``eco/`` and ``flow/eco``, outside the build.
 
 The RTL change and the testbench change are kept as patches in ``eco/`` and
 applied to a copy of the sources, so the frozen sources and ``make`` still
@@ -1614,8 +1616,10 @@ check failed.
      - a record in band 16,384 of a 16,385-band stripe behind a band marker,
        whose words must all be taken within 200 cycles before a reset cuts
        the stripe, then a stripe over 1024 rows long with a wider empty
-       stretch behind a band marker, and a late marker: band unwrap, band
-       numbers from 16,384 on
+       stretch behind a band marker, and a late marker, then a stripe of 10
+       bands whose record unwraps to band 65,540 behind a band marker at
+       65,530: band unwrap, band numbers from 16,384 on, a band past 65,535
+       reported late
      - R5
    * - ``vertical``
      - ``vertical``
@@ -1715,13 +1719,14 @@ A fifth mutant of the draw, bit 14 of the band of the last marker that the
 ingest wrote into the bucket stuck at 0, stops the stream at the first record
 from band 16,384 on, and the ``far`` case of the ``marker`` run catches it.
 
-Release 1.1 changed the runs as follows, and release 1.2 keeps them. The ``survivors`` case runs inside
-``vertical`` and ``reset``, and the ``underrun`` run takes its place. Every
-run compares ``status[13:8]`` with the interface document's rules in every
-cycle. The ``packets`` run starts with the ``idle`` case, which sends each
-packet kind alone outside a stripe and checks ``busy`` in every cycle, and
-the ``overflow`` run ends with the ``bucket`` case, which fills the edge
-bucket so that a stripe end must wait for a free entry.
+Release 1.1 changed the runs as follows, and the later releases keep them. The
+``survivors`` case runs inside ``vertical`` and ``reset``, and the
+``underrun`` run takes its place. Every run compares ``status[13:8]`` with the
+interface document's rules in every cycle. The ``packets`` run starts with the
+``idle`` case, which sends each packet kind alone outside a stripe and checks
+``busy`` in every cycle, and the ``overflow`` run ends with the ``bucket``
+case, which fills the edge bucket so that a stripe end must wait for a free
+entry.
 
 A mutant of release 1.1's draw that lets the ingest take a held dose or
 threshold packet once the stripe has drained, without ``config_ready``,
@@ -1733,27 +1738,29 @@ assumes that ``band_written`` comes only after the table has sent that band's
 end, which is not proved and is checked in simulation instead by the
 assertion ``written_after_end`` in every run of ``make bench-assert``.
 
-Release 1.4 changes the runs as follows, on the copy that ``make eco-src``
-patches. Every run checks ``irq`` in every cycle against the rule of the
-interface document (Status register and interrupt, Underrun interrupt), mask
-bit 13 included. A mask packet acts within eight cycles of its transfer, and
-until then ``irq`` may follow the mask in effect or a later write that can
-have acted, in stream order. Where the word before a mask packet is a status
-clear of an ingest bit that is set, the mask acts at the edge after that bit
-falls, or after its own transfer if that comes later, and ``irq`` is held to
-that edge. The ``packets`` run ends with the ``irq_compatible`` case, whose
-mask packets leave bits 13:8 clear (design review Q3). ``make
-eco-bench-compatible`` runs it, with every other run that leaves mask bit 13
+Mask bit 13 (from release 1.4) changes the runs as follows. The testbench in
+``tb/`` stays as it was locked, and ``make bench-src`` applies
+``bench/irq_mask_13.patch`` to a copy that every run reads. Every run checks
+``irq`` in every cycle against the rule of the interface document (Status
+register and interrupt, Underrun interrupt), mask bit 13 included. A mask
+packet acts within eight cycles of its transfer, and until then ``irq`` may
+follow the mask in effect or a later write that can have acted, in stream
+order. Where the word before a mask packet is a status clear of an ingest bit
+that is set, the mask acts at the edge after that bit falls, or after its own
+transfer if that comes later, and ``irq`` is held to that edge. The
+``packets`` run ends with the ``irq_compatible`` case, whose mask packets
+leave bits 13:8 clear (design review Q3). At release 1.4 (7133f36) ``make
+eco-bench-compatible`` ran it, with every other run that leaves mask bit 13
 clear, on release 1.3's RTL as well. The ``underrun`` run ends with the
-``irq_underrun`` case twice. The first is cut by reset with ``underrun``,
-mask bit 13 and ``irq`` set. The second starts with an underrun under the
-mask of the reset and then steps through every collision of the interface
-document's table, timing one mask write to act at the edge at which a rise
-of ``lock`` sets ``underrun``. Both cases also run alone, as
-``irq_compatible`` and ``irq_underrun``.
+``irq_underrun`` case twice. The first is cut by reset with ``underrun``, mask
+bit 13 and ``irq`` set. The second starts with an underrun under the mask of
+the reset and then steps through every collision of the interface document's
+table, timing one mask write to act at the edge at which a rise of ``lock``
+sets ``underrun``. Both cases also run alone, as ``irq_compatible`` and
+``irq_underrun``.
 
-Mutants are also drawn on the status block alone (``make
-eco-test-status-mutants``), where every module that the top instantiates is
+At release 1.4 mutants were also drawn on the status block alone (``make
+eco-test-status-mutants`` at 7133f36), where every module that the top instantiates is
 kept as written and the top, which cannot be kept, shares the draw. Such
 draws leave ``bands_pending`` or ``!drained`` stuck at 0 in the top's
 ``busy``, which no input reaches. The row buffer slots in use are always the
@@ -1761,4 +1768,4 @@ bands granted and not yet written plus the bands that the feeder has not read
 to the end, so unwritten bands hold a slot and a slot in use keeps
 ``drained`` low or the feeder busy. The assertions ``busy_pending_covered``
 and ``busy_unwritten_covered`` check this in every run of ``make
-eco-bench-assert``.
+bench-assert``.

@@ -551,6 +551,36 @@ abstract are estimates.
      - 0
      - 190,898
      - *Release 1.4 run*, Release runs
+   * - ``edge_unit``
+     - r7, release 1.5, first record run at e16763c
+     - sign-off
+     - +0.462
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 431,518
+     - *Release 1.5 run* (release 1.3's r7 built again)
+   * - ``rasterizer``
+     - r15, release 1.5, first record run at e16763c
+     - sign-off
+     - +1.480
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 192,456
+     - *Release 1.5 run* (``clocks`` failed, 183.16 ps at a flop's clock pin at tt; flat skew 0.794 ns)
+   * - ``rasterizer``
+     - r15a, r15's routed database, final stage with the balance fix of 19f70f2
+     - final stage
+     - +1.511
+     - 0
+     - +0.052
+     - 0
+     - not run
+     - not measured
+     - *Release 1.5 run* (flat skew 0.644 ns, ``clocks`` passed; no other check run)
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

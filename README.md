@@ -8,12 +8,12 @@ to a serializer PHY at 32 bits a cycle. The block is built for sky130
 (`rasterizer`) with eight SRAMs and the PHY black box, and one hardened
 partition (`edge_unit`) placed four times, one for each row of a four-row band.
 
-![Routed top level](runs/rasterizer/r14.png)
+![Routed top level](runs/rasterizer/r15a.png)
 
-The picture shows the routed top of release 1.3 (layout r14): the bucket
-and table SRAMs on the west, the four partitions stacked in the middle, their
-row buffer SRAMs east of them, the PHY on the east edge, and the 131 spare
-cell groups in red.
+The picture shows the routed top of release 1.5 (layout r15a, not signed off
+yet): the bucket and table SRAMs on the west, the four partitions stacked in
+the middle, their row buffer SRAMs east of them, the PHY on the east edge,
+and the 138 spare cell groups in red.
 
 The design is described in `doc/`: the specification (formats, arithmetic,
 sequencing, floorplan, clocking, and the power budget and clock trees of
@@ -78,7 +78,7 @@ Release 1.4's metal-only ECO and its checks (`eco/`, with its make files in
 | 2.0, not signed off | 2a043eb | release 1.2 with clock gating and leaner clock trees at both levels (r5a, r11b); misses its flat skew goal | `git checkout 2a043eb && make signoff`, then `make handoff` |
 | 1.3 | 372d690 | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port, the ECO's first extraction on renamed nets and the partition tree trimmed as routed (r7, r14); flow at 377adba | `git checkout 372d690 && make signoff`, then `make handoff` |
 | 1.4 | 7133f36 | release 1.3 with mask bit 13 as a metal-only ECO on its routed top r14 (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`); flow at 1de8682 | `git checkout 7133f36 && make signoff`, then `make handoff` |
-| 1.5, not signed off yet | this commit | release 1.4's function in the RTL with late records past band 65535 reported, both levels built anew | `make signoff`, then `make handoff` |
+| 1.5, not signed off yet | this commit | release 1.4's function in the RTL with late records past band 65535 reported, both levels built anew (r7, r15a) | `make signoff`, then `make handoff` |
 
 Releases 1.0 and 1.1 are built from their release commits, whose sources,
 flow and sign-off configurations are as they were released (they were not
@@ -92,7 +92,10 @@ release.
 
 Release 1.5 reports a record whose band unwraps past 65535 as late, and
 has mask bit 13 in its RTL. Both levels are built anew from that RTL, and it
-is not signed off yet (`tb/pending`).
+is not signed off yet (`tb/pending`, Release 1.5 below): its first record
+run missed the clock pin slew and the flat clock skew at the top, and the
+top's clock balance is fixed since, but no clean `make signoff
+SIGNOFF_FLAGS=--record` of the fixed flow has passed yet.
 
 Release 1.4 is the current signed-off release, built from 1de8682 with its
 record committed as 7133f36 (Release 1.4, below): one clean `make signoff
@@ -276,6 +279,53 @@ passed it.
 
 Open in release 1.4: every mission target is met. Metal density fill is
 still left to the chip and density was not checked, as in release 1.2.
+
+## Release 1.5, not signed off yet
+
+Release 1.5 reports a record whose band unwraps past band 65535 as late,
+where release 1.4 filed it into a low band (specification, Band and stripe
+sequencing): the ingest sums the record's band in 17 bits before it compares
+it with the band count. The `marker` case ends with a stripe that shows the
+fault, and its run fails on release 1.4's RTL and passes on release 1.5's.
+Release 1.4's mask bit 13 is in the RTL, model and cases, so both levels are
+laid out anew. The testbench in `tb/` stays as it was locked, and its mask
+bit 13 runs are the patch `bench/irq_mask_13.patch`.
+
+The first `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of e16763c
+(3 h 56 min on 8 threads beside other runs), built the partition r7 with
+release 1.3's figures and the top r15 (run record *Release 1.5 run*):
+
+    SIGNOFF PASS edge_unit: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF FAIL rasterizer (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
+    checks: failed: flat-clock
+
+The top's routed clock balance placed a copy of a shared driver 514 um from
+its one flop (183.16 ps at that clock pin at tt, limit 150 ps), and taking
+the flop off the shared net made the leaves under it 0.17 ns early, so the
+flat skew read 0.794 ns against the 0.7 ns limit. Since 19f70f2 such a copy
+sits at its sinks and the trim round pads again a group that is still
+early. On r15's routed database with that final stage (r15a) the flat skew
+is 0.644 ns and sign-off's `clocks` passed; no other check was run on r15a.
+
+| Figure | Limit or goal | Release 1.4 (r7, ECO on r14) | Release 1.5 first record run (r7, r15) | r15a |
+|---|---|---|---|---|
+| Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | 0 or better | +1.661, +0.059 ns | +1.480, +0.054 ns | not run |
+| Sign-off `clocks`, clock pin slew at tt | 150 ps | pass | 183.16 ps at one flop | pass |
+| Flat clock insertion, skew (ss with OCV) | 6.0, 0.7 ns (5.85, 0.66 ns goals) | 5.739, 0.604 ns | 5.743, 0.794 ns | 5.737, 0.644 ns |
+| Top's flops spread without derates | 0.25 ns share | 0.229 ns | 0.405 ns | 0.248 ns |
+| Flat timing setup (`func`, ss), hold (ff) | 0 or better | +0.999, +0.059 ns | +0.999, +0.054 ns | not run |
+| PHY hold at ff | 0 or better | +0.183 ns | +0.097 ns | not run |
+| Gate-level workload, issue rate | 95 | 99.4% | 99.4% | not run |
+| Own IR, `func`, summed | 3% | 0.707% | 0.707% | not run |
+| `power_mw`, top; cell area | | 300.45 mW; 190,898 um2 | 300.56 mW; 192,456 um2 | not run |
+| Spare groups, top | about 150 um | 131 groups, farthest logic cell 155.0 um | 138 groups, 1,978 cells, farthest 151.0 um | as r15 |
+
+Open in release 1.5: a clean `make signoff SIGNOFF_FLAGS=--record` of the
+fixed flow, the `--release` runs and `make handoff`. The same fault in a
+stripe of 65,535 bands (a record two or more bands past band 65,534) is not
+in the bench, because its bands take over five million cycles and a case
+cut by reset does not compare the status. Metal density fill is still left
+to the chip, as in release 1.2.
 
 ## Release 2.0, not signed off
 
