@@ -572,15 +572,15 @@ abstract are estimates.
      - 192,456
      - *Release 1.5 run* (``clocks`` failed, 183.16 ps at a flop's clock pin at tt; flat skew 0.794 ns)
    * - ``rasterizer``
-     - r15a, r15's routed database, final stage with the balance fix of 19f70f2
-     - final stage
-     - +1.511
+     - r15a, r15's routed database, final stage with the balance fix of 19f70f2, working build
+     - sign-off
+     - +1.459
      - 0
      - +0.052
      - 0
-     - not run
-     - not measured
-     - *Release 1.5 run* (flat skew 0.644 ns, ``clocks`` passed; no other check run)
+     - 0
+     - 192,520
+     - *Release 1.5 run* (flat skew 0.644 ns, ``clocks`` passed; without the partition's sign-off, so ``lvs``, ``levels`` and ``record`` failed)
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -122,5 +122,38 @@ makes)::
      - +1.507 ns, +0.054 ns
      - +1.511 ns, +0.052 ns
 
-Only ``clocks`` and the flat clock check were run on r15a. The other checks
-are left to the record run of 19f70f2.
+The same working build then ran the top's whole sign-off (``make
+signoff-rasterizer`` on 4 threads) and every own check (``make checks``) on
+r15a. Sign-off passed 28 checks (``clocks`` 10 of 10, ``drc``, ``routing``,
+``antenna``, ``slack``, ``electrical``, ``equiv``, ``gatesim`` 24 of 24 among
+them) and failed three, each for want of the partition's sign-off, which
+that build did not run::
+
+    ERROR lvs          11 of 12 items passed, 847 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  record       15 of 17 items passed, 0 s
+            fail power_mw: 169.64, recorded as 300.45 (within 6.01)
+            fail wire_length_um: 1.5391e+06, recorded as 1.4779e+06 (within 2.96e+04)
+
+``lvs`` compared the top (903,139 instances, 20,330 nets, 121 ports, no
+open or short) and failed only the item that asks for the partition's signed
+off layout, ``levels`` found no partition report, and ``power_mw`` leaves out
+the four partitions (4 x 32.74 mW) without it. ``record`` compares with
+release 1.4's recorded figures, which a record run writes again. Setup
++1.459 ns, hold +0.052 ns, cell area 192,520 um2.
+
+Every own check passed: scan shift through all 12 chains,
+the four-state reset, the gate-level workload (issue rate 99.4%), flat
+timing at both corners and modes (setup +0.999 ns at ss in ``func``, hold
++0.052 ns at ff), the flat clock check above, the PHY window (hold +0.095 ns
+at ff), the starting utilization (50.39%, 43.99%), the top's views against
+flat timing, and the ``func`` IR runs (top and PHY summed 0.707%, each
+partition 0.088%) and the ``shift`` IR runs (top and PHY summed 0.457%,
+partition 0.041%)::
+
+    checks: every own check passed
+
+These runs are not a release run: release 1.5 is signed off only by a clean
+``make signoff SIGNOFF_FLAGS=--record`` of the fixed flow. One was started
+in a clean clone of 19f70f2 at 11:46 UTC and had reached the top's final
+stage when the session that ran it ended, so it has no result.

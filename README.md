@@ -304,20 +304,23 @@ its one flop (183.16 ps at that clock pin at tt, limit 150 ps), and taking
 the flop off the shared net made the leaves under it 0.17 ns early, so the
 flat skew read 0.794 ns against the 0.7 ns limit. Since 19f70f2 such a copy
 sits at its sinks and the trim round pads again a group that is still
-early. On r15's routed database with that final stage (r15a) the flat skew
-is 0.644 ns and sign-off's `clocks` passed; no other check was run on r15a.
+early. On r15's routed database with that final stage (r15a), in a working
+build at 19f70f2, the flat skew is 0.644 ns, the top's sign-off passed every
+check that does not need the partition's report (`clocks` among them) and
+every own check passed. A record run of 19f70f2 was started but did not
+finish in the session that ran it.
 
 | Figure | Limit or goal | Release 1.4 (r7, ECO on r14) | Release 1.5 first record run (r7, r15) | r15a |
 |---|---|---|---|---|
-| Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | 0 or better | +1.661, +0.059 ns | +1.480, +0.054 ns | not run |
+| Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | 0 or better | +1.661, +0.059 ns | +1.480, +0.054 ns | +1.459, +0.052 ns |
 | Sign-off `clocks`, clock pin slew at tt | 150 ps | pass | 183.16 ps at one flop | pass |
 | Flat clock insertion, skew (ss with OCV) | 6.0, 0.7 ns (5.85, 0.66 ns goals) | 5.739, 0.604 ns | 5.743, 0.794 ns | 5.737, 0.644 ns |
 | Top's flops spread without derates | 0.25 ns share | 0.229 ns | 0.405 ns | 0.248 ns |
-| Flat timing setup (`func`, ss), hold (ff) | 0 or better | +0.999, +0.059 ns | +0.999, +0.054 ns | not run |
-| PHY hold at ff | 0 or better | +0.183 ns | +0.097 ns | not run |
-| Gate-level workload, issue rate | 95 | 99.4% | 99.4% | not run |
-| Own IR, `func`, summed | 3% | 0.707% | 0.707% | not run |
-| `power_mw`, top; cell area | | 300.45 mW; 190,898 um2 | 300.56 mW; 192,456 um2 | not run |
+| Flat timing setup (`func`, ss), hold (ff) | 0 or better | +0.999, +0.059 ns | +0.999, +0.054 ns | +0.999, +0.052 ns |
+| PHY hold at ff | 0 or better | +0.183 ns | +0.097 ns | +0.095 ns |
+| Gate-level workload, issue rate | 95 | 99.4% | 99.4% | 99.4% |
+| Own IR, `func`, summed | 3% | 0.707% | 0.707% | 0.707% |
+| `power_mw`, top; cell area | | 300.45 mW; 190,898 um2 | 300.56 mW; 192,456 um2 | not measured (no partition report); 192,520 um2 |
 | Spare groups, top | about 150 um | 131 groups, farthest logic cell 155.0 um | 138 groups, 1,978 cells, farthest 151.0 um | as r15 |
 
 Open in release 1.5: a clean `make signoff SIGNOFF_FLAGS=--record` of the
