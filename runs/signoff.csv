@@ -15,19 +15,19 @@ edge_unit,timed_endpoints,36976
 edge_unit,wire_length_um,1.4751e+06
 rasterizer,bench_cycles,7352
 rasterizer,bench_issue_rate_pct,99.4
-rasterizer,cell_area_um2,190898
+rasterizer,cell_area_um2,192522
 rasterizer,core_area_um2,1.19681e+07
 rasterizer,die_area_um2,1.21189e+07
 rasterizer,excepted_endpoints,8
 rasterizer,exceptions,10
-rasterizer,hold_slack_ns,0.058632
+rasterizer,hold_slack_ns,0.051801
 rasterizer,max_delays_ns,5
 rasterizer,period_ns,13.333
-rasterizer,power_mw,300.455
-rasterizer,setup_slack_ns,1.66089
-rasterizer,synth_cells,12279
-rasterizer,timed_endpoints,13605
-rasterizer,wire_length_um,1.47794e+06
+rasterizer,power_mw,300.601
+rasterizer,setup_slack_ns,1.45924
+rasterizer,synth_cells,12166
+rasterizer,timed_endpoints,13627
+rasterizer,wire_length_um,1.53914e+06
 rasterizer_eco,bench_cycles,7352
 rasterizer_eco,bench_issue_rate_pct,99.4
 rasterizer_eco,cell_area_um2,190898
