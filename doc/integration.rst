@@ -396,7 +396,7 @@ where the chip's clock buffer sits. The constraints assume a
 top's clock pin is 39.4 fF in its slow view (r10c, against 29.5 fF in
 p7). From release 1.3 the port drives the trunk's first stage alone, since
 the tree builder's long-wire repair buffers are taken off the port net before
-the stem is built, and the pin is 11.3 fF in the slow view (r13, and r14 of the record run). One trunk of ``clkbuf_16`` stages runs from the corner along the south
+the stem is built, and the pin is 11.3 fF in the slow view (r13, r14 of release 1.3's record run, and r15a of release 1.5's). One trunk of ``clkbuf_16`` stages runs from the corner along the south
 channel to a hub west of the partition column, from where it branches to the
 four partition pins, the register ribs on each side of the column, the SRAMs
 and the PHY.
@@ -530,7 +530,7 @@ constrained. A tester that captures with ``scan_mode`` high and ``scan_en``
 low uses the paths that ``func`` times, except the reset, which then comes
 from ``rst_n`` directly as in ``shift``.
 
-.. list-table:: Chains (``make scan-shift``, r10c and r4; release 1.3 from the stitcher's log of its clean build at 354ab26, release 1.5 from its first record run, r15)
+.. list-table:: Chains (``make scan-shift``, r10c and r4; release 1.3 from the stitcher's log of its clean build at 354ab26, release 1.5 from its record runs, r15 and r15a)
    :header-rows: 1
 
    * - Chains

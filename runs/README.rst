@@ -579,8 +579,28 @@ abstract are estimates.
      - +0.052
      - 0
      - 0
-     - 192,520
+     - 192,522
      - *Release 1.5 run* (flat skew 0.644 ns, ``clocks`` passed; without the partition's sign-off, so ``lvs``, ``levels`` and ``record`` failed)
+   * - ``edge_unit``
+     - r7, release 1.5, record run at 8b1f5a8
+     - sign-off
+     - +0.462
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 431,518
+     - *Release 1.5 run*, Record run at 8b1f5a8 and Release runs
+   * - ``rasterizer``
+     - r15a, release 1.5, record run at 8b1f5a8
+     - sign-off
+     - +1.459
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 192,522
+     - *Release 1.5 run*, Record run at 8b1f5a8 and Release runs (the same layout as the working build's r15a)
 
 The partition's synthesized cells by module at 6, 8 and 10 lanes, and the
 choice of eight lanes, are in *edge_unit synthesis, cells by module*. The

@@ -140,7 +140,7 @@ open or short) and failed only the item that asks for the partition's signed
 off layout, ``levels`` found no partition report, and ``power_mw`` leaves out
 the four partitions (4 x 32.74 mW) without it. ``record`` compares with
 release 1.4's recorded figures, which a record run writes again. Setup
-+1.459 ns, hold +0.052 ns, cell area 192,520 um2.
++1.459 ns, hold +0.052 ns, cell area 192,522 um2.
 
 Every own check passed: scan shift through all 12 chains,
 the four-state reset, the gate-level workload (issue rate 99.4%), flat
@@ -157,3 +157,60 @@ These runs are not a release run: release 1.5 is signed off only by a clean
 ``make signoff SIGNOFF_FLAGS=--record`` of the fixed flow. One was started
 in a clean clone of 19f70f2 at 11:46 UTC and had reached the top's final
 stage when the session that ran it ended, so it has no result.
+
+Record run at 8b1f5a8
+=====================
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 8b1f5a8
+(the flow of 19f70f2), with every flow step on 8 threads, started at
+14:37 UTC and ended after 3 h 32 min 46 s (the last half hour beside the
+release runs below). It built the partition r7 again with
+release 1.3's figures and the top with the same figures as r15a (21,254
+placed cells, 192,522 um2, 1,539,143 um of wire, 135,943 vias), so its top
+is r15a. The final stage's clock balance logged the lines that r15a did::
+
+    [INFO FLW-9510] clock eco: 80 of 274 groups trimmed and 14 padded towards 5.320 ns
+    [INFO FLW-9402] eco after round 3: 0 slew, 0 capacitance, 0 setup and 0 hold violations
+
+Both levels passed, with every own check::
+
+    SIGNOFF PASS edge_unit: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    PASS  clocks       10 of 10 items passed, 398 s
+            slew/func/tt_025C_1v80: 106.84 ps (at most 150), u_row_buffer/g_capture[3].data[8]$_DFF_PN0_/CLK; 0 of 2040 pins over
+    SIGNOFF PASS rasterizer: 30 passed; not applicable: frozen, rebuilt, faults, record
+    FIGURE flat_clock_insertion_ns 5.737
+    FIGURE flat_clock_skew_ns 0.644
+    FIGURE flat_clock_skew_without_derates_ns 0.248
+    checks: every own check passed
+
+The record was committed as 68e173a (``runs/signoff.csv``: the top's setup
++1.459 ns, hold +0.052 ns, cell area 192,522 um2, ``power_mw`` 300.60 mW,
+12,166 synthesized cells; the partition's figures unchanged), with the
+release 1.5 row taken off ``tb/pending``.
+
+The final stage's own detailed route ends with 190 violations by its count
+(``6_eco_drc.rpt``: 166 shorts and 24 spacing errors on met3, such as
+``clknet_0_u_active_edge_table/capture_clk`` against
+``u_active_edge_table/net7934``), as in r15 and the working build's r15a,
+while the sign-off ``drc``, ``routing`` and ``lvs`` checks pass on the GDS.
+The cause was not looked into.
+
+Release runs
+============
+
+At 68e173a, in the record run's build, ``signoff run --release`` passed the
+partition (``-j 4``, 787 s, into a folder of its own) and the top (``-j 6``,
+4,284 s, into another, with its five faults planted)::
+
+    SIGNOFF PASS edge_unit: 30 passed; not applicable: frozen, macros, rebuilt, levels
+    SIGNOFF PASS rasterizer: 32 passed; not applicable: frozen, rebuilt
+
+``make handoff`` there then wrote release 1.5's hand-off in 4 min 27 s, 46
+files under ``build/handoff`` (the top's GDS with sha256 ``5fa0ae00c321``,
+the partition's ``31e28a38f324``) and a MANIFEST whose first line is
+``commit 68e173ae3810a19a5ed72705986de5448f897d32`` (no modified file); its
+flat timing passed at every mode and corner.
+
+
+``.ci/run`` on a clean clone of 68e173a with an empty home folder passed in
+1,073 s.

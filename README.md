@@ -10,10 +10,10 @@ partition (`edge_unit`) placed four times, one for each row of a four-row band.
 
 ![Routed top level](runs/rasterizer/r15a.png)
 
-The picture shows the routed top of release 1.5 (layout r15a, not signed off
-yet): the bucket and table SRAMs on the west, the four partitions stacked in
-the middle, their row buffer SRAMs east of them, the PHY on the east edge,
-and the 138 spare cell groups in red.
+The picture shows the routed top of release 1.5 (layout r15a): the bucket
+and table SRAMs on the west, the four partitions stacked in the middle,
+their row buffer SRAMs east of them, the PHY on the east edge, and the 138
+spare cell groups in red.
 
 The design is described in `doc/`: the specification (formats, arithmetic,
 sequencing, floorplan, clocking, and the power budget and clock trees of
@@ -78,7 +78,7 @@ Release 1.4's metal-only ECO and its checks (`eco/`, with its make files in
 | 2.0, not signed off | 2a043eb | release 1.2 with clock gating and leaner clock trees at both levels (r5a, r11b); misses its flat skew goal | `git checkout 2a043eb && make signoff`, then `make handoff` |
 | 1.3 | 372d690 | release 1.2 with a committed top pin plan, the partition's pins from a pin file, spare cells at both levels, a clean clock port, the ECO's first extraction on renamed nets and the partition tree trimmed as routed (r7, r14); flow at 377adba | `git checkout 372d690 && make signoff`, then `make handoff` |
 | 1.4 | 7133f36 | release 1.3 with mask bit 13 as a metal-only ECO on its routed top r14 (patches in `eco/`, the ECO `flow/eco/underrun_eco.tcl`); flow at 1de8682 | `git checkout 7133f36 && make signoff`, then `make handoff` |
-| 1.5, not signed off yet | this commit | release 1.4's function in the RTL with late records past band 65535 reported, both levels built anew (r7, r15a) | `make signoff`, then `make handoff` |
+| 1.5 | 68e173a | release 1.4's function in the RTL with late records past band 65535 reported, both levels built anew (r7, r15a); record run at 8b1f5a8 | `git checkout 68e173a && make signoff`, then `make handoff` |
 
 Releases 1.0 and 1.1 are built from their release commits, whose sources,
 flow and sign-off configurations are as they were released (they were not
@@ -90,51 +90,42 @@ release.
 
 ## Status
 
-Release 1.5 reports a record whose band unwraps past 65535 as late, and
-has mask bit 13 in its RTL. Both levels are built anew from that RTL, and it
-is not signed off yet (`tb/pending`, Release 1.5 below): its first record
-run missed the clock pin slew and the flat clock skew at the top, and the
-top's clock balance is fixed since, but no clean `make signoff
-SIGNOFF_FLAGS=--record` of the fixed flow has passed yet.
+Release 1.5 is the current signed-off release. One `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of 8b1f5a8 built both levels (the
+partition r7 and the top r15a), gave SIGNOFF PASS at both and passed every
+own check; its record was committed as 68e173a, which is release 1.5.
+`signoff run --release` passed at both levels there, and `make handoff`
+wrote its hand-off (Release 1.5, below). Releases 1.4 (7133f36) and 1.3
+(372d690) are signed off the same way. Release 2.0 missed its skew goal
+after three attempts and is not signed off (below).
 
-Release 1.4 is the current signed-off release, built from 1de8682 with its
-record committed as 7133f36 (Release 1.4, below): one clean `make signoff
-SIGNOFF_FLAGS=--record` passed the partition and the ECO's top, with
-`frozen` showing the base layers unchanged, and every own check on the ECO's
-layout; `signoff run --release` passed at the partition and the ECO's top
-there, and `make handoff` wrote its hand-off. Release 1.3 (372d690) is
-signed off the same way at both levels (Release 1.3, below). Release 2.0
-missed its skew goal after three attempts and is not signed off (below).
+The figures below are release 1.5's, from its record run at 8b1f5a8 (run
+record *Release 1.5 run*).
 
-Release 1.2's figures, from its record run at a291f98 (one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of c37cdec, 2 h 3 min on 8 threads,
-`runs/rasterizer/release_1_2.rst`), stand below for comparison; release
-1.3's are in its own section.
-
-| Target | Limit | Release 1.2 | Run |
+| Target | Limit | Release 1.5 | Run |
 |---|---|---|---|
-| Testbench on RTL and netlists | every run passes | 12 of 12 on RTL, gate-level runs pass at both levels | sign-off bench, gatesim |
+| Testbench on RTL and netlists | every run passes | 12 of 12 on RTL, gate-level runs pass at both levels (top 24 of 24, partition 2 of 2) | sign-off bench, gatesim |
 | Issue rate (`bench_issue_rate_pct`) | at least 95 | 99.4 | sign-off goals |
 | Mutants | 85% of all, 70% in control | top 27 of 30, 20 of 20; partition 26 of 30, 19 of 20 | sign-off mutants |
 | Line and branch coverage | 90% | 100%, 100% | sign-off coverage |
-| Partition setup and hold, ss and ff, both modes | 0 or better | setup +0.415 ns, hold +0.082 ns | sign-off, r4 |
-| Top setup and hold, ss and ff, both modes (estimates: partition abstract, typical-only SRAM view) | 0 or better | setup +1.149 ns, hold +0.045 ns | sign-off, r10c |
+| Partition setup and hold, ss and ff, both modes | 0 or better | setup +0.462 ns, hold +0.071 ns | sign-off, r7 |
+| Top setup and hold, ss and ff, both modes (estimates: partition abstract, typical-only SRAM view) | 0 or better | setup +1.459 ns, hold +0.052 ns | sign-off, r15a |
 | Slew, capacitance, DRC, LVS, antennas, routing, both levels | Liberty, 1.0 ns; clean | pass (density not checked) | sign-off |
-| Clock-pin slew at tt; port-register skew | 150 ps; 0.5 ns | 106.29 ps; 0.077 ns (ss), 0.040 ns (tt), 0.030 ns (ff) | sign-off clocks, r10c |
-| Flat timing, both levels, ss and ff, both modes | 0 or better, no unconstrained endpoint | setup +0.415 ns, hold +0.045 ns, none unconstrained | `make flat-timing` |
-| PHY pin slack, both modes (R9) | 0 or better | hold +0.201 ns (ff), setup +6.426 ns (`func`, ss) | `make phy-window` |
-| Clock insertion, flat, ss with OCV | 6.0 ns | 5.781 ns | `make flat-clock` |
-| Clock skew, flat, PHY at pin + 0.9 ns, common path removed | 0.7 ns | 0.606 ns (0.216 ns without derates) | `make flat-clock` |
-| Clock spread without derates: partition, top | 0.2 ns, 0.25 ns shares | 0.182 ns, 0.185 ns | `make flat-clock` |
-| Scan shift, every chain | every chain shifts its traced length | 8 partition chains (3,004 and 3,003 flops) and 4 top chains (499, 499, 499, 496) | `make scan-shift` |
+| Clock-pin slew at tt; port-register skew | 150 ps; 0.5 ns | 106.84 ps; 0.129 ns (ss), 0.100 ns (tt), 0.072 ns (ff) | sign-off clocks, r15a |
+| Flat timing, both levels, ss and ff, both modes | 0 or better, no unconstrained endpoint | setup +0.999 ns, hold +0.052 ns, none unconstrained | `make flat-timing` |
+| PHY pin slack, both modes (R9) | 0 or better | hold +0.095 ns (ff), setup +6.402 ns (`func`, ss) | `make phy-window` |
+| Clock insertion, flat, ss with OCV | 6.0 ns | 5.737 ns | `make flat-clock` |
+| Clock skew, flat, PHY at pin + 0.9 ns, common path removed | 0.7 ns | 0.644 ns (0.248 ns without derates) | `make flat-clock` |
+| Clock spread without derates: partition, top | 0.2 ns, 0.25 ns shares | 0.177 ns, 0.248 ns | `make flat-clock` |
+| Scan shift, every chain | every chain shifts its traced length | 8 partition chains (3,036 and 3,035 flops) and 4 top chains (510 each) | `make scan-shift` |
 | Four-state reset | no control output unknown | pass | `make reset-xcheck` |
-| Starting utilization | 50% partition, 44% top | 50.39%, 44.00% | `make utilization` |
+| Starting utilization | 50% partition, 44% top | 50.39%, 43.99% | `make utilization` |
 | Static IR drop, sign-off (`func` activity) | 3% per rail | pass | sign-off ir |
-| Own IR, `func` and `shift` | 1.0% partition, 2.0% top, 2% at the PHY, 3% summed | `func`: top 0.617%, partition 0.084%, PHY pins 0.118%, summed 0.690%; `shift`: top 0.410%, partition 0.042%, PHY pins 0.107% | `make ir` |
-| Outlines | 2:1 at 50%, 3:2 at 44% | 1187.905 x 595.955 um, 4263.60 x 2842.40 um | r4, r10c |
+| Own IR, `func` and `shift` | 1.0% partition, 2.0% top, 2% at the PHY, 3% summed | `func`: top 0.617%, partition 0.089%, PHY pins 0.119%, summed 0.707%; `shift`: top 0.416%, partition 0.041%, PHY pins 0.108%, summed 0.457% | `make ir` |
+| Outlines | 2:1 at 50%, 3:2 at 44% | 1187.905 x 595.955 um, 4263.60 x 2842.40 um | r7, r15a |
 | Die area goal | partition 714,000 um2, top 12,130,000 um2 | 707,938 um2, 12,118,857 um2 | sign-off goals |
 
-Release 1.2 beside the earlier releases (same partition r4):
+Release 1.2 beside the earlier releases, for comparison (same partition r4):
 
 | Figure | 1.0 (r9c) | 1.1 (p7) | 1.2 (r10c) |
 |---|---|---|---|
@@ -280,7 +271,7 @@ passed it.
 Open in release 1.4: every mission target is met. Metal density fill is
 still left to the chip and density was not checked, as in release 1.2.
 
-## Release 1.5, not signed off yet
+## Release 1.5
 
 Release 1.5 reports a record whose band unwraps past band 65535 as late,
 where release 1.4 filed it into a low band (specification, Band and stripe
@@ -291,44 +282,42 @@ Release 1.4's mask bit 13 is in the RTL, model and cases, so both levels are
 laid out anew. The testbench in `tb/` stays as it was locked, and its mask
 bit 13 runs are the patch `bench/irq_mask_13.patch`.
 
-The first `make signoff SIGNOFF_FLAGS=--record`, in a clean clone of e16763c
-(3 h 56 min on 8 threads beside other runs), built the partition r7 with
-release 1.3's figures and the top r15 (run record *Release 1.5 run*):
+One `make signoff SIGNOFF_FLAGS=--record` in a clean clone of 8b1f5a8
+(3 h 33 min on 8 threads) built the partition r7, with release 1.3's
+figures, and the top r15a, and passed (run record *Release 1.5 run*):
 
     SIGNOFF PASS edge_unit: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
-    SIGNOFF FAIL rasterizer (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record
-    checks: failed: flat-clock
+    SIGNOFF PASS rasterizer: 30 passed; not applicable: frozen, rebuilt, faults, record
+    checks: every own check passed
 
-The top's routed clock balance placed a copy of a shared driver 514 um from
-its one flop (183.16 ps at that clock pin at tt, limit 150 ps), and taking
-the flop off the shared net made the leaves under it 0.17 ns early, so the
-flat skew read 0.794 ns against the 0.7 ns limit. Since 19f70f2 such a copy
-sits at its sinks and the trim round pads again a group that is still
-early. On r15's routed database with that final stage (r15a), in a working
-build at 19f70f2, the flat skew is 0.644 ns, the top's sign-off passed every
-check that does not need the partition's report (`clocks` among them) and
-every own check passed. A record run of 19f70f2 was started but did not
-finish in the session that ran it.
+Its record was committed as 68e173a. There `signoff run --release` passed at
+both levels (edge_unit 30 checks, rasterizer 32), and `make
+handoff` wrote the hand-off with a MANIFEST naming 68e173a and a clean tree.
+The first record run, at e16763c, failed the top's clock pin slew and the
+flat clock skew; the top's routed clock balance is fixed since 19f70f2.
 
-| Figure | Limit or goal | Release 1.4 (r7, ECO on r14) | Release 1.5 first record run (r7, r15) | r15a |
-|---|---|---|---|---|
-| Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | 0 or better | +1.661, +0.059 ns | +1.480, +0.054 ns | +1.459, +0.052 ns |
-| Sign-off `clocks`, clock pin slew at tt | 150 ps | pass | 183.16 ps at one flop | pass |
-| Flat clock insertion, skew (ss with OCV) | 6.0, 0.7 ns (5.85, 0.66 ns goals) | 5.739, 0.604 ns | 5.743, 0.794 ns | 5.737, 0.644 ns |
-| Top's flops spread without derates | 0.25 ns share | 0.229 ns | 0.405 ns | 0.248 ns |
-| Flat timing setup (`func`, ss), hold (ff) | 0 or better | +0.999, +0.059 ns | +0.999, +0.054 ns | +0.999, +0.052 ns |
-| PHY hold at ff | 0 or better | +0.183 ns | +0.097 ns | +0.095 ns |
-| Gate-level workload, issue rate | 95 | 99.4% | 99.4% | 99.4% |
-| Own IR, `func`, summed | 3% | 0.707% | 0.707% | 0.707% |
-| `power_mw`, top; cell area | | 300.45 mW; 190,898 um2 | 300.56 mW; 192,456 um2 | not measured (no partition report); 192,520 um2 |
-| Spare groups, top | about 150 um | 131 groups, farthest logic cell 155.0 um | 138 groups, 1,978 cells, farthest 151.0 um | as r15 |
+| Figure | Limit or goal | Release 1.4 (r7, ECO on r14) | Release 1.5 (r7, r15a) |
+|---|---|---|---|
+| Top setup, hold in sign-off (estimates: partition abstract, typical-only SRAM view) | 0 or better | +1.661, +0.059 ns | +1.459, +0.052 ns |
+| Clock pin slew at tt | 150 ps | pass | 106.84 ps |
+| Flat clock insertion, skew (ss with OCV) | 6.0, 0.7 ns (5.85, 0.66 ns goals) | 5.739, 0.604 ns | 5.737, 0.644 ns |
+| Top's flops spread without derates | 0.25 ns share | 0.229 ns | 0.248 ns |
+| Flat timing setup (`func`, ss), hold (ff) | 0 or better | +0.999, +0.059 ns | +0.999, +0.052 ns |
+| PHY hold at ff | 0 or better | +0.183 ns | +0.095 ns |
+| Gate-level workload, issue rate | 95 | 99.4% | 99.4% |
+| Own IR, `func`, summed | 3% | 0.707% | 0.707% |
+| `power_mw`, top; cell area; synthesized cells | | 300.45 mW; 190,898 um2; 12,279 | 300.60 mW; 192,522 um2; 12,166 |
+| Spare groups, top | about 150 um | 131 groups, farthest logic cell 155.0 um | 138 groups, 1,978 cells, farthest 151.0 um |
 
-Open in release 1.5: a clean `make signoff SIGNOFF_FLAGS=--record` of the
-fixed flow, the `--release` runs and `make handoff`. The same fault in a
-stripe of 65,535 bands (a record two or more bands past band 65,534) is not
-in the bench, because its bands take over five million cycles and a case
-cut by reset does not compare the status. Metal density fill is still left
-to the chip, as in release 1.2.
+Open in release 1.5: the same fault in a stripe of 65,535 bands (a record
+two or more bands past band 65,534) is not in the bench, because its bands
+take over five million cycles and a case cut by reset does not compare the
+status. The top's final-stage detailed route ends with 190 violations by
+its own count (shorts and spacing on met3 beside a clock net of the active
+edge table) while sign-off `drc`, `routing` and `lvs` pass on the GDS, and
+the top's synthesized cells fell from 12,279 to 12,166 with this RTL;
+neither was looked into. Metal density fill is still left to the
+chip, as in release 1.2.
 
 ## Release 2.0, not signed off
 
