@@ -103,11 +103,14 @@ which they are transferred. The formats are given in the specification
 (Formats, Stream word).
 
 The port lowers ``s_ready`` when the edge bucket has no room, when a held
-packet is waiting and while the logic behind the port is in reset. It also
-lowers it for one cycle after it takes a stripe start, dose table entry or
-gray threshold inside a stripe, which is discarded at the next edge, and for
-one cycle when a word follows at once a record that needs a marker entry
-ahead of it, because that record takes two bucket writes. Edge records,
+packet is waiting and while the logic behind the port is in reset. It is
+also low for one cycle in two cases. When a stripe start, dose table entry or
+gray threshold inside a stripe is the oldest word that the port holds,
+``s_ready`` is low in the first such cycle, and the packet is discarded at the
+rising edge after it. When a record that needs a marker entry ahead of it is
+the oldest word and another word is taken at the rising edge after the first
+such cycle, ``s_ready`` is low in the next cycle, because the record takes two
+bucket writes. Edge records,
 stripe ends, band markers, interrupt mask and status clear packets are
 accepted at once. A stripe start, dose table entry or gray threshold that
 arrives outside a stripe is held. It is transferred like any word, and
